@@ -1,0 +1,411 @@
+=====================================
+Mouflon-PCR patch-constant ring
+=====================================
+
+.. Section numbers are referred to from the interface description and the review table.
+
+1 Design
+========
+
+Mouflon-PCR is the tessellation patch-constant ring of a tile-based GPU, built in
+ASAP7 for a core clock of 1.125 GHz (888.8 ps). Two hull writers store patch
+records in an on-chip ring of 2,048 lines of 256 bits. Two tile readers fetch the
+records by patch ID in tile-list order. Each fetch decrements the patch's tile
+reference count, and a patch whose count reaches zero is freed and reported back
+to the front end. A record that finds the ring full is spilled over AXI4 to a
+memory region and refilled from there when it is fetched.
+
+The design has two levels. The top level ``mouflon_pcr`` holds the spine logic
+and the reorder-buffer SRAM. The bank partition ``pcr_bank`` is hardened once and
+placed four times, as ``u_bank_nw``, ``u_bank_ne``, ``u_bank_sw`` and
+``u_bank_se`` (banks 0 to 3).
+
+2 Units
+=======
+
+The units and their places are listed below.
+
+============================  ==========================  =========================================================
+Unit                          Module                      Contents
+============================  ==========================  =========================================================
+Hull ports                    ``pcr_hull_port`` (x2)      Input skid, header decode, last-beat check
+Allocator                     ``pcr_allocator``           Ring tail and head with lap bits, 64 segment counters, spill decision
+Spill engine                  ``pcr_spill``               AXI4 write bursts, pending-spill list, write responses
+Freed-patch report            ``pcr_free_report``         ``hull_free`` queue of released frees and dropped count-0 records
+Crossbar                      ``pcr_xbar``                Request bus of each bank, table-port arbitration, write-port arbitration
+Fetch scheduler               ``pcr_fetch_sched``         Per-reader fetch queue, credits, ring read issue, take, free release
+Refill and merge              ``pcr_refill``              AXI4 read issue, 64x256 reorder buffer, R-beat bypass
+Tile ports                    ``pcr_tile_port`` (x2)      Request skid, response queue
+Configuration                 ``pcr_config``              AHB-Lite slave on ``hclk``, registers, crossings, status counters
+Bank                          ``pcr_bank`` (x4)           Ring SRAMs, table SRAMs, read-modify-write pipeline, write buffer, read-return queues
+============================  ==========================  =========================================================
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers
+``pcr_ring_sram``, ``pcr_table_sram``, ``pcr_rob_sram``, ``pcr_sync`` and
+``pcr_reset_sync``.
+
+3 Memories
+==========
+
+All 25 SRAMs have one read-write port and one cycle of read latency. The kit's
+views are typical-only, so every timing figure through an SRAM is an estimate and
+carries a 10% derate.
+
+==================  =======================  =====  ==============  ==========
+Use                 Macro                    Count  Size (um)       Power (mW)
+==================  =======================  =====  ==============  ==========
+Ring lines          ``fakeram_256x128``      16     16.72 x 84.00   3.5
+Patch table         ``fakeram7_256x34``      8      8.93 x 42.00    1.2
+Reorder buffer      ``fakeram7_64x256``      1      33.25 x 46.80   4.0
+==================  =======================  =====  ==============  ==========
+
+3.1 Ring lines
+--------------
+
+Physical ring line ``L`` (11 bits) lies in bank ``L[1:0]`` at row ``L[10:2]``.
+Row bit 0 selects one of two SRAM pairs in the bank, and row bits 8:1 are the
+SRAM address. Each pair holds bits 127:0 and 255:128 of a line.
+
+3.2 Patch table
+---------------
+
+Patch ID ``P`` (11 bits) has its entry in bank ``P[1:0]``. ``P[2]`` selects the
+table SRAM and ``P[10:3]`` its address. The entry layout is given below. Bits 33:30
+are written as zero.
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+29       valid       Entry holds a live patch
+28       pending     The record was incomplete when the entry was created
+27       spilled     The record lives in spill memory
+26:19    count       Tile references still to be fetched
+18:17    beats       Beat count minus one
+16:6     line        First physical ring line (zero when spilled)
+5:0      segment     Segment of the first line (zero when spilled)
+=======  ==========  ===================================================
+
+3.3 Spill memory
+----------------
+
+A spilled record lives at byte address ``{SPILL_BASE_HI[7:0], SPILL_BASE_LO[31:18], P[10:0], 7'b0}``,
+128 bytes a patch, so spill space needs no allocation. The region is 256 KiB and
+aligned to 256 KiB.
+
+4 Operation
+===========
+
+4.1 Records
+-----------
+
+A record is one to four 256-bit beats. Bits 31:0 of the first beat are the patch
+header. The whole header beat is also the record's first data beat.
+
+=======  ===========  ===========================================
+Bits     Field        Meaning
+=======  ===========  ===========================================
+10:0     patch        Patch ID
+13:12    beats        Beat count minus one
+23:16    count        Tile reference count
+=======  ===========  ===========================================
+
+The header's beat count frames the record. ``hullN_last`` must be asserted on
+exactly the record's last beat. A mismatch is counted as a writer error and
+changes nothing else.
+
+4.2 Write
+---------
+
+The allocator decides at the header beat. A record with a count of 0 takes no
+lines and is not spilled. A record whose beat count fits in the free lines of the
+ring takes consecutive lines from the tail, and the counter of its first line's
+segment is incremented. Otherwise the record is spilled as one AXI4 burst. Both
+writers can be allocated in one cycle, ``hull0`` first.
+
+Every header, count 0 included, sends a create operation to the patch's table
+bank. The create finds one of three cases:
+
+* The entry is live. This is a writer error. The record is dropped, its segment
+  counter is decremented again and the error is counted. It is not reported on
+  ``hull_free``.
+* The entry is free and the count is 0. Nothing is written. The record is dropped,
+  counted, and reported once on ``hull_free`` after its last beat has been accepted.
+* The entry is free and the count is not 0. The entry is written with its fields.
+
+Ring beats are written to banks ``L``, ``L+1`` and so on as they arrive. A spilled
+record's AXI4 burst starts only after its create has returned without error,
+because a burst to a live patch's slot would overwrite that patch's data.
+
+A record is in progress from its header beat until its last beat has been sent to
+its bank or, for a spilled record, until its write response has returned. The
+fetch scheduler holds the ring and AXI4 reads of a fetch while its patch is in
+progress. The pending bit of the entry only says that the check is needed.
+
+4.3 Ring pointers
+-----------------
+
+The ring holds ``RING_LINES = 64 << SEG_SHIFT`` lines (128 to 2,048), from
+physical line ``RING_BASE`` upwards, wrapping at line 2,047 to line 0. Logical
+line ``l`` of the ring is physical line ``(RING_BASE + l) mod 2048``. A segment is
+``1 << SEG_SHIFT`` consecutive logical lines, and there are always 64 segments.
+
+The tail (next free logical line) and the head (first logical line of the oldest
+live segment) each carry a lap bit. Used lines are the tail minus the head's first
+line, modulo ``2 x RING_LINES``, and free lines are ``RING_LINES`` minus used lines.
+An exactly full ring (tail equal to head, laps different) is distinct from an
+empty one (laps equal).
+
+The head passes one segment a cycle at most. It passes its segment when that
+segment's counter is zero, unless the tail lies inside the segment in the head's
+own lap.
+
+4.4 Fetch
+---------
+
+A tile request names a patch ID. The table bank reads the entry and writes it back
+two cycles later with the count decremented. The result returns to the fetch
+scheduler. A request for an entry that is not valid returns one beat with
+``rsp_error`` and ``rsp_last`` set and data zero, and changes nothing.
+
+For an on-chip record the scheduler issues one ring read a beat, to the banks of
+lines ``L``, ``L+1`` and so on, each in the cycle after the one before when nothing
+contends. Beats reach the reader in order. For a spilled record the refill unit
+issues one AXI4 read burst with ``ARID`` equal to the reader. An R beat goes
+straight to the tile response queue when it is that reader's next beat and its
+half of the reorder buffer is empty. Any other R beat is written to that reader's
+32-entry half of the reorder buffer. The buffer has one port. A read of the buffer
+takes priority over a write, and ``RREADY`` is held low in cycles where both would
+be needed, so a backlog drains at one beat a cycle and the direct path then
+resumes.
+
+Each reader receives its records in its own request order, whatever the mix of
+on-chip, spilled and error responses. An R beat with ``RRESP`` other than OKAY is
+delivered with ``rsp_error`` set and counted.
+
+4.5 Free
+--------
+
+The fetch that takes the count to zero marks its result freed, and the entry is
+written back as not valid. The free is released when both conditions hold:
+
+* the freeing fetch has finished, and
+* the other reader has no unfinished fetch of the same patch in its fetch queue.
+
+An on-chip fetch has finished when all its ring reads have been issued. A spilled
+fetch has finished when its last R beat has been received. A free therefore waits
+for the other reader only when that reader holds a fetch of the same patch, so the
+frees that wait are bounded by the other reader's fetch queue.
+
+A released free of an on-chip record decrements its segment counter. A spilled
+record's free touches no counter. Every released free is reported on
+``hull_free``, which tells the front end that the patch ID may be used again. The
+front end must not reuse an ID before that report.
+
+4.6 Flow control
+----------------
+
+Every port moves one beat a cycle when nothing contends.
+
+Each bank has one read-return queue for each reader, ``RRQ_DEPTH`` entries deep
+(a parameter of ``pcr_bank``, 4 to 6, default 5). The scheduler holds one credit
+for each entry and issues a ring read only with a credit in hand, so a stalled
+reader never blocks the other reader. A credit comes back when the scheduler takes
+the beat from the bank.
+
+A bank returns a beat only when the scheduler takes it. The scheduler keeps, for
+each reader, the order in which its beats must be delivered and takes the next one
+from its bank, so on-chip, spilled and error beats merge in request order. Each
+bank has one return bus, and the scheduler takes for at most one reader from a
+bank in one cycle.
+
+5 Read pipeline
+===============
+
+The ring read latency is counted from the clock edge that accepts a tile request
+to the edge that accepts the first response beat. With nothing contending it is 7
+cycles for every bank, because all four paths have the same registers.
+
+=====  ==================  ===============================================
+Edge   Place               Action
+=====  ==================  ===============================================
+0      top, south          Tile request register
+1      table bank          Table SRAM latches the address, driven from the top
+2      table bank          Compare, bypass and decrement register
+3      top, spine centre   Ring read issued (``req_rd`` register)
+4      line bank           Ring SRAM latches the address; take issued (``req_take`` register)
+5      line bank           Return register, or read-return queue when not taken
+6      top, south          Tile response register
+7      reader              First beat accepted
+=====  ==================  ===============================================
+
+Each table SRAM has one port. An operation that reads it at edge ``k`` writes the
+entry back at edge ``k+2``, and the crossbar sends no operation to that SRAM at
+``k+2``. The compare and bypass then need only the previous cycle's result. An
+operation held by that rule is contention, so one table SRAM serves at most two
+operations in four cycles.
+
+The plan uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
+the round trip of about 250 um from the south ports to the north banks.
+
+6 Clocks, resets and modes
+==========================
+
+The design has two clocks. ``clk`` is the core clock at 888.8 ps. ``hclk`` is the
+fabric clock at 533 MHz (1,876 ps), asynchronous to ``clk``. Every ``hclk``
+register belongs to the configuration unit.
+
+``rst_n`` and ``hresetn`` are asynchronous active-low resets. Each is synchronized
+in its own domain by ``pcr_reset_sync`` (assertion asynchronous, release after two
+edges). Every other register has a synchronous reset, because ASAP7 scan flops
+have no reset pin. The banks get the top's synchronized core reset.
+
+After ``rst_n`` each bank writes zero to all 256 rows of both table SRAMs
+(256 cycles). The hull and tile ports hold ready low until every bank has
+finished. The working configuration is held in core-clock registers reset only by
+``rst_n``. ``hresetn`` alone resets the AHB-Lite slave and its side of the
+crossings and leaves traffic undisturbed. Each side of a crossing sees the other
+domain's reset, synchronized, and holds its handshake idle while either side is
+in reset.
+
+``rst_n`` must be asserted only together with the reset of the attached AXI4
+interconnect port, which must discard or finish every open transaction before
+``rst_n`` is released. The ring keeps no record of transactions opened before the
+reset.
+
+The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and both clocks run at 100 MHz. Every scan chain holds one
+clock domain. Clock gates are ASAP7 integrated clock gates with the test enable on
+``scan_en``.
+
+7 Unit interfaces
+=================
+
+7.1 Bank request and return buses
+---------------------------------
+
+Every ``req_`` signal except ``req_tab_*`` is driven straight from a top-level
+register. ``req_tab_*`` is driven from the crossbar's table-port arbiter, whose
+inputs are top-level registers. Every ``ret_`` signal is a bank register.
+
+=======================  =====  ===============================================================
+Signal                   Bits   Meaning
+=======================  =====  ===============================================================
+``req_wr_valid``         1      Ring write
+``req_wr_row``           9      Row of the line (``L[10:2]``)
+``req_wr_data``          256    Line data
+``req_rd_valid``         1      Ring read
+``req_rd_reader``        1      Reader that the beat belongs to
+``req_rd_row``           9      Row of the line
+``req_take``             2      Take reader 0's or reader 1's oldest beat (never both)
+``req_tab_valid``        1      Table operation
+``req_tab_create``       1      1: create, 0: fetch
+``req_tab_tag``          2      Source, echoed: 0 tile0, 1 tile1, 2 hull0, 3 hull1
+``req_tab_index``        9      ``P[10:2]``
+``req_tab_count``        8      Create: reference count
+``req_tab_beats``        2      Create: beat count minus one
+``req_tab_line``         11     Create: first physical line
+``req_tab_segment``      6      Create: segment
+``req_tab_spilled``      1      Create: spilled flag
+``req_tab_pending``      1      Create: pending flag
+``ret_beat_valid``       1      Read beat taken
+``ret_beat_reader``      1      Its reader
+``ret_beat_data``        256    Its data
+``ret_tab_valid``        1      Table result
+``ret_tab_create``       1      Echo of the operation
+``ret_tab_tag``          2      Echo of the source
+``ret_tab_index``        9      Echo of ``P[10:2]``
+``ret_tab_error``        1      Fetch: entry not valid; create: entry live
+``ret_tab_freed``        1      Fetch took the count to zero
+``ret_tab_spilled``      1      Entry fields (fetch)
+``ret_tab_pending``      1
+``ret_tab_beats``        2
+``ret_tab_line``         11
+``ret_tab_segment``      6
+``ret_clear_done``       1      Table clear after reset has finished
+``ret_wbuf_full``        1      Write buffer holds two or more lines
+=======================  =====  ===============================================================
+
+Timing, counted in edges of ``clk``:
+
+* A table operation presented in the cycle before edge ``E`` is latched by the
+  table SRAM at ``E``. Its result is on ``ret_tab_*`` from edge ``E+1``. The entry
+  is written back at ``E+2``. An operation arriving at ``E+1`` for the same SRAM
+  and address sees the result of the one at ``E``.
+* A ring write registered by the top at edge ``T`` reaches its SRAM pair at
+  ``T+1``, or the write buffer when a read uses that pair. A read of a line held
+  in the write buffer is served from the buffer.
+* A ring read registered at edge ``T`` is latched by the SRAM at ``T+1``. Its data
+  is in the return register at ``T+2`` if a take for its reader is registered at
+  ``T+1`` and no older beat of that reader waits in the bank; otherwise it enters
+  the reader's read-return queue.
+* A take registered at edge ``T`` loads that reader's oldest beat into the return
+  register at ``T+1``. The top captures ``ret_beat_*`` at ``T+2``.
+* The top sends no ring write to a bank while it sees ``ret_wbuf_full``, and no
+  table operation before ``ret_clear_done``.
+
+7.2 Write side to crossbar and scheduler
+----------------------------------------
+
+The write side (hull ports, allocator, spill engine, freed-patch report and
+configuration) meets the crossbar and scheduler on the signals below. ``w`` is the
+writer (0, 1) and ``r`` the reader (0, 1).
+
+============================  ======  =====  ===========================================================
+Signal                        Dir     Bits   Meaning
+============================  ======  =====  ===========================================================
+``wr_valid[w]``               to X    1      Ring beat for writer ``w``, from a register
+``wr_line[w]``                to X    11     Physical line
+``wr_data[w]``                to X    256    Beat
+``wr_grant[w]``               from X  1      Beat registered into the bank's ``req_wr`` at this edge
+``cr_valid[w]``               to X    1      Create operation, from a register
+``cr_patch[w]``               to X    11
+``cr_count``, ``cr_beats``,   to X           Create fields as in 7.1
+``cr_line``, ``cr_segment``,
+``cr_spilled``, ``cr_pending``
+``cr_grant[w]``               from X  1      Create sent to the table at this edge
+``cres_valid[w]``             from X  1      Create result, in grant order
+``cres_error[w]``             from X  1      Entry was live
+``busy_patch[r]``             from S  11     Patch that reader ``r``'s scheduler asks about
+``busy[r]``                   to S    1      That patch is in progress (combinational)
+``fr_valid[r]``               from S  1      Released free
+``fr_patch[r]``               from S  11
+``fr_onchip[r]``              from S  1      Decrement ``fr_segment[r]``
+``fr_segment[r]``             from S  6
+``fr_ready[r]``               to S    1      Free accepted at this edge
+``banks_clear_done``          from X  1      Every bank's ``ret_clear_done``, registered
+``core_ready``                to all  1      Reset and table clear finished, and ``ENABLE`` set (register)
+``cfg_ring_base``             to S    11     Working configuration
+``cfg_ring_end``              to S    11     ``(RING_BASE + RING_LINES) mod 2048``
+``cfg_spill_base``            to R    22     ``{SPILL_BASE_HI, SPILL_BASE_LO[31:18]}``
+``ev_fetch[r]``               to C    1      Status counter events, one a cycle each
+``ev_fetch_error[r]``         to C    1
+``ev_read_error``             to C    1
+============================  ======  =====  ===========================================================
+
+8 Configuration
+===============
+
+The registers are 32 bits wide on AHB-Lite with a 12-bit address. Every access is
+taken as a word access. Unmapped addresses read as zero and ignore writes.
+Register fields are listed in the interface description.
+
+A write goes to the ``hclk``-side copy and is carried to the core's working copy
+by a request and acknowledge handshake. ``HREADYOUT`` is held low until the core
+has acknowledged. A read is carried the same way and returns the core's working
+value, so a read after a reset of either domain alone shows what the core uses.
+While the core is in reset or clearing its tables, an access ends with an ERROR
+response and a write is discarded.
+
+The working ring geometry (``RING_BASE``, ``SEG_SHIFT``) and ``SPILL_BASE`` are
+loaded from the written values only while ``ENABLE`` is 0, every segment counter
+is zero and no record is in progress (the ring is empty).
+The ring is then set to empty at logical line 0. A write to them while ``ENABLE``
+is 1 is held and takes effect when those conditions are next met. ``ENABLE``
+itself takes effect at once. While it is 0 the hull and tile ports accept nothing,
+and work already accepted completes.
+
+9 Sizes and margins
+===================
+
+Derived figures and budgets are given in the floorplan and clocking section of
+the implementation notes.

@@ -1,0 +1,6 @@
+// ============================================================================
+// pcr_params.vh : build parameters shared by both levels
+// ============================================================================
+
+// Read-return queue depth of each bank, per reader
+`define PCR_RRQ_DEPTH 5
