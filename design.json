@@ -6,6 +6,7 @@
     "rtl/bank/pcr_ring_sram.v",
     "rtl/bank/pcr_table_sram.v",
     "rtl/bank/pcr_bank_rrq.v",
+    "rtl/bank/pcr_bank_return.v",
     "rtl/bank/pcr_bank_ring.v",
     "rtl/bank/pcr_bank_table.v",
     "rtl/bank/pcr_bank.v",
@@ -18,23 +19,59 @@
     "rtl/top/pcr_write_path.v",
     "rtl/top/pcr_tile_port.v",
     "rtl/top/pcr_xbar.v",
+    "rtl/top/pcr_fetch_queue.v",
     "rtl/top/pcr_fetch_sched.v",
     "rtl/top/pcr_refill.v",
     "rtl/mouflon_pcr.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "hclk", "period_ns": 1.876, "target_ns": 1.876}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 1.876,
+      "target_ns": 1.876
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/pcr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["flow/sdc/mouflon_pcr.sdc"]},
-  "goal": {"figure": "bench_sustained_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "flow/sdc/mouflon_pcr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -180,7 +180,16 @@ resumes.
 
 Each reader receives its records in its own request order, whatever the mix of
 on-chip, spilled and error responses. An R beat with ``RRESP`` other than OKAY is
-delivered with ``rsp_error`` set and counted.
+delivered with ``rsp_error`` set and counted. The burst is framed by the beat count
+of the table entry. A beat whose ``RLAST`` disagrees with that count is delivered
+with ``rsp_error`` set and counted, and an R beat whose ID has no open burst is
+dropped and counted. A spilled fetch has finished two edges after the handshake of
+its last R beat.
+
+The reorder buffer may hold a read word on its output while it is not enabled.
+The design relies on the SRAM output keeping its value in cycles where the SRAM is
+not enabled, as the behavioural models of the kit macros in this project do. A word
+that is lost when the SRAM is used again is read again.
 
 4.5 Free
 --------
@@ -256,8 +265,9 @@ register belongs to the configuration unit.
 
 ``rst_n`` and ``hresetn`` are asynchronous active-low resets. Each is synchronized
 in its own domain by ``pcr_reset_sync`` (assertion asynchronous, release after two
-edges). Every other register has a synchronous reset, because ASAP7 scan flops
-have no reset pin. The banks get the top's synchronized core reset.
+edges). Every other control register has a synchronous reset, because ASAP7 scan
+flops have no reset pin. Data registers that are qualified by a valid bit have no
+reset. The banks get the top's synchronized core reset.
 
 After ``rst_n`` each bank writes zero to all 256 rows of both table SRAMs
 (256 cycles). The hull and tile ports hold ready low until every bank has

@@ -3,4 +3,4 @@
 // ============================================================================
 
 // Read-return queue depth of each bank, per reader
-`define PCR_RRQ_DEPTH 5
+`define PCR_RRQ_DEPTH 6

@@ -16,3 +16,68 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/pcr_bank/1_synth.v"
+odb   = "build/pcr_bank/6_dpl.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/pcr_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/pcr_bank.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["req_tab_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name     = ["req_wr_*", "req_rd_*", "req_take*", "rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = ["ret_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.489]
+
+[[timing.port]]
+name       = ["scan_*", "test_mode"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"

@@ -1,0 +1,213 @@
+# ============================================================================
+# flow/Makefile : synthesis and placement stages of both levels
+# ============================================================================
+
+BUILD     ?= build
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_SCRIPTS := flow/scripts
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# ----------------------------------------------------------------------------
+# Kit views, slow corner
+# ----------------------------------------------------------------------------
+
+VT_TAGS ?= R
+vt_libs  = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+STD_LIBS  = $(foreach vt,$(VT_TAGS),$(call vt_libs,$(subst R,R,$(vt))))
+SEQ_LIB   = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+TECH_LEF  = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS   = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, and the kit's x1p and xp sizes crowd the pins.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+BANK_RTL ?= $(wildcard rtl/bank/*.v) $(wildcard rtl/common/*.v)
+TOP_RTL  ?= $(wildcard rtl/mouflon_pcr.v) $(wildcard rtl/top/*.v) $(wildcard rtl/common/*.v)
+
+pcr_bank_RTL        = $(BANK_RTL)
+pcr_bank_MACROS     = fakeram_256x128 fakeram7_256x34
+pcr_bank_MACRO_LEFS = $(foreach m,$(pcr_bank_MACROS),$(LEF_DIR)/$(m).lef)
+pcr_bank_MACRO_LIBS = $(foreach m,$(pcr_bank_MACROS),$(LIB_DIR)/$(m).lib)
+
+# The top takes the placed bank's views, by default from the same build folder.
+BANK_VIEWS ?= $(BUILD)/pcr_bank
+
+mouflon_pcr_RTL        = $(TOP_RTL)
+mouflon_pcr_MACROS     = fakeram7_64x256
+mouflon_pcr_MACRO_LEFS = $(LEF_DIR)/fakeram7_64x256.lef $(BANK_VIEWS)/pcr_bank.lef
+mouflon_pcr_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank.lib
+
+SYNTH_PERIOD_PS      ?= 888
+CLOCK_GATE_MIN_FLOPS ?= 4
+FLOW_MODE            ?= func
+
+level_env = DESIGN=$(1) \
+  LEVEL_DIR=$(BUILD)/$(1) \
+  LEVEL_CONFIG=$(FLOW_SCRIPTS)/$(1)_config.tcl \
+  SDC_FILE=flow/sdc/$(1).sdc \
+  SIGNOFF_MODE=$(FLOW_MODE) \
+  FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) \
+  SC_LEFS="$(SC_LEFS)" \
+  STD_LIBS="$(STD_LIBS)" \
+  SEQ_LIB=$(SEQ_LIB) \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+  RTL_FILES="$($(1)_RTL)" \
+  RTL_INCLUDE=rtl \
+  SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+  CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# A stage reruns only when the checksum of its inputs changes: the .inputs
+# stamp is rewritten, and its date moved, only when its content differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out flow-force,$^) ; echo '$(2)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "inputs changed: $@" ; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# OpenSTA only warns when a constraint names an object that does not exist,
+# so a stage log with such a warning, or with an error, fails the stage.
+UNMATCHED = \[(ERROR [A-Z]+-[0-9]+|WARNING STA-[0-9]+)\].*(not found|matches nothing|no match|no valid objects)
+define check_log
+	@test -s $(1) || { echo "$(1) is missing or empty" ; exit 1 ; }
+	@if grep -E '$(UNMATCHED)' $(1) ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi
+	@if grep -E '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+define level_rules
+$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$(wildcard rtl/*.vh) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_MACRO_LIBS) flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.inputs
+	@echo "synth $(1)" ; env $$(call level_env,$(1)) yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log ; exit 1 ; }
+
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/floorplan_$(1).tcl \
+    $(FLOW_SCRIPTS)/floorplan_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/$(1)_config.tcl \
+    flow/sdc/$(1).sdc $$($(1)_MACRO_LEFS) flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/floorplan_$(1).tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/floorplan.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_$(1).tcl $(FLOW_SCRIPTS)/load.tcl \
+    $(FLOW_SCRIPTS)/$(1)_config.tcl flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.inputs
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/pdn_$(1).tcl > $(BUILD)/$(1)/pdn.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/pdn.log ; exit 1 ; }
+
+$(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/3_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/load.tcl flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/scan.inputs
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/scan_swap.tcl > $(BUILD)/$(1)/scan.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/scan.log ; exit 1 ; }
+
+$(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/load.tcl \
+    $(FLOW_SCRIPTS)/$(1)_config.tcl flow/sdc/$(1).sdc flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/5_gpl.odb: $(BUILD)/$(1)/gpl.inputs
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl > $(BUILD)/$(1)/gpl.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gpl.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/gpl.log)
+
+$(BUILD)/$(1)/dpl.inputs: $(BUILD)/$(1)/5_gpl.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/load.tcl \
+    $(FLOW_SCRIPTS)/$(1)_config.tcl flow/sdc/$(1).sdc flow-force
+	$$(call stamp,,$$(call level_env,$(1)))
+
+$(BUILD)/$(1)/6_dpl.odb: $(BUILD)/$(1)/dpl.inputs
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl > $(BUILD)/$(1)/dpl.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/dpl.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/dpl.log)
+
+$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/6_dpl.odb $(FLOW_SCRIPTS)/views.tcl flow/sdc/$(1).sdc
+	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/views.log ; exit 1 ; }
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lib
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-place $(1)-views
+$(1)-synth:     $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn:       $(BUILD)/$(1)/3_pdn.odb
+$(1)-scan:      $(BUILD)/$(1)/4_scan.odb
+$(1)-gpl:       $(BUILD)/$(1)/5_gpl.odb
+$(1)-dpl:       $(BUILD)/$(1)/6_dpl.odb
+$(1)-place:     $(BUILD)/$(1)/6_dpl.odb
+$(1)-views:     $(BUILD)/$(1)/$(1).lib
+endef
+
+$(eval $(call level_rules,pcr_bank))
+$(eval $(call level_rules,mouflon_pcr))
+
+# ----------------------------------------------------------------------------
+# Floorplan check and CI
+# ----------------------------------------------------------------------------
+
+check_env = DESIGN=$(1) LEVEL_CONFIG=$(2) \
+  FLOORPLAN_DB=$(BUILD)/$(1)/2_floorplan.odb PLACED_DB=$(BUILD)/$(1)/6_dpl.odb
+
+.PHONY: check-floorplan check-floorplan-bad ci-flow
+check-floorplan: $(BUILD)/pcr_bank/6_dpl.odb
+	env $(call check_env,pcr_bank,$(FLOW_SCRIPTS)/pcr_bank_config.tcl) \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/pcr_bank/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/pcr_bank/check_floorplan.log ; exit 1 ; }
+	@grep -E '^(PASS|FAIL)|floorplan check' $(BUILD)/pcr_bank/check_floorplan.log
+
+# The check must fail on settings that break the targets.
+check-floorplan-bad: $(BUILD)/pcr_bank/6_dpl.odb
+	@if env $(call check_env,pcr_bank,tests/cases/floorplan_bad.tcl) \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/pcr_bank/check_floorplan_bad.log 2>&1 ; then \
+	  echo "check-floorplan-bad: the check passed bad settings" ; exit 1 ; \
+	fi
+	@if ! grep -q '^FAIL' $(BUILD)/pcr_bank/check_floorplan_bad.log ; then \
+	  echo "check-floorplan-bad: the check stopped without a verdict" ; tail -5 $(BUILD)/pcr_bank/check_floorplan_bad.log ; exit 1 ; \
+	fi
+	@grep '^FAIL' $(BUILD)/pcr_bank/check_floorplan_bad.log
+	@echo "check-floorplan-bad: rejected as expected"
+
+ci-flow: check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+IMAGE_RESOLUTION ?= 0.1
+
+$(BUILD)/%/placed.png: $(BUILD)/%/6_dpl.odb $(FLOW_SCRIPTS)/layout_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  openroad -no_init -no_splash -gui -exit $(FLOW_SCRIPTS)/layout_image.tcl > $(BUILD)/$*/image.log 2>&1
+	@test -s $@ || { cat $(BUILD)/$*/image.log ; exit 1 ; }
+
+.PHONY: pcr_bank-image mouflon_pcr-image
+pcr_bank-image: $(BUILD)/pcr_bank/placed.png
+mouflon_pcr-image: $(BUILD)/mouflon_pcr/placed.png

@@ -1,0 +1,25 @@
+# ============================================================================
+# global_place.tcl : port buffers, global placement, electrical repair
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/timing_util.tcl
+load_stage [file join $level_dir 4_scan.odb]
+load_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+require_clean_setup
+
+# Port buffers
+set_dont_use [concat $::env(DONT_USE_CELLS)]
+buffer_ports -inputs -outputs
+
+# Placement
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+
+report_stage_timing 5_gpl
+write_stage 5_gpl

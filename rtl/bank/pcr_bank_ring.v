@@ -1,0 +1,205 @@
+// ============================================================================
+// pcr_bank_ring.v : ring line SRAM pairs, write buffer and read path
+// ============================================================================
+
+module pcr_bank_ring (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         req_wr_valid,
+  input  wire [8:0]   req_wr_row,
+  input  wire [255:0] req_wr_data,
+  input  wire         req_rd_valid,
+  input  wire         req_rd_reader,
+  input  wire [8:0]   req_rd_row,
+
+  output wire         beat_valid,
+  output wire         beat_reader,
+  output wire [255:0] beat_data,
+  output reg          ret_wbuf_full
+);
+
+  // ==========================================================================
+  // Port requests
+  // ==========================================================================
+
+  wire [1:0] read_pair;
+  wire [1:0] write_pair;
+  wire       buffer_load;
+
+  assign read_pair[0] = req_rd_valid & ~req_rd_row[0];
+  assign read_pair[1] = req_rd_valid & req_rd_row[0];
+  assign write_pair[0] = req_wr_valid & ~req_wr_row[0];
+  assign write_pair[1] = req_wr_valid & req_wr_row[0];
+
+  // A read takes its pair, so a write to that pair waits in the buffer
+  assign buffer_load = |(read_pair & write_pair);
+
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+
+  reg  [2:0]   buffer_valid;
+  wire [2:0]   slot_pair;
+  wire [2:0]   slot_load;
+  wire [5:0]   slot_drain;
+  wire [26:0]  slot_row;
+  wire [767:0] slot_data;
+
+  // First free slot
+  assign slot_load[0] = buffer_load & ~buffer_valid[0];
+  assign slot_load[1] = buffer_load & buffer_valid[0] & ~buffer_valid[1];
+  assign slot_load[2] = buffer_load & buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
+
+  genvar i;
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : slot
+      reg [8:0]   row;
+      reg [255:0] data;
+
+      always @(posedge clk) begin
+        if (slot_load[i]) begin
+          row  <= req_wr_row;
+          data <= req_wr_data;
+        end
+      end
+
+      assign slot_row[9*i +: 9] = row;
+      assign slot_data[256*i +: 256] = data;
+      assign slot_pair[i] = row[0];
+    end
+  endgenerate
+
+  // Occupancy
+  // The top registers no write while it sees ret_wbuf_full, which is set from
+  // two lines. A write entering the buffer at edge k+2 was registered at k+1,
+  // after the top saw at most one line held from edge k. Only the writes
+  // entering at k+1 and k+2 can add to that line, so three slots never overflow.
+  wire [2:0] buffer_next;
+
+  assign buffer_next = (buffer_valid & ~(slot_drain[2:0] | slot_drain[5:3])) | slot_load;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid  <= 3'b000;
+      ret_wbuf_full <= 1'b0;
+    end else begin
+      buffer_valid  <= buffer_next;
+      ret_wbuf_full <= (buffer_next[0] & buffer_next[1]) | (buffer_next[0] & buffer_next[2]) | (buffer_next[1] & buffer_next[2]);
+    end
+  end
+
+  // ==========================================================================
+  // SRAM pairs
+  // ==========================================================================
+
+  // Priority on each pair: read, then the incoming write, then a buffered line
+  wire [1:0]   pair_enable;
+  wire [1:0]   pair_write;
+  wire [15:0]  pair_address;
+  wire [511:0] pair_write_data;
+  wire [511:0] pair_line;
+
+  genvar p;
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : pair
+      wire [2:0]   waiting;
+      wire [2:0]   choose;
+      wire         drain;
+      wire [7:0]   drain_row;
+      wire [255:0] drain_data;
+
+      // Buffered line to drain
+      assign waiting = buffer_valid & ((p == 1) ? slot_pair : ~slot_pair);
+      assign choose[0] = waiting[0];
+      assign choose[1] = waiting[1] & ~waiting[0];
+      assign choose[2] = waiting[2] & ~waiting[1] & ~waiting[0];
+      assign drain = (|waiting) & ~read_pair[p] & ~write_pair[p];
+      assign drain_row = ({8{choose[0]}} & slot_row[8:1]) | ({8{choose[1]}} & slot_row[17:10]) | ({8{choose[2]}} & slot_row[26:19]);
+      assign drain_data = ({256{choose[0]}} & slot_data[255:0]) | ({256{choose[1]}} & slot_data[511:256]) | ({256{choose[2]}} & slot_data[767:512]);
+      assign slot_drain[3*p +: 3] = choose & {3{drain}};
+
+      // Port
+      assign pair_enable[p] = read_pair[p] | write_pair[p] | drain;
+      assign pair_write[p] = (write_pair[p] & ~read_pair[p]) | drain;
+      assign pair_address[8*p +: 8] = read_pair[p] ? req_rd_row[8:1] : write_pair[p] ? req_wr_row[8:1] : drain_row;
+      assign pair_write_data[256*p +: 256] = write_pair[p] ? req_wr_data : drain_data;
+    end
+  endgenerate
+
+  pcr_ring_sram u_pair0_low (
+    .clk   (clk),
+    .ce    (pair_enable[0]),
+    .we    (pair_write[0]),
+    .addr  (pair_address[7:0]),
+    .wdata (pair_write_data[127:0]),
+    .rdata (pair_line[127:0])
+  );
+
+  pcr_ring_sram u_pair0_high (
+    .clk   (clk),
+    .ce    (pair_enable[0]),
+    .we    (pair_write[0]),
+    .addr  (pair_address[7:0]),
+    .wdata (pair_write_data[255:128]),
+    .rdata (pair_line[255:128])
+  );
+
+  pcr_ring_sram u_pair1_low (
+    .clk   (clk),
+    .ce    (pair_enable[1]),
+    .we    (pair_write[1]),
+    .addr  (pair_address[15:8]),
+    .wdata (pair_write_data[383:256]),
+    .rdata (pair_line[383:256])
+  );
+
+  pcr_ring_sram u_pair1_high (
+    .clk   (clk),
+    .ce    (pair_enable[1]),
+    .we    (pair_write[1]),
+    .addr  (pair_address[15:8]),
+    .wdata (pair_write_data[511:384]),
+    .rdata (pair_line[511:384])
+  );
+
+  // ==========================================================================
+  // Read path
+  // ==========================================================================
+
+  reg       read_valid;
+  reg       read_reader;
+  reg [8:0] read_row;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= req_rd_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_reader <= req_rd_reader;
+    read_row    <= req_rd_row;
+  end
+
+  // Buffer hit
+  // The compare runs after the SRAM has latched the read, so a write that
+  // entered the buffer at that edge is seen. A slot of the pair being read
+  // cannot drain at that edge.
+  wire [2:0]   hit;
+  wire [255:0] hit_data;
+  wire [255:0] sram_data;
+
+  assign hit[0] = buffer_valid[0] & (slot_row[8:0] == read_row);
+  assign hit[1] = buffer_valid[1] & (slot_row[17:9] == read_row);
+  assign hit[2] = buffer_valid[2] & (slot_row[26:18] == read_row);
+  assign hit_data = ({256{hit[0]}} & slot_data[255:0]) | ({256{hit[1]}} & slot_data[511:256]) | ({256{hit[2]}} & slot_data[767:512]);
+  assign sram_data = read_row[0] ? pair_line[511:256] : pair_line[255:0];
+
+  assign beat_valid = read_valid;
+  assign beat_reader = read_reader;
+  assign beat_data = (|hit) ? hit_data : sram_data;
+
+endmodule
