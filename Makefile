@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: ci bench early model model-faults test-model
+.PHONY: ci bench early early-bank early-top model model-faults test-model
 
 # ----------------------------------------------------------------------------
 # Function
@@ -34,7 +34,19 @@ model-faults:
 -include flow/Makefile
 
 # ----------------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ----------------------------------------------------------------------------
+
+early-bank: $(BUILD)/pcr_bank/6_dpl.odb
+	signoff run signoff/pcr_bank.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/pcr_bank.early
+
+early-top: $(BUILD)/mouflon_pcr/1_synth.v
+	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mouflon_pcr.early
+
+early: early-bank early-top
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model bench
+ci: test-model bench ci-flow early

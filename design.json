@@ -15,12 +15,18 @@
     "rtl/top/pcr_allocator.v",
     "rtl/top/pcr_spill.v",
     "rtl/top/pcr_free_report.v",
+    "rtl/top/pcr_config_counter.v",
+    "rtl/top/pcr_config_ahb.v",
+    "rtl/top/pcr_config_core.v",
     "rtl/top/pcr_config.v",
     "rtl/top/pcr_write_path.v",
     "rtl/top/pcr_tile_port.v",
     "rtl/top/pcr_xbar.v",
     "rtl/top/pcr_fetch_queue.v",
     "rtl/top/pcr_fetch_sched.v",
+    "rtl/top/pcr_refill_fetch.v",
+    "rtl/top/pcr_refill_half.v",
+    "rtl/top/pcr_refill_stream.v",
     "rtl/top/pcr_refill.v",
     "rtl/mouflon_pcr.v"
   ],
@@ -51,7 +57,29 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mouflon_pcr_tb",
+    "files": [
+      "tb/pcr_tb_pkg.sv",
+      "tb/pcr_axi_memory.sv",
+      "tb/mouflon_pcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset +seed=1",
+      "+test=fabric_reset +seed=4",
+      "+test=full_ring",
+      "+test=stall +seed=5",
+      "+test=pending",
+      "+test=refill"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pcr_model.py",
   "macros": [

@@ -77,7 +77,7 @@ are written as zero.
 Bits     Field       Meaning
 =======  ==========  ===================================================
 29       valid       Entry holds a live patch
-28       pending     The record was incomplete when the entry was created
+28       pending     Set for every record, so a fetch asks whether it is still in progress
 27       spilled     The record lives in spill memory
 26:19    count       Tile references still to be fetched
 18:17    beats       Beat count minus one
@@ -136,10 +136,11 @@ Ring beats are written to banks ``L``, ``L+1`` and so on as they arrive. A spill
 record's AXI4 burst starts only after its create has returned without error,
 because a burst to a live patch's slot would overwrite that patch's data.
 
-A record is in progress from its header beat until its last beat has been sent to
-its bank or, for a spilled record, until its write response has returned. The
-fetch scheduler holds the ring and AXI4 reads of a fetch while its patch is in
-progress. The pending bit of the entry only says that the check is needed.
+A record is in progress from the cycle its header is decided at the head of the
+hull port's skid until its last beat has been sent to its bank or, for a spilled
+record, until its write response has returned. The fetch scheduler holds the ring
+and AXI4 reads of a fetch while its patch is in progress. The pending bit of the
+entry only says that the check is needed.
 
 4.3 Ring pointers
 -----------------
@@ -255,6 +256,50 @@ operations in four cycles.
 
 The plan uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
 the round trip of about 250 um from the south ports to the north banks.
+
+4.7 Write-side details
+----------------------
+
+The write side settles the following points that the rules above leave open.
+
+* A count-0 probe carries zero in every field but the patch and count. The writer
+  waits until the probe's result is back and its report, if any, is queued.
+* A record whose header names a live patch still writes its ring beats. Its
+  segment counter is decremented two cycles after the create result.
+* A spilled record's beats wait in the hull port's skid until its create has
+  returned. One writer holds the AXI4 write channels from its ``AW`` handshake to
+  its last ``W`` beat, ``hull0`` first when both wait, and ``W`` starts after the
+  ``AW`` handshake. At most four spilled records wait for their write response.
+* ``RING_RECORDS``, ``SPILL_RECORDS`` and ``ZERO_DROPS`` count at a create result
+  without error. A live-ID record counts only in ``WRITER_ERRORS``, and every beat
+  whose ``last`` is wrong counts once there. A counter shows its event about one
+  cycle late.
+* Lines of a released free become free for allocation at least two cycles after
+  the free is accepted, and the head passes one segment a cycle.
+* ``hull_free`` shows a free two cycles after it was accepted. The report queue
+  holds 8 entries and takes frees while it has room for 3.
+* The used lines of ``STATUS`` count lines up to the head, so freed lines that
+  the head has not passed yet still count. The ring is empty when every segment
+  counter is zero, no increment is pending, both hull ports are idle and the spill
+  engine is idle.
+* Written configuration values are held on the core side and reset by ``rst_n``.
+  A read returns the working value, so a held geometry write is not visible until
+  it loads. An access in the first three ``hclk`` cycles after the tables are
+  cleared can still end with ERROR. Addresses with bits 11:6 set read as zero.
+
+4.8 Read-side details
+---------------------
+
+Each reader has a fetch queue of 16 entries, reserved when the tile port accepts
+the request, and an order queue of 8 beats that records where each beat comes
+from. A freed fetch that must wait for the other reader is stamped with that
+reader's youngest matching entry and is released when it retires. Each reader
+holds up to 16 such frees, and retirement stops when the store is full, so no
+free is dropped. On a clash at a bank's read or return port, the reader that lost
+there last time goes first. At the table port, creates go before fetches, the
+older of two requests of one kind goes first, and requests of one cycle go in
+port order. A reader that switches from bank beats to spilled beats can lose up
+to two cycles.
 
 6 Clocks, resets and modes
 ==========================

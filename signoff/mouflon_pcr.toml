@@ -6,7 +6,27 @@ include = "signoff/mouflon_pcr.limits.toml"
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
-# Macros
+# Views
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/mouflon_pcr/1_synth.v"
+odb   = "build/mouflon_pcr/6_dpl.odb"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/mouflon_pcr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/mouflon_pcr.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened bank
 # ----------------------------------------------------------------------------
 
 [[macro]]
@@ -20,3 +40,18 @@ model = ["sim/fakeram7_256x34.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "pcr_bank"
+lef  = "build/pcr_bank/pcr_bank.lef"
+lib  = { slow = "build/pcr_bank/pcr_bank.lib", typical = "build/pcr_bank/pcr_bank.lib", fast = "build/pcr_bank/pcr_bank.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"

@@ -1,0 +1,2600 @@
+// ============================================================================
+// mouflon_pcr_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mouflon_pcr_tb;
+
+  import pcr_tb_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [11:0] REG_CTRL          = 12'h000;
+  localparam logic [11:0] REG_STATUS        = 12'h004;
+  localparam logic [11:0] REG_RING_BASE     = 12'h008;
+  localparam logic [11:0] REG_SEG_SHIFT     = 12'h00C;
+  localparam logic [11:0] REG_SPILL_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_SPILL_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_RING_RECORDS  = 12'h020;
+  localparam logic [11:0] REG_SPILL_RECORDS = 12'h024;
+  localparam logic [11:0] REG_ZERO_DROPS    = 12'h028;
+  localparam logic [11:0] REG_WRITER_ERRORS = 12'h02C;
+  localparam logic [11:0] REG_FETCHES       = 12'h030;
+  localparam logic [11:0] REG_FETCH_ERRORS  = 12'h034;
+  localparam logic [11:0] REG_AXI_ERRORS    = 12'h038;
+  localparam logic [11:0] REG_FREES         = 12'h03C;
+
+  localparam int SEQS        = 1 << 16;
+  localparam int PATCHES     = 2048;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int LATENCY     = 7;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real  period_ns = 0.8888;
+  logic clk       = 1'b0;
+  logic hclk      = 1'b0;
+  logic rst_n     = 1'b0;
+  logic hresetn   = 1'b0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #0.938 hclk = ~hclk;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic [1:0]   hull_valid = 2'b00;
+  wire  [1:0]   hull_ready;
+  logic [255:0] hull_data [2];
+  logic [1:0]   hull_last = 2'b00;
+  wire          hull_free_valid;
+  logic         hull_free_ready = 1'b0;
+  wire  [10:0]  hull_free_patch;
+
+  logic [1:0]   req_valid = 2'b00;
+  wire  [1:0]   req_ready;
+  logic [10:0]  req_patch [2];
+  wire  [1:0]   rsp_valid;
+  logic [1:0]   rsp_ready = 2'b00;
+  wire  [255:0] rsp_data [2];
+  wire  [1:0]   rsp_last;
+  wire  [1:0]   rsp_error;
+
+  wire          axi_awvalid;
+  wire          axi_awready;
+  wire          axi_awid;
+  wire  [39:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire          axi_wvalid;
+  wire          axi_wready;
+  wire  [255:0] axi_wdata;
+  wire  [31:0]  axi_wstrb;
+  wire          axi_wlast;
+  wire          axi_bvalid;
+  wire          axi_bready;
+  wire          axi_bid;
+  wire  [1:0]   axi_bresp;
+  wire          axi_arvalid;
+  wire          axi_arready;
+  wire          axi_arid;
+  wire  [39:0]  axi_araddr;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  wire          axi_rvalid;
+  wire          axi_rready;
+  wire          axi_rid;
+  wire  [255:0] axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rlast;
+
+  logic         ahb_hsel   = 1'b0;
+  logic [11:0]  ahb_haddr  = 12'h000;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize  = 3'b010;
+  logic [31:0]  ahb_hwdata = 32'h0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire  [19:0]  scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  initial begin
+    hull_data[0] = '0;
+    hull_data[1] = '0;
+    req_patch[0] = '0;
+    req_patch[1] = '0;
+  end
+
+  mouflon_pcr dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out),
+    .hull0_valid     (hull_valid[0]),
+    .hull0_ready     (hull_ready[0]),
+    .hull0_data      (hull_data[0]),
+    .hull0_last      (hull_last[0]),
+    .hull1_valid     (hull_valid[1]),
+    .hull1_ready     (hull_ready[1]),
+    .hull1_data      (hull_data[1]),
+    .hull1_last      (hull_last[1]),
+    .hull_free_valid (hull_free_valid),
+    .hull_free_ready (hull_free_ready),
+    .hull_free_patch (hull_free_patch),
+    .tile0_req_valid (req_valid[0]),
+    .tile0_req_ready (req_ready[0]),
+    .tile0_req_patch (req_patch[0]),
+    .tile0_rsp_valid (rsp_valid[0]),
+    .tile0_rsp_ready (rsp_ready[0]),
+    .tile0_rsp_data  (rsp_data[0]),
+    .tile0_rsp_last  (rsp_last[0]),
+    .tile0_rsp_error (rsp_error[0]),
+    .tile1_req_valid (req_valid[1]),
+    .tile1_req_ready (req_ready[1]),
+    .tile1_req_patch (req_patch[1]),
+    .tile1_rsp_valid (rsp_valid[1]),
+    .tile1_rsp_ready (rsp_ready[1]),
+    .tile1_rsp_data  (rsp_data[1]),
+    .tile1_rsp_last  (rsp_last[1]),
+    .tile1_rsp_error (rsp_error[1]),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_arid        (axi_arid),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rid         (axi_rid),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  pcr_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  string       test_name = "sustained";
+  int          seed = 1;
+  int unsigned cycle = 0;
+  int unsigned watchdog_limit = 200000;
+  int          errors = 0;
+  bit          flush = 1'b1;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  bit abort = 1'b0;
+
+  // The run ends at the next clock edge once enough has gone wrong
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (errors >= 100) begin
+      abort = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Knobs
+  // ==========================================================================
+  bit          gen_writes      = 1'b0;
+  bit [1:0]    gen_writers     = 2'b11;
+  bit          gen_reads       = 1'b0;
+  int          gen_beats_min   = 1;
+  int          gen_beats_max   = 4;
+  int          gen_count_min   = 1;
+  int          gen_count_max   = 1;
+  int          gen_assign      = ASSIGN_SHARED;
+  int          count0_pct      = 0;
+  int          live_error_pct  = 0;
+  int          last_error_pct  = 0;
+  int          error_fetch_pct = 0;
+  int          wr_idle_pct     = 0;
+  int          req_idle_pct    = 0;
+  int          rsp_ready_pct [2] = '{100, 100};
+  int unsigned rsp_stall_until [2] = '{0, 0};
+  int unsigned rsp_stall_at [2] = '{0, 0};
+  int          rsp_stall_every = 0;
+  int          free_ready_pct  = 100;
+  int          max_live        = 64;
+  int          throttle_lines  = 0;
+  bit          pool_lifo       = 1'b0;
+  bit          track           = 1'b0;
+  bit          free_deadline_on = 1'b0;
+  int          free_deadline_cycles = 64;
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+  // per record, by sequence number
+  logic [10:0] seq_patch   [SEQS];
+  logic [1:0]  seq_beats   [SEQS];
+  logic [7:0]  seq_count   [SEQS];
+  bit          seq_spilled [SEQS];
+  bit          seq_wdone   [SEQS];
+  int unsigned seq_done    [SEQS];
+  int unsigned seq_bdone   [SEQS];
+  int          seq_rdone   [SEQS];
+  int          seq_place   [SEQS];
+  int          seq_segment [SEQS];
+  int          seq_line    [SEQS];
+  int unsigned seq_header  [SEQS];
+  bit          seq_freed   [SEQS];
+  bit          seq_onchip_inflight [SEQS];
+
+  // per patch
+  int          pstate     [PATCHES];
+  logic [19:0] cur_seq    [PATCHES];
+  int          fetch_acc  [PATCHES];
+  int          budget     [PATCHES];
+  int unsigned last_fetch [PATCHES];
+  int          probes     [PATCHES];
+  int          lock_count [PATCHES];
+  bit          reserved   [PATCHES];
+  bit          in_pool    [PATCHES];
+  int          free_reports [PATCHES];
+
+  int          pool [$];
+  int          fl_shared [$];
+  int          fl_reader [2][$];
+  int          alternate_next = 0;
+  int unsigned next_seq = 1;
+
+  record_t     wr_q  [2][$];
+  int          wr_beat [2] = '{0, 0};
+  int          hold_left [2] = '{0, 0};
+  fetch_t      req_q [2][$];
+  fetch_t      exp_q [2][$];
+  int          rsp_beat [2] = '{0, 0};
+  int unsigned rsp_first [2] = '{0, 0};
+  int          unlock_patch [$];
+  int unsigned unlock_cycle [$];
+  int          deadline_patch [$];
+  logic [19:0] deadline_seq [$];
+  int unsigned deadline_cycle [$];
+
+  // AXI tracking
+  burst_t      aw_wq [$];
+  int          w_beat = 0;
+  logic [255:0] w_early [$];
+  logic [31:0] w_early_strb [$];
+  bit          w_early_last [$];
+  logic [19:0] b_q [$];
+  burst_t      ar_q [2][$];
+  int          ar_beat [2] = '{0, 0};
+  rbeat_t      rbeat_q [2][$];
+
+  // expected status counters
+  int unsigned exp_fetches       = 0;
+  int unsigned exp_fetch_errors  = 0;
+  int unsigned exp_zero_drops    = 0;
+  int unsigned exp_writer_errors = 0;
+  int unsigned exp_axi_errors    = 0;
+  int unsigned exp_frees         = 0;
+  int unsigned nonzero_records   = 0;
+  int unsigned live_errors       = 0;
+  int unsigned spill_bursts      = 0;
+  int          strays_due        = 0;
+
+  // bookkeeping for generation and draining
+  int          live_records    = 0;
+  int          queued_records  = 0;
+  int          queued_lines    = 0;
+  int          pending_reports = 0;
+  int          onchip_inflight = 0;
+  int          probes_out      = 0;
+
+  // throughput and latency
+  int unsigned hull_beats [2] = '{0, 0};
+  int unsigned rsp_beats [2]  = '{0, 0};
+  int unsigned r_beats        = 0;
+  int unsigned w_beats        = 0;
+  int unsigned free_count     = 0;
+  int          latency_max    = -1;
+  int          latency_min    = 1000000;
+  int          latency_count  = 0;
+
+  // reset observation
+  int          quiet_mode      = 0;
+  int unsigned release_cycle   = 0;
+  int unsigned first_ready [4] = '{0, 0, 0, 0};
+  int unsigned first_take [4] = '{0, 0, 0, 0};
+  bit          expect_closed   = 1'b0;
+  bit          core_up         = 1'b0;
+
+  // working configuration as the bench expects it
+  int          cfg_seg_shift  = 5;
+  int          cfg_ring_base  = 0;
+  logic [21:0] cfg_spill_base = 22'd0;
+
+  // allocator model
+  int          am_lines     = 2048;
+  int          am_seg_lines = 32;
+  int          am_shift     = 5;
+  int          am_tail      = 0;
+  int          am_head      = 0;
+  int          am_head_lap  = 0;
+  int          am_count [64];
+
+  // ==========================================================================
+  // Allocator model
+  // ==========================================================================
+  function automatic int am_used();
+    int head_line;
+    head_line = am_head_lap * am_lines + am_head * am_seg_lines;
+    return (am_tail - head_line + 2 * am_lines) % (2 * am_lines);
+  endfunction
+
+  task automatic am_reset(input int shift);
+    am_shift     = shift;
+    am_lines     = 64 << shift;
+    am_seg_lines = 1 << shift;
+    am_tail      = 0;
+    am_head      = 0;
+    am_head_lap  = 0;
+    for (int i = 0; i < 64; i++) begin
+      am_count[i] = 0;
+    end
+  endtask
+
+  task automatic am_settle();
+    while (am_count[am_head] == 0 && am_used() >= am_seg_lines) begin
+      am_head++;
+      if (am_head == 64) begin
+        am_head     = 0;
+        am_head_lap = 1 - am_head_lap;
+      end
+    end
+  endtask
+
+  function automatic bit am_fits(input int beats);
+    return beats <= am_lines - am_used();
+  endfunction
+
+  task automatic am_take(input int beats, output int segment, output int line);
+    line    = (cfg_ring_base + am_tail % am_lines) % 2048;
+    segment = (am_tail % am_lines) >> am_shift;
+    am_count[segment]++;
+    am_tail = (am_tail + beats) % (2 * am_lines);
+    am_settle();
+  endtask
+
+  task automatic am_release(input int segment);
+    am_count[segment]--;
+    if (am_count[segment] < 0) begin
+      fail($sformatf("bench allocator model: segment %0d below zero", segment));
+    end
+    am_settle();
+  endtask
+
+  // ==========================================================================
+  // Scoreboard reset
+  // ==========================================================================
+  task automatic clear_scoreboard();
+    for (int s = 0; s < SEQS; s++) begin
+      seq_patch[s]   = '0;
+      seq_beats[s]   = '0;
+      seq_count[s]   = '0;
+      seq_spilled[s] = 1'b0;
+      seq_wdone[s]   = 1'b0;
+      seq_done[s]    = 0;
+      seq_bdone[s]   = 0;
+      seq_rdone[s]   = 0;
+      seq_place[s]   = PLACE_UNKNOWN;
+      seq_segment[s] = 0;
+      seq_line[s]    = 0;
+      seq_header[s]  = 0;
+      seq_freed[s]   = 1'b0;
+      seq_onchip_inflight[s] = 1'b0;
+    end
+    pool.delete();
+    for (int p = 0; p < PATCHES; p++) begin
+      pstate[p]     = PATCH_FREE;
+      cur_seq[p]    = '0;
+      fetch_acc[p]  = 0;
+      budget[p]     = 0;
+      last_fetch[p] = 0;
+      probes[p]     = 0;
+      lock_count[p] = 0;
+      reserved[p]   = 1'b0;
+      free_reports[p] = 0;
+      in_pool[p]    = 1'b1;
+      pool.push_back(p);
+    end
+    command_q.delete();
+    fl_shared.delete();
+    fl_reader[0].delete();
+    fl_reader[1].delete();
+    for (int i = 0; i < 2; i++) begin
+      wr_q[i].delete();
+      req_q[i].delete();
+      exp_q[i].delete();
+      ar_q[i].delete();
+      rbeat_q[i].delete();
+      wr_beat[i]   = 0;
+      hold_left[i] = 0;
+      rsp_beat[i]  = 0;
+      ar_beat[i]   = 0;
+    end
+    unlock_patch.delete();
+    unlock_cycle.delete();
+    deadline_patch.delete();
+    deadline_seq.delete();
+    deadline_cycle.delete();
+    aw_wq.delete();
+    w_early.delete();
+    w_early_strb.delete();
+    w_early_last.delete();
+    b_q.delete();
+    w_beat            = 0;
+    exp_fetches       = 0;
+    exp_fetch_errors  = 0;
+    exp_zero_drops    = 0;
+    exp_writer_errors = 0;
+    exp_axi_errors    = 0;
+    exp_frees         = 0;
+    nonzero_records   = 0;
+    live_errors       = 0;
+    spill_bursts      = 0;
+    strays_due        = 0;
+    live_records      = 0;
+    queued_records    = 0;
+    queued_lines      = 0;
+    pending_reports   = 0;
+    onchip_inflight   = 0;
+    probes_out        = 0;
+    alternate_next    = 0;
+    for (int i = 0; i < 4; i++) first_take[i] = 0;
+    cfg_seg_shift     = 5;
+    cfg_ring_base     = 0;
+    cfg_spill_base    = 22'd0;
+    am_reset(5);
+  endtask
+
+  // ==========================================================================
+  // Records and fetches
+  // ==========================================================================
+  function automatic record_t make_record(input int patch, input int beats, input int count);
+    record_t record;
+    record            = '0;
+    record.patch      = 11'(patch);
+    record.beats      = 2'(beats - 1);
+    record.count      = 8'(count);
+    record.assign_to  = 3'(ASSIGN_NONE);
+    record.last_mode  = 2'(LAST_RIGHT);
+    return record;
+  endfunction
+
+  task automatic pool_remove(input int patch);
+    if (!in_pool[patch]) begin
+      return;
+    end
+    foreach (pool[i]) begin
+      if (pool[i] == patch) begin
+        pool.delete(i);
+        break;
+      end
+    end
+    in_pool[patch] = 1'b0;
+  endtask
+
+  task automatic pool_return(input int patch);
+    if (!in_pool[patch]) begin
+      pool.push_back(patch);
+      in_pool[patch] = 1'b1;
+    end
+  endtask
+
+  function automatic int pool_take();
+    int index;
+    if (pool.size() == 0) begin
+      return -1;
+    end
+    index = 0;
+    if (pool_lifo) begin
+      index = ($urandom_range(0, 1) == 0) ? pool.size() - 1 : $urandom_range(0, pool.size() - 1);
+    end
+    begin
+      int patch;
+      patch = pool[index];
+      pool.delete(index);
+      in_pool[patch] = 1'b0;
+      return patch;
+    end
+  endfunction
+
+  // Give a record its sequence number and put it behind writer w
+  task automatic do_queue_record(input int w, input record_t record);
+    logic [19:0] seq;
+    int          patch;
+    seq = 20'(next_seq);
+    next_seq++;
+    if (next_seq >= SEQS) begin
+      fail("bench: sequence numbers exhausted");
+    end
+    record.seq = seq;
+    patch = int'(record.patch);
+    seq_patch[seq] = record.patch;
+    seq_beats[seq] = record.beats;
+    seq_count[seq] = record.count;
+    if (record.live_error) begin
+      lock_count[patch]++;
+    end else if (record.after_free) begin
+      reserved[patch] = 1'b1;
+    end else begin
+      if (pstate[patch] != PATCH_FREE) begin
+        fail($sformatf("bench: patch %0d queued while not free (state %0d)", patch, pstate[patch]));
+      end
+      pool_remove(patch);
+      pstate[patch] = PATCH_QUEUED;
+    end
+    queued_records++;
+    queued_lines += int'(record.beats) + 1;
+    wr_q[w].push_back(record);
+  endtask
+
+
+  // The expected answer follows from the patch's state at this point
+  task automatic do_fetch(input int r, input int patch, input bit measure = 1'b0);
+    fetch_t request;
+    request         = '0;
+    request.patch   = 11'(patch);
+    request.measure = measure;
+    if (pstate[patch] == PATCH_LIVE && budget[patch] > 0) begin
+      budget[patch]--;
+      request.seq   = cur_seq[patch];
+      request.beats = seq_beats[cur_seq[patch]];
+    end else if (pstate[patch] == PATCH_FREE || pstate[patch] == PATCH_PROBED) begin
+      pool_remove(patch);
+      pstate[patch] = PATCH_PROBED;
+      probes[patch]++;
+      probes_out++;
+      request.error = 1'b1;
+    end else begin
+      fail($sformatf("bench: fetch of patch %0d in state %0d has no defined answer", patch, pstate[patch]));
+      return;
+    end
+    req_q[r].push_back(request);
+  endtask
+
+  // ==========================================================================
+  // Test commands
+  // ==========================================================================
+  // Sequences queue their records and fetches here. The clock-edge process
+  // carries them out ahead of the drivers.
+  command_t command_q [$];
+
+  task automatic queue_record(input int w, input record_t record);
+    command_t command;
+    command        = '0;
+    command.fetch  = 1'b0;
+    command.port   = 1'(w);
+    command.record = record;
+    command_q.push_back(command);
+  endtask
+
+  task automatic write_record(input int w, input int patch, input int beats, input int count);
+    queue_record(w, make_record(patch, beats, count));
+  endtask
+
+  task automatic fetch(input int r, input int patch, input bit measure = 1'b0);
+    command_t command;
+    command              = '0;
+    command.fetch        = 1'b1;
+    command.port         = 1'(r);
+    command.measure      = measure;
+    command.record.patch = 11'(patch);
+    command_q.push_back(command);
+  endtask
+
+  task automatic run_commands();
+    while (command_q.size() != 0) begin
+      command_t command;
+      command = command_q.pop_front();
+      if (command.fetch) begin
+        do_fetch(int'(command.port), int'(command.record.patch), command.measure);
+      end else begin
+        do_queue_record(int'(command.port), command.record);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+  task automatic on_free(input int patch);
+    logic [19:0] seq;
+    free_count++;
+    exp_frees++;
+    free_reports[patch]++;
+    seq = cur_seq[patch];
+    case (pstate[patch])
+      PATCH_ZERO_DONE: begin
+        pending_reports--;
+      end
+      PATCH_LIVE: begin
+        if (fetch_acc[patch] != int'(seq_count[seq])) begin
+          fail($sformatf("hull_free reports patch %0d after %0d of its %0d fetches", patch, fetch_acc[patch],
+                         seq_count[seq]));
+        end else if (cycle - last_fetch[patch] < 3) begin
+          fail($sformatf("hull_free reports patch %0d %0d cycles after its last fetch was accepted", patch,
+                         cycle - last_fetch[patch]));
+        end
+        if (seq_spilled[seq] && seq_rdone[seq] != int'(seq_count[seq])) begin
+          fail($sformatf("hull_free reports spilled patch %0d after %0d of its %0d refill bursts ended", patch,
+                         seq_rdone[seq], seq_count[seq]));
+        end
+        if (seq_onchip_inflight[seq]) begin
+          seq_onchip_inflight[seq] = 1'b0;
+          onchip_inflight--;
+        end
+        if (track && seq_place[seq] == PLACE_RING) begin
+          am_release(seq_segment[seq]);
+        end
+        pending_reports--;
+        live_records--;
+      end
+      PATCH_ZERO: begin
+        fail($sformatf("hull_free reports count-0 patch %0d before its last beat", patch));
+      end
+      default: begin
+        fail($sformatf("hull_free reports patch %0d, which is not awaiting a report (state %0d)", patch,
+                       pstate[patch]));
+        return;
+      end
+    endcase
+    seq_freed[seq] = 1'b1;
+    pstate[patch]  = PATCH_FREE;
+    if (!reserved[patch]) begin
+      pool_return(patch);
+    end
+  endtask
+
+  task automatic assign_fetches(input record_t record);
+    int patch;
+    patch = int'(record.patch);
+    for (int i = 0; i < int'(record.count); i++) begin
+      case (int'(record.assign_to))
+        ASSIGN_SHARED:    fl_shared.push_back(patch);
+        ASSIGN_ALTERNATE: fl_reader[alternate_next].push_back(patch);
+        ASSIGN_SPLIT:     fl_reader[i % 2].push_back(patch);
+        ASSIGN_READER0:   fl_reader[0].push_back(patch);
+        ASSIGN_READER1:   fl_reader[1].push_back(patch);
+        default: ;
+      endcase
+    end
+    if (int'(record.assign_to) == ASSIGN_ALTERNATE) begin
+      alternate_next = 1 - alternate_next;
+    end
+  endtask
+
+  task automatic on_header(input int w, input record_t record);
+    int patch;
+    int beats;
+    int segment;
+    int line;
+    patch = int'(record.patch);
+    beats = int'(record.beats) + 1;
+    seq_header[record.seq] = cycle;
+    if (first_take[w] == 0) first_take[w] = cycle;
+    queued_records--;
+    queued_lines -= beats;
+    if (record.live_error) begin
+      if (pstate[patch] != PATCH_LIVE || budget[patch] == 0) begin
+        fail($sformatf("bench: live-ID record for patch %0d, which is not surely live", patch));
+      end
+      exp_writer_errors++;
+      live_errors++;
+      if (track) begin
+        if (am_fits(beats)) begin
+          am_take(beats, segment, line);
+          am_count[segment]--;
+          am_settle();
+        end else if (onchip_inflight != 0) begin
+          fail("bench: placement of a live-ID record cannot be predicted");
+        end
+      end
+      return;
+    end
+    if (!(pstate[patch] == PATCH_QUEUED || (record.after_free && pstate[patch] == PATCH_FREE))) begin
+      fail($sformatf("bench: header of patch %0d in state %0d", patch, pstate[patch]));
+    end
+    reserved[patch]  = 1'b0;
+    cur_seq[patch]   = record.seq;
+    fetch_acc[patch] = 0;
+    if (record.count == 8'd0) begin
+      pstate[patch] = PATCH_ZERO;
+      exp_zero_drops++;
+      return;
+    end
+    pstate[patch] = PATCH_LIVE;
+    budget[patch] = int'(record.count);
+    nonzero_records++;
+    live_records++;
+    assign_fetches(record);
+    if (track) begin
+      if (am_fits(beats)) begin
+        am_take(beats, segment, line);
+        seq_place[record.seq]   = PLACE_RING;
+        seq_segment[record.seq] = segment;
+        seq_line[record.seq]    = line;
+      end else if (onchip_inflight == 0) begin
+        seq_place[record.seq] = PLACE_SPILL;
+      end else begin
+        fail($sformatf("bench: placement of patch %0d cannot be predicted (%0d frees in flight)", patch,
+                       onchip_inflight));
+      end
+    end
+  endtask
+
+  task automatic on_record_done(input int w, input record_t record);
+    int patch;
+    patch = int'(record.patch);
+    seq_wdone[record.seq] = 1'b1;
+    seq_done[record.seq]  = cycle;
+    if (record.last_mode != 2'(LAST_RIGHT)) begin
+      exp_writer_errors++;
+    end
+    if (record.live_error) begin
+      unlock_patch.push_back(patch);
+      unlock_cycle.push_back(cycle + 16);
+      return;
+    end
+    if (pstate[patch] == PATCH_ZERO) begin
+      pstate[patch] = PATCH_ZERO_DONE;
+      pending_reports++;
+    end
+  endtask
+
+  task automatic monitor_hull(input int w);
+    record_t record;
+    int      beat;
+    if (!(hull_valid[w] && hull_ready[w])) begin
+      return;
+    end
+    hull_beats[w]++;
+    if (wr_q[w].size() == 0) begin
+      fail($sformatf("bench: hull%0d beat accepted with no record", w));
+      return;
+    end
+    record = wr_q[w][0];
+    beat   = wr_beat[w];
+    if (beat == 0) begin
+      on_header(w, record);
+    end
+    if (beat + 1 == int'(record.beats)) begin
+      hold_left[w] = int'(record.hold);
+    end
+    if (beat == int'(record.beats)) begin
+      on_record_done(w, record);
+      void'(wr_q[w].pop_front());
+      wr_beat[w] = 0;
+    end else begin
+      wr_beat[w] = beat + 1;
+    end
+  endtask
+
+  task automatic monitor_request(input int r);
+    fetch_t request;
+    int     patch;
+    if (!(req_valid[r] && req_ready[r])) begin
+      return;
+    end
+    if (req_q[r].size() == 0) begin
+      fail($sformatf("bench: tile%0d request accepted with none queued", r));
+      return;
+    end
+    request = req_q[r].pop_front();
+    request.accepted = cycle;
+    patch = int'(request.patch);
+    exp_fetches++;
+    if (first_take[2 + r] == 0) first_take[2 + r] = cycle;
+    if (request.error) begin
+      exp_fetch_errors++;
+    end else begin
+      if (pstate[patch] != PATCH_LIVE || cur_seq[patch] != request.seq) begin
+        fail($sformatf("bench: tile%0d fetch of patch %0d no longer matches its record", r, patch));
+      end
+      fetch_acc[patch]++;
+      last_fetch[patch] = cycle;
+      if (fetch_acc[patch] == int'(seq_count[request.seq])) begin
+        pending_reports++;
+        if (seq_place[request.seq] != PLACE_SPILL && !seq_spilled[request.seq]) begin
+          seq_onchip_inflight[request.seq] = 1'b1;
+          onchip_inflight++;
+        end
+      end
+    end
+    exp_q[r].push_back(request);
+  endtask
+
+  task automatic monitor_response(input int r);
+    fetch_t       request;
+    logic [255:0] expected;
+    logic [19:0]  seq;
+    bit           expect_error;
+    int           beat;
+    if (!(rsp_valid[r] && rsp_ready[r])) begin
+      return;
+    end
+    rsp_beats[r]++;
+    if (exp_q[r].size() == 0) begin
+      fail($sformatf("tile%0d response beat with no fetch outstanding", r));
+      return;
+    end
+    request = exp_q[r][0];
+    beat    = rsp_beat[r];
+    seq     = request.seq;
+    if (beat == 0) begin
+      rsp_first[r] = cycle;
+      if (request.measure) begin
+        int latency;
+        latency = int'(cycle - request.accepted);
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (latency < latency_min) latency_min = latency;
+        $display("NOTE tile%0d patch %0d line bank %0d table bank %0d latency %0d", r, request.patch,
+                 seq_line[seq] % 4, request.patch % 4, latency);
+        if (latency != LATENCY) begin
+          fail($sformatf("tile%0d patch %0d: ring read latency %0d cycles, expected %0d", r, request.patch,
+                         latency, LATENCY));
+        end
+      end
+    end else if (request.measure && cycle != rsp_first[r] + beat) begin
+      fail($sformatf("tile%0d patch %0d: beat %0d not in the cycle after beat %0d", r, request.patch, beat, beat - 1));
+    end
+    if (request.error) begin
+      if (!rsp_error[r] || !rsp_last[r] || rsp_data[r] != '0) begin
+        fail($sformatf("tile%0d fetch of invalid patch %0d: error %0d last %0d data %h, expected one zero error beat",
+                       r, request.patch, rsp_error[r], rsp_last[r], rsp_data[r][63:0]));
+      end
+      void'(exp_q[r].pop_front());
+      rsp_beat[r] = 0;
+      probes[request.patch]--;
+      probes_out--;
+      if (probes[request.patch] == 0 && pstate[request.patch] == PATCH_PROBED) begin
+        pstate[request.patch] = PATCH_FREE;
+        pool_return(int'(request.patch));
+      end
+      return;
+    end
+    if (beat == 0) begin
+      if (!seq_wdone[seq] || seq_done[seq] >= cycle) begin
+        fail($sformatf("tile%0d patch %0d delivered before its last beat was written", r, request.patch));
+      end
+      if (seq_spilled[seq] && (seq_bdone[seq] == 0 || seq_bdone[seq] >= cycle)) begin
+        fail($sformatf("tile%0d spilled patch %0d delivered before its write response", r, request.patch));
+      end
+    end
+    expected     = beat_data(request.patch, seq, request.beats, seq_count[seq], 2'(beat));
+    expect_error = 1'b0;
+    if (beat > int'(request.beats)) begin
+      fail($sformatf("tile%0d patch %0d: beat %0d beyond its %0d-beat record", r, request.patch, beat,
+                     int'(request.beats) + 1));
+    end else begin
+      if (seq_spilled[seq]) begin
+        if (rbeat_q[r].size() == 0) begin
+          fail($sformatf("tile%0d spilled patch %0d beat %0d delivered with no R beat received", r, request.patch,
+                         beat));
+        end else if (rbeat_q[r][0].seq != seq || int'(rbeat_q[r][0].beat) != beat) begin
+          fail($sformatf("tile%0d patch %0d beat %0d: next R beat received is record %0d beat %0d", r,
+                         request.patch, beat, rbeat_q[r][0].seq, rbeat_q[r][0].beat));
+        end else begin
+          rbeat_t rbeat;
+          rbeat = rbeat_q[r].pop_front();
+          expect_error = rbeat.error;
+        end
+      end
+      if (rsp_error[r] != expect_error) begin
+        fail($sformatf("tile%0d patch %0d beat %0d: rsp_error %0d, expected %0d (header accepted at %0d, fetch at %0d)",
+                       r, request.patch, beat, rsp_error[r], expect_error, seq_header[seq], request.accepted));
+      end
+      if (rsp_last[r] != (beat == int'(request.beats))) begin
+        fail($sformatf("tile%0d patch %0d beat %0d of %0d: rsp_last %0d", r, request.patch, beat,
+                       int'(request.beats) + 1, rsp_last[r]));
+      end
+      if (!expect_error && !rsp_error[r] && rsp_data[r] != expected) begin
+        fail($sformatf("tile%0d patch %0d beat %0d: data mismatch, word0 %h word1 %h, expected %h %h (record %0d)",
+                       r, request.patch, beat, rsp_data[r][31:0], rsp_data[r][63:32], expected[31:0],
+                       expected[63:32], seq));
+      end
+    end
+
+    // The response ends where the design marks it, so one fault does not shift the rest
+    if (rsp_last[r] || beat == 3) begin
+      void'(exp_q[r].pop_front());
+      rsp_beat[r] = 0;
+      if (free_deadline_on && seq_count[seq] == 8'd1 && !seq_freed[seq]) begin
+        deadline_patch.push_back(int'(request.patch));
+        deadline_seq.push_back(seq);
+        deadline_cycle.push_back(cycle + free_deadline_cycles);
+      end
+    end else begin
+      rsp_beat[r] = beat + 1;
+    end
+  endtask
+
+  task automatic check_axi_address(input string channel, input logic [39:0] address, input logic [7:0] len,
+                                   input logic [2:0] size, input logic [1:0] burst, output int patch);
+    patch = int'(address[17:7]);
+    if (address[6:0] != 7'd0 || address[39:18] != cfg_spill_base) begin
+      fail($sformatf("%s address %h is not the slot of a patch in spill region %h", channel, address,
+                     {cfg_spill_base, 18'd0}));
+    end
+    if (size != 3'd5 || burst != 2'd1 || len > 8'd3) begin
+      fail($sformatf("%s size %0d burst %0d len %0d", channel, size, burst, len));
+    end
+  endtask
+
+  task automatic match_write_data();
+    while (aw_wq.size() != 0 && w_early.size() != 0) begin
+      burst_t       burst;
+      logic [255:0] data;
+      logic [31:0]  strb;
+      bit           last;
+      burst = aw_wq[0];
+      data  = w_early.pop_front();
+      strb  = w_early_strb.pop_front();
+      last  = w_early_last.pop_front();
+      if (data != beat_data(seq_patch[burst.seq], burst.seq, seq_beats[burst.seq], seq_count[burst.seq], 2'(w_beat))) begin
+        fail($sformatf("W beat %0d of spilled patch %0d: data word0 %h word1 %h, expected record %0d", w_beat,
+                       seq_patch[burst.seq], data[31:0], data[63:32], burst.seq));
+      end
+      if (strb != 32'hFFFF_FFFF) begin
+        fail($sformatf("WSTRB %h", strb));
+      end
+      if (last != (w_beat == int'(burst.len))) begin
+        fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", last, w_beat, int'(burst.len) + 1));
+      end
+      if (w_beat == int'(burst.len)) begin
+        void'(aw_wq.pop_front());
+        w_beat = 0;
+        b_q.push_back(burst.seq);
+      end else begin
+        w_beat++;
+      end
+    end
+  endtask
+
+  task automatic monitor_axi();
+    int patch;
+    if (axi_awvalid && axi_awready) begin
+      logic [19:0] seq;
+      burst_t      burst;
+      check_axi_address("AW", axi_awaddr, axi_awlen, axi_awsize, axi_awburst, patch);
+      if (axi_awid != 1'b0) begin
+        fail("AWID is not 0");
+      end
+      seq = cur_seq[patch];
+      if (pstate[patch] != PATCH_LIVE || seq_spilled[seq]) begin
+        fail($sformatf("AW for patch %0d, which has no record waiting to spill (state %0d)", patch, pstate[patch]));
+      end else if (track && seq_place[seq] == PLACE_RING) begin
+        fail($sformatf("patch %0d spilled although the ring had room for it", patch));
+      end
+      if (axi_awlen != 8'(seq_beats[seq])) begin
+        fail($sformatf("AWLEN %0d for a %0d-beat record", axi_awlen, int'(seq_beats[seq]) + 1));
+      end
+      seq_spilled[seq] = 1'b1;
+      if (seq_onchip_inflight[seq]) begin
+        seq_onchip_inflight[seq] = 1'b0;
+        onchip_inflight--;
+      end
+      spill_bursts++;
+      burst.seq = seq;
+      burst.len = axi_awlen[1:0];
+      aw_wq.push_back(burst);
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_beats++;
+      w_early.push_back(axi_wdata);
+      w_early_strb.push_back(axi_wstrb);
+      w_early_last.push_back(axi_wlast);
+    end
+    match_write_data();
+    if (axi_bvalid && axi_bready) begin
+      if (b_q.size() == 0) begin
+        fail("bench: B response with no complete write burst");
+      end else begin
+        logic [19:0] seq;
+        seq = b_q.pop_front();
+        seq_bdone[seq] = cycle;
+        if (axi_bresp != 2'b00) begin
+          exp_axi_errors++;
+        end
+      end
+    end
+    if (axi_arvalid && axi_arready) begin
+      logic [19:0] seq;
+      burst_t      burst;
+      check_axi_address("AR", axi_araddr, axi_arlen, axi_arsize, axi_arburst, patch);
+      seq = cur_seq[patch];
+      if (pstate[patch] != PATCH_LIVE || !seq_spilled[seq]) begin
+        fail($sformatf("AR for patch %0d, which is not a live spilled record", patch));
+      end else if (seq_bdone[seq] == 0) begin
+        fail($sformatf("AR for spilled patch %0d before its write response", patch));
+      end
+      if (axi_arlen != 8'(seq_beats[seq])) begin
+        fail($sformatf("ARLEN %0d for a %0d-beat record", axi_arlen, int'(seq_beats[seq]) + 1));
+      end
+      burst.seq = seq;
+      burst.len = axi_arlen[1:0];
+      ar_q[axi_arid].push_back(burst);
+    end
+    if (axi_rvalid && axi_rready) begin
+      rbeat_t rbeat;
+      r_beats++;
+      if (ar_q[axi_rid].size() == 0) begin
+        if (strays_due == 0) begin
+          fail("bench: R beat with no read burst");
+        end else begin
+          strays_due--;
+          exp_axi_errors++;
+        end
+      end else begin
+        rbeat.seq   = ar_q[axi_rid][0].seq;
+        rbeat.beat  = 2'(ar_beat[axi_rid]);
+        rbeat.error = axi_rresp != 2'b00 || axi_rlast != (ar_beat[axi_rid] == int'(ar_q[axi_rid][0].len));
+        rbeat_q[axi_rid].push_back(rbeat);
+        if (rbeat.error) begin
+          exp_axi_errors++;
+        end
+        if (ar_beat[axi_rid] == int'(ar_q[axi_rid][0].len)) begin
+          seq_rdone[rbeat.seq]++;
+          void'(ar_q[axi_rid].pop_front());
+          ar_beat[axi_rid] = 0;
+        end else begin
+          ar_beat[axi_rid]++;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Port rule checks
+  // ==========================================================================
+  bit           hold_rsp [2] = '{1'b0, 1'b0};
+  logic [257:0] held_rsp [2];
+  bit           hold_free = 1'b0;
+  logic [10:0]  held_free;
+  bit           hold_aw = 1'b0;
+  logic [50:0]  held_aw;
+  bit           hold_w = 1'b0;
+  logic [288:0] held_w;
+  bit           hold_ar = 1'b0;
+  logic [50:0]  held_ar;
+
+  task automatic check_holds();
+    for (int r = 0; r < 2; r++) begin
+      if (hold_rsp[r] && (!rsp_valid[r] || held_rsp[r] != {rsp_last[r], rsp_error[r], rsp_data[r]})) begin
+        fail($sformatf("tile%0d response changed or dropped before it was accepted", r));
+      end
+      hold_rsp[r] = rsp_valid[r] && !rsp_ready[r];
+      held_rsp[r] = {rsp_last[r], rsp_error[r], rsp_data[r]};
+    end
+    if (hold_free && (!hull_free_valid || held_free != hull_free_patch)) begin
+      fail("hull_free report changed or dropped before it was accepted");
+    end
+    hold_free = hull_free_valid && !hull_free_ready;
+    held_free = hull_free_patch;
+    if (hold_aw && (!axi_awvalid || held_aw != {axi_awid, axi_awaddr, axi_awlen, axi_awburst})) begin
+      fail("AW changed or dropped before AWREADY");
+    end
+    hold_aw = axi_awvalid && !axi_awready;
+    held_aw = {axi_awid, axi_awaddr, axi_awlen, axi_awburst};
+    if (hold_w && (!axi_wvalid || held_w != {axi_wlast, axi_wstrb, axi_wdata})) begin
+      fail("W changed or dropped before WREADY");
+    end
+    hold_w = axi_wvalid && !axi_wready;
+    held_w = {axi_wlast, axi_wstrb, axi_wdata};
+    if (hold_ar && (!axi_arvalid || held_ar != {axi_arid, axi_araddr, axi_arlen, axi_arburst})) begin
+      fail($sformatf("AR changed or dropped before ARREADY: id %0d addr %h len %0d, now valid %0d id %0d addr %h len %0d",
+                     held_ar[50], held_ar[49:10], held_ar[9:2], axi_arvalid, axi_arid, axi_araddr, axi_arlen));
+    end
+    hold_ar = axi_arvalid && !axi_arready;
+    held_ar = {axi_arid, axi_araddr, axi_arlen, axi_arburst};
+    if (core_up && !axi_bready) begin
+      fail("BREADY low outside reset");
+    end
+  endtask
+
+  task automatic clear_holds();
+    hold_rsp[0] = 1'b0;
+    hold_rsp[1] = 1'b0;
+    hold_free   = 1'b0;
+    hold_aw     = 1'b0;
+    hold_w      = 1'b0;
+    hold_ar     = 1'b0;
+  endtask
+
+  // In reset and while the tables clear, no port may move anything
+  task automatic check_quiet();
+    wire_check: begin
+      logic [3:0] ready;
+      ready = {req_ready, hull_ready};
+      if ((quiet_mode == 1 || first_ready[0] == 0 && first_ready[1] == 0 && first_ready[2] == 0 &&
+           first_ready[3] == 0) && (rsp_valid != 2'b00 || hull_free_valid || axi_awvalid || axi_wvalid ||
+           axi_arvalid)) begin
+        fail($sformatf("output valid during reset or table clear: rsp %b free %b aw %b w %b ar %b", rsp_valid,
+                       hull_free_valid, axi_awvalid, axi_wvalid, axi_arvalid));
+      end
+      if (quiet_mode == 1 && ready != 4'd0) begin
+        fail($sformatf("ready %b while rst_n is asserted", ready));
+      end
+      if (quiet_mode == 2) begin
+        for (int i = 0; i < 4; i++) begin
+          if (ready[i] && first_ready[i] == 0) begin
+            first_ready[i] = cycle;
+            if (cycle - release_cycle < CLEAR_CYCLES) begin
+              fail($sformatf("port %0d ready %0d cycles after rst_n release, before the table clear ends", i,
+                             cycle - release_cycle));
+            end
+          end
+        end
+        if (first_ready[0] != 0 && first_ready[1] != 0 && first_ready[2] != 0 && first_ready[3] != 0) begin
+          quiet_mode = 0;
+          core_up    = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_deadlines();
+    while (unlock_cycle.size() != 0 && unlock_cycle[0] <= cycle) begin
+      lock_count[unlock_patch.pop_front()]--;
+      void'(unlock_cycle.pop_front());
+    end
+    while (deadline_cycle.size() != 0) begin
+      int          patch;
+      logic [19:0] seq;
+      patch = deadline_patch[0];
+      seq   = deadline_seq[0];
+      if (seq_freed[seq]) begin
+        void'(deadline_patch.pop_front());
+        void'(deadline_seq.pop_front());
+        void'(deadline_cycle.pop_front());
+      end else if (deadline_cycle[0] < cycle) begin
+        fail($sformatf("patch %0d not reported on hull_free %0d cycles after its only fetch was delivered", patch,
+                       free_deadline_cycles));
+        void'(deadline_patch.pop_front());
+        void'(deadline_seq.pop_front());
+        void'(deadline_cycle.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Generators
+  // ==========================================================================
+  function automatic int random_count();
+    if (count0_pct != 0 && $urandom_range(0, 99) < count0_pct) begin
+      return 0;
+    end
+    return $urandom_range(gen_count_min, gen_count_max);
+  endfunction
+
+  task automatic generate_writes();
+    for (int w = 0; w < 2; w++) begin
+      record_t record;
+      int      patch;
+      int      beats;
+      if (!gen_writes || !gen_writers[w] || wr_q[w].size() >= 2) continue;
+      if (live_records + queued_records >= max_live) continue;
+      if (throttle_lines != 0 && am_used() + queued_lines + 4 > throttle_lines) continue;
+      beats = $urandom_range(gen_beats_min, gen_beats_max);
+      if (live_error_pct != 0 && $urandom_range(0, 99) < live_error_pct && fl_shared.size() != 0) begin
+        patch = fl_shared[$urandom_range(0, fl_shared.size() - 1)];
+        if (pstate[patch] == PATCH_LIVE && budget[patch] > 0 && lock_count[patch] == 0) begin
+          record = make_record(patch, beats, $urandom_range(1, 3));
+          record.live_error = 1'b1;
+          do_queue_record(w, record);
+          continue;
+        end
+      end
+      patch = pool_take();
+      if (patch < 0) continue;
+      record = make_record(patch, beats, random_count());
+      record.assign_to = 3'(gen_assign);
+      if (last_error_pct != 0 && $urandom_range(0, 99) < last_error_pct) begin
+        record.last_mode = (beats > 1 && $urandom_range(0, 1) == 0) ? 2'(LAST_EARLY) : 2'(LAST_MISSING);
+      end
+      do_queue_record(w, record);
+    end
+  endtask
+
+  task automatic generate_reads();
+    int first;
+    first = int'(cycle % 2);
+    for (int k = 0; k < 2; k++) begin
+      int r;
+      int patch;
+      r = (first + k) % 2;
+      if (!gen_reads || req_q[r].size() >= 2) continue;
+      if (error_fetch_pct != 0 && $urandom_range(0, 99) < error_fetch_pct && pool.size() != 0) begin
+        patch = pool[$urandom_range(0, pool.size() - 1)];
+        do_fetch(r, patch);
+        continue;
+      end
+      patch = -1;
+      if (fl_reader[r].size() != 0) begin
+        if (lock_count[fl_reader[r][0]] == 0 || budget[fl_reader[r][0]] > 1) begin
+          patch = fl_reader[r].pop_front();
+        end
+      end else if (fl_shared.size() != 0) begin
+        int index;
+        index = $urandom_range(0, (fl_shared.size() < 8 ? fl_shared.size() : 8) - 1);
+        if (lock_count[fl_shared[index]] == 0 || budget[fl_shared[index]] > 1) begin
+          patch = fl_shared[index];
+          fl_shared.delete(index);
+        end
+      end
+      if (patch >= 0) begin
+        do_fetch(r, patch);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+  task automatic drive_hull(input int w);
+    record_t record;
+    int      beat;
+    bit      last;
+    if (hull_valid[w] && !hull_ready[w]) begin
+      return;
+    end
+    hull_valid[w] <= 1'b0;
+    if (wr_q[w].size() == 0) begin
+      return;
+    end
+    record = wr_q[w][0];
+    beat   = wr_beat[w];
+    if (beat == 0 && record.after_free && pstate[record.patch] != PATCH_FREE) begin
+      return;
+    end
+    if (beat != 0 && beat == int'(record.beats) && hold_left[w] > 0) begin
+      hold_left[w]--;
+      return;
+    end
+    if (wr_idle_pct != 0 && $urandom_range(0, 99) < wr_idle_pct) begin
+      return;
+    end
+    case (int'(record.last_mode))
+      LAST_EARLY:   last = beat == 0 || beat == int'(record.beats);
+      LAST_MISSING: last = 1'b0;
+      default:      last = beat == int'(record.beats);
+    endcase
+    hull_valid[w] <= 1'b1;
+    hull_last[w]  <= last;
+    hull_data[w]  <= beat_data(record.patch, record.seq, record.beats, record.count, 2'(beat));
+  endtask
+
+  task automatic drive_request(input int r);
+    if (req_valid[r] && !req_ready[r]) begin
+      return;
+    end
+    req_valid[r] <= 1'b0;
+    if (req_q[r].size() == 0) begin
+      return;
+    end
+    if (req_idle_pct != 0 && $urandom_range(0, 99) < req_idle_pct) begin
+      return;
+    end
+    req_valid[r] <= 1'b1;
+    req_patch[r] <= req_q[r][0].patch;
+  endtask
+
+  task automatic drive_ready();
+    for (int r = 0; r < 2; r++) begin
+      bit ready;
+      ready = rsp_ready_pct[r] >= 100 || $urandom_range(0, 99) < rsp_ready_pct[r];
+      if (cycle < rsp_stall_until[r]) begin
+        ready = 1'b0;
+      end
+      if (rsp_stall_every != 0 && cycle % rsp_stall_every == 0) begin
+        ready = 1'b0;
+      end
+      rsp_ready[r] <= ready;
+    end
+    hull_free_ready <= free_ready_pct >= 100 || $urandom_range(0, 99) < free_ready_pct;
+  endtask
+
+  // ==========================================================================
+  // Clock-edge process
+  // ==========================================================================
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (abort) begin
+      finish_run();
+    end
+    if (cycle > watchdog_limit) begin
+      $display("ERROR cycle %0d: watchdog, the run did not finish", cycle);
+      errors++;
+      finish_run();
+    end
+    if (quiet_mode != 0 && cycle > 3) begin
+      check_quiet();
+    end
+    if (expect_closed && (hull_ready != 2'b00 || req_ready != 2'b00)) begin
+      fail($sformatf("hull ready %b tile ready %b while ENABLE is 0", hull_ready, req_ready));
+    end
+    if (flush) begin
+      hull_valid <= 2'b00;
+      req_valid  <= 2'b00;
+      rsp_ready  <= 2'b00;
+      hull_free_ready <= 1'b0;
+      clear_holds();
+    end else begin
+      if (hull_free_valid && hull_free_ready) begin
+        on_free(int'(hull_free_patch));
+      end
+      monitor_hull(0);
+      monitor_hull(1);
+      monitor_request(0);
+      monitor_request(1);
+      monitor_axi();
+      monitor_response(0);
+      monitor_response(1);
+      check_holds();
+      check_deadlines();
+      run_commands();
+      generate_writes();
+      generate_reads();
+      drive_hull(0);
+      drive_hull(1);
+      drive_request(0);
+      drive_request(1);
+      drive_ready();
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  // Called between hclk edges, so the address phase is driven at once
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    @(negedge hclk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    @(negedge hclk);
+  endtask
+
+  task automatic do_ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit          error;
+    @(negedge hclk);
+    ahb_access(1'b1, address, data, rdata, error);
+    if (error != expect_error) begin
+      fail($sformatf("AHB write of %h to %h ended with %s", data, address, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic do_ahb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    @(negedge hclk);
+    ahb_access(1'b0, address, 32'h0, data, error);
+    if (error != expect_error) begin
+      fail($sformatf("AHB read of %h ended with %s", address, error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    case (address)
+      REG_CTRL:          return "CTRL";
+      REG_STATUS:        return "STATUS";
+      REG_RING_BASE:     return "RING_BASE";
+      REG_SEG_SHIFT:     return "SEG_SHIFT";
+      REG_SPILL_BASE_LO: return "SPILL_BASE_LO";
+      REG_SPILL_BASE_HI: return "SPILL_BASE_HI";
+      REG_RING_RECORDS:  return "RING_RECORDS";
+      REG_SPILL_RECORDS: return "SPILL_RECORDS";
+      REG_ZERO_DROPS:    return "ZERO_DROPS";
+      REG_WRITER_ERRORS: return "WRITER_ERRORS";
+      REG_FETCHES:       return "FETCHES";
+      REG_FETCH_ERRORS:  return "FETCH_ERRORS";
+      REG_AXI_ERRORS:    return "AXI_ERRORS";
+      REG_FREES:         return "FREES";
+      default:           return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  task automatic do_ahb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    do_ahb_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s reads %0d (%h), expected %0d (%h)", register_name(address), data, data, expected,
+                     expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit idle();
+    return command_q.size() == 0 && wr_q[0].size() == 0 && wr_q[1].size() == 0 && hull_valid == 2'b00 &&
+           req_q[0].size() == 0 && req_q[1].size() == 0 && req_valid == 2'b00 &&
+           exp_q[0].size() == 0 && exp_q[1].size() == 0 && pending_reports == 0 &&
+           aw_wq.size() == 0 && w_early.size() == 0 && b_q.size() == 0 &&
+           ar_q[0].size() == 0 && ar_q[1].size() == 0 && !hull_free_valid;
+  endfunction
+
+  task automatic do_wait_idle(input int settle = 16, input int timeout = 20000);
+    int calm;
+    int waited;
+    calm   = 0;
+    waited = 0;
+    while (calm < settle) begin
+      @(negedge clk);
+      waited++;
+      calm = idle() ? calm + 1 : 0;
+      if (waited > timeout) begin
+        fail($sformatf("drain timed out: queues wr %0d/%0d req %0d/%0d rsp %0d/%0d, %0d reports due, axi aw %0d b %0d ar %0d/%0d",
+                       wr_q[0].size(), wr_q[1].size(), req_q[0].size(), req_q[1].size(), exp_q[0].size(),
+                       exp_q[1].size(), pending_reports, aw_wq.size(), b_q.size(), ar_q[0].size(), ar_q[1].size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Stop generating, fetch every remaining reference, and wait for all frees
+  task automatic do_drain();
+    gen_writes = 1'b0;
+    wait_cycles(2);
+    while (wr_q[0].size() != 0 || wr_q[1].size() != 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    for (int r = 0; r < 2; r++) begin
+      rsp_ready_pct[r]   = 100;
+      rsp_stall_until[r] = 0;
+    end
+    rsp_stall_every = 0;
+    error_fetch_pct = 0;
+    free_ready_pct  = 100;
+    // every reference not yet listed for a reader goes to the shared list
+    begin
+      int listed [PATCHES];
+      for (int p = 0; p < PATCHES; p++) listed[p] = 0;
+      for (int r = 0; r < 2; r++) begin
+        foreach (fl_reader[r][i]) listed[fl_reader[r][i]]++;
+      end
+      foreach (fl_shared[i]) listed[fl_shared[i]]++;
+      for (int p = 0; p < PATCHES; p++) begin
+        if (pstate[p] == PATCH_LIVE) begin
+          for (int i = listed[p]; i < budget[p]; i++) fl_shared.push_back(p);
+        end
+      end
+    end
+    gen_reads = 1'b1;
+    do_wait_idle(80, 12000);
+    if (fl_shared.size() != 0 || fl_reader[0].size() != 0 || fl_reader[1].size() != 0) begin
+      fail("bench: references left after the drain");
+    end
+  endtask
+
+  task automatic do_check_counters();
+    logic [31:0] data;
+    int unsigned ring_records;
+    int unsigned spill_records;
+    logic [11:0] address [8];
+    logic [31:0] expected [8];
+    logic [31:0] value [8];
+    address  = '{REG_FETCHES, REG_FETCH_ERRORS, REG_ZERO_DROPS, REG_WRITER_ERRORS, REG_AXI_ERRORS, REG_FREES,
+                 REG_RING_RECORDS, REG_SPILL_RECORDS};
+    expected = '{exp_fetches, exp_fetch_errors, exp_zero_drops, exp_writer_errors, exp_axi_errors, exp_frees, 0, 0};
+    for (int i = 0; i < 8; i++) begin
+      do_ahb_read(address[i], value[i]);
+      if (i < 6 && value[i] != expected[i]) begin
+        fail($sformatf("%s reads %0d, expected %0d", register_name(address[i]), value[i], expected[i]));
+      end
+    end
+    ring_records  = value[6];
+    spill_records = value[7];
+    // A live-ID record is dropped after the allocator has placed it, so it may count either way
+    if (spill_records < spill_bursts || spill_records > spill_bursts + live_errors) begin
+      fail($sformatf("SPILL_RECORDS reads %0d, expected %0d (plus up to %0d live-ID records)", spill_records,
+                     spill_bursts, live_errors));
+    end
+    if (ring_records + spill_records < nonzero_records ||
+        ring_records + spill_records > nonzero_records + live_errors) begin
+      fail($sformatf("RING_RECORDS %0d + SPILL_RECORDS %0d, expected %0d records (plus up to %0d live-ID records)",
+                     ring_records, spill_records, nonzero_records, live_errors));
+    end
+    $display("NOTE counters: fetches %0d errors %0d zero %0d writer %0d axi %0d frees %0d ring %0d spill %0d",
+             exp_fetches, exp_fetch_errors, exp_zero_drops, exp_writer_errors, exp_axi_errors, exp_frees,
+             ring_records, spill_records);
+  endtask
+
+  // The ring is empty when every segment counter is zero and no record is in
+  // progress, which leaves the lines from the head's segment to the tail in use.
+  // A negative expected count checks only an idle ring with no live record.
+  task automatic do_check_status(input int expected);
+    logic [31:0] data;
+    int          used;
+    bit          empty;
+    bit          expect_empty;
+    do_ahb_read(REG_STATUS, data);
+    used  = int'(data[11:0]);
+    empty = data[16];
+    expect_empty = 1'b1;
+    for (int i = 0; i < 64; i++) begin
+      if (am_count[i] != 0) expect_empty = 1'b0;
+    end
+    if (expected >= 0) begin
+      if (used != expected || empty != expect_empty) begin
+        fail($sformatf("STATUS used %0d empty %0d, expected used %0d empty %0d", used, empty, expected, expect_empty));
+      end
+    end else begin
+      if (used >= (1 << cfg_seg_shift) || !empty) begin
+        fail($sformatf("STATUS used %0d empty %0d with every record freed (segment %0d lines)", used, empty,
+                       1 << cfg_seg_shift));
+      end
+    end
+  endtask
+
+  task automatic check_all_reported();
+    for (int p = 0; p < PATCHES; p++) begin
+      if (pstate[p] == PATCH_ZERO_DONE || (pstate[p] == PATCH_LIVE && fetch_acc[p] == int'(seq_count[cur_seq[p]]))) begin
+        fail($sformatf("patch %0d freed but never reported on hull_free", p));
+      end
+    end
+  endtask
+
+  // Geometry and spill base are loaded while ENABLE is 0 and the ring is empty
+  task automatic do_configure(input int shift, input int ring_base, input logic [31:0] spill_low,
+                           input logic [7:0] spill_high);
+    logic [11:0] address [4];
+    logic [31:0] written [4];
+    do_ahb_write(REG_CTRL, 32'h0);
+    wait_cycles(4);
+    expect_closed = 1'b1;
+    address = '{REG_SEG_SHIFT, REG_RING_BASE, REG_SPILL_BASE_LO, REG_SPILL_BASE_HI};
+    written = '{shift, ring_base, spill_low, {24'h0, spill_high}};
+    for (int i = 0; i < 4; i++) begin
+      do_ahb_write(address[i], written[i]);
+    end
+    cfg_seg_shift  = shift < 1 ? 1 : (shift > 5 ? 5 : shift);
+    cfg_ring_base  = ring_base;
+    cfg_spill_base = {spill_high, spill_low[31:18]};
+    am_reset(cfg_seg_shift);
+    written = '{cfg_seg_shift, ring_base, {spill_low[31:18], 18'h0}, {24'h0, spill_high}};
+    for (int i = 0; i < 4; i++) begin
+      do_ahb_expect(address[i], written[i]);
+    end
+    expect_closed = 1'b0;
+    do_ahb_write(REG_CTRL, 32'h1);
+    wait_cycles(4);
+  endtask
+
+  task automatic do_start();
+    clear_scoreboard();
+    flush      = 1'b1;
+    quiet_mode = 1;
+    rst_n      = 1'b0;
+    hresetn    = 1'b0;
+    wait_cycles(10);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    release_cycle = cycle;
+    rst_n      = 1'b1;
+    quiet_mode = 2;
+    for (int i = 0; i < 4; i++) first_ready[i] = 0;
+    flush = 1'b0;
+    while (quiet_mode != 0) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 2000) begin
+        fail("ports never became ready after reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Fill the free lines of an idle ring exactly, from patch first upwards
+  task automatic fill_ring(input int first, output int records);
+    int free_lines;
+    free_lines = am_lines - am_used();
+    records = 0;
+    while (free_lines > 0) begin
+      int beats;
+      beats = free_lines >= 4 ? 4 : free_lines;
+      write_record(records % 2, first + records, beats, 1);
+      free_lines -= beats;
+      records++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Step server
+  // ==========================================================================
+  // Timed helpers run in this one process, so the test sequences stay small.
+  localparam int STEP_WAIT_IDLE = 1;
+  localparam int STEP_DRAIN     = 2;
+  localparam int STEP_START     = 3;
+  localparam int STEP_CONFIGURE = 4;
+  localparam int STEP_COUNTERS  = 5;
+  localparam int STEP_STATUS    = 6;
+  localparam int STEP_WRITE     = 7;
+  localparam int STEP_READ      = 8;
+  localparam int STEP_EXPECT    = 9;
+  localparam int STEP_ACCESS    = 10;
+
+  int          step_kind = 0;
+  int          step_arg [4] = '{0, 0, 0, 0};
+  bit          step_pending = 1'b0;
+  logic [31:0] step_data = 32'h0;
+  bit          step_error = 1'b0;
+
+  task automatic step(input int kind, input int a0 = 0, input int a1 = 0, input int a2 = 0, input int a3 = 0);
+    step_kind    = kind;
+    step_arg[0]  = a0;
+    step_arg[1]  = a1;
+    step_arg[2]  = a2;
+    step_arg[3]  = a3;
+    step_pending = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  initial begin : step_server
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_WAIT_IDLE: do_wait_idle(step_arg[0], step_arg[1]);
+        STEP_DRAIN:     do_drain();
+        STEP_START:     do_start();
+        STEP_CONFIGURE: do_configure(step_arg[0], step_arg[1], step_arg[2], 8'(step_arg[3]));
+        STEP_COUNTERS:  do_check_counters();
+        STEP_STATUS:    do_check_status(step_arg[0]);
+        STEP_WRITE:     do_ahb_write(12'(step_arg[0]), step_arg[1], step_arg[2] != 0);
+        STEP_READ:      do_ahb_read(12'(step_arg[0]), step_data, step_arg[1] != 0);
+        STEP_EXPECT:    do_ahb_expect(12'(step_arg[0]), step_arg[1]);
+        STEP_ACCESS:    ahb_access(step_arg[0] != 0, 12'(step_arg[1]), step_arg[2], step_data, step_error);
+        default:        fail("bench: unknown step");
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic wait_idle(input int settle = 16, input int timeout = 20000);
+    step(STEP_WAIT_IDLE, settle, timeout);
+  endtask
+
+  task automatic drain();
+    step(STEP_DRAIN);
+  endtask
+
+  task automatic start();
+    step(STEP_START);
+  endtask
+
+  task automatic configure(input int shift, input int ring_base, input logic [31:0] spill_low,
+                           input logic [7:0] spill_high);
+    step(STEP_CONFIGURE, shift, ring_base, spill_low, spill_high);
+  endtask
+
+  task automatic check_counters();
+    step(STEP_COUNTERS);
+  endtask
+
+  task automatic check_status(input int expected);
+    step(STEP_STATUS, expected);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    step(STEP_WRITE, address, data, expect_error);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    step(STEP_READ, address, expect_error);
+    data = step_data;
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected);
+    step(STEP_EXPECT, address, expected);
+  endtask
+
+  // Starts the address phase at once, for the first access after a reset
+  task automatic ahb_first_access(input logic [11:0] address, output logic [31:0] data, output bit error);
+    step(STEP_ACCESS, 0, address, 0);
+    data  = step_data;
+    error = step_error;
+  endtask
+
+  task automatic print_figure(input string name, input real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endtask
+
+  task automatic set_memory_delays(input int ready_pct, input int b_max, input int r_max, input int beat_pct,
+                                   input bit interleave);
+    u_memory.aw_ready_pct  = ready_pct;
+    u_memory.w_ready_pct   = ready_pct;
+    u_memory.ar_ready_pct  = ready_pct;
+    u_memory.b_latency_max = b_max;
+    u_memory.r_latency_max = r_max;
+    u_memory.r_beat_pct    = beat_pct;
+    u_memory.interleave    = interleave;
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+  task automatic test_sustained();
+    int unsigned beats_before;
+    int unsigned beats_after;
+    int unsigned window_start;
+    int unsigned window_cycles;
+    int unsigned spills_before;
+    watchdog_limit = 16000;
+    start();
+    track          = 1'b1;
+    throttle_lines = 2048 - 256;
+    max_live       = 2048;
+    gen_beats_min  = 1;
+    gen_beats_max  = 4;
+    gen_count_min  = 1;
+    gen_count_max  = 1;
+    gen_assign     = ASSIGN_ALTERNATE;
+    gen_writes     = 1'b1;
+    gen_reads      = 1'b1;
+    wait_cycles(500);
+    window_cycles = 12000;
+    window_start  = cycle;
+    beats_before  = hull_beats[0] + hull_beats[1] + rsp_beats[0] + rsp_beats[1];
+    spills_before = spill_bursts;
+    wait_cycles(window_cycles);
+    beats_after = hull_beats[0] + hull_beats[1] + rsp_beats[0] + rsp_beats[1];
+    print_figure("sustained_beats_per_cycle", real'(beats_after - beats_before) / real'(cycle - window_start));
+    $display("NOTE sustained window %0d cycles, %0d beats, %0d spills", cycle - window_start, beats_after - beats_before,
+             spill_bursts - spills_before);
+    drain();
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // Latency of every bank pair, and back-to-back fetches on one table SRAM
+  // ==========================================================================
+  task automatic test_latency();
+    int reports_before [4];
+    watchdog_limit = 12000;
+    start();
+    track = 1'b1;
+
+    // first lines in banks 0..3 against table banks 0..3
+    for (int i = 0; i < 16; i++) begin
+      write_record(0, 4 * i + i / 4, 1, 2);
+    end
+    for (int i = 0; i < 4; i++) begin
+      write_record(0, 100 + i, 4, 1);
+    end
+    wait_idle();
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 16; i++) begin
+        fetch(r, 4 * i + i / 4, 1'b1);
+        wait_idle(4);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      fetch(i % 2, 100 + i, 1'b1);
+      wait_idle(4);
+    end
+    print_figure("ring_read_latency_cycles", real'(latency_max));
+    print_figure("ring_read_latency_spread_cycles", real'(latency_max - latency_min));
+    if (latency_count != 36) begin
+      fail($sformatf("bench: %0d latency samples, expected 36", latency_count));
+    end
+
+    // fetches 0, 8, 0 back to back on one table SRAM
+    for (int i = 0; i < 4; i++) reports_before[i] = free_reports[8 * i];
+    write_record(0, 0, 1, 2);
+    write_record(0, 8, 2, 2);
+    write_record(1, 16, 3, 2);
+    write_record(1, 24, 4, 2);
+    wait_idle();
+    fetch(0, 0);
+    fetch(0, 8);
+    fetch(0, 0);
+    wait_idle();
+    if (free_reports[0] != reports_before[0] + 1 || free_reports[8] != reports_before[1]) begin
+      fail($sformatf("after fetches 0, 8, 0: patch 0 reported %0d times, patch 8 %0d times",
+                     free_reports[0] - reports_before[0], free_reports[8] - reports_before[1]));
+    end
+    fetch(1, 8);
+    fetch(1, 16);
+    fetch(1, 24);
+    fetch(0, 16);
+    fetch(0, 24);
+    wait_idle();
+    fetch(0, 0);
+    fetch(0, 8);
+    fetch(1, 16);
+    fetch(1, 24);
+    wait_idle();
+
+    // 0, 8, 16, 24 from both readers in the same cycles
+    write_record(0, 0, 2, 2);
+    write_record(0, 8, 1, 2);
+    write_record(1, 16, 4, 2);
+    write_record(1, 24, 1, 2);
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      fetch(0, 8 * i);
+      fetch(1, 8 * i);
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      if (free_reports[8 * i] != reports_before[i] + 2) begin
+        fail($sformatf("patch %0d reported %0d times over two lives", 8 * i, free_reports[8 * i] - reports_before[i]));
+      end
+      fetch(0, 8 * i);
+    end
+    wait_idle(80);
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // Random traffic with spills, delays and protocol errors
+  // ==========================================================================
+  task automatic random_traffic_knobs();
+    gen_beats_min   = 1;
+    gen_beats_max   = 4;
+    gen_count_min   = 1;
+    gen_count_max   = 3;
+    gen_assign      = ASSIGN_SHARED;
+    count0_pct      = 5;
+    wr_idle_pct     = $urandom_range(5, 30);
+    req_idle_pct    = $urandom_range(0, 20);
+    rsp_ready_pct[0] = $urandom_range(60, 95);
+    rsp_ready_pct[1] = $urandom_range(60, 95);
+    free_ready_pct  = $urandom_range(50, 90);
+    max_live        = $urandom_range(80, 160);
+    pool_lifo       = 1'b1;
+    set_memory_delays($urandom_range(50, 90), 20, 30, 80, 1'b1);
+  endtask
+
+  task automatic test_random();
+    watchdog_limit = 40000;
+    start();
+    if (seed % 2 == 1) begin
+      configure(1, 2000, 32'hABCC_0000, 8'h5A);
+    end else begin
+      configure(2, 1, 32'h1234_0000, 8'hC3);
+    end
+    random_traffic_knobs();
+    live_error_pct  = 2;
+    last_error_pct  = 2;
+    error_fetch_pct = 3;
+    u_memory.r_error_pct = 2;
+    u_memory.b_error_pct = 5;
+    gen_writes = 1'b1;
+    gen_reads  = 1'b1;
+    for (int phase = 0; phase < 10; phase++) begin
+      wait_cycles(1000);
+      // a long stall of one reader now and then
+      rsp_stall_until[phase % 2] = cycle + $urandom_range(50, 300);
+    end
+    live_error_pct = 0;
+    drain();
+    check_all_reported();
+    check_counters();
+    check_status(-1);
+  endtask
+
+  // ==========================================================================
+  // Core reset alone, in mid-traffic
+  // ==========================================================================
+  task automatic test_core_reset();
+    int old_live [$];
+    logic [31:0] data;
+    bit          error;
+    watchdog_limit = 20000;
+    start();
+    configure(1, 100, 32'h00FC_0000, 8'h01);
+    random_traffic_knobs();
+    error_fetch_pct = 2;
+    gen_writes = 1'b1;
+    gen_reads  = 1'b1;
+    wait_cycles(1500);
+
+    // patches live now must be invalid after the reset
+    for (int p = 0; p < PATCHES && old_live.size() < 2; p++) begin
+      if (pstate[p] == PATCH_LIVE) old_live.push_back(p);
+    end
+    if (old_live.size() < 2) begin
+      fail("bench: fewer than two live patches before the reset");
+      old_live.push_back(1);
+      old_live.push_back(2);
+    end
+    // an AHB access in flight when rst_n is asserted may end either way, but must end
+    fork
+      begin
+        @(negedge hclk);
+        ahb_first_access(REG_STATUS, data, error);
+      end
+      begin
+        wait_cycles(3);
+        flush = 1'b1;
+        gen_writes = 1'b0;
+        gen_reads  = 1'b0;
+        @(posedge clk);
+        #0.05;
+        rst_n   = 1'b0;
+        core_up = 1'b0;
+      end
+    join
+    @(negedge clk);
+    clear_scoreboard();
+    random_traffic_knobs();
+    set_memory_delays(100, 2, 4, 100, 1'b0);
+    wait_cycles(2);
+    quiet_mode = 1;
+    wait_cycles(3);
+    ahb_read(REG_CTRL, data, 1'b1);
+    wait_cycles(10);
+
+    // transfers waiting at the ports
+    for (int i = 0; i < 4; i++) first_ready[i] = 0;
+    flush = 1'b0;
+    free_ready_pct   = 100;
+    rsp_ready_pct[0] = 100;
+    rsp_ready_pct[1] = 100;
+    wr_idle_pct  = 0;
+    req_idle_pct = 0;
+    write_record(0, old_live[0], 2, 1);
+    fetch(0, old_live[1]);
+    fetch(1, 2047);
+    @(negedge clk);
+    release_cycle = cycle;
+    rst_n      = 1'b1;
+    quiet_mode = 2;
+    wait_cycles(20);
+    ahb_write(REG_SEG_SHIFT, 32'd2, 1'b1);
+    while (quiet_mode != 0) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 2000) begin
+        fail("ports never became ready after rst_n");
+        finish_run();
+      end
+    end
+    wait_cycles(2);
+    if (first_take[0] != first_ready[0] || first_take[2] != first_ready[2] || first_take[3] != first_ready[3]) begin
+      fail($sformatf("transfers waiting at the ports taken at cycles %0d %0d %0d, ready rose at %0d %0d %0d",
+                     first_take[0], first_take[2], first_take[3], first_ready[0], first_ready[2], first_ready[3]));
+    end
+    wait_idle();
+    fetch(1, old_live[0]);
+    wait_idle();
+
+    // working configuration is back at its reset values
+    ahb_expect(REG_CTRL, 32'h1);
+    ahb_expect(REG_SEG_SHIFT, 32'd5);
+    ahb_expect(REG_RING_BASE, 32'd0);
+    ahb_expect(REG_SPILL_BASE_LO, 32'd0);
+    check_counters();
+
+    // segment sizes out of range, and unmapped addresses
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_write(REG_SEG_SHIFT, 32'd0);
+    ahb_expect(REG_SEG_SHIFT, 32'd1);
+    ahb_write(REG_SEG_SHIFT, 32'd7);
+    ahb_expect(REG_SEG_SHIFT, 32'd5);
+    ahb_write(12'h018, 32'hFFFF_FFFF);
+    ahb_expect(12'h018, 32'd0);
+    ahb_expect(12'hFFC, 32'd0);
+    ahb_write(REG_CTRL, 32'h1);
+
+    configure(4, 7, 32'h0F00_0000, 8'h02);
+    gen_writes = 1'b1;
+    gen_reads  = 1'b1;
+    wait_cycles(1500);
+    drain();
+    check_all_reported();
+    check_counters();
+    check_status(-1);
+  endtask
+
+  // ==========================================================================
+  // Fabric reset alone, during spill and refill traffic
+  // ==========================================================================
+  task automatic test_fabric_reset();
+    int unsigned moved_before;
+    int unsigned moved_after;
+    logic [31:0] data;
+    bit          error;
+    watchdog_limit = 20000;
+    start();
+    configure(1, 33, 32'h7654_0000, 8'h9E);
+    random_traffic_knobs();
+    gen_writes = 1'b1;
+    gen_reads  = 1'b1;
+    wait_cycles(1200);
+    moved_before = hull_beats[0] + hull_beats[1] + rsp_beats[0] + rsp_beats[1];
+    @(negedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    repeat (12) @(negedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    moved_after = hull_beats[0] + hull_beats[1] + rsp_beats[0] + rsp_beats[1];
+    if (moved_after == moved_before) begin
+      fail("no beat moved on the hull or tile ports while hresetn was asserted");
+    end
+    // first access right after the release, in the same hclk cycle
+    ahb_first_access(REG_SPILL_BASE_LO, data, error);
+    if (error || data != 32'h7654_0000) begin
+      fail($sformatf("first AHB read after hresetn: %s, SPILL_BASE_LO %h", error ? "ERROR" : "OKAY", data));
+    end
+    ahb_expect(REG_SEG_SHIFT, 32'd1);
+    ahb_expect(REG_RING_BASE, 32'd33);
+    ahb_expect(REG_SPILL_BASE_HI, 32'h9E);
+    ahb_expect(REG_CTRL, 32'h1);
+    wait_cycles(1500);
+    drain();
+    check_all_reported();
+    check_counters();
+    check_status(-1);
+  endtask
+
+  // ==========================================================================
+  // Exactly full ring, head advance, and frees of spilled records
+  // ==========================================================================
+  task automatic test_full_ring();
+    int filled;
+    watchdog_limit = 20000;
+    start();
+    track = 1'b1;
+
+    // 512 four-beat records fill all 2,048 lines
+    for (int i = 0; i < 512; i++) begin
+      write_record(i % 2, i, 4, 1);
+    end
+    wait_idle(80);
+    check_status(2048);
+    write_record(0, 512, 4, 1);
+    wait_idle(80);
+    if (!seq_spilled[cur_seq[512]]) begin
+      fail("record 513 was not spilled into an exactly full ring");
+    end
+
+    // free segment 0, then the next record must take line 0
+    for (int i = 0; i < 512; i++) begin
+      if (seq_segment[cur_seq[i]] == 0) fetch(i % 2, i);
+    end
+    wait_idle(80);
+    check_status(2016);
+    write_record(1, 513, 4, 1);
+    wait_idle(80);
+    if (seq_spilled[cur_seq[513]] || seq_line[cur_seq[513]] != 0) begin
+      fail("record 514 did not take line 0 after segment 0 had been freed");
+    end
+    check_status(2020);
+    for (int i = 0; i < 512; i++) begin
+      if (seq_segment[cur_seq[i]] == 1) fetch(i % 2, i);
+    end
+    fetch(0, 513);
+    fetch(1, 512);
+    wait_idle(80);
+    for (int i = 0; i < 512; i++) begin
+      if (pstate[i] == PATCH_LIVE) fetch(i % 2, i);
+      if (i % 16 == 0) wait_cycles(20);
+    end
+    wait_idle(80);
+    check_status(am_used());
+
+    // spilled frees must leave segment 0 alone while B is live in it
+    configure(1, 2040, 32'h0004_0000, 8'h11);
+    write_record(0, 30, 1, 1);
+    write_record(0, 31, 1, 1);
+    wait_idle();
+    fill_ring(40, filled);
+    wait_idle(80);
+    if (seq_segment[cur_seq[30]] != 0 || seq_segment[cur_seq[31]] != 0) begin
+      fail("bench: records A and B are not in segment 0");
+    end
+    check_status(128);
+    write_record(0, 20, 1, 1);
+    wait_idle(80);
+    fetch(0, 20);
+    wait_idle(80);
+    fetch(1, 30);
+    wait_idle(80);
+    check_status(128);
+    write_record(0, 21, 1, 1);
+    write_record(1, 22, 1, 1);
+    wait_idle(80);
+    if (!seq_spilled[cur_seq[21]] || !seq_spilled[cur_seq[22]]) begin
+      fail("records written while segment 0 still holds B were not spilled");
+    end
+    fetch(0, 31);
+    wait_idle(80);
+    check_status(am_used());
+    if (am_used() != 126) begin
+      fail($sformatf("bench: %0d lines in use after B, expected 126", am_used()));
+    end
+    write_record(0, 23, 2, 1);
+    wait_idle(80);
+    check_status(128);
+    fetch(1, 21);
+    fetch(0, 22);
+    fetch(1, 23);
+    for (int i = 0; i < filled; i++) begin
+      fetch(i % 2, 40 + i);
+    end
+    wait_idle(80);
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // Stalled readers: frees that wait and frees that must not
+  // ==========================================================================
+  task automatic test_stall();
+    int          spilled_ahead = 0;
+    int          reports_before;
+    watchdog_limit = 30000;
+    start();
+    configure(2, 500, 32'h5550_0000, 8'h3C);
+    set_memory_delays(90, 4, 8, 90, 1'b1);
+    pool_lifo = 1'b1;
+
+    // tile0 holds first references for 2,000 cycles, tile1 takes the last ones
+    gen_assign     = ASSIGN_SPLIT;
+    gen_count_min  = 2;
+    gen_count_max  = 2;
+    max_live       = 140;
+    free_ready_pct = 80;
+    gen_writes     = 1'b1;
+    gen_reads      = 1'b1;
+    rsp_stall_until[0] = cycle + 2000;
+    wait_cycles(2600);
+    drain();
+
+    // tile1 stalled with its own fetches
+    gen_count_min  = 1;
+    gen_count_max  = 1;
+    gen_assign     = ASSIGN_READER1;
+    free_ready_pct = 100;
+    max_live       = 60;
+    gen_writes     = 1'b1;
+    wait_cycles(40);
+    rsp_stall_until[1] = cycle + 2000;
+    gen_assign = ASSIGN_READER0;
+    wait_cycles(30);
+    free_deadline_on = 1'b1;
+    wait_cycles(1900);
+    free_deadline_on = 1'b0;
+    drain();
+
+    // reuse after the report, on-chip
+    gen_writes = 1'b0;
+    gen_reads  = 1'b0;
+    write_record(0, 700, 1, 2);
+    for (int i = 0; i < 16; i++) begin
+      write_record(1, 710 + i, 4, 1);
+    end
+    wait_idle();
+    rsp_stall_until[0] = cycle + 600;
+    for (int i = 0; i < 16; i++) begin
+      fetch(0, 710 + i);
+    end
+    fetch(0, 700);
+    reports_before = free_reports[700];
+    wait_cycles(30);
+    fetch(1, 700);
+    begin
+      record_t record;
+      record = make_record(700, 3, 1);
+      record.after_free = 1'b1;
+      queue_record(0, record);
+    end
+    while (cycle < rsp_stall_until[0]) begin
+      wait_cycles(1);
+    end
+    if (free_reports[700] != reports_before) begin
+      fail("patch 700 reported on hull_free while tile0 still held an unissued fetch of it");
+    end
+    wait_idle();
+    fetch(1, 700);
+    wait_idle();
+
+    // reuse after the report, spilled
+    for (int i = 0; i < 64; i++) begin
+      write_record(i % 2, 800 + i, 4, 1);
+    end
+    wait_idle();
+    write_record(0, 900, 1, 2);
+    for (int i = 0; i < 20; i++) begin
+      write_record(1, 910 + i, 4, 1);
+    end
+    wait_idle();
+    for (int i = 0; i < 20; i++) begin
+      if (!seq_spilled[cur_seq[910 + i]]) spilled_ahead++;
+    end
+    if (!seq_spilled[cur_seq[900]] || spilled_ahead != 0) begin
+      fail($sformatf("patch 900 and its 20 predecessors did not all spill into a full ring (%0d on-chip)",
+                     spilled_ahead));
+    end
+    rsp_stall_until[0] = cycle + 800;
+    for (int i = 0; i < 20; i++) begin
+      fetch(0, 910 + i);
+    end
+    fetch(0, 900);
+    reports_before = free_reports[900];
+    wait_cycles(30);
+    fetch(1, 900);
+    begin
+      record_t record;
+      record = make_record(900, 4, 1);
+      record.after_free = 1'b1;
+      queue_record(1, record);
+    end
+    while (cycle < rsp_stall_until[0]) begin
+      wait_cycles(1);
+    end
+    if (free_reports[900] != reports_before) begin
+      fail("spilled patch 900 reported on hull_free while tile0 still held an unread fetch of it");
+    end
+    wait_idle();
+    fetch(0, 900);
+    for (int i = 0; i < 64; i++) begin
+      fetch(i % 2, 800 + i);
+    end
+    wait_idle(80);
+    check_all_reported();
+    check_counters();
+    check_status(-1);
+  endtask
+
+  // ==========================================================================
+  // Count-0 records, pending records, and directed protocol errors
+  // ==========================================================================
+  task automatic test_pending();
+    int unsigned lines_before;
+    int          filled;
+    int          reports_before;
+    watchdog_limit = 20000;
+    start();
+    configure(1, 64, 32'h2468_0000, 8'h07);
+    track = 1'b1;
+
+    // count-0 record, held before its last beat
+    reports_before = free_reports[100];
+    begin
+      record_t record;
+      record = make_record(100, 3, 0);
+      record.hold = 12'd40;
+      queue_record(0, record);
+    end
+    wait_idle();
+    if (free_reports[100] != reports_before + 1) begin
+      fail($sformatf("count-0 patch 100 reported %0d times", free_reports[100] - reports_before));
+    end
+
+    // three laps of a 128-line ring with no spill
+    gen_beats_min  = 1;
+    gen_beats_max  = 4;
+    gen_count_min  = 1;
+    gen_count_max  = 2;
+    count0_pct     = 10;
+    gen_assign     = ASSIGN_SHARED;
+    throttle_lines = 48;
+    max_live       = 64;
+    gen_writes     = 1'b1;
+    gen_reads      = 1'b1;
+    lines_before   = hull_beats[0] + hull_beats[1];
+    while (hull_beats[0] + hull_beats[1] - lines_before < 400) begin
+      wait_cycles(10);
+    end
+    gen_writes = 1'b0;
+    wait_idle(80);
+    gen_reads  = 1'b0;
+    count0_pct = 0;
+    if (spill_bursts != 0) begin
+      fail($sformatf("%0d spills while the ring never held more than 48 lines", spill_bursts));
+    end
+    check_status(am_used());
+
+    // fetch while the writer holds the last beat
+    begin
+      record_t record;
+      record = make_record(200, 3, 1);
+      record.hold = 12'd100;
+      queue_record(1, record);
+    end
+    while (pstate[200] != PATCH_LIVE) wait_cycles(1);
+    wait_cycles(2);
+    fetch(0, 200);
+    wait_idle();
+
+    // fetch while the write response is held for 1,000 cycles
+    fill_ring(300, filled);
+    wait_idle(80);
+    check_status(128);
+    u_memory.b_delay_once = 1000;
+    write_record(0, 400, 2, 1);
+    while (pstate[400] != PATCH_LIVE) wait_cycles(1);
+    wait_cycles(1);
+    fetch(1, 400);
+    for (int i = 2; i < 10; i++) begin
+      fetch(0, 300 + i);
+    end
+    wait_cycles(200);
+    if (exp_q[0].size() != 0) begin
+      fail("tile0 held back behind tile1's fetch of a record whose write response is pending");
+    end
+    if (exp_q[1].size() == 0) begin
+      fail("tile1's fetch of patch 400 finished before its write response could return");
+    end
+    wait_idle();
+    if (seq_bdone[cur_seq[400]] < seq_done[cur_seq[400]] + 1000) begin
+      fail("bench: the write response of patch 400 was not held");
+    end
+
+    // protocol errors
+    begin
+      record_t record;
+      record = make_record(301, 2, 1);
+      record.live_error = 1'b1;
+      queue_record(0, record);
+      write_record(1, 401, 3, 2);
+      wait_idle();
+      record = make_record(401, 1, 1);
+      record.live_error = 1'b1;
+      queue_record(1, record);
+      record = make_record(402, 3, 1);
+      record.last_mode = 2'(LAST_EARLY);
+      queue_record(0, record);
+      record = make_record(403, 1, 1);
+      record.last_mode = 2'(LAST_MISSING);
+      queue_record(0, record);
+      record = make_record(404, 2, 1);
+      record.last_mode = 2'(LAST_MISSING);
+      queue_record(1, record);
+      wait_idle();
+    end
+    fetch(0, 301);
+    fetch(1, 402);
+    fetch(0, 403);
+    fetch(1, 404);
+    fetch(0, 2000);
+    fetch(1, 400);
+    wait_idle();
+    u_memory.r_error_once = 1'b1;
+    fetch(0, 401);
+    wait_idle();
+    u_memory.b_error_once = 1'b1;
+    write_record(0, 405, 2, 1);
+    write_record(1, 406, 3, 1);
+    wait_idle();
+    fetch(1, 405);
+    fetch(1, 401);
+    wait_idle();
+    u_memory.rlast_flip_once = 1'b1;
+    fetch(0, 406);
+    wait_idle();
+    strays_due = 1;
+    u_memory.stray_id   = 1'b1;
+    u_memory.stray_once = 1'b1;
+    wait_idle();
+    if (strays_due != 0) begin
+      fail("bench: the stray R beat was not sent");
+    end
+
+    // geometry written while enabled
+    ahb_write(REG_SEG_SHIFT, 32'd3);
+    ahb_expect(REG_SEG_SHIFT, 32'd1);
+    for (int i = 0; i < filled; i++) begin
+      if (pstate[300 + i] == PATCH_LIVE) fetch(i % 2, 300 + i);
+    end
+    wait_idle(80);
+    check_all_reported();
+    ahb_expect(REG_SEG_SHIFT, 32'd1);
+    ahb_write(REG_CTRL, 32'h0);
+    wait_cycles(8);
+    ahb_expect(REG_SEG_SHIFT, 32'd3);
+    check_status(0);
+    ahb_write(REG_CTRL, 32'h1);
+    cfg_seg_shift = 3;
+    am_reset(3);
+    for (int i = 0; i < 6; i++) begin
+      write_record(i % 2, 500 + i, 4, 1);
+    end
+    wait_idle(80);
+    check_status(24);
+    for (int i = 0; i < 6; i++) begin
+      fetch(i % 2, 500 + i);
+    end
+    wait_idle(80);
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // One reader of spilled records
+  // ==========================================================================
+  task automatic test_refill();
+    int unsigned r_before;
+    int unsigned rsp_before;
+    int unsigned hull_before;
+    int unsigned window_start;
+    watchdog_limit = 15000;
+    start();
+    configure(1, 0, 32'hFFFC_0000, 8'hFF);
+    track = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      write_record(i % 2, i, 4, 1);
+    end
+    wait_idle(80);
+    check_status(128);
+
+    // one writer spilling into a zero-wait memory
+    set_memory_delays(100, 0, 0, 100, 1'b0);
+    gen_beats_min = 1;
+    gen_beats_max = 4;
+    gen_count_min = 1;
+    gen_count_max = 1;
+    gen_assign    = ASSIGN_READER0;
+    max_live      = 800;
+    gen_writers   = 2'b01;
+    gen_writes    = 1'b1;
+    wait_cycles(40);
+    window_start = cycle;
+    hull_before  = hull_beats[0];
+    wait_cycles(600);
+    print_figure("spill_beats_per_cycle", real'(hull_beats[0] - hull_before) / real'(cycle - window_start));
+    gen_writers = 2'b11;
+    wait_cycles(1400);
+    gen_writes = 1'b0;
+    wait_idle();
+    if (spill_bursts == 0) begin
+      fail("no record spilled in the refill run");
+    end
+
+    // tile0 reads the spilled backlog back, with a one-cycle stall now and then
+    gen_reads       = 1'b1;
+    rsp_stall_every = 500;
+    wait_cycles(60);
+    window_start = cycle;
+    r_before     = r_beats;
+    rsp_before   = rsp_beats[0];
+    wait_cycles(600);
+    print_figure("refill_beats_per_cycle", real'(rsp_beats[0] - rsp_before) / real'(cycle - window_start));
+    print_figure("refill_r_beats_per_cycle", real'(r_beats - r_before) / real'(cycle - window_start));
+    if (fl_reader[0].size() == 0) begin
+      fail("bench: the spilled backlog ran out inside the refill window");
+    end
+    rsp_stall_every = 0;
+    drain();
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    clear_scoreboard();
+    $display("NOTE test %s seed %0d clk %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "sustained":    test_sustained();
+      "latency":      test_latency();
+      "random":       test_random();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "full_ring":    test_full_ring();
+      "stall":        test_stall();
+      "pending":      test_pending();
+      "refill":       test_refill();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
