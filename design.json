@@ -85,7 +85,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x34",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "pcr_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -418,6 +418,7 @@ Signal                        Dir     Bits   Meaning
 ``cr_line``, ``cr_segment``,
 ``cr_spilled``, ``cr_pending``
 ``cr_grant[w]``               from X  1      Create sent to the table at this edge
+``cr_behind[w]``              to X    1      A further create of writer ``w`` waits behind ``cr_valid``; no fetch is sent meanwhile
 ``cres_valid[w]``             from X  1      Create result, in grant order
 ``cres_error[w]``             from X  1      Entry was live
 ``busy_patch[r]``             from S  11     Patch that reader ``r``'s scheduler asks about

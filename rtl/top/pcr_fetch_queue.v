@@ -1,0 +1,533 @@
+// ============================================================================
+// pcr_fetch_queue.v : fetch queue, beat order and frees of one reader
+// ============================================================================
+
+module pcr_fetch_queue (
+  input               clk,
+  input               rst_n,
+  input       [10:0]  cfg_ring_base,
+  input       [10:0]  ring_last,
+
+  // Table result of this reader
+  input               res_valid,
+  input               res_error,
+  input               res_freed,
+  input               res_spilled,
+  input               res_pending,
+  input       [1:0]   res_beats,
+  input       [10:0]  res_line,
+  input       [5:0]   res_segment,
+  input       [10:0]  res_patch,
+  input       [10:0]  ask_patch,
+
+  // Slot reservation for the tile request skid
+  input               req_accept,
+  input               req_ready,
+  output              slot_ok,
+
+  // In-progress query
+  output      [10:0]  busy_patch,
+  input               busy,
+
+  // Ring read issue
+  input       [3:0]   credit_ok,
+  output      [3:0]   rd_want,
+  output      [8:0]   rd_row,
+  input               rd_grant,
+
+  // Spilled fetches to the refill unit
+  output reg          fq_valid,
+  output reg  [10:0]  fq_patch,
+  output reg  [1:0]   fq_beats,
+  input               fq_ready,
+  input               rdone,
+
+  // Take of the next beat
+  input               rsp_room,
+  output      [3:0]   take_want,
+  input               take_grant,
+  input               sp_valid,
+  input               sp_last,
+  output              sp_take,
+  output              took,
+  output              land_valid,
+  output              land_last,
+  output              land_error,
+
+  // Slots seen by the other reader's free release
+  output reg  [15:0]  slot_valid,
+  output reg  [15:0]  slot_error,
+  output      [175:0] slot_patches,
+  output              retire,
+  output      [3:0]   retire_slot,
+  input       [15:0]  other_valid,
+  input       [15:0]  other_error,
+  input       [175:0] other_patches,
+  input               other_retire,
+  input       [3:0]   other_retire_slot,
+
+  // Released frees
+  output reg          fr_valid,
+  output reg  [10:0]  fr_patch,
+  output reg          fr_onchip,
+  output reg  [5:0]   fr_segment,
+  input               fr_ready,
+
+  // Status events
+  output reg          ev_fetch,
+  output reg          ev_fetch_error
+);
+
+  // Slot and free-store depths are both 16, so a waiting free always has a
+  // place while every slot of the other reader holds a patch that it waits on.
+  localparam [4:0] SLOTS = 5'd16;
+  localparam [4:0] FREES = 5'd16;
+
+  integer i;
+  genvar  j;
+
+  // ==========================================================================
+  // Fetch queue slots
+  // ==========================================================================
+
+  // Slots run from retire_ptr (oldest unfinished) through issue_ptr (head)
+  // to write_ptr. Pointers carry a lap bit.
+  reg  [15:0]  slot_done;
+  reg  [15:0]  slot_spilled;
+  reg  [15:0]  slot_freed;
+  reg  [15:0]  slot_pending;
+  reg  [10:0]  slot_patch   [0:15];
+  reg  [10:0]  slot_line    [0:15];
+  reg  [1:0]   slot_beats   [0:15];
+  reg  [5:0]   slot_segment [0:15];
+
+  reg  [4:0]   write_ptr;
+  reg  [4:0]   issue_ptr;
+  reg  [4:0]   retire_ptr;
+
+  generate
+    for (j = 0; j < 16; j = j + 1) begin : g_patches
+      assign slot_patches[j*11 +: 11] = slot_patch[j];
+    end
+  endgenerate
+
+  // ==========================================================================
+  // Head and candidate
+  // ==========================================================================
+
+  // The head register is a working copy of the slot at issue_ptr. With no
+  // head, the arriving result is the candidate and issues its first beat in
+  // the cycle it arrives.
+  reg          head_valid;
+  reg          head_error;
+  reg          head_spilled;
+  reg          head_pending;
+  reg  [1:0]   head_left;
+  reg  [10:0]  head_line;
+  reg  [3:0]   head_bank;
+  reg  [10:0]  head_patch;
+
+  reg          order_valid;
+  reg          order_room;
+
+  // The port answers for a pending head, else for the fetch whose result
+  // arrives next. Once a record is seen complete it stays complete.
+  reg          ask_busy;
+
+  wire         ask_head     = head_valid & head_pending;
+  wire         res_wait     = res_pending & ask_busy;
+
+  assign busy_patch = ask_head ? head_patch : ask_patch;
+
+  always @(posedge clk) begin
+    ask_busy <= ask_head | busy;
+  end
+
+  wire         fast         = ~head_valid & res_valid;
+  wire         cand_valid   = head_valid | res_valid;
+  wire         cand_error   = head_valid ? head_error : res_error;
+  wire         cand_spilled = head_valid ? head_spilled : res_spilled;
+  wire         cand_pending = head_valid ? head_pending : res_wait;
+  wire [1:0]   cand_left    = head_valid ? head_left : res_beats;
+  wire [10:0]  cand_line    = head_valid ? head_line : res_line;
+  wire [3:0]   cand_bank    = head_valid ? head_bank : (4'b0001 << res_line[1:0]);
+  wire [10:0]  cand_patch   = head_valid ? head_patch : res_patch;
+  wire         cand_last    = cand_left == 2'd0;
+
+  wire [10:0]  line_next    = (cand_line == ring_last) ? cfg_ring_base : cand_line + 11'd1;
+
+  // Issue
+  wire         onchip_ready = cand_valid & ~cand_error & ~cand_spilled & ~cand_pending & order_room;
+  wire         error_go     = cand_valid & cand_error & order_room;
+  wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (~fq_valid | fq_ready);
+  wire         beat_go      = rd_grant;
+  wire         cand_done    = error_go | (beat_go & cand_last);
+  wire         cand_leave   = cand_done | spill_go;
+
+  assign rd_want    = {4{onchip_ready}} & cand_bank & credit_ok;
+  assign rd_row     = cand_line[10:2];
+
+  // Pointers
+  wire [3:0]   write_slot  = write_ptr[3:0];
+  wire [3:0]   issue_slot  = issue_ptr[3:0];
+  wire [3:0]   retire_slot_now = retire_ptr[3:0];
+  wire [4:0]   issue_ptr_next = issue_ptr + {4'd0, cand_leave};
+  wire [4:0]   write_ptr_next = write_ptr + {4'd0, res_valid};
+  wire [4:0]   issue_ptr_inc  = issue_ptr + 5'd1;
+  wire [3:0]   follow_slot    = issue_ptr_inc[3:0];
+  wire         follow_stored  = issue_ptr_inc != write_ptr;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr  <= 5'd0;
+      issue_ptr  <= 5'd0;
+      head_valid <= 1'b0;
+    end else begin
+      write_ptr  <= write_ptr_next;
+      issue_ptr  <= issue_ptr_next;
+      head_valid <= issue_ptr_next != write_ptr_next;
+    end
+  end
+
+  // Head update
+  always @(posedge clk) begin
+    if (head_valid & ~cand_leave) begin
+      if (beat_go) begin
+        head_line <= line_next;
+        head_left <= head_left - 2'd1;
+        head_bank <= 4'b0001 << line_next[1:0];
+      end
+      head_pending <= head_pending & busy;
+    end else if (head_valid & follow_stored) begin
+      head_error   <= slot_error[follow_slot];
+      head_spilled <= slot_spilled[follow_slot];
+      head_pending <= slot_pending[follow_slot];
+      head_left    <= slot_beats[follow_slot];
+      head_line    <= slot_line[follow_slot];
+      head_bank    <= 4'b0001 << slot_line[follow_slot][1:0];
+      head_patch   <= slot_patch[follow_slot];
+    end else begin
+      head_error   <= res_error;
+      head_spilled <= res_spilled;
+      head_pending <= res_wait;
+      head_patch   <= res_patch;
+      if (fast & beat_go) begin
+        head_left <= res_beats - 2'd1;
+        head_line <= line_next;
+        head_bank <= 4'b0001 << line_next[1:0];
+      end else begin
+        head_left <= res_beats;
+        head_line <= res_line;
+        head_bank <= 4'b0001 << res_line[1:0];
+      end
+    end
+  end
+
+  // Slot contents
+  always @(posedge clk) begin
+    if (res_valid) begin
+      slot_patch[write_slot]   <= res_patch;
+      slot_line[write_slot]    <= res_line;
+      slot_beats[write_slot]   <= res_beats;
+      slot_segment[write_slot] <= res_segment;
+    end
+  end
+
+  // ==========================================================================
+  // Retire and spill completion
+  // ==========================================================================
+
+  // Spilled fetches finish in the order they were passed on, which is also
+  // retire order, so a count of finished bursts marks the slot at retire_ptr.
+  reg  [4:0]   spill_done_count;
+  reg  [4:0]   free_count;
+  reg          stage_valid;
+
+  wire         retire_spill   = slot_spilled[retire_slot_now] & (spill_done_count != 5'd0);
+  wire         retire_ready   = slot_valid[retire_slot_now] & (slot_done[retire_slot_now] | retire_spill);
+  wire         free_room      = ({1'b0, free_count} + {5'd0, stage_valid}) < {1'b0, FREES};
+
+  assign retire      = retire_ready & (~slot_freed[retire_slot_now] | free_room);
+  assign retire_slot = retire_slot_now;
+
+  wire [15:0]  write_hot  = {15'd0, res_valid} << write_slot;
+  wire [15:0]  retire_hot = {15'd0, retire} << retire_slot_now;
+  wire [15:0]  done_hot   = {15'd0, head_valid & cand_done} << issue_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid       <= 16'h0000;
+      retire_ptr       <= 5'd0;
+      spill_done_count <= 5'd0;
+    end else begin
+      slot_valid       <= write_hot | (slot_valid & ~retire_hot);
+      retire_ptr       <= retire_ptr + {4'd0, retire};
+      spill_done_count <= spill_done_count + {4'd0, rdone} - {4'd0, retire & slot_spilled[retire_slot_now]};
+    end
+  end
+
+  // Flags of an error result are cleared, so only the error bit counts
+  always @(posedge clk) begin
+    slot_error   <= (write_hot & {16{res_error}}) | (slot_error & ~write_hot);
+    slot_spilled <= (write_hot & {16{res_spilled & ~res_error}}) | (slot_spilled & ~write_hot);
+    slot_freed   <= (write_hot & {16{res_freed & ~res_error}}) | (slot_freed & ~write_hot);
+    slot_pending <= (write_hot & {16{res_wait & ~res_error}}) | (slot_pending & ~write_hot);
+    slot_done    <= (write_hot & {16{fast & cand_done}}) | (slot_done & ~write_hot) | done_hot;
+  end
+
+  // Reservation: a slot is held from request acceptance to retirement
+  reg  [4:0]   avail;
+
+  assign slot_ok = ({1'b0, avail} + {5'd0, retire}) > {5'd0, req_ready};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      avail <= SLOTS;
+    end else begin
+      avail <= avail - {4'd0, req_accept} + {4'd0, retire};
+    end
+  end
+
+  // ==========================================================================
+  // Spilled fetch register
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fq_valid <= 1'b0;
+    end else begin
+      fq_valid <= spill_go | (fq_valid & ~fq_ready);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (spill_go) begin
+      fq_patch <= cand_patch;
+      fq_beats <= cand_left;
+    end
+  end
+
+  // ==========================================================================
+  // Beat order
+  // ==========================================================================
+
+  // One entry per bank beat or error beat, one per spilled burst. Entry 0 is
+  // the head. Bits: last, error, spill, bank one-hot.
+  reg  [55:0]  order_flat;
+  reg  [3:0]   order_count;
+
+  wire         order_push  = beat_go | error_go | spill_go;
+  wire [6:0]   push_entry  = {~beat_go | cand_last, error_go, spill_go, {4{beat_go}} & cand_bank};
+
+  reg          land1_valid;
+  reg          land1_error;
+  reg          land1_last;
+  reg          land2_valid;
+  reg          land2_error;
+  reg          land2_last;
+
+  wire [6:0]   order_head  = order_flat[6:0];
+  wire         take_open   = order_valid & rsp_room;
+  wire         error_take  = take_open & order_head[5];
+
+  assign take_want = {4{take_open}} & order_head[3:0];
+
+  // A spilled beat lands at its own edge, two edges ahead of a bank beat
+  // taken in the same cycle, so it waits until no bank beat is on its way.
+  assign sp_take = take_open & order_head[4] & sp_valid & ~land1_valid & ~land2_valid;
+  assign took    = take_grant | error_take | sp_take;
+
+  wire         order_pop   = take_grant | error_take | (sp_take & sp_last);
+  wire [3:0]   order_kept  = order_count - {3'd0, order_pop};
+  wire [3:0]   order_count_next = order_kept + {3'd0, order_push};
+
+  wire [55:0]  order_moved = order_pop ? {7'd0, order_flat[55:7]} : order_flat;
+
+  generate
+    for (j = 0; j < 8; j = j + 1) begin : g_order
+      always @(posedge clk) begin
+        if (order_push && order_kept == j) begin
+          order_flat[j*7 +: 7] <= push_entry;
+        end else begin
+          order_flat[j*7 +: 7] <= order_moved[j*7 +: 7];
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= 4'd0;
+      order_valid <= 1'b0;
+      order_room  <= 1'b0;
+    end else begin
+      order_count <= order_count_next;
+      order_valid <= order_count_next != 4'd0;
+      order_room  <= order_count_next < 4'd8;
+    end
+  end
+
+  // Bank and error beats land two edges after the take
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      land1_valid <= 1'b0;
+      land2_valid <= 1'b0;
+    end else begin
+      land1_valid <= take_grant | error_take;
+      land2_valid <= land1_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    land1_error <= error_take;
+    land1_last  <= order_head[6];
+    land2_error <= land1_error;
+    land2_last  <= land1_last;
+  end
+
+  assign land_valid = land2_valid;
+  assign land_last  = land2_last;
+  assign land_error = land2_error;
+
+  // ==========================================================================
+  // Free release
+  // ==========================================================================
+
+  // A freed slot enters the stage as it retires. The next cycle finds the
+  // youngest unfinished fetch of the same patch in the other reader's queue,
+  // and the free waits until that slot retires. The other reader's retire is
+  // in order, so older matches have retired by then.
+  reg  [10:0]  stage_patch;
+  reg          stage_onchip;
+  reg  [5:0]   stage_segment;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= retire & slot_freed[retire_slot_now];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (retire) begin
+      stage_patch   <= slot_patch[retire_slot_now];
+      stage_onchip  <= ~slot_spilled[retire_slot_now];
+      stage_segment <= slot_segment[retire_slot_now];
+    end
+  end
+
+  // A slot retiring in this cycle is not a match, since its event is now
+  wire [15:0]  other_leaving = {15'd0, other_retire} << other_retire_slot;
+  wire [15:0]  match;
+
+  generate
+    for (j = 0; j < 16; j = j + 1) begin : g_match
+      assign match[j] = other_valid[j] & ~other_error[j] & ~other_leaving[j] &
+                        (other_patches[j*11 +: 11] == stage_patch);
+    end
+  endgenerate
+
+  reg  [3:0]   youngest;
+
+  // Ages count from the other reader's oldest slot
+  always @(*) begin
+    youngest = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (match[other_retire_slot + i[3:0]]) begin
+        youngest = i[3:0];
+      end
+    end
+  end
+
+  wire [3:0]   stamp   = other_retire_slot + youngest;
+  wire         waiting = |match;
+
+  // Free store
+  reg  [15:0]  free_valid;
+  reg  [15:0]  free_wait;
+  reg  [15:0]  free_onchip;
+  reg  [63:0]  free_stamp;
+  reg  [175:0] free_patch;
+  reg  [95:0]  free_segment;
+
+  reg  [3:0]   insert_slot;
+  reg  [3:0]   release_slot;
+  wire [15:0]  free_ready = free_valid & ~free_wait;
+  wire         release_any = |free_ready;
+  wire         release_go  = release_any & (~fr_valid | fr_ready);
+
+  always @(*) begin
+    insert_slot  = 4'd0;
+    release_slot = 4'd0;
+    for (i = 15; i >= 0; i = i - 1) begin
+      if (!free_valid[i]) begin
+        insert_slot = i[3:0];
+      end
+      if (free_ready[i]) begin
+        release_slot = i[3:0];
+      end
+    end
+  end
+
+  wire [15:0]  insert_hot  = {15'd0, stage_valid} << insert_slot;
+  wire [15:0]  release_hot = {15'd0, release_go} << release_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 16'h0000;
+      free_count <= 5'd0;
+    end else begin
+      free_valid <= insert_hot | (free_valid & ~release_hot);
+      free_count <= free_count + {4'd0, stage_valid} - {4'd0, release_go};
+    end
+  end
+
+  generate
+    for (j = 0; j < 16; j = j + 1) begin : g_free
+      always @(posedge clk) begin
+        if (insert_hot[j]) begin
+          free_wait[j]            <= waiting;
+          free_stamp[j*4 +: 4]    <= stamp;
+          free_patch[j*11 +: 11]  <= stage_patch;
+          free_onchip[j]          <= stage_onchip;
+          free_segment[j*6 +: 6]  <= stage_segment;
+        end else if (other_retire && other_retire_slot == free_stamp[j*4 +: 4]) begin
+          free_wait[j] <= 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // Released free register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fr_valid <= 1'b0;
+    end else begin
+      fr_valid <= release_go | (fr_valid & ~fr_ready);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (release_go) begin
+      fr_patch   <= free_patch[release_slot*11 +: 11];
+      fr_onchip  <= free_onchip[release_slot];
+      fr_segment <= free_segment[release_slot*6 +: 6];
+    end
+  end
+
+  // ==========================================================================
+  // Status events
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ev_fetch       <= 1'b0;
+      ev_fetch_error <= 1'b0;
+    end else begin
+      ev_fetch       <= res_valid;
+      ev_fetch_error <= res_valid & res_error;
+    end
+  end
+
+endmodule

@@ -1,0 +1,187 @@
+// ============================================================================
+// pcr_spill.v : AXI4 write bursts of spilled records
+// ============================================================================
+
+module pcr_spill (
+  input          clk,
+  input          rst_n,
+  input  [21:0]  spill_base,
+
+  // Writer 0
+  input          request0,
+  input  [10:0]  patch0,
+  input  [1:0]   beats0,
+  output         start0,
+  input          beat_valid0,
+  input          beat_last0,
+  input  [255:0] beat_data0,
+  output         load0,
+
+  // Writer 1
+  input          request1,
+  input  [10:0]  patch1,
+  input  [1:0]   beats1,
+  output         start1,
+  input          beat_valid1,
+  input          beat_last1,
+  input  [255:0] beat_data1,
+  output         load1,
+
+  // AXI4 write channels
+  output         axi_awvalid,
+  input          axi_awready,
+  output [39:0]  axi_awaddr,
+  output [7:0]   axi_awlen,
+  output         axi_wvalid,
+  input          axi_wready,
+  output [255:0] axi_wdata,
+  output         axi_wlast,
+  input          axi_bvalid,
+  output         axi_bready,
+  input  [1:0]   axi_bresp,
+
+  // In-progress query and status
+  input  [10:0]  busy_patch0,
+  input  [10:0]  busy_patch1,
+  output [1:0]   busy,
+  output         idle,
+  output         response_error
+);
+
+  // ==========================================================================
+  // Burst ownership
+  // ==========================================================================
+
+  // One writer owns the address and data channels from its AW until its
+  // last W beat has been loaded. Its first beat is loaded at the AW
+  // handshake, so WVALID never rises before AWVALID.
+  reg          owner_valid;
+  reg          owner;
+  reg          address_done;
+  reg          aw_valid;
+  reg  [39:0]  aw_address;
+  reg  [1:0]   aw_length;
+  reg          w_valid;
+  reg  [255:0] w_data;
+  reg          w_last;
+  reg          b_ready;
+
+  reg  [3:0]   list_valid;
+  reg  [10:0]  list_patch [0:3];
+  reg  [1:0]   list_write;
+  reg  [1:0]   list_read;
+
+  wire         list_full  = &list_valid;
+  wire         can_start  = ~owner_valid & ~list_full;
+
+  assign start0 = can_start & request0;
+  assign start1 = can_start & request1 & ~request0;
+
+  wire         start       = start0 | start1;
+  wire [10:0]  start_patch = start0 ? patch0 : patch1;
+  wire [1:0]   start_beats = start0 ? beats0 : beats1;
+
+  wire         w_space     = ~w_valid | axi_wready;
+  wire         w_open      = owner_valid & (address_done | (aw_valid & axi_awready)) & w_space;
+
+  assign load0 = w_open & ~owner & beat_valid0;
+  assign load1 = w_open & owner & beat_valid1;
+
+  wire         load      = load0 | load1;
+  wire         load_last = owner ? beat_last1 : beat_last0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      owner_valid  <= 1'b0;
+      address_done <= 1'b0;
+      aw_valid     <= 1'b0;
+      w_valid      <= 1'b0;
+      b_ready      <= 1'b0;
+    end else begin
+      b_ready <= 1'b1;
+      if (start) begin
+        owner_valid  <= 1'b1;
+        address_done <= 1'b0;
+        aw_valid     <= 1'b1;
+      end else begin
+        if (load & load_last) begin
+          owner_valid <= 1'b0;
+        end
+        if (aw_valid & axi_awready) begin
+          aw_valid     <= 1'b0;
+          address_done <= 1'b1;
+        end
+      end
+      if (load) begin
+        w_valid <= 1'b1;
+      end else if (axi_wready) begin
+        w_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      owner      <= start1;
+      aw_address <= {spill_base, start_patch, 7'd0};
+      aw_length  <= start_beats;
+    end
+    if (load) begin
+      w_data <= owner ? beat_data1 : beat_data0;
+      w_last <= load_last;
+    end
+  end
+
+  assign axi_awvalid = aw_valid;
+  assign axi_awaddr  = aw_address;
+  assign axi_awlen   = {6'd0, aw_length};
+  assign axi_wvalid  = w_valid;
+  assign axi_wdata   = w_data;
+  assign axi_wlast   = w_last;
+  assign axi_bready  = b_ready;
+
+  // ==========================================================================
+  // Pending-spill list
+  // ==========================================================================
+
+  // AWID is always 0, so write responses return in burst order
+  wire         b_fire = axi_bvalid & b_ready;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      list_valid <= 4'd0;
+      list_write <= 2'd0;
+      list_read  <= 2'd0;
+    end else begin
+      list_valid <= (list_valid | ({3'd0, start} << list_write)) & ~({3'd0, b_fire} << list_read);
+      list_write <= list_write + {1'b0, start};
+      list_read  <= list_read + {1'b0, b_fire};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
+      list_patch[list_write] <= start_patch;
+    end
+  end
+
+  assign response_error = b_fire & (axi_bresp != 2'b00);
+
+  wire [3:0]   match0;
+  wire [3:0]   match1;
+
+  genvar e;
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_entry
+      assign match0[e] = list_valid[e] & (list_patch[e] == busy_patch0);
+      assign match1[e] = list_valid[e] & (list_patch[e] == busy_patch1);
+    end
+  endgenerate
+
+  assign busy[0] = |match0;
+  assign busy[1] = |match1;
+
+  assign idle = ~owner_valid & ~aw_valid & ~w_valid & ~(|list_valid);
+
+endmodule
