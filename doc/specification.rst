@@ -414,9 +414,12 @@ Signal                        Dir     Bits   Meaning
 ``wr_grant[w]``               from X  1      Beat registered into the bank's ``req_wr`` at this edge
 ``cr_valid[w]``               to X    1      Create operation, from a register
 ``cr_patch[w]``               to X    11
-``cr_count``, ``cr_beats``,   to X           Create fields as in 7.1
-``cr_line``, ``cr_segment``,
-``cr_spilled``, ``cr_pending``
+``cr_count[w]``               to X    8      Create fields as in 7.1
+``cr_beats[w]``               to X    2
+``cr_line[w]``                to X    11
+``cr_segment[w]``             to X    6
+``cr_spilled[w]``             to X    1
+``cr_pending[w]``             to X    1
 ``cr_grant[w]``               from X  1      Create sent to the table at this edge
 ``cr_behind[w]``              to X    1      A further create of writer ``w`` waits behind ``cr_valid``; no fetch is sent meanwhile
 ``cres_valid[w]``             from X  1      Create result, in grant order
@@ -445,9 +448,8 @@ The registers are 32 bits wide on AHB-Lite with a 12-bit address. Every access i
 taken as a word access. Unmapped addresses read as zero and ignore writes.
 Register fields are listed in the interface description.
 
-A write goes to the ``hclk``-side copy and is carried to the core's working copy
-by a request and acknowledge handshake. ``HREADYOUT`` is held low until the core
-has acknowledged. A read is carried the same way and returns the core's working
+A write is carried to the core by a request and acknowledge handshake and held
+there. ``HREADYOUT`` is held low until the core has acknowledged. A read is carried the same way and returns the core's working
 value, so a read after a reset of either domain alone shows what the core uses.
 While the core is in reset or clearing its tables, an access ends with an ERROR
 response and a write is discarded.
