@@ -30,6 +30,8 @@ module mouflon_pcr_tb;
   localparam int PATCHES     = 2048;
   localparam int CLEAR_CYCLES = 256;
   localparam int LATENCY     = 7;
+  localparam int R_REFUSE_LIMIT = 40;
+  localparam int R_REFUSE_HELD  = 24;
 
   // ==========================================================================
   // Clocks and resets
@@ -280,6 +282,8 @@ module mouflon_pcr_tb;
   bit          track           = 1'b0;
   bit          free_deadline_on = 1'b0;
   int          free_deadline_cycles = 64;
+  bit          w_stream_check  = 1'b0;
+  bit          first_log_on    = 1'b0;
 
   // ==========================================================================
   // Scoreboard state
@@ -341,6 +345,17 @@ module mouflon_pcr_tb;
   burst_t      ar_q [2][$];
   int          ar_beat [2] = '{0, 0};
   rbeat_t      rbeat_q [2][$];
+  int unsigned w_last_cycle = 0;
+  int          w_burst_beat = 0;
+  int          r_refused    = 0;
+
+  // first beat of each fetch, while logging is on
+  typedef struct {
+    int          patch;
+    int unsigned accepted;
+    int unsigned first;
+  } first_t;
+  first_t      first_log [2][$];
 
   // expected status counters
   int unsigned exp_fetches       = 0;
@@ -505,6 +520,10 @@ module mouflon_pcr_tb;
     w_early_last.delete();
     b_q.delete();
     w_beat            = 0;
+    w_burst_beat      = 0;
+    r_refused         = 0;
+    first_log[0].delete();
+    first_log[1].delete();
     exp_fetches       = 0;
     exp_fetch_errors  = 0;
     exp_zero_drops    = 0;
@@ -905,6 +924,13 @@ module mouflon_pcr_tb;
     seq     = request.seq;
     if (beat == 0) begin
       rsp_first[r] = cycle;
+      if (first_log_on) begin
+        first_t entry;
+        entry.patch    = int'(request.patch);
+        entry.accepted = request.accepted;
+        entry.first    = cycle;
+        first_log[r].push_back(entry);
+      end
       if (request.measure) begin
         int latency;
         latency = int'(cycle - request.accepted);
@@ -1063,6 +1089,13 @@ module mouflon_pcr_tb;
       aw_wq.push_back(burst);
     end
     if (axi_wvalid && axi_wready) begin
+      // With WREADY always high and one writer spilling, a burst moves a beat a cycle
+      if (w_stream_check && w_burst_beat != 0 && cycle != w_last_cycle + 1) begin
+        fail($sformatf("W beat %0d of a burst came %0d cycles after the one before, with nothing contending",
+                       w_burst_beat, cycle - w_last_cycle));
+      end
+      w_last_cycle = cycle;
+      w_burst_beat = axi_wlast ? 0 : w_burst_beat + 1;
       w_beats++;
       w_early.push_back(axi_wdata);
       w_early_strb.push_back(axi_wstrb);
@@ -1124,6 +1157,19 @@ module mouflon_pcr_tb;
           ar_beat[axi_rid]++;
         end
       end
+    end
+
+    // An R beat waits only behind reads of a backlog or a full half, so a
+    // long refusal needs many beats held
+    if (axi_rvalid && !axi_rready && core_up) begin
+      r_refused++;
+    end else begin
+      r_refused = 0;
+    end
+    if (r_refused > R_REFUSE_LIMIT && rbeat_q[0].size() + rbeat_q[1].size() < R_REFUSE_HELD) begin
+      fail($sformatf("RREADY low for %0d cycles with an R beat waiting and only %0d beats held for the readers",
+                     r_refused, rbeat_q[0].size() + rbeat_q[1].size()));
+      r_refused = 0;
     end
   endtask
 
@@ -1849,11 +1895,167 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Directed placement
+  // ==========================================================================
+  // Writer 0 alone places records from the tail of an idle ring, so one-beat
+  // fillers can put a record's first line where a test needs it.
+  int place_tail     = 0;
+  int filler_next    = 1200;
+  int fillers [$];
+
+  task automatic place_start();
+    wait_idle();
+    place_tail = am_tail % am_lines;
+  endtask
+
+  task automatic place_record(input int patch, input int beats, input int count, input int modulus,
+                              input int residue);
+    while ((cfg_ring_base + place_tail) % 2048 % modulus != residue) begin
+      write_record(0, filler_next, 1, 1);
+      fillers.push_back(filler_next);
+      filler_next++;
+      place_tail = (place_tail + 1) % am_lines;
+    end
+    write_record(0, patch, beats, count);
+    place_tail = (place_tail + beats) % am_lines;
+  endtask
+
+  task automatic check_placed(input int patch, input int modulus, input int residue);
+    if (seq_place[cur_seq[patch]] != PLACE_RING || seq_line[cur_seq[patch]] % modulus != residue) begin
+      fail($sformatf("bench: patch %0d not placed at a line %0d modulo %0d", patch, residue, modulus));
+    end
+  endtask
+
+  task automatic fetch_fillers();
+    foreach (fillers[i]) fetch(i % 2, fillers[i]);
+    fillers.delete();
+    wait_idle(80);
+  endtask
+
+  task automatic wait_accepted(input int r);
+    while (req_q[r].size() != 0 || req_valid[r]) wait_cycles(1);
+  endtask
+
+  // ==========================================================================
+  // Read-port clashes: the reader that lost at a bank goes first next time
+  // ==========================================================================
+  task automatic test_read_clash();
+    int last_winner [4];
+    for (int b = 0; b < 4; b++) last_winner[b] = -1;
+    place_start();
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 3; k++) begin
+        place_record(400 + 16 * (3 * b + k), 1, 1, 4, b);
+        place_record(401 + 16 * (3 * b + k), 1, 1, 4, b);
+      end
+    end
+    wait_idle();
+    first_log_on = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        first_t beat0;
+        first_t beat1;
+        int     winner;
+        check_placed(400 + 16 * (3 * b + k), 4, b);
+        check_placed(401 + 16 * (3 * b + k), 4, b);
+        // table banks 0 and 1, so only the ring read port of bank b is shared
+        fetch(0, 400 + 16 * (3 * b + k));
+        fetch(1, 401 + 16 * (3 * b + k));
+        wait_idle(8);
+        beat0 = first_log[0].pop_back();
+        beat1 = first_log[1].pop_back();
+        if (beat0.accepted != beat1.accepted) begin
+          fail($sformatf("bench: clash requests at bank %0d accepted at cycles %0d and %0d", b, beat0.accepted,
+                         beat1.accepted));
+          continue;
+        end
+        if (beat0.first == beat1.first) begin
+          fail($sformatf("both readers got a first beat from bank %0d in the same cycle", b));
+          continue;
+        end
+        winner = beat1.first < beat0.first;
+        if (int'((winner ? beat1.first : beat0.first) - beat0.accepted) != LATENCY ||
+            int'((winner ? beat0.first : beat1.first) - beat0.accepted) != LATENCY + 1) begin
+          fail($sformatf("read clash at bank %0d: latencies %0d and %0d, expected %0d and %0d", b,
+                         beat0.first - beat0.accepted, beat1.first - beat1.accepted, LATENCY, LATENCY + 1));
+        end
+        if (winner == last_winner[b]) begin
+          fail($sformatf("bank %0d read port: tile%0d went first in two clashes in a row", b, winner));
+        end
+        last_winner[b] = winner;
+      end
+    end
+    first_log_on = 1'b0;
+    fetch_fillers();
+  endtask
+
+  // ==========================================================================
+  // Table port: a fetch that waited goes before a newer one of the other reader
+  // ==========================================================================
+  task automatic test_table_age();
+    first_t older;
+    first_t first0;
+    first_t newer;
+    // 480 is in SRAM 0 of table bank 0, 484 and 492 in its SRAM 1
+    write_record(0, 480, 1, 1);
+    write_record(0, 484, 1, 1);
+    write_record(0, 492, 1, 1);
+    wait_idle();
+    first_log_on = 1'b1;
+    fetch(0, 480);
+    fetch(0, 484);
+    fetch(1, 492);
+    wait_idle(8);
+    first_log_on = 1'b0;
+    newer  = first_log[0].pop_back();
+    first0 = first_log[0].pop_back();
+    older  = first_log[1].pop_back();
+    if (first0.accepted != older.accepted || newer.accepted != first0.accepted + 1) begin
+      fail($sformatf("bench: table-age requests accepted at cycles %0d, %0d and %0d", first0.accepted,
+                     newer.accepted, older.accepted));
+    end else if (int'(first0.first - first0.accepted) != LATENCY || int'(older.first - older.accepted) != LATENCY + 1) begin
+      fail($sformatf("tile1 fetch behind tile0 at table bank 0: latencies %0d then %0d, expected %0d then %0d",
+                     first0.first - first0.accepted, older.first - older.accepted, LATENCY, LATENCY + 1));
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring writes against a read stream on one SRAM pair
+  // ==========================================================================
+  // Both readers keep bank 2 busy, three reads in four on pair 0, while both
+  // writers stream. Writes to the pair being read wait in the write buffer,
+  // and the pair-1 reads let it drain a line now and then.
+  task automatic test_write_buffer();
+    place_start();
+    for (int i = 0; i < 16; i++) begin
+      place_record(600 + i, 1, 40, 8, i % 4 == 3 ? 6 : 2);
+    end
+    wait_idle();
+    for (int i = 0; i < 16; i++) check_placed(600 + i, 8, i % 4 == 3 ? 6 : 2);
+    for (int k = 0; k < 40; k++) begin
+      for (int i = 0; i < 16; i++) fetch((i + k) % 2, 600 + i);
+    end
+    gen_beats_min  = 1;
+    gen_beats_max  = 4;
+    gen_count_min  = 1;
+    gen_count_max  = 1;
+    gen_assign     = ASSIGN_NONE;
+    max_live       = 800;
+    throttle_lines = 1700;
+    gen_writes     = 1'b1;
+    wait_cycles(2);
+    while (req_q[0].size() != 0 || req_q[1].size() != 0) wait_cycles(1);
+    drain();
+    gen_reads = 1'b0;
+    fetch_fillers();
+  endtask
+
+  // ==========================================================================
   // Latency of every bank pair, and back-to-back fetches on one table SRAM
   // ==========================================================================
   task automatic test_latency();
     int reports_before [4];
-    watchdog_limit = 12000;
+    watchdog_limit = 20000;
     start();
     track = 1'b1;
 
@@ -1926,6 +2128,10 @@ module mouflon_pcr_tb;
       fetch(0, 8 * i);
     end
     wait_idle(80);
+
+    test_read_clash();
+    test_table_age();
+    test_write_buffer();
     check_all_reported();
     check_counters();
     check_status(am_used());
@@ -2135,6 +2341,104 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Frees that wait for the other reader, up to a full free store
+  // ==========================================================================
+  // The holder fetches first and is kept from finishing, by a response stall
+  // (on-chip) or by holding its R beats (spilled). The other reader's fetches
+  // then free every record, and each free waits for the holder.
+  task automatic hold_and_free(input int holder, input int first, input int records, input bit spilled,
+                               input int settle = 40);
+    int freer;
+    freer = 1 - holder;
+    if (spilled) begin
+      u_memory.r_hold[holder] = 1'b1;
+    end else begin
+      rsp_stall_until[holder] = cycle + 100000;
+    end
+    for (int i = 0; i < records; i++) fetch(holder, first + i);
+    wait_cycles(2);
+    wait_accepted(holder);
+    wait_cycles(20);
+    for (int i = 0; i < records; i++) fetch(freer, first + i);
+    wait_cycles(2);
+    while (req_q[freer].size() != 0 || exp_q[freer].size() != 0) wait_cycles(1);
+    wait_cycles(settle);
+    u_memory.r_hold[holder] = 1'b0;
+    rsp_stall_until[holder] = 0;
+    wait_idle(16, 1500);
+  endtask
+
+  task automatic free_store_phase();
+    int filled;
+    configure(1, 1900, 32'h3A5C_0000, 8'h21);
+
+    // on-chip: 16 records fill lines 0 to 63, the 16 held ones lie in segments 32 to 63
+    for (int i = 0; i < 16; i++) begin
+      write_record(i % 2, 1000 + i, 4, 1);
+    end
+    wait_idle(80);
+    for (int i = 0; i < 16; i++) begin
+      write_record(i % 2, 1020 + i, 4, 2);
+    end
+    wait_idle(80);
+    check_status(128);
+    for (int i = 0; i < 16; i++) begin
+      if (seq_segment[cur_seq[1020 + i]] < 32) begin
+        fail($sformatf("bench: patch %0d lies in segment %0d", 1020 + i, seq_segment[cur_seq[1020 + i]]));
+      end
+    end
+    hold_and_free(1, 1020, 16, 1'b0);
+    for (int i = 0; i < 16; i++) fetch(i % 2, 1000 + i);
+    wait_idle(80);
+    check_status(am_used());
+    for (int i = 0; i < 8; i++) begin
+      write_record(i % 2, 1040 + i, 4, 1);
+    end
+    wait_idle(80);
+    for (int i = 0; i < 8; i++) fetch(i % 2, 1040 + i);
+    wait_idle(80);
+    check_status(am_used());
+
+    // spilled: tile1 holds 15, tile0 frees them and then retires one more
+    fill_ring(1100, filled);
+    wait_idle(80);
+    check_status(128);
+    for (int i = 0; i < 16; i++) begin
+      write_record(i % 2, 1300 + i, 4, 2);
+    end
+    wait_idle(80);
+    u_memory.r_hold[1] = 1'b1;
+    for (int i = 0; i < 15; i++) fetch(1, 1300 + i);
+    wait_cycles(2);
+    wait_accepted(1);
+    wait_cycles(20);
+    for (int i = 0; i < 16; i++) fetch(0, 1300 + i);
+    wait_cycles(2);
+    while (req_q[0].size() != 0 || exp_q[0].size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    u_memory.r_hold[1] = 1'b0;
+    wait_idle(16, 1500);
+    fetch(1, 1315);
+    wait_idle();
+
+    // spilled: tile0 holds 9 and tile1 frees them, four times over with the
+    // fetch queue slots shifted by one error fetch and the hold one cycle longer
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < 9; i++) begin
+        write_record(i % 2, 1400 + 16 * t + i, 4, 2);
+      end
+      wait_idle(80);
+      hold_and_free(0, 1400 + 16 * t, 9, 1'b1, 40 + t);
+      fetch(0, 1990 + t);
+      wait_idle();
+    end
+
+    for (int i = 0; i < filled; i++) fetch(i % 2, 1100 + i);
+    wait_idle(80);
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
   // Exactly full ring, head advance, and frees of spilled records
   // ==========================================================================
   task automatic test_full_ring();
@@ -2220,6 +2524,9 @@ module mouflon_pcr_tb;
       fetch(i % 2, 40 + i);
     end
     wait_idle(80);
+    check_status(am_used());
+
+    free_store_phase();
     check_all_reported();
     check_counters();
     check_status(am_used());
@@ -2538,11 +2845,13 @@ module mouflon_pcr_tb;
     max_live      = 800;
     gen_writers   = 2'b01;
     gen_writes    = 1'b1;
+    w_stream_check = 1'b1;
     wait_cycles(40);
     window_start = cycle;
     hull_before  = hull_beats[0];
     wait_cycles(600);
     print_figure("spill_beats_per_cycle", real'(hull_beats[0] - hull_before) / real'(cycle - window_start));
+    w_stream_check = 1'b0;
     gen_writers = 2'b11;
     wait_cycles(1400);
     gen_writes = 1'b0;

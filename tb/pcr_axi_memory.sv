@@ -50,6 +50,7 @@ module pcr_axi_memory (
   bit rlast_flip_once = 1'b0;
   bit stray_once    = 1'b0;
   bit stray_id      = 1'b0;
+  bit [1:0] r_hold  = 2'b00;
 
   // --------------------------------------------------------------------------
   // State
@@ -200,8 +201,8 @@ module pcr_axi_memory (
         bit ready0;
         bit ready1;
         bit pick;
-        ready0 = read_q[0].size() != 0 && read_q[0][0].due <= cycle;
-        ready1 = read_q[1].size() != 0 && read_q[1][0].due <= cycle;
+        ready0 = read_q[0].size() != 0 && read_q[0][0].due <= cycle && !r_hold[0];
+        ready1 = read_q[1].size() != 0 && read_q[1][0].due <= cycle && !r_hold[1];
         pick = r_owner;
         if (r_busy && !interleave) begin
           ready0 = ready0 && r_owner == 1'b0;
