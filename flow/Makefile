@@ -49,6 +49,10 @@ mouflon_pcr_MACROS     = fakeram7_64x256
 mouflon_pcr_MACRO_LEFS = $(LEF_DIR)/fakeram7_64x256.lef $(BANK_VIEWS)/pcr_bank.lef
 mouflon_pcr_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank.lib
 
+# Constraints of each level, which a make variable can point elsewhere
+pcr_bank_SDC    ?= flow/sdc/pcr_bank.sdc
+mouflon_pcr_SDC ?= flow/sdc/mouflon_pcr.sdc
+
 SYNTH_PERIOD_PS      ?= 888
 CLOCK_GATE_MIN_FLOPS ?= 4
 FLOW_MODE            ?= func
@@ -56,7 +60,7 @@ FLOW_MODE            ?= func
 level_env = DESIGN=$(1) \
   LEVEL_DIR=$(BUILD)/$(1) \
   LEVEL_CONFIG=$(FLOW_SCRIPTS)/$(1)_config.tcl \
-  SDC_FILE=flow/sdc/$(1).sdc \
+  SDC_FILE=$($(1)_SDC) \
   SIGNOFF_MODE=$(FLOW_MODE) \
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -108,7 +112,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.inputs
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/floorplan_$(1).tcl \
     $(FLOW_SCRIPTS)/floorplan_util.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/$(1)_config.tcl \
-    flow/sdc/$(1).sdc $$($(1)_MACRO_LEFS) flow-force
+    $$($(1)_SDC) $$($(1)_MACRO_LEFS) flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
@@ -132,7 +136,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/scan.inputs
 	  || { tail -20 $(BUILD)/$(1)/scan.log ; exit 1 ; }
 
 $(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/load.tcl \
-    $(FLOW_SCRIPTS)/$(1)_config.tcl flow/sdc/$(1).sdc flow-force
+    $(FLOW_SCRIPTS)/$(1)_config.tcl $$($(1)_SDC) flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/5_gpl.odb: $(BUILD)/$(1)/gpl.inputs
@@ -141,7 +145,7 @@ $(BUILD)/$(1)/5_gpl.odb: $(BUILD)/$(1)/gpl.inputs
 	$$(call check_log,$(BUILD)/$(1)/gpl.log)
 
 $(BUILD)/$(1)/dpl.inputs: $(BUILD)/$(1)/5_gpl.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/load.tcl \
-    $(FLOW_SCRIPTS)/$(1)_config.tcl flow/sdc/$(1).sdc flow-force
+    $(FLOW_SCRIPTS)/$(1)_config.tcl $$($(1)_SDC) flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/6_dpl.odb: $(BUILD)/$(1)/dpl.inputs
@@ -149,7 +153,7 @@ $(BUILD)/$(1)/6_dpl.odb: $(BUILD)/$(1)/dpl.inputs
 	  || { tail -20 $(BUILD)/$(1)/dpl.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/dpl.log)
 
-$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/6_dpl.odb $(FLOW_SCRIPTS)/views.tcl flow/sdc/$(1).sdc
+$(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/6_dpl.odb $(FLOW_SCRIPTS)/views.tcl $$($(1)_SDC)
 	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/views.log ; exit 1 ; }
 
@@ -169,6 +173,15 @@ endef
 $(eval $(call level_rules,pcr_bank))
 $(eval $(call level_rules,mouflon_pcr))
 
+# Placed timing of the fetch round trip through each partition
+$(BUILD)/mouflon_pcr/fetch_paths.rpt: $(BUILD)/mouflon_pcr/6_dpl.odb $(FLOW_SCRIPTS)/fetch_paths_mouflon_pcr.tcl
+	@echo "$@" ; env $(call level_env,mouflon_pcr) $(OPENROAD) $(FLOW_SCRIPTS)/fetch_paths_mouflon_pcr.tcl \
+	  > $(BUILD)/mouflon_pcr/fetch_paths.log 2>&1 || { tail -20 $(BUILD)/mouflon_pcr/fetch_paths.log ; exit 1 ; }
+	$(call check_log,$(BUILD)/mouflon_pcr/fetch_paths.log)
+
+.PHONY: mouflon_pcr-fetch-paths
+mouflon_pcr-fetch-paths: $(BUILD)/mouflon_pcr/fetch_paths.rpt
+
 # ----------------------------------------------------------------------------
 # Floorplan check and CI
 # ----------------------------------------------------------------------------
@@ -176,25 +189,33 @@ $(eval $(call level_rules,mouflon_pcr))
 check_env = DESIGN=$(1) LEVEL_CONFIG=$(2) \
   FLOORPLAN_DB=$(BUILD)/$(1)/2_floorplan.odb PLACED_DB=$(BUILD)/$(1)/6_dpl.odb
 
-.PHONY: check-floorplan check-floorplan-bad ci-flow
-check-floorplan: $(BUILD)/pcr_bank/6_dpl.odb
-	env $(call check_env,pcr_bank,$(FLOW_SCRIPTS)/pcr_bank_config.tcl) \
-	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/pcr_bank/check_floorplan.log 2>&1 \
-	  || { cat $(BUILD)/pcr_bank/check_floorplan.log ; exit 1 ; }
-	@grep -E '^(PASS|FAIL)|floorplan check' $(BUILD)/pcr_bank/check_floorplan.log
+# One check of a level's placed database and settings, and one on settings
+# that break the targets, which the check must reject.
+define check_rules
+.PHONY: check-floorplan$(2) check-floorplan$(2)-bad
+check-floorplan$(2): $(BUILD)/$(1)/6_dpl.odb
+	env $$(call check_env,$(1),$(FLOW_SCRIPTS)/$(1)_config.tcl) \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/check_floorplan.log ; exit 1 ; }
+	@grep -E '^(PASS|FAIL)|floorplan check' $(BUILD)/$(1)/check_floorplan.log
 
-# The check must fail on settings that break the targets.
-check-floorplan-bad: $(BUILD)/pcr_bank/6_dpl.odb
-	@if env $(call check_env,pcr_bank,tests/cases/floorplan_bad.tcl) \
-	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/pcr_bank/check_floorplan_bad.log 2>&1 ; then \
-	  echo "check-floorplan-bad: the check passed bad settings" ; exit 1 ; \
+check-floorplan$(2)-bad: $(BUILD)/$(1)/6_dpl.odb
+	@if env $$(call check_env,$(1),$(3)) \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/$(1)/check_floorplan_bad.log 2>&1 ; then \
+	  echo "check-floorplan$(2)-bad: the check passed bad settings" ; exit 1 ; \
 	fi
-	@if ! grep -q '^FAIL' $(BUILD)/pcr_bank/check_floorplan_bad.log ; then \
-	  echo "check-floorplan-bad: the check stopped without a verdict" ; tail -5 $(BUILD)/pcr_bank/check_floorplan_bad.log ; exit 1 ; \
+	@if ! grep -q '^FAIL' $(BUILD)/$(1)/check_floorplan_bad.log ; then \
+	  echo "check-floorplan$(2)-bad: the check stopped without a verdict" ; tail -5 $(BUILD)/$(1)/check_floorplan_bad.log ; exit 1 ; \
 	fi
-	@grep '^FAIL' $(BUILD)/pcr_bank/check_floorplan_bad.log
-	@echo "check-floorplan-bad: rejected as expected"
+	@grep '^FAIL' $(BUILD)/$(1)/check_floorplan_bad.log
+	@echo "check-floorplan$(2)-bad: rejected as expected"
+endef
 
+$(eval $(call check_rules,pcr_bank,,tests/cases/floorplan_bad.tcl))
+$(eval $(call check_rules,mouflon_pcr,-top,tests/cases/floorplan_bad_top.tcl))
+
+# CI places the bank only. The top has its own check-floorplan-top.
+.PHONY: ci-flow
 ci-flow: check-floorplan check-floorplan-bad
 
 # ----------------------------------------------------------------------------

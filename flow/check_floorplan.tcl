@@ -45,10 +45,23 @@ proc layer_index {name} {
 
 set targets {
   pcr_bank {
-    utilization 53.0 aspect 1.3 top_layer M6 supply_layer M6 pin_layers {M4 M6}
+    utilization 53.0 aspect 1.3 top_layer M6 supply_layer M6 pin_layers {M4 M6} placed_max 70.0
   }
   mouflon_pcr {
     utilization 0 aspect 0 top_layer M7 supply_layer M9 pin_layers {M4 M5 M6 M7}
+    spine 80.0 spine_tolerance 0.5 channel_max 12.0 margin_max 2.5 spine_max 70.0 rob_setback_min 10.0
+    strap_layers {M1 M2 M5 M8 M9} south_track_share 0.55
+    partitions {
+      u_bank_nw {west north R0}
+      u_bank_ne {east north MY}
+      u_bank_sw {west south MX}
+      u_bank_se {east south R180}
+    }
+    pin_sides {
+      north {{hull0_* hull1_* hull_free_* clk rst_n scan_* test_mode} {M5 M7}}
+      south {{tile0_* tile1_* axi_*} {M5 M7}}
+      west  {{hclk hresetn ahb_*} {M4 M6}}
+    }
   }
 }
 set target [dict get $targets $level]
@@ -67,6 +80,19 @@ verdict [expr {$supply_pin_layer eq [dict get $target supply_layer]}] settings:s
 set stray [lmap layer $pin_layers {expr {$layer in [dict get $target pin_layers] ? [continue] : $layer}}]
 verdict [expr {[llength $stray] == 0}] settings:pin_layers "pin_layers $pin_layers"
 verdict [expr {$macro_halo_x > 0 && $macro_halo_y > 0}] settings:keep_out "halo $macro_halo_x x $macro_halo_y um"
+if {$level eq "mouflon_pcr"} {
+  verdict [expr {abs($spine_width - [dict get $target spine]) < 1e-6}] settings:spine "spine_width $spine_width"
+  verdict [expr {$bank_channel <= [dict get $target channel_max]}] settings:channel "bank_channel $bank_channel"
+  set wrong {}
+  dict for {name place} [dict get $target partitions] {
+    if {![dict exists $bank_places $name] || [dict get $bank_places $name] ne $place} {
+      lappend wrong $name
+    }
+  }
+  verdict [expr {[llength $wrong] == 0}] settings:partitions "places differing: $wrong"
+  set stray [lmap layer $vertical_pin_layers {expr {$layer in {M5 M7} ? [continue] : $layer}}]
+  verdict [expr {[llength $stray] == 0}] settings:edge_pin_layers "vertical_pin_layers $vertical_pin_layers"
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan: outline from the synthesized netlist
@@ -94,7 +120,9 @@ if {[$block getDbUnitsPerMicron] != 1000} {
 }
 set die [$block getDieArea]
 set placed [utilization $block]
-verdict [expr {$placed <= 70.0}] placed:utilization [format "%.2f%% after scan and repair" $placed]
+if {[dict exists $target placed_max]} {
+  verdict [expr {$placed <= [dict get $target placed_max]}] placed:utilization [format "%.2f%% after scan and repair" $placed]
+}
 
 # Keep-outs: no standard cell within a macro's halo
 set macros {}
@@ -272,6 +300,243 @@ if {$level eq "pcr_bank"} {
     }
   }
   verdict $table_ok macros:tables "MY, within [expr {$table_logic_width + $core_margin}] um of the spine edge, inner end"
+}
+
+# ----------------------------------------------------------------------------
+# Subsystem top: partitions around the spine, spine contents, edge pins
+# ----------------------------------------------------------------------------
+
+if {$level eq "mouflon_pcr"} {
+  set tech [[ord::get_db] getTech]
+  set die_cx [expr {([$die xMin] + [$die xMax]) / 2.0}]
+  set die_cy [expr {([$die yMin] + [$die yMax]) / 2.0}]
+
+  # Partitions: orientation, quadrant, spine edge and table end towards the centre
+  set spine_lx [$die xMin]
+  set spine_ux [$die xMax]
+  set channel_ly [$die yMin]
+  set channel_uy [$die yMax]
+  set west_edges {}
+  set east_edges {}
+  set margin 0
+  set found 0
+  dict for {name place} [dict get $target partitions] {
+    lassign $place side end orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      verdict 0 partitions:$name "missing"
+      continue
+    }
+    incr found
+    set box [$inst getBBox]
+    set west_half [expr {[$box xMax] <= $die_cx}]
+    set south_half [expr {[$box yMax] <= $die_cy}]
+    set in_quadrant [expr {$west_half == ($side eq "west") && $south_half == ($end eq "south")}]
+    if {$side eq "west"} {
+      set spine_lx [expr {max($spine_lx, [$box xMax])}]
+      lappend west_edges [$box xMax]
+      set spine_edge [$box xMax]
+      set margin [expr {max($margin, [$box xMin] - [$die xMin])}]
+    } else {
+      set spine_ux [expr {min($spine_ux, [$box xMin])}]
+      lappend east_edges [$box xMin]
+      set spine_edge [$box xMin]
+      set margin [expr {max($margin, [$die xMax] - [$box xMax])}]
+    }
+    if {$end eq "south"} {
+      set channel_ly [expr {max($channel_ly, [$box yMax])}]
+      set margin [expr {max($margin, [$box yMin] - [$die yMin])}]
+    } else {
+      set channel_uy [expr {min($channel_uy, [$box yMin])}]
+      set margin [expr {max($margin, [$die yMax] - [$box yMax])}]
+    }
+
+    # Signal pins: all on the spine edge and on their layer's tracks
+    set pins 0
+    set off_edge 0
+    set off_track 0
+    set clock_y ""
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      incr pins
+      set pin_box [$iterm getBBox]
+      if {($side eq "west" && [$pin_box xMax] != $spine_edge) || ($side eq "east" && [$pin_box xMin] != $spine_edge)} {
+        incr off_edge
+      }
+      set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+      set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {$centre ni [[$block findTrackGrid $layer] getGridY]} {
+        incr off_track
+      }
+      if {[$mterm getName] eq "clk"} {
+        set clock_y $centre
+      }
+    }
+    set inner_end [expr {$clock_y ne "" && abs($clock_y - $die_cy) < abs(([$box yMin] + [$box yMax]) / 2.0 - $die_cy)}]
+    verdict [expr {$in_quadrant && [$inst getOrient] eq $orient && $pins > 0 && $off_edge == 0 && $off_track == 0 && $inner_end}] \
+      partitions:$name [format "%s %s %s, %d of %d pins off the spine edge, %d off track, clk %s" \
+      $side $end [$inst getOrient] $off_edge $pins $off_track [expr {$inner_end ? "at the centre end" : "at the outer end"}]]
+  }
+  if {$found != [dict size [dict get $target partitions]]} {
+    puts "floorplan check: $failures FAILED"
+    exit 1
+  }
+
+  set spine [um [expr {$spine_ux - $spine_lx}]]
+  set aligned [expr {[llength [lsort -unique $west_edges]] == 1 && [llength [lsort -unique $east_edges]] == 1}]
+  set offset [um [expr {($spine_lx + $spine_ux) / 2.0 - $die_cx}]]
+  verdict [expr {abs($spine - [dict get $target spine]) <= [dict get $target spine_tolerance] && $aligned && abs($offset) <= 1.0}] \
+    partitions:spine [format "%.3f um wide, %.3f um off the die centre, pairs %s" $spine $offset [expr {$aligned ? "aligned" : "not aligned"}]]
+  set channel [um [expr {$channel_uy - $channel_ly}]]
+  verdict [expr {$channel >= 0 && $channel <= [dict get $target channel_max]}] partitions:channel [format "%.3f um between the pairs" $channel]
+  verdict [expr {[um $margin] <= [dict get $target margin_max]}] partitions:margin [format "%.3f um at most to the die edge" [um $margin]]
+
+  # Rows and cells in the spine only
+  set row_area 0.0
+  set stray_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $spine_lx || [$box xMax] > $spine_ux} {
+      incr stray_rows
+    }
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set cell_area 0.0
+  set stray_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $spine_lx || [$box xMax] > $spine_ux} {
+      incr stray_cells
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  verdict [expr {$stray_rows == 0 && $stray_cells == 0}] spine:contents "$stray_rows rows and $stray_cells cells outside the spine"
+  set spine_used [expr {100.0 * $cell_area / $row_area}]
+  verdict [expr {$spine_used <= [dict get $target spine_max]}] spine:utilization \
+    [format "%.2f%% of %.0f um2 of rows, %.0f um2 of cells" $spine_used $row_area $cell_area]
+
+  # Reorder-buffer SRAM inside the spine, behind the south port registers
+  set rob_ok 0
+  set rob_detail "no reorder-buffer SRAM"
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "fakeram7_64x256"} continue
+    set box [$macro getBBox]
+    set setback [um [expr {[$box yMin] - [[$block getCoreArea] yMin]}]]
+    set rob_ok [expr {[$box xMin] >= $spine_lx && [$box xMax] <= $spine_ux && [$box yMax] < $die_cy &&
+                      $setback >= [dict get $target rob_setback_min]}]
+    set rob_detail [format "%s, %.1f um from the south core edge" [$macro getOrient] $setback]
+  }
+  verdict $rob_ok spine:reorder_buffer $rob_detail
+
+  # Edge pins: side, span and layer of every signal port
+  set side_of {}
+  set layers_of {}
+  dict for {edge rule} [dict get $target pin_sides] {
+    lassign $rule patterns layers
+    dict set layers_of $edge $layers
+    foreach pattern $patterns {
+      lappend side_of $pattern $edge
+    }
+  }
+  set counts [dict create]
+  set wrong [dict create north 0 south 0 west 0 none 0]
+  foreach item [pin_boxes $block] {
+    lassign $item name box
+    set edge none
+    foreach {pattern candidate} $side_of {
+      if {[string match $pattern $name]} {
+        set edge $candidate
+        break
+      }
+    }
+    if {$edge eq "none"} {
+      dict incr wrong none
+      puts "      $name has no side"
+      continue
+    }
+    set layer [[$box getTechLayer] getName]
+    dict incr counts $edge,$layer
+    switch $edge {
+      north { set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $spine_lx && [$box xMax] <= $spine_ux}] }
+      south { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $spine_lx && [$box xMax] <= $spine_ux}] }
+      west  { set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $channel_ly && [$box yMax] <= $channel_uy}] }
+    }
+    if {!$ok || $layer ni [dict get $layers_of $edge]} {
+      dict incr wrong $edge
+      if {[dict get $wrong $edge] <= 3} {
+        puts "      $name on $layer off its place on the $edge edge"
+      }
+    }
+  }
+  foreach edge {north south west} {
+    set placed_pins {}
+    foreach layer [dict get $layers_of $edge] {
+      lappend placed_pins [expr {[dict exists $counts $edge,$layer] ? [dict get $counts $edge,$layer] : 0}]
+    }
+    verdict [expr {[dict get $wrong $edge] == 0}] pins:$edge \
+      "[dict get $wrong $edge] off the spine or channel span, on [dict get $layers_of $edge]: [join $placed_pins { and }]"
+  }
+  verdict [expr {[dict get $wrong none] == 0}] pins:assigned "[dict get $wrong none] ports on no edge"
+
+  # South edge: about half of each layer's tracks across the spine
+  set shares {}
+  set crowded 0
+  foreach layer [dict get $layers_of south] {
+    set tracks 0
+    foreach x [[$block findTrackGrid [$tech findLayer $layer]] getGridX] {
+      if {$x >= $spine_lx && $x <= $spine_ux} {
+        incr tracks
+      }
+    }
+    set used [expr {[dict exists $counts south,$layer] ? [dict get $counts south,$layer] : 0}]
+    set share [expr {double($used) / $tracks}]
+    if {$share > [dict get $target south_track_share]} {
+      set crowded 1
+    }
+    lappend shares [format "%s %d of %d" $layer $used $tracks]
+  }
+  verdict [expr {!$crowded}] pins:south_tracks [join $shares ", "]
+
+  # Supply straps (shapes over 5 um long, so not the landing pads of via
+  # stacks): rails, spine straps and the M8 and M9 mesh, none on a signal layer
+  set strap_layers {}
+  set vertical_straps {}
+  foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} continue
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || max([$box getDX], [$box getDY]) < 5000} continue
+        set layer [[$box getTechLayer] getName]
+        lappend strap_layers $layer
+        lappend vertical_straps [list $layer [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set strap_layers [lsort -unique $strap_layers]
+  set stray [lmap layer $strap_layers {expr {$layer in [dict get $target strap_layers] ? [continue] : $layer}}]
+  verdict [expr {[llength $stray] == 0 && "M8" in $strap_layers && "M9" in $strap_layers}] placed:strap_layers \
+    "supply straps on $strap_layers"
+
+  # North and south pins on a strap's layer keep one track clear of the strap
+  set blocked 0
+  foreach item [pin_boxes $block] {
+    lassign $item name box
+    if {[$box yMax] != [$die yMax] && [$box yMin] != [$die yMin]} continue
+    set layer [$box getTechLayer]
+    set clearance [$layer getPitch]
+    foreach strap $vertical_straps {
+      lassign $strap strap_layer left right
+      if {$strap_layer eq [$layer getName] && [$box xMax] + $clearance > $left && [$box xMin] - $clearance < $right} {
+        incr blocked
+      }
+    }
+  }
+  verdict [expr {$blocked == 0}] pins:strap_clear "$blocked edge pins within a track of a supply strap"
 }
 
 if {$failures} {

@@ -15,4 +15,6 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_synth_first``          synthesis           n/a       n/a          n/a        n/a       n/a    5,989
 ``pcr_bank_place_first``             global placement    -69.4     -16,329.2    20.9       n/a       n/a    2,211
 ``pcr_bank_place_first``             detailed placement  -0.5      -0.5         20.5       n/a       n/a    2,212
+``mouflon_pcr_place_first``          global placement    -479.9    -503,624.1   21.9       n/a       n/a    7,639
+``mouflon_pcr_place_first``          detailed placement  -436.4    -493,766.2   21.8       n/a       n/a    7,645
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========

@@ -190,10 +190,11 @@ proc place_spread_pins {patterns edge layers from to keep_clear} {
   foreach name $names {
     lassign [lindex $slots [expr {int($index * [llength $slots] / double($count))}]] position layer_name
     set width [um [[$::tech findLayer $layer_name] getWidth]]
+    set inset [expr {$::pin_length / 2.0}]
     switch $edge {
-      north { set location [list $position [um [$die yMax]]] }
-      south { set location [list $position [um [$die yMin]]] }
-      west  { set location [list [um [$die xMin]] $position] }
+      north { set location [list $position [expr {[um [$die yMax]] - $inset}]] }
+      south { set location [list $position [expr {[um [$die yMin]] + $inset}]] }
+      west  { set location [list [expr {[um [$die xMin]] + $inset}] $position] }
     }
     if {$edge eq "west"} {
       set size [list $::pin_length $width]
@@ -206,12 +207,13 @@ proc place_spread_pins {patterns edge layers from to keep_clear} {
   puts [format "pins: %d on the %s edge, %d slots from %.3f to %.3f um" $count $edge [llength $slots] $from $to]
 }
 
-# M5 tracks under the spine's supply straps stay free of pins.
+# M5 tracks under the spine's supply straps stay free of pins. The power grid
+# lays the ground strap at the phase from the spine's west edge, power next.
 set strap_clear {}
 set strap_pair [expr {2 * $spine_strap_width + $spine_strap_spacing}]
-for {set x [expr {$core_lx + $spine_strap_offset}]} {$x < $spine_ux} {set x [expr {$x + $spine_strap_pitch}]} {
-  if {$x + $strap_pair < $spine_lx} continue
-  lappend strap_clear [list [expr {$x - 0.1}] [expr {$x + $strap_pair + 0.1}]]
+for {set x [expr {$spine_lx + $spine_strap_phase}]} {$x < $spine_ux} {set x [expr {$x + $spine_strap_pitch}]} {
+  set left [expr {$x - $spine_strap_width / 2.0 - 0.1}]
+  lappend strap_clear [list $left [expr {$left + $strap_pair + 0.2}]]
 }
 set keep_clear [dict create M5 $strap_clear M7 {} M4 {} M6 {}]
 

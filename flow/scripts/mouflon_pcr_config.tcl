@@ -37,7 +37,7 @@ set supply_pin_layer    M9
 set spine_strap_width   0.12
 set spine_strap_spacing 0.072
 set spine_strap_pitch   10.8
-set spine_strap_offset  1.5
+set spine_strap_phase   2.7
 set mesh_width          1.6
 set mesh_spacing        1.6
 set mesh_pitch          21.6
