@@ -90,3 +90,24 @@ Ports                                Direction  Func (ps)     Shift (ps)
 These budgets are estimates until they are rebudgeted from flat timing with
 extracted parasitics, because every path through an SRAM rests on a
 typical-only view.
+
+4 Bank timing view
+==================
+
+The top times the banks through a Liberty model of the placed bank, written by
+``write_timing_model`` in a session that holds the slow corner only. The
+session reads the bank's constraints without their port drivers, because the
+model would count a driving cell into every arc, and the top adds its own
+drivers at the bank's pins. The clock is ideal in that session, so every
+setup, hold and clock-to-output arc counts from the ideal clock at the bank's
+registers, which is the reference of the budgets in section 3.
+
+Until the bank has a clock tree, its clock pin drives the bare clock net, and
+the model turns that net into clock-tree arcs of 0.5 to 1.5 ns. Both arcs are
+removed from the view, so that the top, whose clocks are ideal as well, times
+the bank's registers at the same clock edge as its own. The clock pin still
+carries the capacitance of the bare net. Once the bank has a tree, the arcs
+must stay in the view, because they then carry the tree's insertion delay.
+
+The view holds the slow corner only and no variation, so the top derates its
+arcs by 10%, as it does the SRAM views.

@@ -136,9 +136,13 @@ Ring beats are written to banks ``L``, ``L+1`` and so on as they arrive. A spill
 record's AXI4 burst starts only after its create has returned without error,
 because a burst to a live patch's slot would overwrite that patch's data.
 
-A record is in progress from the cycle its header is decided at the head of the
-hull port's skid until its last beat has been sent to its bank or, for a spilled
-record, until its write response has returned. The fetch scheduler holds the ring
+A record is in progress from the cycle its header is decided until its last beat
+has been sent to its bank or, for a spilled record, until its write response has
+returned. A spilled or count-0 record that its create result drops stops being in
+progress at that result, because no burst or beat of it will follow. Every ring
+and spilled record is created pending, one-beat records too, because a one-beat
+record's only beat can still wait behind the other writer or a full write buffer
+when a fetch reads the entry. The fetch scheduler holds the ring
 and AXI4 reads of a fetch while its patch is in progress. The pending bit of the
 entry only says that the check is needed.
 
@@ -206,6 +210,10 @@ fetch has finished when its last R beat has been received. A free therefore wait
 for the other reader only when that reader holds a fetch of the same patch, so the
 frees that wait are bounded by the other reader's fetch queue.
 
+The rule is enough only because each reader issues its ring reads and AXI4
+reads in its request order, and a bank returns table results in the order of its
+table operations, which the scheduler queues as they arrive.
+
 A released free of an on-chip record decrements its segment counter. A spilled
 record's free touches no counter. Every released free is reported on
 ``hull_free``, which tells the front end that the patch ID may be used again. The
@@ -265,7 +273,10 @@ The write side settles the following points that the rules above leave open.
 * A count-0 probe carries zero in every field but the patch and count. The writer
   waits until the probe's result is back and its report, if any, is queued.
 * A record whose header names a live patch still writes its ring beats. Its
-  segment counter is decremented two cycles after the create result.
+  segment counter is decremented two cycles after the create result. A beat
+  written after that could in principle land on a line that the tail has taken
+  again after a full lap of the ring. That needs the writer to stall for a whole
+  lap, which no test has reached, and it is an open weakness.
 * A spilled record's beats wait in the hull port's skid until its create has
   returned. One writer holds the AXI4 write channels from its ``AW`` handshake to
   its last ``W`` beat, ``hull0`` first when both wait, and ``W`` starts after the
