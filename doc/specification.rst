@@ -338,6 +338,12 @@ interconnect port, which must discard or finish every open transaction before
 ``rst_n`` is released. The ring keeps no record of transactions opened before the
 reset.
 
+The front end and tiler registers are clocked 595 ps after the subsystem's
+``clk`` pin. The port registers of the hull and tile ports must therefore be
+balanced to just under 595 ps, and those ports are checked in flat timing against
+external registers clocked at 595 ps, setup and hold, as well as against the port
+budgets counted from the mean arrival.
+
 The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and both clocks run at 100 MHz. Every scan chain holds one
 clock domain. Clock gates are ASAP7 integrated clock gates with the test enable on
