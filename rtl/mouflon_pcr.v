@@ -207,8 +207,11 @@ module mouflon_pcr (
   wire [23:0]   req_tab_segment;
   wire [3:0]    req_tab_spilled;
   wire [3:0]    req_tab_pending;
+  // The scheduler steers each beat by its own registered take
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [3:0]    ret_beat_valid;
   wire [3:0]    ret_beat_reader;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [1023:0] ret_beat_data;
   wire [3:0]    ret_tab_valid;
   wire [3:0]    ret_tab_create;
@@ -484,8 +487,6 @@ module mouflon_pcr (
     .rd_reader       (rd_reader),
     .rd_row          (rd_row),
     .take            (take),
-    .ret_beat_valid  (ret_beat_valid),
-    .ret_beat_reader (ret_beat_reader),
     .ret_beat_data   (ret_beat_data),
     .busy_patch      (busy_patch),
     .busy            (busy),

@@ -33,7 +33,7 @@ module pcr_fetch_queue (
   input       [3:0]   credit_ok,
   output      [3:0]   rd_want,
   output      [8:0]   rd_row,
-  input               rd_grant,
+  input       [3:0]   rd_go,
 
   // Spilled fetches to the refill unit
   output reg          fq_valid,
@@ -112,12 +112,25 @@ module pcr_fetch_queue (
   endgenerate
 
   // ==========================================================================
-  // Head and candidate
+  // Arrival register
   // ==========================================================================
 
-  // The head register is a working copy of the slot at issue_ptr. With no
-  // head, the arriving result is the candidate and issues its first beat in
-  // the cycle it arrives.
+  // A result is filed one cycle after it arrives. In its arrival cycle it can
+  // only issue its first ring read, and only when nothing is ahead of it, so
+  // the bank's result drives little more than the read request register.
+  reg          arr_valid;
+  reg          arr_went;
+  reg          arr_error;
+  reg          arr_freed;
+  reg          arr_spilled;
+  reg          arr_wait;
+  reg  [1:0]   arr_beats;
+  reg  [10:0]  arr_line;
+  reg  [3:0]   arr_bank;
+  reg  [3:0]   arr_step_bank;
+  reg  [5:0]   arr_segment;
+  reg  [10:0]  arr_patch;
+
   reg          head_valid;
   reg          head_error;
   reg          head_spilled;
@@ -130,52 +143,101 @@ module pcr_fetch_queue (
   reg          order_valid;
   reg          order_room;
 
-  // The port answers for a pending head, else for the fetch whose result
+  // The port answers for a pending candidate, else for the fetch whose result
   // arrives next. Once a record is seen complete it stays complete.
   reg          ask_busy;
 
-  wire         ask_head     = head_valid & head_pending;
   wire         res_wait     = res_pending & ask_busy;
+  wire         arr_finished = arr_went & (arr_beats == 2'd0);
+  wire         arr_live     = arr_valid & ~arr_finished;
+  wire         arr_first    = ~head_valid & arr_valid;
+  wire         quiet        = ~head_valid & ~arr_live & order_room;
 
-  assign busy_patch = ask_head ? head_patch : ask_patch;
+  // Fast issue
+  wire         res_go       = quiet & res_valid & ~res_error & ~res_spilled & ~res_wait;
+  wire [3:0]   res_bank     = 4'b0001 << res_line[1:0];
+  wire [3:0]   base_bank    = 4'b0001 << cfg_ring_base[1:0];
+  wire         beat_go      = |rd_go;
+  wire         fast_go      = quiet & beat_go;
+  wire         cand_go      = ~quiet & beat_go;
 
   always @(posedge clk) begin
-    ask_busy <= ask_head | busy;
+    if (!rst_n) begin
+      arr_valid <= 1'b0;
+      arr_went  <= 1'b0;
+    end else begin
+      arr_valid <= res_valid;
+      arr_went  <= fast_go;
+    end
   end
 
-  wire         fast         = ~head_valid & res_valid;
-  wire         cand_valid   = head_valid | res_valid;
-  wire         cand_error   = head_valid ? head_error : res_error;
-  wire         cand_spilled = head_valid ? head_spilled : res_spilled;
-  wire         cand_pending = head_valid ? head_pending : res_wait;
-  wire [1:0]   cand_left    = head_valid ? head_left : res_beats;
-  wire [10:0]  cand_line    = head_valid ? head_line : res_line;
-  wire [3:0]   cand_bank    = head_valid ? head_bank : (4'b0001 << res_line[1:0]);
-  wire [10:0]  cand_patch   = head_valid ? head_patch : res_patch;
+  always @(posedge clk) begin
+    arr_error     <= res_error;
+    arr_freed     <= res_freed;
+    arr_spilled   <= res_spilled;
+    arr_wait      <= res_wait;
+    arr_beats     <= res_beats;
+    arr_line      <= res_line;
+    arr_bank      <= res_bank;
+    arr_step_bank <= (res_line == ring_last) ? base_bank : {res_bank[2:0], res_bank[3]};
+    arr_segment   <= res_segment;
+    arr_patch     <= res_patch;
+  end
+
+  // ==========================================================================
+  // Head and candidate
+  // ==========================================================================
+
+  // The head register is a working copy of the slot at issue_ptr. With no
+  // head, the filed arrival is the candidate, one beat on if it went fast.
+  wire [10:0]  arr_line_next = (arr_line == ring_last) ? cfg_ring_base : arr_line + 11'd1;
+  wire [10:0]  arr_cand_line = arr_went ? arr_line_next : arr_line;
+  wire [1:0]   arr_cand_left = arr_beats - {1'b0, arr_went};
+
+  wire         cand_valid   = head_valid | arr_live;
+  wire         cand_error   = head_valid ? head_error : arr_error;
+  wire         cand_spilled = head_valid ? head_spilled : arr_spilled;
+  wire         cand_pending = head_valid ? head_pending : arr_wait;
+  wire [1:0]   cand_left    = head_valid ? head_left : arr_cand_left;
+  wire [10:0]  cand_line    = head_valid ? head_line : arr_cand_line;
+  wire [3:0]   arr_cand_bank = arr_went ? arr_step_bank : arr_bank;
+  wire [3:0]   cand_bank    = head_valid ? head_bank : arr_cand_bank;
+  wire [10:0]  cand_patch   = head_valid ? head_patch : arr_patch;
   wire         cand_last    = cand_left == 2'd0;
 
   wire [10:0]  line_next    = (cand_line == ring_last) ? cfg_ring_base : cand_line + 11'd1;
+
+  wire         ask_cand     = cand_valid & cand_pending;
+
+  assign busy_patch = ask_cand ? cand_patch : ask_patch;
+
+  always @(posedge clk) begin
+    ask_busy <= ask_cand | busy;
+  end
 
   // Issue
   wire         onchip_ready = cand_valid & ~cand_error & ~cand_spilled & ~cand_pending & order_room;
   wire         error_go     = cand_valid & cand_error & order_room;
   wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (~fq_valid | fq_ready);
-  wire         beat_go      = rd_grant;
-  wire         cand_done    = error_go | (beat_go & cand_last);
+  wire         cand_done    = error_go | (cand_go & cand_last);
   wire         cand_leave   = cand_done | spill_go;
+  wire         issue_step   = cand_leave | (arr_first & arr_finished);
 
-  assign rd_want    = {4{onchip_ready}} & cand_bank & credit_ok;
-  assign rd_row     = cand_line[10:2];
+  assign rd_want = (({4{res_go}} & res_bank) | ({4{onchip_ready}} & cand_bank)) & credit_ok;
+  assign rd_row  = quiet ? res_line[10:2] : cand_line[10:2];
 
   // Pointers
   wire [3:0]   write_slot  = write_ptr[3:0];
   wire [3:0]   issue_slot  = issue_ptr[3:0];
   wire [3:0]   retire_slot_now = retire_ptr[3:0];
-  wire [4:0]   issue_ptr_next = issue_ptr + {4'd0, cand_leave};
-  wire [4:0]   write_ptr_next = write_ptr + {4'd0, res_valid};
+  wire [4:0]   write_ptr_next = write_ptr + {4'd0, arr_valid};
   wire [4:0]   issue_ptr_inc  = issue_ptr + 5'd1;
   wire [3:0]   follow_slot    = issue_ptr_inc[3:0];
   wire         follow_stored  = issue_ptr_inc != write_ptr;
+
+  // The step arrives late, so both outcomes are compared ahead of it
+  wire         head_after_step = issue_ptr_inc != write_ptr_next;
+  wire         head_after_stay = issue_ptr != write_ptr_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -184,15 +246,15 @@ module pcr_fetch_queue (
       head_valid <= 1'b0;
     end else begin
       write_ptr  <= write_ptr_next;
-      issue_ptr  <= issue_ptr_next;
-      head_valid <= issue_ptr_next != write_ptr_next;
+      issue_ptr  <= ({5{issue_step}} & issue_ptr_inc) | ({5{~issue_step}} & issue_ptr);
+      head_valid <= (issue_step & head_after_step) | (~issue_step & head_after_stay);
     end
   end
 
   // Head update
   always @(posedge clk) begin
     if (head_valid & ~cand_leave) begin
-      if (beat_go) begin
+      if (cand_go) begin
         head_line <= line_next;
         head_left <= head_left - 2'd1;
         head_bank <= 4'b0001 << line_next[1:0];
@@ -207,29 +269,33 @@ module pcr_fetch_queue (
       head_bank    <= 4'b0001 << slot_line[follow_slot][1:0];
       head_patch   <= slot_patch[follow_slot];
     end else begin
-      head_error   <= res_error;
-      head_spilled <= res_spilled;
-      head_pending <= res_wait;
-      head_patch   <= res_patch;
-      if (fast & beat_go) begin
-        head_left <= res_beats - 2'd1;
+      head_error   <= arr_error;
+      head_spilled <= arr_spilled;
+      head_patch   <= arr_patch;
+      if (arr_first) begin
+        head_pending <= arr_wait & busy;
+      end else begin
+        head_pending <= arr_wait;
+      end
+      if (arr_first & cand_go) begin
+        head_left <= arr_cand_left - 2'd1;
         head_line <= line_next;
         head_bank <= 4'b0001 << line_next[1:0];
       end else begin
-        head_left <= res_beats;
-        head_line <= res_line;
-        head_bank <= 4'b0001 << res_line[1:0];
+        head_left <= arr_cand_left;
+        head_line <= arr_cand_line;
+        head_bank <= arr_cand_bank;
       end
     end
   end
 
   // Slot contents
   always @(posedge clk) begin
-    if (res_valid) begin
-      slot_patch[write_slot]   <= res_patch;
-      slot_line[write_slot]    <= res_line;
-      slot_beats[write_slot]   <= res_beats;
-      slot_segment[write_slot] <= res_segment;
+    if (arr_valid) begin
+      slot_patch[write_slot]   <= arr_patch;
+      slot_line[write_slot]    <= arr_line;
+      slot_beats[write_slot]   <= arr_beats;
+      slot_segment[write_slot] <= arr_segment;
     end
   end
 
@@ -245,12 +311,12 @@ module pcr_fetch_queue (
 
   wire         retire_spill   = slot_spilled[retire_slot_now] & (spill_done_count != 5'd0);
   wire         retire_ready   = slot_valid[retire_slot_now] & (slot_done[retire_slot_now] | retire_spill);
-  wire         free_room      = ({1'b0, free_count} + {5'd0, stage_valid}) < {1'b0, FREES};
+  wire         free_room      = ({1'b0, free_count} + {5'd0, stage_valid} + {5'd0, hunt_valid}) < {1'b0, FREES};
 
   assign retire      = retire_ready & (~slot_freed[retire_slot_now] | free_room);
   assign retire_slot = retire_slot_now;
 
-  wire [15:0]  write_hot  = {15'd0, res_valid} << write_slot;
+  wire [15:0]  write_hot  = {15'd0, arr_valid} << write_slot;
   wire [15:0]  retire_hot = {15'd0, retire} << retire_slot_now;
   wire [15:0]  done_hot   = {15'd0, head_valid & cand_done} << issue_slot;
 
@@ -268,11 +334,11 @@ module pcr_fetch_queue (
 
   // Flags of an error result are cleared, so only the error bit counts
   always @(posedge clk) begin
-    slot_error   <= (write_hot & {16{res_error}}) | (slot_error & ~write_hot);
-    slot_spilled <= (write_hot & {16{res_spilled & ~res_error}}) | (slot_spilled & ~write_hot);
-    slot_freed   <= (write_hot & {16{res_freed & ~res_error}}) | (slot_freed & ~write_hot);
-    slot_pending <= (write_hot & {16{res_wait & ~res_error}}) | (slot_pending & ~write_hot);
-    slot_done    <= (write_hot & {16{fast & cand_done}}) | (slot_done & ~write_hot) | done_hot;
+    slot_error   <= (write_hot & {16{arr_error}}) | (slot_error & ~write_hot);
+    slot_spilled <= (write_hot & {16{arr_spilled & ~arr_error}}) | (slot_spilled & ~write_hot);
+    slot_freed   <= (write_hot & {16{arr_freed & ~arr_error}}) | (slot_freed & ~write_hot);
+    slot_pending <= (write_hot & {16{arr_wait & ~arr_error}}) | (slot_pending & ~write_hot);
+    slot_done    <= (write_hot & {16{arr_finished | (arr_first & cand_done)}}) | (slot_done & ~write_hot) | done_hot;
   end
 
   // Reservation: a slot is held from request acceptance to retirement
@@ -317,7 +383,8 @@ module pcr_fetch_queue (
   reg  [3:0]   order_count;
 
   wire         order_push  = beat_go | error_go | spill_go;
-  wire [6:0]   push_entry  = {~beat_go | cand_last, error_go, spill_go, {4{beat_go}} & cand_bank};
+  wire         push_last   = quiet ? (res_beats == 2'd0) : cand_last;
+  wire [6:0]   push_entry  = {~beat_go | push_last, error_go, spill_go, rd_go};
 
   reg          land1_valid;
   reg          land1_error;
@@ -339,7 +406,7 @@ module pcr_fetch_queue (
 
   wire         order_pop   = take_grant | error_take | (sp_take & sp_last);
   wire [3:0]   order_kept  = order_count - {3'd0, order_pop};
-  wire [3:0]   order_count_next = order_kept + {3'd0, order_push};
+  wire [3:0]   order_more  = order_kept + 4'd1;
 
   wire [55:0]  order_moved = order_pop ? {7'd0, order_flat[55:7]} : order_flat;
 
@@ -361,9 +428,9 @@ module pcr_fetch_queue (
       order_valid <= 1'b0;
       order_room  <= 1'b0;
     end else begin
-      order_count <= order_count_next;
-      order_valid <= order_count_next != 4'd0;
-      order_room  <= order_count_next < 4'd8;
+      order_count <= ({4{order_push}} & order_more) | ({4{~order_push}} & order_kept);
+      order_valid <= order_push | (order_kept != 4'd0);
+      order_room  <= (order_push & ~order_kept[3] & (order_kept[2:0] != 3'd7)) | (~order_push & ~order_kept[3]);
     end
   end
 
@@ -393,10 +460,12 @@ module pcr_fetch_queue (
   // Free release
   // ==========================================================================
 
-  // A freed slot enters the stage as it retires. The next cycle finds the
-  // youngest unfinished fetch of the same patch in the other reader's queue,
-  // and the free waits until that slot retires. The other reader's retire is
-  // in order, so older matches have retired by then.
+  // A freed slot enters the stage as it retires. The next cycle compares its
+  // patch with the other reader's slots, and the cycle after picks the
+  // youngest match as the stamp, so the free waits until that slot retires.
+  // The other reader's retire is in order, so older matches have retired by
+  // then. A slot retiring in either cycle is not a match, since its event is
+  // now.
   reg  [10:0]  stage_patch;
   reg          stage_onchip;
   reg  [5:0]   stage_segment;
@@ -417,7 +486,7 @@ module pcr_fetch_queue (
     end
   end
 
-  // A slot retiring in this cycle is not a match, since its event is now
+  // Compare
   wire [15:0]  other_leaving = {15'd0, other_retire} << other_retire_slot;
   wire [15:0]  match;
 
@@ -428,20 +497,44 @@ module pcr_fetch_queue (
     end
   endgenerate
 
-  reg  [3:0]   youngest;
+  reg          hunt_valid;
+  reg  [15:0]  hunt_match;
+  reg  [10:0]  hunt_patch;
+  reg          hunt_onchip;
+  reg  [5:0]   hunt_segment;
 
-  // Ages count from the other reader's oldest slot
-  always @(*) begin
-    youngest = 4'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      if (match[other_retire_slot + i[3:0]]) begin
-        youngest = i[3:0];
-      end
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hunt_valid <= 1'b0;
+    end else begin
+      hunt_valid <= stage_valid;
     end
   end
 
-  wire [3:0]   stamp   = other_retire_slot + youngest;
-  wire         waiting = |match;
+  always @(posedge clk) begin
+    hunt_match   <= match;
+    hunt_patch   <= stage_patch;
+    hunt_onchip  <= stage_onchip;
+    hunt_segment <= stage_segment;
+  end
+
+  // Youngest match: slots below the other reader's oldest slot have wrapped,
+  // so they are younger than every slot at or above it. A match retiring now
+  // is the oldest slot, so it is the stamp only when it is the sole match,
+  // and then the free need not wait.
+  wire [15:0]  below     = ~(16'hffff << other_retire_slot);
+  wire [15:0]  wrapped   = hunt_match & below;
+  wire [15:0]  pick      = (|wrapped) ? wrapped : hunt_match;
+  reg  [3:0]   stamp;
+
+  always @(*) begin
+    stamp = 4'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      if (pick[i]) begin
+        stamp = i[3:0];
+      end
+    end
+  end
 
   // Free store
   reg  [15:0]  free_valid;
@@ -470,7 +563,7 @@ module pcr_fetch_queue (
     end
   end
 
-  wire [15:0]  insert_hot  = {15'd0, stage_valid} << insert_slot;
+  wire [15:0]  insert_hot  = {15'd0, hunt_valid} << insert_slot;
   wire [15:0]  release_hot = {15'd0, release_go} << release_slot;
 
   always @(posedge clk) begin
@@ -479,7 +572,7 @@ module pcr_fetch_queue (
       free_count <= 5'd0;
     end else begin
       free_valid <= insert_hot | (free_valid & ~release_hot);
-      free_count <= free_count + {4'd0, stage_valid} - {4'd0, release_go};
+      free_count <= free_count + {4'd0, hunt_valid} - {4'd0, release_go};
     end
   end
 
@@ -487,11 +580,11 @@ module pcr_fetch_queue (
     for (j = 0; j < 16; j = j + 1) begin : g_free
       always @(posedge clk) begin
         if (insert_hot[j]) begin
-          free_wait[j]            <= waiting;
+          free_wait[j]            <= (|hunt_match) & ~(other_retire & (other_retire_slot == stamp));
           free_stamp[j*4 +: 4]    <= stamp;
-          free_patch[j*11 +: 11]  <= stage_patch;
-          free_onchip[j]          <= stage_onchip;
-          free_segment[j*6 +: 6]  <= stage_segment;
+          free_patch[j*11 +: 11]  <= hunt_patch;
+          free_onchip[j]          <= hunt_onchip;
+          free_segment[j*6 +: 6]  <= hunt_segment;
         end else if (other_retire && other_retire_slot == free_stamp[j*4 +: 4]) begin
           free_wait[j] <= 1'b0;
         end

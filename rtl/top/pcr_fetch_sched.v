@@ -38,8 +38,6 @@ module pcr_fetch_sched (
   output reg  [3:0]   rd_reader,
   output reg  [35:0]  rd_row,
   output reg  [7:0]   take,
-  input       [3:0]   ret_beat_valid,
-  input       [3:0]   ret_beat_reader,
   input       [1023:0] ret_beat_data,
 
   // Write side
@@ -89,7 +87,7 @@ module pcr_fetch_sched (
   wire [7:0]   credit_ok;
   wire [7:0]   rd_want;
   wire [17:0]  rd_row_want;
-  wire [1:0]   rd_grant;
+  wire [7:0]   rd_go;
   wire [7:0]   take_want;
   wire [1:0]   take_grant;
   wire [1:0]   sp_take;
@@ -127,7 +125,7 @@ module pcr_fetch_sched (
         .credit_ok         (credit_ok[r*4 +: 4]),
         .rd_want           (rd_want[r*4 +: 4]),
         .rd_row            (rd_row_want[r*9 +: 9]),
-        .rd_grant          (rd_grant[r]),
+        .rd_go             (rd_go[r*4 +: 4]),
         .fq_valid          (fq_valid[r]),
         .fq_patch          (fq_patch[r*11 +: 11]),
         .fq_beats          (fq_beats[r*2 +: 2]),
@@ -172,19 +170,23 @@ module pcr_fetch_sched (
 
   // Each bank takes one ring read and returns one beat a cycle. When both
   // readers want the same bank the one that lost there last time goes first.
+  // A fast want comes from a table result that has just left its bank, so
+  // the read registers take the wants with only the turn between them.
   reg  [3:0]   read_turn1;
   reg  [3:0]   take_turn1;
+  wire [3:0]   read_both;
   wire [3:0]   read_go0;
   wire [3:0]   read_go1;
   wire [3:0]   take_go0;
   wire [3:0]   take_go1;
 
-  assign read_go0 = rd_want[3:0] & ~(rd_want[7:4] & read_turn1);
-  assign read_go1 = rd_want[7:4] & ~(rd_want[3:0] & ~read_turn1);
-  assign take_go0 = take_want[3:0] & ~(take_want[7:4] & take_turn1);
-  assign take_go1 = take_want[7:4] & ~(take_want[3:0] & ~take_turn1);
+  assign read_both = rd_want[3:0] & rd_want[7:4];
+  assign read_go0  = rd_want[3:0] & ~(rd_want[7:4] & read_turn1);
+  assign read_go1  = rd_want[7:4] & ~(rd_want[3:0] & ~read_turn1);
+  assign take_go0  = take_want[3:0] & ~(take_want[7:4] & take_turn1);
+  assign take_go1  = take_want[7:4] & ~(take_want[3:0] & ~take_turn1);
 
-  assign rd_grant   = {|read_go1, |read_go0};
+  assign rd_go      = {read_go1, read_go0};
   assign take_grant = {|take_go1, |take_go0};
 
   always @(posedge clk) begin
@@ -196,9 +198,9 @@ module pcr_fetch_sched (
       rd_row     <= 36'd0;
       take       <= 8'h00;
     end else begin
-      read_turn1 <= (read_turn1 & ~(rd_want[3:0] & rd_want[7:4])) | (rd_want[3:0] & rd_want[7:4] & read_go0);
+      read_turn1 <= read_turn1 ^ read_both;
       take_turn1 <= (take_turn1 & ~(take_want[3:0] & take_want[7:4])) | (take_want[3:0] & take_want[7:4] & take_go0);
-      rd_valid   <= read_go0 | read_go1;
+      rd_valid   <= rd_want[3:0] | rd_want[7:4];
       rd_reader  <= read_go1;
       rd_row     <= {read_go1[3] ? rd_row_want[17:9] : rd_row_want[8:0],
                      read_go1[2] ? rd_row_want[17:9] : rd_row_want[8:0],
@@ -214,7 +216,8 @@ module pcr_fetch_sched (
   // ==========================================================================
 
   // One credit per read-return queue entry, spent at the ring read and
-  // returned at the take
+  // returned at the take. The spend arrives late, so both counts are formed
+  // ahead of it.
   generate
     for (r = 0; r < 2; r = r + 1) begin : g_credit_reader
       for (b = 0; b < 4; b = b + 1) begin : g_credit_bank
@@ -222,15 +225,16 @@ module pcr_fetch_sched (
         reg        ok;
         wire       spend = (r == 0) ? read_go0[b] : read_go1[b];
         wire       back  = (r == 0) ? take_go0[b] : take_go1[b];
-        wire [2:0] count_next = count - {2'b00, spend} + {2'b00, back};
+        wire [2:0] count_kept  = count + {2'b00, back};
+        wire [2:0] count_spent = count_kept - 3'd1;
 
         always @(posedge clk) begin
           if (!rst_n) begin
             count <= CREDITS;
             ok    <= 1'b0;
           end else begin
-            count <= count_next;
-            ok    <= count_next != 3'd0;
+            count <= ({3{spend}} & count_spent) | ({3{~spend}} & count_kept);
+            ok    <= (spend & (count_kept > 3'd1)) | (~spend & (count_kept != 3'd0));
           end
         end
 
@@ -243,16 +247,27 @@ module pcr_fetch_sched (
   // Beat landing
   // ==========================================================================
 
-  // A bank beat is steered by the bank's own reader tag, and its data is zero
-  // when no take was made, so an error beat lands with zero data. A spilled
-  // beat never lands in the same cycle as a bank or error beat.
+  // A bank beat is steered by the take registered two edges before, so the
+  // bank's return bus feeds only data inputs. With no take the data is zero,
+  // so an error beat lands with zero data. A spilled beat never lands in the
+  // same cycle as a bank or error beat.
+  reg  [7:0]   take_back;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      take_back <= 8'h00;
+    end else begin
+      take_back <= take;
+    end
+  end
+
   assign land_valid = queue_land | sp_take;
   assign land_last  = (queue_land & queue_last) | (sp_take & sp_last);
   assign land_error = (queue_land & queue_error) | (sp_take & sp_error);
 
   generate
     for (r = 0; r < 2; r = r + 1) begin : g_land
-      wire [3:0]   mine = ret_beat_valid & ((r == 0) ? ~ret_beat_reader : ret_beat_reader);
+      wire [3:0]   mine = {take_back[6 + r], take_back[4 + r], take_back[2 + r], take_back[r]};
       wire [255:0] bank_data = ({256{mine[0]}} & ret_beat_data[255:0]) |
                                ({256{mine[1]}} & ret_beat_data[511:256]) |
                                ({256{mine[2]}} & ret_beat_data[767:512]) |
