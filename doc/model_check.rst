@@ -118,11 +118,18 @@ Two rules of the specification fail as written and had to be decided:
   decremented at the create result, so a beat written later could land on a
   line that the tail has taken again after a full lap.
 
+The specification took the first decision as it stands. For the second it ends
+a dropped spilled or count-0 record's progress at its create result, which is
+earlier than the models and equally safe, because no beat of such a record is
+written anywhere. The RTL still writes the ring beats of a dropped live-ID ring
+record, so the lap case above remains an open weakness of the design, listed in
+the specification's write-side details.
+
 The free rule of section 4.5 looks only at the other reader. A freeing reader's
 own earlier fetch of the same patch is safe only because each reader issues its
 ring reads and its AXI4 reads in request order, and because a bank returns table
 results in table order and the scheduler queues them as they arrive. The models
-assume all three, and the specification should state them.
+assume all three, and the specification now states them.
 
 4 Limits
 ========

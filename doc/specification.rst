@@ -158,7 +158,8 @@ The tail (next free logical line) and the head (first logical line of the oldest
 live segment) each carry a lap bit. Used lines are the tail minus the head's first
 line, modulo ``2 x RING_LINES``, and free lines are ``RING_LINES`` minus used lines.
 An exactly full ring (tail equal to head, laps different) is distinct from an
-empty one (laps equal).
+empty one (laps equal). A record's lines wrap from the ring's last logical line
+to logical line 0, which is physical line ``RING_BASE``.
 
 The head passes one segment a cycle at most. It passes its segment when that
 segment's counter is zero, unless the tail lies inside the segment in the head's
@@ -210,7 +211,9 @@ fetch has finished when its last R beat has been received. A free therefore wait
 for the other reader only when that reader holds a fetch of the same patch, so the
 frees that wait are bounded by the other reader's fetch queue.
 
-The rule is enough only because each reader issues its ring reads and AXI4
+Only a fetch of the current life of the patch can be unfinished, because a
+fetch that reaches a freed entry gets an error beat and finishes at once. The
+rule is enough only because each reader issues its ring reads and AXI4
 reads in its request order, and a bank returns table results in the order of its
 table operations, which the scheduler queues as they arrive.
 
@@ -235,35 +238,6 @@ each reader, the order in which its beats must be delivered and takes the next o
 from its bank, so on-chip, spilled and error beats merge in request order. Each
 bank has one return bus, and the scheduler takes for at most one reader from a
 bank in one cycle.
-
-5 Read pipeline
-===============
-
-The ring read latency is counted from the clock edge that accepts a tile request
-to the edge that accepts the first response beat. With nothing contending it is 7
-cycles for every bank, because all four paths have the same registers.
-
-=====  ==================  ===============================================
-Edge   Place               Action
-=====  ==================  ===============================================
-0      top, south          Tile request register
-1      table bank          Table SRAM latches the address, driven from the top
-2      table bank          Compare, bypass and decrement register
-3      top, spine centre   Ring read issued (``req_rd`` register)
-4      line bank           Ring SRAM latches the address; take issued (``req_take`` register)
-5      line bank           Return register, or read-return queue when not taken
-6      top, south          Tile response register
-7      reader              First beat accepted
-=====  ==================  ===============================================
-
-Each table SRAM has one port. An operation that reads it at edge ``k`` writes the
-entry back at edge ``k+2``, and the crossbar sends no operation to that SRAM at
-``k+2``. The compare and bypass then need only the previous cycle's result. An
-operation held by that rule is contention, so one table SRAM serves at most two
-operations in four cycles.
-
-The plan uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
-the round trip of about 250 um from the south ports to the north banks.
 
 4.7 Write-side details
 ----------------------
@@ -306,11 +280,43 @@ the request, and an order queue of 8 beats that records where each beat comes
 from. A freed fetch that must wait for the other reader is stamped with that
 reader's youngest matching entry and is released when it retires. Each reader
 holds up to 16 such frees, and retirement stops when the store is full, so no
-free is dropped. On a clash at a bank's read or return port, the reader that lost
-there last time goes first. At the table port, creates go before fetches, the
+free is dropped. At a bank's read port, a read from a reader's fetch queue goes
+before the other reader's read that would issue straight from its arriving table
+result, so a late result never decides the other reader's grant. Between two
+queued reads, and at a bank's return port, the reader that lost there last time
+goes first. At the table port, creates go before fetches, the
 older of two requests of one kind goes first, and requests of one cycle go in
-port order. A reader that switches from bank beats to spilled beats can lose up
+port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader that switches from bank beats to spilled beats can lose up
 to two cycles.
+
+5 Read pipeline
+===============
+
+The ring read latency is counted from the clock edge that accepts a tile request
+to the edge that accepts the first response beat. With nothing contending it is 7
+cycles for every bank, because all four paths have the same registers.
+
+=====  ==================  ===============================================
+Edge   Place               Action
+=====  ==================  ===============================================
+0      top, south          Tile request register
+1      table bank          Table SRAM latches the address, driven from the top
+2      table bank          Compare, bypass and decrement register
+3      top, spine centre   Ring read issued (``req_rd`` register)
+4      line bank           Ring SRAM latches the address; take issued (``req_take`` register)
+5      line bank           Return register, or read-return queue when not taken
+6      top, south          Tile response register
+7      reader              First beat accepted
+=====  ==================  ===============================================
+
+Each table SRAM has one port. An operation that reads it at edge ``k`` writes the
+entry back at edge ``k+2``, and the crossbar sends no operation to that SRAM at
+``k+2``. The compare and bypass then need only the previous cycle's result. An
+operation held by that rule is contention, so one table SRAM serves at most two
+operations in four cycles.
+
+The plan uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
+the round trip of about 250 um from the south ports to the north banks.
 
 6 Clocks, resets and modes
 ==========================

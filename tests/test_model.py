@@ -143,7 +143,12 @@ def test_live_id_header_is_a_writer_error():
     assert ring.write(7, 3, 2) == ("live",)
     assert ring.counters["WRITER_ERRORS"] == 1
     assert ring.used() == used + 3
-    ring.finish(ring.fetch(0, 7))
+    ident = ring.fetch(0, 7)
+
+    # the dropped record's own beats keep patch 7 in progress
+    assert not ring.finish(ident)
+    ring.last_beat(7)
+    assert ring.finish(ident)
     assert ring.reports == [7]
     assert [beat.data for beat in ring.deliver(0)] == [beat_data(7, 0, 2, 1, beat) for beat in range(2)]
 
