@@ -259,6 +259,8 @@ The write side settles the following points that the rules above leave open.
   without error. A live-ID record counts only in ``WRITER_ERRORS``, and every beat
   whose ``last`` is wrong counts once there. A counter shows its event about one
   cycle late.
+* When both writers decide a header in the same cycle, ``hull1`` starts its
+  record one cycle later.
 * Lines of a released free become free for allocation at least two cycles after
   the free is accepted, and the head passes one segment a cycle.
 * ``hull_free`` shows a free two cycles after it was accepted. The report queue
@@ -266,7 +268,9 @@ The write side settles the following points that the rules above leave open.
 * The used lines of ``STATUS`` count lines up to the head, so freed lines that
   the head has not passed yet still count. The ring is empty when every segment
   counter is zero, no increment is pending, both hull ports are idle and the spill
-  engine is idle.
+  engine is idle. The used lines come from the free count of the previous cycle.
+* A status counter carries between its fields through registers, so a read of a
+  counter can wait up to two core cycles while a carry settles.
 * Written configuration values are held on the core side and reset by ``rst_n``.
   A read returns the working value, so a held geometry write is not visible until
   it loads. An access in the first three ``hclk`` cycles after the tables are

@@ -37,12 +37,12 @@ module pcr_config (
   // Working configuration
   output        core_ready,
   output        core_ready_next,
-  output [2:0]  seg_shift,
   output [10:0] ring_base,
   output [10:0] ring_end,
   output [21:0] spill_base,
   output        load,
-  output [2:0]  load_seg_shift
+  output [2:0]  load_seg_shift,
+  output [10:0] load_ring_base
 );
 
   wire        hrst_n;
@@ -148,12 +148,12 @@ module pcr_config (
     .free_event          (free_event),
     .core_ready          (core_ready),
     .core_ready_next     (core_ready_next),
-    .seg_shift           (seg_shift),
     .ring_base           (ring_base),
     .ring_end            (ring_end),
     .spill_base          (spill_base),
     .load                (load),
-    .load_seg_shift      (load_seg_shift)
+    .load_seg_shift      (load_seg_shift),
+    .load_ring_base      (load_ring_base)
   );
 
 endmodule

@@ -35,12 +35,12 @@ module pcr_config_core (
   // Working configuration
   output        core_ready,
   output        core_ready_next,
-  output [2:0]  seg_shift,
   output [10:0] ring_base,
   output [10:0] ring_end,
   output [21:0] spill_base,
   output        load,
-  output [2:0]  load_seg_shift
+  output [2:0]  load_seg_shift,
+  output [10:0] load_ring_base
 );
 
   // ==========================================================================
@@ -51,11 +51,14 @@ module pcr_config_core (
   reg  [31:0] read_data;
   reg         up;
   reg         ready;
+  wire [7:0]  settled;
 
   // The fabric side is not served while it is in reset, and the core does
   // not act while it clears its tables, so the fabric side times out to an
-  // ERROR response on its synchronized copy of core_up.
-  wire        access = req & ~acknowledge & ahb_up & up;
+  // ERROR response on its synchronized copy of core_up. An access to a
+  // status counter waits while a carry inside it is still on its way.
+  wire        steady = ~req_index[3] | settled[req_index[2:0]];
+  wire        access = req & ~acknowledge & ahb_up & up & steady;
   wire        write  = access & req_write & req_mapped;
 
   always @(posedge clk) begin
@@ -140,11 +143,11 @@ module pcr_config_core (
   end
 
   assign core_ready     = ready;
-  assign seg_shift      = shift_working;
   assign ring_base      = base_working;
   assign ring_end       = end_working;
   assign spill_base     = {spill_high_working, spill_low_working};
   assign load_seg_shift = shift_written;
+  assign load_ring_base = base_written;
 
   // ==========================================================================
   // Status counters
@@ -160,59 +163,67 @@ module pcr_config_core (
   wire [31:0] frees;
 
   pcr_config_counter u_ring_records (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, ring_events}),
-    .value  (ring_records)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, ring_events}),
+    .value   (ring_records),
+    .settled (settled[0])
   );
 
   pcr_config_counter u_spill_records (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, spill_events}),
-    .value  (spill_records)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, spill_events}),
+    .value   (spill_records),
+    .settled (settled[1])
   );
 
   pcr_config_counter u_zero_drops (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, zero_events}),
-    .value  (zero_drops)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, zero_events}),
+    .value   (zero_drops),
+    .settled (settled[2])
   );
 
   pcr_config_counter u_writer_errors (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events (writer_error_events),
-    .value  (writer_errors)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  (writer_error_events),
+    .value   (writer_errors),
+    .settled (settled[3])
   );
 
   pcr_config_counter u_fetches (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, fetch_events}),
-    .value  (fetches)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, fetch_events}),
+    .value   (fetches),
+    .settled (settled[4])
   );
 
   pcr_config_counter u_fetch_errors (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, fetch_error_events}),
-    .value  (fetch_errors)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, fetch_error_events}),
+    .value   (fetch_errors),
+    .settled (settled[5])
   );
 
   pcr_config_counter u_axi_errors (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({2'd0, axi_error_events}),
-    .value  (axi_errors)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({2'd0, axi_error_events}),
+    .value   (axi_errors),
+    .settled (settled[6])
   );
 
   pcr_config_counter u_frees (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .events ({3'd0, free_event}),
-    .value  (frees)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .events  ({3'd0, free_event}),
+    .value   (frees),
+    .settled (settled[7])
   );
 
   // ==========================================================================

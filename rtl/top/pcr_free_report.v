@@ -60,6 +60,17 @@ module pcr_free_report (
   wire         out_load   = (~out_valid | hull_free_ready) & (count != 4'd0);
   wire [3:0]   count_next = count + {2'd0, pushes} - {3'd0, out_load};
 
+  // Room for three after this cycle (count_next at most 5), decided from the
+  // registered count and the number of pushes without waiting for the adder
+  wire         any_push    = push0 | push1 | push2;
+  wire         two_pushes  = (push0 & push1) | (push0 & push2) | (push1 & push2);
+  wire         all_pushes  = push0 & push1 & push2;
+  wire         room_next   = (count <= 4'd2) |
+                             ((count == 4'd3) & (~all_pushes | out_load)) |
+                             ((count == 4'd4) & (~two_pushes | (out_load & ~all_pushes))) |
+                             ((count == 4'd5) & (~any_push | (out_load & ~two_pushes))) |
+                             ((count == 4'd6) & out_load & ~any_push);
+
   always @(posedge clk) begin
     if (push0) begin
       entry[write_pointer] <= fr_patch0;
@@ -84,8 +95,8 @@ module pcr_free_report (
       write_pointer <= write_pointer + {1'b0, pushes};
       read_pointer  <= read_pointer + {2'd0, out_load};
       count         <= count_next;
-      room          <= count_next <= 4'd5;
-      free_ready    <= {2{count_next <= 4'd5}} & ~fr_hold;
+      room          <= room_next;
+      free_ready    <= {2{room_next}} & ~fr_hold;
       if (out_load) begin
         out_valid <= 1'b1;
       end else if (hull_free_ready) begin

@@ -19,6 +19,9 @@ module pcr_hull_port (
   output         alloc_request,
   output [1:0]   alloc_beats,
   input          alloc_fits,
+  input          alloc_fits_alone,
+  input  [10:0]  alloc_line_alone,
+  input          decide_defer,
   input  [10:0]  alloc_line,
   input  [5:0]   alloc_segment,
   output         release_valid,
@@ -217,6 +220,7 @@ module pcr_hull_port (
   reg  [1:0]   index;
   reg  [1:0]   beats;
   reg  [10:0]  line;
+  reg          line_advance;
   reg  [10:0]  patch;
 
   reg          beat_valid;
@@ -225,10 +229,15 @@ module pcr_hull_port (
   reg  [10:0]  beat_patch;
 
   // A header at the head starts its record from the oldest waiting decision,
-  // or from the decision of this cycle when none waits
-  wire         begin_record = head_valid & head_header & ~active & (wait_valid0 | decide);
-  wire [1:0]   begin_kind   = wait_valid0 ? wait_kind0 : decide_kind;
-  wire [10:0]  begin_line   = wait_valid0 ? wait_line0 : alloc_line;
+  // or from the decision of this cycle when none waits. A decision that
+  // depends on the other writer's take of the same cycle (decide_defer) is
+  // only queued and starts a cycle later, so a same-cycle start sees this
+  // writer's own fit and line alone.
+  wire         decide_now   = decide & ~decide_defer;
+  wire [1:0]   now_kind     = decide_zero ? KIND_ZERO : (alloc_fits_alone ? KIND_RING : KIND_SPILL);
+  wire         begin_record = head_valid & head_header & ~active & (wait_valid0 | decide_now);
+  wire [1:0]   begin_kind   = wait_valid0 ? wait_kind0 : now_kind;
+  wire [10:0]  begin_line   = wait_valid0 ? wait_line0 : alloc_line_alone;
   wire         begin_ring   = begin_record & (begin_kind == KIND_RING);
   wire         begin_zero   = begin_record & (begin_kind == KIND_ZERO);
   wire         begin_other  = begin_record & (begin_kind != KIND_RING);
@@ -288,10 +297,14 @@ module pcr_hull_port (
   wire [1:0]   frame_index  = active ? index : 2'd0;
   wire [1:0]   frame_beats  = active ? beats : header_beats;
   wire         frame_last   = frame_index == frame_beats;
-  wire [10:0]  frame_line   = active ? line : begin_line;
-  wire [10:0]  frame_patch  = active ? patch : header_patch;
-  wire [10:0]  line_step    = frame_line + 11'd1;
+  // The line register holds the line of the last beat sent, or the first
+  // line until a beat goes, so the step to the next line starts from
+  // registers rather than from the allocator's answer
+  wire [10:0]  line_step    = line + 11'd1;
   wire [10:0]  line_next    = (line_step == ring_end) ? ring_base : line_step;
+  wire [10:0]  active_line  = line_advance ? line_next : line;
+  wire [10:0]  frame_line   = active ? active_line : begin_line;
+  wire [10:0]  frame_patch  = active ? patch : header_patch;
 
   wire         record_end   = (pop_ring | spill_load | (pop_drop & spill_active)) & frame_last;
 
@@ -418,9 +431,11 @@ module pcr_hull_port (
       index <= index + 2'd1;
     end
     if (pop_ring) begin
-      line <= line_next;
+      line         <= frame_line;
+      line_advance <= 1'b1;
     end else if (begin_record) begin
-      line <= begin_line;
+      line         <= begin_line;
+      line_advance <= 1'b0;
     end
   end
 

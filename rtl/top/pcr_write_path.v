@@ -119,9 +119,9 @@ module pcr_write_path (
   // ==========================================================================
 
   wire           core_ready_next;
-  wire [2:0]     seg_shift;
   wire           load;
   wire [2:0]     load_seg_shift;
+  wire [10:0]    load_ring_base;
   wire [11:0]    free_lines;
   wire           counters_zero;
 
@@ -129,6 +129,7 @@ module pcr_write_path (
   wire [1:0]     alloc_beats0;
   wire [1:0]     alloc_beats1;
   wire [1:0]     alloc_fits;
+  wire           alloc_fits1_alone;
   wire [10:0]    alloc_line0;
   wire [10:0]    alloc_line1;
   wire [5:0]     alloc_segment0;
@@ -189,6 +190,9 @@ module pcr_write_path (
     .alloc_request    (alloc_request[0]),
     .alloc_beats      (alloc_beats0),
     .alloc_fits       (alloc_fits[0]),
+    .alloc_fits_alone (alloc_fits[0]),
+    .alloc_line_alone (alloc_line0),
+    .decide_defer     (1'b0),
     .alloc_line       (alloc_line0),
     .alloc_segment    (alloc_segment0),
     .release_valid    (release_valid[0]),
@@ -244,6 +248,9 @@ module pcr_write_path (
     .alloc_request    (alloc_request[1]),
     .alloc_beats      (alloc_beats1),
     .alloc_fits       (alloc_fits[1]),
+    .alloc_fits_alone (alloc_fits1_alone),
+    .alloc_line_alone (alloc_line0),
+    .decide_defer     (alloc_request[0]),
     .alloc_line       (alloc_line1),
     .alloc_segment    (alloc_segment1),
     .release_valid    (release_valid[1]),
@@ -293,10 +300,10 @@ module pcr_write_path (
   pcr_allocator u_allocator (
     .clk              (clk),
     .rst_n            (rst_n),
-    .seg_shift        (seg_shift),
     .ring_base        (cfg_ring_base),
     .load             (load),
     .load_seg_shift   (load_seg_shift),
+    .load_ring_base   (load_ring_base),
     .request0         (alloc_request[0]),
     .beats0           (alloc_beats0),
     .fits0            (alloc_fits[0]),
@@ -305,6 +312,7 @@ module pcr_write_path (
     .request1         (alloc_request[1]),
     .beats1           (alloc_beats1),
     .fits1            (alloc_fits[1]),
+    .fits1_alone      (alloc_fits1_alone),
     .line1            (alloc_line1),
     .segment1         (alloc_segment1),
     .release0_valid   (release_valid[0]),
@@ -415,12 +423,12 @@ module pcr_write_path (
     .free_event          (hull_free_valid & hull_free_ready),
     .core_ready          (core_ready),
     .core_ready_next     (core_ready_next),
-    .seg_shift           (seg_shift),
     .ring_base           (cfg_ring_base),
     .ring_end            (cfg_ring_end),
     .spill_base          (cfg_spill_base),
     .load                (load),
-    .load_seg_shift      (load_seg_shift)
+    .load_seg_shift      (load_seg_shift),
+    .load_ring_base      (load_ring_base)
   );
 
 endmodule
