@@ -287,8 +287,9 @@ holds up to 16 such frees, and retirement stops when the store is full, so no
 free is dropped. At a bank's read port, a read from a reader's fetch queue goes
 before the other reader's read that would issue straight from its arriving table
 result, so a late result never decides the other reader's grant. Between two
-queued reads, and at a bank's return port, the reader that lost there last time
-goes first. At the table port, creates go before fetches, the
+queued reads, between two reads that both issue straight from arriving results,
+and at a bank's return port, the reader that lost there last time goes first. A
+clash of a queued read with an arriving one leaves that turn unchanged. At the table port, creates go before fetches, the
 older of two requests of one kind goes first, and requests of one cycle go in
 port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader that switches from bank beats to spilled beats can lose up
 to two cycles.

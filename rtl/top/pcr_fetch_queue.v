@@ -32,8 +32,10 @@ module pcr_fetch_queue (
   // Ring read issue
   input       [3:0]   credit_ok,
   output      [3:0]   rd_want,
+  output      [3:0]   fast_want,
   output      [8:0]   rd_row,
   input       [3:0]   rd_go,
+  input               fast_went,
 
   // Spilled fetches to the refill unit
   output reg          fq_valid,
@@ -116,16 +118,20 @@ module pcr_fetch_queue (
   // ==========================================================================
 
   // A result is filed one cycle after it arrives. In its arrival cycle it can
-  // only issue its first ring read, and only when nothing is ahead of it, so
-  // the bank's result drives little more than the read request register.
+  // only ask for its first ring read, and only when nothing is ahead of it.
+  // The scheduler settles that read at the bank and reports it a cycle later
+  // (fast_went), so the bank's result drives only the read request register,
+  // the arrival register and a spare order entry.
   reg          arr_valid;
-  reg          arr_went;
   reg          arr_error;
   reg          arr_freed;
   reg          arr_spilled;
   reg          arr_wait;
+  reg          arr_onchip;
+  reg          arr_single;
   reg  [1:0]   arr_beats;
   reg  [10:0]  arr_line;
+  reg  [10:0]  arr_line_next;
   reg  [3:0]   arr_bank;
   reg  [3:0]   arr_step_bank;
   reg  [5:0]   arr_segment;
@@ -141,14 +147,19 @@ module pcr_fetch_queue (
   reg  [10:0]  head_patch;
 
   reg          order_valid;
-  reg          order_room;
+  reg          order_room_one;
+  reg          order_room_two;
 
   // The port answers for a pending candidate, else for the fetch whose result
   // arrives next. Once a record is seen complete it stays complete.
   reg          ask_busy;
 
+  // The order queue may also hold the entry of the read that went fast
+  wire         arr_went     = fast_went;
+  wire         order_room   = arr_went ? order_room_two : order_room_one;
+
   wire         res_wait     = res_pending & ask_busy;
-  wire         arr_finished = arr_went & (arr_beats == 2'd0);
+  wire         arr_finished = arr_went & arr_single;
   wire         arr_live     = arr_valid & ~arr_finished;
   wire         arr_first    = ~head_valid & arr_valid;
   wire         quiet        = ~head_valid & ~arr_live & order_room;
@@ -157,17 +168,14 @@ module pcr_fetch_queue (
   wire         res_go       = quiet & res_valid & ~res_error & ~res_spilled & ~res_wait;
   wire [3:0]   res_bank     = 4'b0001 << res_line[1:0];
   wire [3:0]   base_bank    = 4'b0001 << cfg_ring_base[1:0];
-  wire         beat_go      = |rd_go;
-  wire         fast_go      = quiet & beat_go;
-  wire         cand_go      = ~quiet & beat_go;
+  wire         res_at_end   = res_line == ring_last;
+  wire         cand_go      = |rd_go;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       arr_valid <= 1'b0;
-      arr_went  <= 1'b0;
     end else begin
       arr_valid <= res_valid;
-      arr_went  <= fast_go;
     end
   end
 
@@ -176,10 +184,13 @@ module pcr_fetch_queue (
     arr_freed     <= res_freed;
     arr_spilled   <= res_spilled;
     arr_wait      <= res_wait;
+    arr_onchip    <= ~res_error & ~res_spilled & ~res_wait;
+    arr_single    <= res_beats == 2'd0;
     arr_beats     <= res_beats;
     arr_line      <= res_line;
+    arr_line_next <= res_at_end ? cfg_ring_base : res_line + 11'd1;
     arr_bank      <= res_bank;
-    arr_step_bank <= (res_line == ring_last) ? base_bank : {res_bank[2:0], res_bank[3]};
+    arr_step_bank <= res_at_end ? base_bank : {res_bank[2:0], res_bank[3]};
     arr_segment   <= res_segment;
     arr_patch     <= res_patch;
   end
@@ -190,7 +201,6 @@ module pcr_fetch_queue (
 
   // The head register is a working copy of the slot at issue_ptr. With no
   // head, the filed arrival is the candidate, one beat on if it went fast.
-  wire [10:0]  arr_line_next = (arr_line == ring_last) ? cfg_ring_base : arr_line + 11'd1;
   wire [10:0]  arr_cand_line = arr_went ? arr_line_next : arr_line;
   wire [1:0]   arr_cand_left = arr_beats - {1'b0, arr_went};
 
@@ -216,14 +226,16 @@ module pcr_fetch_queue (
   end
 
   // Issue
-  wire         onchip_ready = cand_valid & ~cand_error & ~cand_spilled & ~cand_pending & order_room;
+  wire [3:0]   head_want    = {4{~head_error & ~head_spilled & ~head_pending}} & head_bank;
+  wire [3:0]   arr_want     = {4{arr_valid & arr_onchip}} & (arr_went ? {4{~arr_single}} & arr_step_bank : arr_bank);
   wire         error_go     = cand_valid & cand_error & order_room;
   wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (~fq_valid | fq_ready);
   wire         cand_done    = error_go | (cand_go & cand_last);
   wire         cand_leave   = cand_done | spill_go;
   wire         issue_step   = cand_leave | (arr_first & arr_finished);
 
-  assign rd_want = (({4{res_go}} & res_bank) | ({4{onchip_ready}} & cand_bank)) & credit_ok;
+  assign rd_want   = {4{order_room}} & credit_ok & (head_valid ? head_want : arr_want);
+  assign fast_want = {4{res_go}} & res_bank & credit_ok;
   assign rd_row  = quiet ? res_line[10:2] : cand_line[10:2];
 
   // Pointers
@@ -252,40 +264,38 @@ module pcr_fetch_queue (
   end
 
   // Head update
+  // Each field is formed for both outcomes of the bank grant, which comes
+  // last. The head loads the next slot, or the arrival, when its fetch leaves
+  // and always while it is empty.
+  wire         load_slot    = head_valid & follow_stored;
+  wire         load_early   = ~head_valid | error_go | spill_go;
+  wire         load_on_go   = head_valid & cand_last;
+  wire         load_all     = load_early | (cand_go & load_on_go);
+
+  wire [10:0]  load_line    = load_slot ? slot_line[follow_slot] : arr_cand_line;
+  wire [1:0]   load_left    = load_slot ? slot_beats[follow_slot] : arr_cand_left;
+  wire [3:0]   load_bank    = load_slot ? 4'b0001 << slot_line[follow_slot][1:0] : arr_cand_bank;
+  wire         load_error   = load_slot ? slot_error[follow_slot] : arr_error;
+  wire         load_spilled = load_slot ? slot_spilled[follow_slot] : arr_spilled;
+  wire         load_pending = load_slot ? slot_pending[follow_slot] : arr_wait & (busy | head_valid);
+  wire [10:0]  load_patch   = load_slot ? slot_patch[follow_slot] : arr_patch;
+
+  wire [10:0]  line_go      = load_on_go ? load_line : line_next;
+  wire [1:0]   left_go      = load_on_go ? load_left : cand_left - 2'd1;
+  wire [3:0]   bank_go      = load_on_go ? load_bank : 4'b0001 << line_next[1:0];
+  wire [10:0]  line_stay    = load_early ? load_line : head_line;
+  wire [1:0]   left_stay    = load_early ? load_left : head_left;
+  wire [3:0]   bank_stay    = load_early ? load_bank : head_bank;
+
   always @(posedge clk) begin
-    if (head_valid & ~cand_leave) begin
-      if (cand_go) begin
-        head_line <= line_next;
-        head_left <= head_left - 2'd1;
-        head_bank <= 4'b0001 << line_next[1:0];
-      end
-      head_pending <= head_pending & busy;
-    end else if (head_valid & follow_stored) begin
-      head_error   <= slot_error[follow_slot];
-      head_spilled <= slot_spilled[follow_slot];
-      head_pending <= slot_pending[follow_slot];
-      head_left    <= slot_beats[follow_slot];
-      head_line    <= slot_line[follow_slot];
-      head_bank    <= 4'b0001 << slot_line[follow_slot][1:0];
-      head_patch   <= slot_patch[follow_slot];
-    end else begin
-      head_error   <= arr_error;
-      head_spilled <= arr_spilled;
-      head_patch   <= arr_patch;
-      if (arr_first) begin
-        head_pending <= arr_wait & busy;
-      end else begin
-        head_pending <= arr_wait;
-      end
-      if (arr_first & cand_go) begin
-        head_left <= arr_cand_left - 2'd1;
-        head_line <= line_next;
-        head_bank <= 4'b0001 << line_next[1:0];
-      end else begin
-        head_left <= arr_cand_left;
-        head_line <= arr_cand_line;
-        head_bank <= arr_cand_bank;
-      end
+    head_line    <= cand_go ? line_go : line_stay;
+    head_left    <= cand_go ? left_go : left_stay;
+    head_bank    <= cand_go ? bank_go : bank_stay;
+    head_pending <= load_all ? load_pending : head_pending & busy;
+    if (load_all) begin
+      head_error   <= load_error;
+      head_spilled <= load_spilled;
+      head_patch   <= load_patch;
     end
   end
 
@@ -378,13 +388,18 @@ module pcr_fetch_queue (
   // ==========================================================================
 
   // One entry per bank beat or error beat, one per spilled burst. Entry 0 is
-  // the head. Bits: last, error, spill, bank one-hot.
+  // the head. Bits: last, error, spill, bank one-hot. A quiet reader writes
+  // the arriving result's entry past the last one in any case, and counts it
+  // a cycle later if its read went, so the late result never reaches the
+  // fill level or the shift.
   reg  [55:0]  order_flat;
-  reg  [3:0]   order_count;
+  reg  [8:0]   order_fill;
 
-  wire         order_push  = beat_go | error_go | spill_go;
-  wire         push_last   = quiet ? (res_beats == 2'd0) : cand_last;
-  wire [6:0]   push_entry  = {~beat_go | push_last, error_go, spill_go, rd_go};
+  wire         order_push  = cand_go | error_go | spill_go;
+  wire         push_other  = error_go | spill_go;
+  wire [6:0]   push_entry  = {push_other | cand_last, error_go, spill_go, {4{~push_other}} & cand_bank};
+  wire         fast_write  = quiet & res_valid;
+  wire [6:0]   fast_entry  = {res_beats == 2'd0, 2'b00, res_bank};
 
   reg          land1_valid;
   reg          land1_error;
@@ -394,7 +409,7 @@ module pcr_fetch_queue (
   reg          land2_last;
 
   wire [6:0]   order_head  = order_flat[6:0];
-  wire         take_open   = order_valid & rsp_room;
+  wire         take_open   = (order_valid | arr_went) & rsp_room;
   wire         error_take  = take_open & order_head[5];
 
   assign take_want = {4{take_open}} & order_head[3:0];
@@ -405,16 +420,21 @@ module pcr_fetch_queue (
   assign took    = take_grant | error_take | sp_take;
 
   wire         order_pop   = take_grant | error_take | (sp_take & sp_last);
-  wire [3:0]   order_kept  = order_count - {3'd0, order_pop};
-  wire [3:0]   order_more  = order_kept + 4'd1;
+
+  // Fill level one-hot, so the write position needs no adder
+  wire [8:0]   order_held  = arr_went ? {order_fill[7:0], 1'b0} : order_fill;
+  wire [8:0]   order_kept  = order_pop ? {1'b0, order_held[8:1]} : order_held;
+  wire [8:0]   order_next  = order_push ? {order_kept[7:0], 1'b0} : order_kept;
 
   wire [55:0]  order_moved = order_pop ? {7'd0, order_flat[55:7]} : order_flat;
 
   generate
     for (j = 0; j < 8; j = j + 1) begin : g_order
       always @(posedge clk) begin
-        if (order_push && order_kept == j) begin
+        if (order_push && order_kept[j]) begin
           order_flat[j*7 +: 7] <= push_entry;
+        end else if (fast_write && order_kept[j]) begin
+          order_flat[j*7 +: 7] <= fast_entry;
         end else begin
           order_flat[j*7 +: 7] <= order_moved[j*7 +: 7];
         end
@@ -424,13 +444,15 @@ module pcr_fetch_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      order_count <= 4'd0;
-      order_valid <= 1'b0;
-      order_room  <= 1'b0;
+      order_fill     <= 9'd1;
+      order_valid    <= 1'b0;
+      order_room_one <= 1'b0;
+      order_room_two <= 1'b0;
     end else begin
-      order_count <= ({4{order_push}} & order_more) | ({4{~order_push}} & order_kept);
-      order_valid <= order_push | (order_kept != 4'd0);
-      order_room  <= (order_push & ~order_kept[3] & (order_kept[2:0] != 3'd7)) | (~order_push & ~order_kept[3]);
+      order_fill     <= order_next;
+      order_valid    <= ~order_next[0];
+      order_room_one <= ~order_next[8];
+      order_room_two <= ~order_next[8] & ~order_next[7];
     end
   end
 
@@ -464,8 +486,8 @@ module pcr_fetch_queue (
   // patch with the other reader's slots, and the cycle after picks the
   // youngest match as the stamp, so the free waits until that slot retires.
   // The other reader's retire is in order, so older matches have retired by
-  // then. A slot retiring in either cycle is not a match, since its event is
-  // now.
+  // then. A slot retiring in the compare cycle is not a match, since its
+  // event is now.
   reg  [10:0]  stage_patch;
   reg          stage_onchip;
   reg  [5:0]   stage_segment;
@@ -566,6 +588,24 @@ module pcr_fetch_queue (
   wire [15:0]  insert_hot  = {15'd0, hunt_valid} << insert_slot;
   wire [15:0]  release_hot = {15'd0, release_go} << release_slot;
 
+  // The other reader's retire is applied to waiting frees a cycle late. A
+  // stamped slot that retires while its free is in the hunt stage is then
+  // seen after the insert, so the insert needs no check of its own.
+  reg          other_gone;
+  reg  [3:0]   other_gone_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      other_gone <= 1'b0;
+    end else begin
+      other_gone <= other_retire;
+    end
+  end
+
+  always @(posedge clk) begin
+    other_gone_slot <= other_retire_slot;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 16'h0000;
@@ -580,12 +620,12 @@ module pcr_fetch_queue (
     for (j = 0; j < 16; j = j + 1) begin : g_free
       always @(posedge clk) begin
         if (insert_hot[j]) begin
-          free_wait[j]            <= (|hunt_match) & ~(other_retire & (other_retire_slot == stamp));
+          free_wait[j]            <= |hunt_match;
           free_stamp[j*4 +: 4]    <= stamp;
           free_patch[j*11 +: 11]  <= hunt_patch;
           free_onchip[j]          <= hunt_onchip;
           free_segment[j*6 +: 6]  <= hunt_segment;
-        end else if (other_retire && other_retire_slot == free_stamp[j*4 +: 4]) begin
+        end else if (other_gone && other_gone_slot == free_stamp[j*4 +: 4]) begin
           free_wait[j] <= 1'b0;
         end
       end

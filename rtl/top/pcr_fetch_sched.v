@@ -86,8 +86,10 @@ module pcr_fetch_sched (
 
   wire [7:0]   credit_ok;
   wire [7:0]   rd_want;
+  wire [7:0]   fast_want;
   wire [17:0]  rd_row_want;
   wire [7:0]   rd_go;
+  wire [1:0]   fast_went;
   wire [7:0]   take_want;
   wire [1:0]   take_grant;
   wire [1:0]   sp_take;
@@ -124,8 +126,10 @@ module pcr_fetch_sched (
         .busy              (busy[r]),
         .credit_ok         (credit_ok[r*4 +: 4]),
         .rd_want           (rd_want[r*4 +: 4]),
+        .fast_want         (fast_want[r*4 +: 4]),
         .rd_row            (rd_row_want[r*9 +: 9]),
         .rd_go             (rd_go[r*4 +: 4]),
+        .fast_went         (fast_went[r]),
         .fq_valid          (fq_valid[r]),
         .fq_patch          (fq_patch[r*11 +: 11]),
         .fq_beats          (fq_beats[r*2 +: 2]),
@@ -168,44 +172,79 @@ module pcr_fetch_sched (
   // Ring read and take arbitration
   // ==========================================================================
 
-  // Each bank takes one ring read and returns one beat a cycle. When both
-  // readers want the same bank the one that lost there last time goes first.
-  // A fast want comes from a table result that has just left its bank, so
-  // the read registers take the wants with only the turn between them.
+  // Each bank takes one ring read and returns one beat a cycle. A queued read
+  // (rd_want) goes before the other reader's fast read, which comes from a
+  // table result that has just left its bank. Between two queued reads, or
+  // two fast ones, the reader that lost there last time goes first. A fast
+  // grant is kept in fast_grant and acted on a cycle later, so a late result
+  // reaches only the read registers and a few flags.
   reg  [3:0]   read_turn1;
+  reg  [3:0]   fast_both;
+  reg  [7:0]   fast_grant;
+  reg  [1:0]   fast_any;
   reg  [3:0]   take_turn1;
-  wire [3:0]   read_both;
+  wire [3:0]   turn1;
+  wire [3:0]   queued0;
+  wire [3:0]   queued1;
+  wire [3:0]   fast0;
+  wire [3:0]   fast1;
   wire [3:0]   read_go0;
   wire [3:0]   read_go1;
+  wire [3:0]   fast_go0;
+  wire [3:0]   fast_go1;
   wire [3:0]   take_go0;
   wire [3:0]   take_go1;
 
-  assign read_both = rd_want[3:0] & rd_want[7:4];
-  assign read_go0  = rd_want[3:0] & ~(rd_want[7:4] & read_turn1);
-  assign read_go1  = rd_want[7:4] & ~(rd_want[3:0] & ~read_turn1);
-  assign take_go0  = take_want[3:0] & ~(take_want[7:4] & take_turn1);
-  assign take_go1  = take_want[7:4] & ~(take_want[3:0] & ~take_turn1);
+  assign turn1    = read_turn1 ^ fast_both;
+  assign queued0  = rd_want[3:0];
+  assign queued1  = rd_want[7:4];
+  assign fast0    = fast_want[3:0];
+  assign fast1    = fast_want[7:4];
+  assign read_go0 = queued0 & ~(queued1 & turn1);
+  assign read_go1 = queued1 & ~(queued0 & ~turn1);
+  assign fast_go0 = fast0 & ~queued1 & ~(fast1 & turn1);
+  assign fast_go1 = fast1 & ~queued0 & ~(fast0 & ~turn1);
+  assign take_go0 = take_want[3:0] & ~(take_want[7:4] & take_turn1);
+  assign take_go1 = take_want[7:4] & ~(take_want[3:0] & ~take_turn1);
 
   assign rd_go      = {read_go1, read_go0};
+  assign fast_went  = fast_any;
   assign take_grant = {|take_go1, |take_go0};
+
+  // Read registers
+  wire [3:0]   reader1 = read_go1 | fast_go1;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : g_read
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          rd_valid[b] <= 1'b0;
+        end else begin
+          rd_valid[b] <= queued0[b] | queued1[b] | fast0[b] | fast1[b];
+        end
+      end
+
+      always @(posedge clk) begin
+        rd_reader[b]     <= reader1[b];
+        rd_row[b*9 +: 9] <= reader1[b] ? rd_row_want[17:9] : rd_row_want[8:0];
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
       read_turn1 <= 4'b0000;
+      fast_both  <= 4'b0000;
+      fast_grant <= 8'h00;
+      fast_any   <= 2'b00;
       take_turn1 <= 4'b0000;
-      rd_valid   <= 4'b0000;
-      rd_reader  <= 4'b0000;
-      rd_row     <= 36'd0;
       take       <= 8'h00;
     end else begin
-      read_turn1 <= read_turn1 ^ read_both;
+      read_turn1 <= turn1 ^ (queued0 & queued1);
+      fast_both  <= fast0 & fast1;
+      fast_grant <= {fast_go1, fast_go0};
+      fast_any   <= {|fast_go1, |fast_go0};
       take_turn1 <= (take_turn1 & ~(take_want[3:0] & take_want[7:4])) | (take_want[3:0] & take_want[7:4] & take_go0);
-      rd_valid   <= rd_want[3:0] | rd_want[7:4];
-      rd_reader  <= read_go1;
-      rd_row     <= {read_go1[3] ? rd_row_want[17:9] : rd_row_want[8:0],
-                     read_go1[2] ? rd_row_want[17:9] : rd_row_want[8:0],
-                     read_go1[1] ? rd_row_want[17:9] : rd_row_want[8:0],
-                     read_go1[0] ? rd_row_want[17:9] : rd_row_want[8:0]};
       take       <= {take_go1[3], take_go0[3], take_go1[2], take_go0[2],
                      take_go1[1], take_go0[1], take_go1[0], take_go0[0]};
     end
@@ -216,29 +255,32 @@ module pcr_fetch_sched (
   // ==========================================================================
 
   // One credit per read-return queue entry, spent at the ring read and
-  // returned at the take. The spend arrives late, so both counts are formed
-  // ahead of it.
+  // returned at the take. A fast read is charged a cycle late, so the count
+  // keeps both outcomes of that charge ready.
   generate
     for (r = 0; r < 2; r = r + 1) begin : g_credit_reader
       for (b = 0; b < 4; b = b + 1) begin : g_credit_bank
         reg  [2:0] count;
-        reg        ok;
-        wire       spend = (r == 0) ? read_go0[b] : read_go1[b];
-        wire       back  = (r == 0) ? take_go0[b] : take_go1[b];
-        wire [2:0] count_kept  = count + {2'b00, back};
-        wire [2:0] count_spent = count_kept - 3'd1;
+        reg        ok_one;
+        reg        ok_two;
+        wire       spend      = (r == 0) ? read_go0[b] : read_go1[b];
+        wire       back       = (r == 0) ? take_go0[b] : take_go1[b];
+        wire       spend_late = fast_grant[r*4 + b];
+        wire [2:0] count_next = count + {2'b00, back} - {2'b00, spend} - {2'b00, spend_late};
 
         always @(posedge clk) begin
           if (!rst_n) begin
-            count <= CREDITS;
-            ok    <= 1'b0;
+            count  <= CREDITS;
+            ok_one <= 1'b0;
+            ok_two <= 1'b0;
           end else begin
-            count <= ({3{spend}} & count_spent) | ({3{~spend}} & count_kept);
-            ok    <= (spend & (count_kept > 3'd1)) | (~spend & (count_kept != 3'd0));
+            count  <= count_next;
+            ok_one <= count_next != 3'd0;
+            ok_two <= count_next > 3'd1;
           end
         end
 
-        assign credit_ok[r*4 + b] = ok;
+        assign credit_ok[r*4 + b] = spend_late ? ok_two : ok_one;
       end
     end
   endgenerate

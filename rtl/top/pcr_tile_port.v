@@ -93,61 +93,81 @@ module pcr_tile_port (
   // Response queue
   // ==========================================================================
 
-  // Entry 0 is the tile response register
-  reg  [1023:0] entry_data;
-  reg  [3:0]   entry_last;
-  reg  [3:0]   entry_error;
-  reg  [2:0]   count;
+  // The tile response register is the head, with three entries behind it in
+  // a ring. A beat is written to the ring at every landing, and the head takes
+  // the ring's oldest entry, or the landing beat when the ring is empty, so
+  // rsp_ready drives only the head enable, the read pointer and the counts.
+  reg  [255:0] ring_data  [0:2];
+  reg  [2:0]   ring_last;
+  reg  [2:0]   ring_error;
+  reg  [2:0]   write_hot;
+  reg  [2:0]   read_hot;
+  reg  [1:0]   waiting;
   reg  [2:0]   room;
+  reg  [255:0] head_data;
+  reg          head_last;
+  reg          head_error;
 
-  wire         pop        = rsp_valid & rsp_ready;
-  wire [2:0]   kept       = count - {2'b00, pop};
-  wire [2:0]   count_next = kept + {2'b00, in_valid};
-  wire [2:0]   room_next  = room - {2'b00, took} + {2'b00, pop};
+  wire         pop         = rsp_valid & rsp_ready;
+  wire         ring_empty  = waiting == 2'd0;
+  wire         head_free   = ~rsp_valid | pop;
+  wire         head_load   = head_free & (~ring_empty | in_valid);
+  wire [1:0]   waiting_next = waiting + {1'b0, in_valid} - {1'b0, head_load};
+  wire [2:0]   room_next   = room - {2'b00, took} + {2'b00, pop};
 
-  wire [1023:0] data_moved  = pop ? {256'd0, entry_data[1023:256]} : entry_data;
-  wire [3:0]   last_moved  = pop ? {1'b0, entry_last[3:1]} : entry_last;
-  wire [3:0]   error_moved = pop ? {1'b0, entry_error[3:1]} : entry_error;
-  wire [3:0]   write_hot   = {3'd0, in_valid} << kept[1:0];
+  wire [255:0] oldest_data  = ({256{read_hot[0]}} & ring_data[0]) |
+                              ({256{read_hot[1]}} & ring_data[1]) |
+                              ({256{read_hot[2]}} & ring_data[2]);
+  wire         oldest_last  = |(read_hot & ring_last);
+  wire         oldest_error = |(read_hot & ring_error);
 
-  assign rsp_data  = entry_data[255:0];
-  assign rsp_last  = entry_last[0];
-  assign rsp_error = entry_error[0];
+  assign rsp_data  = head_data;
+  assign rsp_last  = head_last;
+  assign rsp_error = head_error;
 
+  // Ring entries
   genvar j;
 
   generate
-    for (j = 0; j < 4; j = j + 1) begin : g_entry
+    for (j = 0; j < 3; j = j + 1) begin : g_entry
       always @(posedge clk) begin
-        if (write_hot[j]) begin
-          entry_data[j*256 +: 256] <= in_data;
-        end else begin
-          entry_data[j*256 +: 256] <= data_moved[j*256 +: 256];
+        if (in_valid & write_hot[j]) begin
+          ring_data[j]  <= in_data;
+          ring_last[j]  <= in_last;
+          ring_error[j] <= in_error;
         end
       end
     end
   endgenerate
 
+  // Head
   always @(posedge clk) begin
-    if (!rst_n) begin
-      entry_last  <= 4'b0000;
-      entry_error <= 4'b0000;
-    end else begin
-      entry_last  <= (write_hot & {4{in_last}}) | (last_moved & ~write_hot);
-      entry_error <= (write_hot & {4{in_error}}) | (error_moved & ~write_hot);
+    if (head_load) begin
+      head_data  <= ring_empty ? in_data : oldest_data;
+      head_last  <= ring_empty ? in_last : oldest_last;
+      head_error <= ring_empty ? in_error : oldest_error;
     end
   end
 
-  // Room counts beats already taken from a bank but not yet landed
+  // Pointers and counts; room counts beats already taken from a bank but not
+  // yet landed
   always @(posedge clk) begin
     if (!rst_n) begin
-      count     <= 3'd0;
+      write_hot <= 3'b001;
+      read_hot  <= 3'b001;
+      waiting   <= 2'd0;
       rsp_valid <= 1'b0;
       room      <= 3'd4;
       rsp_room  <= 1'b0;
     end else begin
-      count     <= count_next;
-      rsp_valid <= count_next != 3'd0;
+      if (in_valid) begin
+        write_hot <= {write_hot[1:0], write_hot[2]};
+      end
+      if (head_load) begin
+        read_hot <= {read_hot[1:0], read_hot[2]};
+      end
+      waiting   <= waiting_next;
+      rsp_valid <= head_load | (rsp_valid & ~pop);
       room      <= room_next;
       rsp_room  <= room_next != 3'd0;
     end
