@@ -274,6 +274,7 @@ module mouflon_pcr_tb;
   int          rsp_ready_pct [2] = '{100, 100};
   int unsigned rsp_stall_until [2] = '{0, 0};
   int unsigned rsp_stall_at [2] = '{0, 0};
+  int unsigned req_after [2] = '{0, 0};
   int          rsp_stall_every = 0;
   int          free_ready_pct  = 100;
   int          max_live        = 64;
@@ -349,11 +350,12 @@ module mouflon_pcr_tb;
   int          w_burst_beat = 0;
   int          r_refused    = 0;
 
-  // first beat of each fetch, while logging is on
+  // first and last beat of each fetch, while logging is on
   typedef struct {
     int          patch;
     int unsigned accepted;
     int unsigned first;
+    int unsigned final_beat;
   } first_t;
   first_t      first_log [2][$];
 
@@ -926,9 +928,10 @@ module mouflon_pcr_tb;
       rsp_first[r] = cycle;
       if (first_log_on) begin
         first_t entry;
-        entry.patch    = int'(request.patch);
-        entry.accepted = request.accepted;
-        entry.first    = cycle;
+        entry.patch      = int'(request.patch);
+        entry.accepted   = request.accepted;
+        entry.first      = cycle;
+        entry.final_beat = cycle;
         first_log[r].push_back(entry);
       end
       if (request.measure) begin
@@ -944,7 +947,10 @@ module mouflon_pcr_tb;
                          latency, LATENCY));
         end
       end
-    end else if (request.measure && cycle != rsp_first[r] + beat) begin
+    end else if (first_log_on && first_log[r].size() != 0) begin
+      first_log[r][$].final_beat = cycle;
+    end
+    if (beat != 0 && request.measure && cycle != rsp_first[r] + beat) begin
       fail($sformatf("tile%0d patch %0d: beat %0d not in the cycle after beat %0d", r, request.patch, beat, beat - 1));
     end
     if (request.error) begin
@@ -1400,7 +1406,7 @@ module mouflon_pcr_tb;
       return;
     end
     req_valid[r] <= 1'b0;
-    if (req_q[r].size() == 0) begin
+    if (req_q[r].size() == 0 || cycle < req_after[r]) begin
       return;
     end
     if (req_idle_pct != 0 && $urandom_range(0, 99) < req_idle_pct) begin
@@ -1937,55 +1943,142 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
-  // Read-port clashes: the reader that lost at a bank goes first next time
+  // Read-port clashes
   // ==========================================================================
+  // Reader x fetches A, two beats in banks b-1 and b. Reader y fetches D and
+  // then E, one beat in bank b, so that E's read meets the read of A's second
+  // beat at bank b four edges after A is accepted (edge T+4). A, D and E lie
+  // in table banks 0, 1 and 2, so only the read port of bank b is shared.
+  //
+  // A read issued at edge 3 after its request gives the first beat at edge 7,
+  // and every cycle that the read waits adds one. The second beat of A is
+  // read from the queue at T+4 and reaches x at T+8 unless it waits.
+  //
+  // Fast clash: D is one beat in bank b+1, accepted with A at T, and E is
+  // accepted at T+1, so E's read would issue straight from its result at T+4.
+  // Queued clash: D is two beats in banks b and b+1, accepted at T-1, and E is
+  // accepted with A at T. D reads at T+2 and T+3, and E's read waits behind
+  // it until T+4, because a reader issues one ring read a cycle in request
+  // order.
+  localparam int CLASH_FAST   = 0;
+  localparam int CLASH_QUEUED = 1;
+
+  // reader that lost the last clash at each bank, -1 before the first
+  int clash_owed [4] = '{-1, -1, -1, -1};
+
+  function automatic int clash_patch(input int trial, input int role);
+    return 400 + 8 * trial + role;
+  endfunction
+
+  task automatic read_clash(input int b, input int kind, input int x, input int trial);
+    int     y;
+    int     t;
+    int     winner;
+    first_t a;
+    first_t d;
+    first_t e;
+    y = 1 - x;
+    first_log[0].delete();
+    first_log[1].delete();
+    first_log_on = 1'b1;
+    if (kind == CLASH_QUEUED) begin
+      req_after[x] = cycle + 2;
+    end
+    fetch(y, clash_patch(trial, 1));
+    fetch(y, clash_patch(trial, 2));
+    fetch(x, clash_patch(trial, 0));
+    wait_idle(8);
+    first_log_on = 1'b0;
+    req_after[x] = 0;
+    if (first_log[x].size() != 1 || first_log[y].size() != 2) begin
+      fail($sformatf("bench: clash at bank %0d logged %0d and %0d responses", b, first_log[x].size(),
+                     first_log[y].size()));
+      return;
+    end
+    a = first_log[x][0];
+    d = first_log[y][0];
+    e = first_log[y][1];
+    t = int'(a.accepted);
+
+    // Fast: A reads b-1 at T+3 and b at T+4, D reads b+1 at T+3. E would read
+    // b at T+4 and waits a cycle, so its latency is 8 and A's beats come at
+    // T+7 and T+8.
+    if (kind == CLASH_FAST) begin
+      if (int'(d.accepted) != t || int'(e.accepted) != t + 1) begin
+        fail($sformatf("bench: fast clash at bank %0d accepted at %0d, %0d and %0d", b, t, d.accepted,
+                       e.accepted));
+        return;
+      end
+      if (int'(a.first) != t + LATENCY || int'(a.final_beat) != t + LATENCY + 1 ||
+          int'(d.first) != t + LATENCY || int'(e.first) != t + 1 + LATENCY + 1) begin
+        fail($sformatf("bank %0d read port: tile%0d queued read against tile%0d read from its result gave beats at +%0d +%0d and +%0d, +%0d, expected +7 +8 and +7, +9",
+                       b, x, y, int'(a.first) - t, int'(a.final_beat) - t, int'(d.first) - t, int'(e.first) - t));
+      end
+      return;
+    end
+
+    // Queued: D reads b at T+2 and b+1 at T+3, A reads b-1 at T+3. A's second
+    // read and E's read meet at T+4, and the loser reads at T+5, so the
+    // winner's beat comes at T+8 and the loser's at T+9.
+    if (int'(d.accepted) != t - 1 || int'(e.accepted) != t) begin
+      fail($sformatf("bench: queued clash at bank %0d accepted at %0d, %0d and %0d", b, d.accepted, t,
+                     e.accepted));
+      return;
+    end
+    if (int'(d.first) != t + LATENCY - 1 || int'(d.final_beat) != t + LATENCY || int'(a.first) != t + LATENCY) begin
+      fail($sformatf("bank %0d queued clash: unclashed beats at +%0d, +%0d and +%0d, expected +6, +7 and +7", b,
+                     int'(d.first) - t, int'(d.final_beat) - t, int'(a.first) - t));
+    end
+    if (int'(a.final_beat) == t + LATENCY + 1 && int'(e.first) == t + LATENCY + 2) begin
+      winner = x;
+    end else if (int'(a.final_beat) == t + LATENCY + 2 && int'(e.first) == t + LATENCY + 1) begin
+      winner = y;
+    end else begin
+      fail($sformatf("bank %0d queued clash: tile%0d beat at +%0d and tile%0d beat at +%0d, expected +8 and +9", b,
+                     x, int'(a.final_beat) - t, y, int'(e.first) - t));
+      return;
+    end
+    if (clash_owed[b] >= 0 && winner != clash_owed[b]) begin
+      fail($sformatf("bank %0d read port: tile%0d went first between queued reads, but tile%0d lost there last time",
+                     b, winner, clash_owed[b]));
+    end
+    clash_owed[b] = 1 - winner;
+  endtask
+
+  // The fast reader is always the one that lost the last clash, so the old
+  // turn alone would grant it. It loses again and stays owed, whether or not
+  // a fast clash moves the turn.
   task automatic test_read_clash();
-    int last_winner [4];
-    for (int b = 0; b < 4; b++) last_winner[b] = -1;
+    int kinds [5] = '{CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED};
     place_start();
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 3; k++) begin
-        place_record(400 + 16 * (3 * b + k), 1, 1, 4, b);
-        place_record(401 + 16 * (3 * b + k), 1, 1, 4, b);
+    for (int k = 0; k < 5; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        place_record(clash_patch(4 * k + b, 0), 2, 1, 4, (b + 3) % 4);
+        if (kinds[k] == CLASH_FAST) begin
+          place_record(clash_patch(4 * k + b, 1), 1, 1, 4, (b + 1) % 4);
+        end else begin
+          place_record(clash_patch(4 * k + b, 1), 2, 1, 4, b);
+        end
+        place_record(clash_patch(4 * k + b, 2), 1, 1, 4, b);
       end
     end
     wait_idle();
-    first_log_on = 1'b1;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 5; k++) begin
       for (int b = 0; b < 4; b++) begin
-        first_t beat0;
-        first_t beat1;
-        int     winner;
-        check_placed(400 + 16 * (3 * b + k), 4, b);
-        check_placed(401 + 16 * (3 * b + k), 4, b);
-        // table banks 0 and 1, so only the ring read port of bank b is shared
-        fetch(0, 400 + 16 * (3 * b + k));
-        fetch(1, 401 + 16 * (3 * b + k));
-        wait_idle(8);
-        beat0 = first_log[0].pop_back();
-        beat1 = first_log[1].pop_back();
-        if (beat0.accepted != beat1.accepted) begin
-          fail($sformatf("bench: clash requests at bank %0d accepted at cycles %0d and %0d", b, beat0.accepted,
-                         beat1.accepted));
-          continue;
+        int trial;
+        int x;
+        trial = 4 * k + b;
+        check_placed(clash_patch(trial, 0), 4, (b + 3) % 4);
+        check_placed(clash_patch(trial, 1), 4, kinds[k] == CLASH_FAST ? (b + 1) % 4 : b);
+        check_placed(clash_patch(trial, 2), 4, b);
+        if (kinds[k] == CLASH_FAST) begin
+          x = clash_owed[b] == 0 ? 1 : 0;
+        end else begin
+          x = (k / 2 + b) % 2;
         end
-        if (beat0.first == beat1.first) begin
-          fail($sformatf("both readers got a first beat from bank %0d in the same cycle", b));
-          continue;
-        end
-        winner = beat1.first < beat0.first;
-        if (int'((winner ? beat1.first : beat0.first) - beat0.accepted) != LATENCY ||
-            int'((winner ? beat0.first : beat1.first) - beat0.accepted) != LATENCY + 1) begin
-          fail($sformatf("read clash at bank %0d: latencies %0d and %0d, expected %0d and %0d", b,
-                         beat0.first - beat0.accepted, beat1.first - beat1.accepted, LATENCY, LATENCY + 1));
-        end
-        if (winner == last_winner[b]) begin
-          fail($sformatf("bank %0d read port: tile%0d went first in two clashes in a row", b, winner));
-        end
-        last_winner[b] = winner;
+        read_clash(b, kinds[k], x, trial);
       end
     end
-    first_log_on = 1'b0;
     fetch_fillers();
   endtask
 
@@ -2533,6 +2626,69 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Read credits: stalled readers fill read-return queues
+  // ==========================================================================
+  // Both readers stall while they fetch one-beat records, reader 0 of bank b
+  // and reader 1 of bank b+2. A burst of five or six fetches fills the tile
+  // response queue (four beats) and leaves one or two beats in the bank.
+  // Pairs of back-to-back fetches follow on an idle reader, so the first read
+  // of a pair issues straight from its result and is charged a cycle late,
+  // while the second asks for a credit. With one of the two burst lengths a
+  // pair finds one credit left, and the last pair asks beyond RRQ_DEPTH. A
+  // read that the credits should have held overwrites or loses a beat in the
+  // bank, which the data and order checks see once the stall ends.
+  task automatic credit_drain();
+    configure(3, 1000, 32'h5550_0000, 8'h3C);
+    track = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        int first;
+        int burst;
+        int fetches;
+        int count [8];
+
+        // Reader 1 runs one table bank ahead of reader 0, so no table SRAM
+        // gets a fetch two cycles after another and no result comes late.
+        first   = 1000 + 16 * b + 8 * extra;
+        burst   = 5 + extra;
+        fetches = burst + 6;
+        for (int i = 0; i < 8; i++) count[i] = 0;
+        for (int k = 0; k < fetches; k++) begin
+          count[k % 4]++;
+          count[4 + (k + 1) % 4]++;
+        end
+        place_start();
+        for (int i = 0; i < 8; i++) begin
+          place_record(first + i, 1, count[i], 4, i < 4 ? b : (b + 2) % 4);
+        end
+        wait_idle();
+        for (int i = 0; i < 8; i++) begin
+          check_placed(first + i, 4, i < 4 ? b : (b + 2) % 4);
+        end
+
+        rsp_stall_until[0] = cycle + 200;
+        rsp_stall_until[1] = cycle + 200;
+        for (int k = 0; k < fetches; k++) begin
+          if (k >= burst && (k - burst) % 2 == 0) begin
+            wait_cycles(24);
+          end
+          fetch(0, first + k % 4);
+          fetch(1, first + 4 + (k + 1) % 4);
+        end
+        while (cycle < rsp_stall_until[0]) begin
+          wait_cycles(1);
+        end
+        if (req_q[0].size() != 0 || req_q[1].size() != 0 || req_valid != 2'b00) begin
+          fail($sformatf("bench: bank %0d credit stall ended with %0d and %0d requests not accepted", b,
+                         req_q[0].size(), req_q[1].size()));
+        end
+        wait_idle();
+      end
+    end
+    fetch_fillers();
+  endtask
+
+  // ==========================================================================
   // Stalled readers: frees that wait and frees that must not
   // ==========================================================================
   task automatic test_stall();
@@ -2650,6 +2806,11 @@ module mouflon_pcr_tb;
     check_all_reported();
     check_counters();
     check_status(-1);
+
+    credit_drain();
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
   endtask
 
   // ==========================================================================
