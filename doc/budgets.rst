@@ -103,12 +103,13 @@ setup, hold and clock-to-output arc counts from the ideal clock at the bank's
 registers, which is the reference of the budgets in section 3.
 
 Until the bank has a clock tree, its clock pin drives the bare clock net and
-each clock gate drives its registers unbuffered (256 flops on one write buffer
-slot), which the model turns into clock-tree arcs of 0 and 0.8 ns. Both arcs are
-removed from the view, so that the top, whose clocks are ideal as well, times
-the bank's registers at the same clock edge as its own. The clock pin still
-carries the capacitance of the bare net. Once the bank has a tree, the arcs
-must stay in the view, because they then carry the tree's insertion delay.
+each clock gate drives its registers unbuffered (265 flops behind the gate of
+one write buffer slot), which the model turns into clock-tree arcs of 0 and
+0.8 ns. Both arcs are removed from the view, so that the top, whose clocks are
+ideal as well, times the bank's registers at the same clock edge as its own.
+The clock pin still carries the capacitance of the bare net. Once the bank has
+a tree, the arcs must stay in the view, because they then carry the tree's
+insertion delay.
 
 The view holds the slow corner only and no variation, so the top derates its
 arcs by 10%, as it does the SRAM views.

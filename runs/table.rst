@@ -17,4 +17,15 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_place_first``             detailed placement  -0.5      -0.5         20.5       n/a       n/a    2,212
 ``mouflon_pcr_place_first``          global placement    -479.9    -503,624.1   21.9       n/a       n/a    7,639
 ``mouflon_pcr_place_first``          detailed placement  -436.4    -493,766.2   21.8       n/a       n/a    7,645
+``pcr_bank_place_second``            global placement    -50.6     -2,650.1     21.0       n/a       n/a    2,434
+``pcr_bank_place_second``            detailed placement  -7.8      -8.1         20.7       n/a       n/a    2,435
+``mouflon_pcr_synth_depth``          synthesis           n/a       n/a          n/a        n/a       n/a    6,293
+``mouflon_pcr_place_second``         global placement    -212.3    -345,283.8   21.6       n/a       n/a    7,657
+``mouflon_pcr_place_second``         detailed placement  -168.9    -294,202.1   21.8       n/a       n/a    7,690
+``mouflon_pcr_place_third``          global placement    -204.5    -292,524.4   22.0       n/a       n/a    7,496
+``mouflon_pcr_place_third``          detailed placement  -131.7    -237,186.1   22.0       n/a       n/a    7,513
+``mouflon_pcr_place_fourth``         global placement    -169.7    -220,818.8   21.9       n/a       n/a    7,608
+``mouflon_pcr_place_fourth``         detailed placement  -113.5    -186,115.0   21.8       n/a       n/a    7,635
+``mouflon_pcr_place_fifth``          global placement    -162.1    -13,014.4    22.0       n/a       n/a    7,516
+``mouflon_pcr_place_fifth``          detailed placement  -76.0     -2,363.1     22.0       n/a       n/a    7,526
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========

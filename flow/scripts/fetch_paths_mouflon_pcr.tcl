@@ -32,9 +32,9 @@ foreach {leg patterns} $legs {
     }
     set fh [open $summary a]
     foreach path_end [find_timing_paths -through $pins -path_delay max] {
-      set path_pins [[$path_end path] pins]
+      set start [[[$path_end path] start_path] pin]
       puts $fh [format "%-16s %-12s %10.1f  %s -> %s" $leg $bank [sta::time_sta_ui [$path_end slack]] \
-        [get_full_name [lindex $path_pins end-1]] [get_full_name [$path_end pin]]]
+        [get_full_name $start] [get_full_name [$path_end pin]]]
     }
     close $fh
     report_checks -through $pins -path_delay max -format full_clock_expanded \

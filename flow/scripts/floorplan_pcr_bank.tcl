@@ -30,6 +30,11 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Mirrored copies at the top keep their M4 and M6 pins on track only when both
+# layers' track offsets agree modulo 8 nm, so M6 is moved as at the top.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
+
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]

@@ -16,6 +16,7 @@ set tap_distance        25.0
 set pin_edge            east
 set pin_layers          {M4 M6}
 set pin_pitch           0.192
+set m6_track_offset     0.020
 set inner_pins          {req_tab_* ret_tab_* req_rd_* req_take* ret_beat_*}
 
 # Power grid

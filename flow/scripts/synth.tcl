@@ -16,12 +16,19 @@ foreach lib [concat $::env(STD_LIBS) $::env(MACRO_LIBS)] {
 # Sources
 read_verilog -defer -I$::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
 hierarchy -check -top $design
-synth -flatten -top $design -noabc
+
+# Carries map to a Kogge-Stone tree in place of the default Brent-Kung one.
+synth -flatten -top $design -noabc -extra-map +/choices/kogge-stone.v
 
 # Clock gates
 # The test enable is tied low here and moved onto scan_en by the scan step,
 # because only the placed netlist owns the scan connections.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Register names
+# Each flop takes the name of the register bit that it holds (count[3]_reg),
+# so that placed paths read against the RTL.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Flops
 set dont_use {}
@@ -41,7 +48,15 @@ set liberty_args {}
 foreach lib $::env(STD_LIBS) {
   lappend liberty_args -liberty $lib
 }
-abc -D $period -constr $constr {*}$liberty_args {*}$dont_use
+
+# ABC's stock script recovers area by chaining wide carries and comparators,
+# which left 32-bit counters at 1.4 ns. This script restructures for depth
+# first (&syn2, &if -g, &synch2) and maps to the logic's own share of the
+# period, which is the period less clock to output, setup and uncertainty
+# (about 150 ps), over the 5% derate.
+set logic_delay [expr {round(($period - 150) / 1.05)}]
+set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&if,-g;&st;&dch,-f;&nf,{D};&put;buffer,-p;upsize,{D};dnsize,{D};stime,-p"
+abc -D $logic_delay -script $abc_script -constr $constr {*}$liberty_args {*}$dont_use
 
 # Netlist clean-up
 opt_clean -purge
