@@ -45,6 +45,7 @@ Protocol and table-pipeline model checks        ``make model``                  
 Reference-model cases                           ``make test-model``                         In CI
 Mutants of the sign-off draw                    ``make bench``                              In CI
 Floorplan and scan settings check               ``make ci-flow``                            In CI
+Flow checks on bad inputs                       ``make flow-checks-bad``                    In CI
 Early sign-off of constraints and taps          ``make early``                              In CI
 Gate-level simulation of both netlists          ``signoff run`` (gatesim)                   Not run yet
 Coverage of lines and branches                  ``signoff run`` (coverage)                  From RTL freeze

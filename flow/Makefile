@@ -40,6 +40,7 @@ pcr_bank_RTL        = $(BANK_RTL)
 pcr_bank_MACROS     = fakeram_256x128 fakeram7_256x34
 pcr_bank_MACRO_LEFS = $(foreach m,$(pcr_bank_MACROS),$(LEF_DIR)/$(m).lef)
 pcr_bank_MACRO_LIBS = $(foreach m,$(pcr_bank_MACROS),$(LIB_DIR)/$(m).lib)
+pcr_bank_PDN_UTIL   = $(FLOW_SCRIPTS)/pdn_util.tcl
 
 # The top takes the placed bank's views, by default from the same build folder.
 BANK_VIEWS ?= $(BUILD)/pcr_bank
@@ -92,10 +93,11 @@ flow-force:
 # OpenSTA only warns when a constraint names an object that does not exist,
 # so a stage log with such a warning, or with an error, fails the stage.
 UNMATCHED = \[(ERROR [A-Z]+-[0-9]+|WARNING STA-[0-9]+)\].*(not found|matches nothing|no match|no valid objects)
+log_check = test -s $(1) || { echo "$(1) is missing or empty" ; exit 1 ; } ; \
+  if grep -E '$(UNMATCHED)' $(1) ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi ; \
+  if grep -E '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
 define check_log
-	@test -s $(1) || { echo "$(1) is missing or empty" ; exit 1 ; }
-	@if grep -E '$(UNMATCHED)' $(1) ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi
-	@if grep -E '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
+	@$(call log_check,$(1))
 endef
 
 # ----------------------------------------------------------------------------
@@ -121,7 +123,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
 	$$(call check_log,$(BUILD)/$(1)/floorplan.log)
 
 $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_$(1).tcl $(FLOW_SCRIPTS)/load.tcl \
-    $(FLOW_SCRIPTS)/$(1)_config.tcl flow-force
+    $(FLOW_SCRIPTS)/$(1)_config.tcl $$($(1)_PDN_UTIL) flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.inputs
@@ -214,9 +216,64 @@ endef
 $(eval $(call check_rules,pcr_bank,,tests/cases/floorplan_bad.tcl))
 $(eval $(call check_rules,mouflon_pcr,-top,tests/cases/floorplan_bad_top.tcl))
 
+# ----------------------------------------------------------------------------
+# Flow checks on bad inputs
+# ----------------------------------------------------------------------------
+
+BAD_DIR = $(BUILD)/pcr_bank/flow_bad
+
+# The check's message, and the finding behind it where one is given
+define rejected
+	@grep -qE '$(strip $(3))' $(2) || { echo "$(1): stopped without its message" ; tail -5 $(2) ; exit 1 ; }
+	@grep -qE '$(strip $(or $(4),$(3)))' $(2) || { echo "$(1): rejected for another cause" ; tail -5 $(2) ; exit 1 ; }
+	@echo "$(1): rejected as expected ($$(grep -m1 -oE '$(strip $(3))' $(2))$(if $(4),$(comma) $$(grep -m1 -oE '$(strip $(4))' $(2))))"
+endef
+comma := ,
+
+# A bad input on one stage's database, changed in memory only, which the
+# stage's own check must stop: case, database, script, message, settings, finding
+define bad_case
+.PHONY: flow-bad-$(1)
+flow-bad-$(1): $(BUILD)/pcr_bank/$(2) $(3)
+	@mkdir -p $(BAD_DIR)
+	@if env $$(call level_env,pcr_bank) LEVEL_DIR=$(BAD_DIR) STAGE_DB=$(BUILD)/pcr_bank/$(2) $(5) \
+	    $(OPENROAD) $(3) > $(BAD_DIR)/$(1).log 2>&1 ; then \
+	  echo "$(1): the check passed a bad input" ; exit 1 ; \
+	fi
+	$$(call rejected,$(1),$(BAD_DIR)/$(1).log,$(4),$(6))
+endef
+
+$(eval $(call bad_case,unconstrained-endpoint,5_gpl.odb,tests/cases/flow_bad_timing.tcl,\
+  timing: check_setup is not clean,SDC_FILE=tests/cases/flow_bad_unconstrained.sdc,\
+  There are [0-9]+ unconstrained endpoints))
+$(eval $(call bad_case,macro-outside-core,2_floorplan.odb,tests/cases/flow_bad_macro.tcl,\
+  macro check: [^ ]+ lies outside the core,MACRO_DEFECT=outside))
+$(eval $(call bad_case,macro-overlap,2_floorplan.odb,tests/cases/flow_bad_macro.tcl,\
+  macro check: [^ ]+ overlaps [^ ]+,MACRO_DEFECT=overlap))
+$(eval $(call bad_case,unconnected-supply,3_pdn.odb,tests/cases/flow_bad_supply.tcl,\
+  pdn: [0-9]+ supply pins unconnected,,unconnected supply: [^ ]+))
+
+# OpenSTA only warns on the misspelt name, so the session passes and the
+# stage's log check must stop it.
+.PHONY: flow-bad-unmatched-constraint
+flow-bad-unmatched-constraint: $(BUILD)/pcr_bank/5_gpl.odb tests/cases/flow_bad_timing.tcl
+	@mkdir -p $(BAD_DIR)
+	@env $(call level_env,pcr_bank) LEVEL_DIR=$(BAD_DIR) STAGE_DB=$< SDC_FILE=tests/cases/flow_bad_unmatched.sdc \
+	  $(OPENROAD) tests/cases/flow_bad_timing.tcl > $(BAD_DIR)/unmatched-constraint.log 2>&1 \
+	  || { echo "unmatched-constraint: the session stopped before the log check" ; tail -5 $(BAD_DIR)/unmatched-constraint.log ; exit 1 ; }
+	@if ( $(call log_check,$(BAD_DIR)/unmatched-constraint.log) ) > $(BAD_DIR)/unmatched-constraint.check 2>&1 ; then \
+	  echo "unmatched-constraint: the log check passed a bad input" ; exit 1 ; \
+	fi
+	$(call rejected,unmatched-constraint,$(BAD_DIR)/unmatched-constraint.check,a constraint matches nothing,\
+	  port .[^ ]+ not found)
+
+.PHONY: flow-checks-bad
+flow-checks-bad: flow-bad-unconstrained-endpoint flow-bad-unmatched-constraint flow-bad-macro-outside-core \
+  flow-bad-macro-overlap flow-bad-unconnected-supply
+
 # CI places the bank only. The top has its own check-floorplan-top.
 .PHONY: ci-flow
-ci-flow: check-floorplan check-floorplan-bad
+ci-flow: check-floorplan check-floorplan-bad flow-checks-bad
 
 # ----------------------------------------------------------------------------
 # Layout pictures

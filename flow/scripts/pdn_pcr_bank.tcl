@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/pdn_util.tcl
 load_stage [file join $level_dir 2_floorplan.odb]
 
 # Supply nets
@@ -34,20 +35,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Every supply pin on its net, and each net one connected grid
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "pdn: $unconnected supply pins unconnected"
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Supply check
+check_supply [ord::get_db_block]
 
 write_stage 3_pdn

@@ -1,0 +1,99 @@
+# ============================================================================
+# flow_bad_unconstrained.sdc : bank constraints without return bus delays
+# ============================================================================
+
+# A copy of the bank constraints with the output delays of ret_* left out
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "pcr_bank.sdc: unknown mode $mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+  set clk_period 888.8
+} else {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical-only, so their arcs carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan enable and test mode select the mode: both 0 in func, both 1 in shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+# The timing model of the block is written without port drivers, because
+# write_timing_model counts a driving cell into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets, counted from the mean register clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set data_inputs [all_inputs -no_clocks]
+
+if {$mode eq "func"} {
+  # Table operation from the top's arbiter, about 250 um away
+  set_input_delay {*}$outside -max 533 [get_ports req_tab_*]
+  set_input_delay {*}$outside -min 0 [get_ports req_tab_*]
+
+  # Ring requests, take and core reset, straight from top registers
+  set top_registered [get_ports {req_wr_* req_rd_* req_take* rst_n}]
+  set_input_delay {*}$outside -max 355 $top_registered
+  set_input_delay {*}$outside -min 0 $top_registered
+
+  # Scan ports
+  set scan_ports [get_ports {scan_in* scan_en test_mode}]
+  set_input_delay {*}$outside -max 267 $scan_ports
+  set_input_delay {*}$outside -min 0 $scan_ports
+  set_output_delay {*}$outside -max 267 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+  # Every port at 30% of the shift period
+  set_input_delay {*}$outside -max 3000 $data_inputs
+  set_input_delay {*}$outside -min 0 $data_inputs
+  set_output_delay {*}$outside -max 3000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+}
