@@ -254,7 +254,9 @@ The write side settles the following points that the rules above leave open.
 * A spilled record's beats wait in the hull port's skid until its create has
   returned. One writer holds the AXI4 write channels from its ``AW`` handshake to
   its last ``W`` beat, ``hull0`` first when both wait, and ``W`` starts after the
-  ``AW`` handshake. At most four spilled records wait for their write response.
+  ``AW`` handshake. The spill engine can take up to two beats from the hull
+  port's skid before that handshake and holds ``WVALID`` low until it. At most
+  four spilled records wait for their write response.
 * ``RING_RECORDS``, ``SPILL_RECORDS`` and ``ZERO_DROPS`` count at a create result
   without error. A live-ID record counts only in ``WRITER_ERRORS``, and every beat
   whose ``last`` is wrong counts once there. A counter shows its event about one

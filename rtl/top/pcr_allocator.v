@@ -218,6 +218,7 @@ module pcr_allocator (
   wire        pass;
   reg  [11:0] free_base;
   reg  [3:0]  taken_last;
+  reg  [8:0]  taken_hot;
   reg         passed_last;
 
   wire [3:0]  taken       = ({4{take_first}} & {1'b0, need0}) | ({4{take_second}} & {1'b0, need1}) |
@@ -231,6 +232,13 @@ module pcr_allocator (
   // chain lies on the take path.
   reg  [24:1] base_at_least;
   wire [24:1] free_at_least_next;
+  wire [16:1] taken_window [0:8];
+  wire [16:1] taken_at_least;
+
+  // A one-hot copy of the lines taken selects the window with one AND-OR
+  // level, where a binary select would need a decoder first
+  wire [8:0]  taken_hot_next = {8'd0, take_none} | ({9{take_first}} & (9'd1 << need0)) |
+                               ({9{take_second}} & (9'd1 << need1)) | ({9{take_both}} & (9'd1 << need_both));
 
   genvar j;
 
@@ -238,15 +246,29 @@ module pcr_allocator (
     for (j = 1; j <= 24; j = j + 1) begin : g_at_least
       assign free_at_least_next[j] = free >= j;
     end
+
+    assign taken_window[0] = {16{taken_hot[0]}} & base_at_least[16:1];
+    for (j = 1; j <= 8; j = j + 1) begin : g_taken
+      assign taken_window[j] = taken_window[j - 1] | ({16{taken_hot[j]}} & base_at_least[j + 16:j + 1]);
+    end
   endgenerate
 
-  wire [16:1] taken_at_least = base_at_least[{1'b0, taken_last} + 5'd1 +: 16];
+  assign taken_at_least = taken_window[8];
+
   wire [16:1] free_at_least  = passed_last ? gained(taken_at_least[14:1], shift) : taken_at_least;
-  wire [16:1] next_at_least  = pass ? gained(free_at_least[14:1], shift) : free_at_least;
-  wire [8:1]  at_least0      = next_at_least[{2'd0, need0} + 5'd1 +: 8];
-  wire [8:1]  at_least1      = next_at_least[{2'd0, need1} + 5'd1 +: 8];
-  wire [8:1]  at_least_both  = next_at_least[{1'd0, need_both} + 5'd1 +: 8];
-  wire [7:0]  room_next      = pick_room(take_select, next_at_least[8:1], at_least0, at_least1, at_least_both);
+  wire [16:1] pass_at_least  = gained(free_at_least[14:1], shift);
+
+  // Both outcomes of the head are shifted by the takes, and the head's pass,
+  // which comes from the 64-way zero select, only picks one at the end
+  wire [8:1]  stay0          = free_at_least[{2'd0, need0} + 5'd1 +: 8];
+  wire [8:1]  stay1          = free_at_least[{2'd0, need1} + 5'd1 +: 8];
+  wire [8:1]  stay_both      = free_at_least[{1'd0, need_both} + 5'd1 +: 8];
+  wire [8:1]  passed0        = pass_at_least[{2'd0, need0} + 5'd1 +: 8];
+  wire [8:1]  passed1        = pass_at_least[{2'd0, need1} + 5'd1 +: 8];
+  wire [8:1]  passed_both    = pass_at_least[{1'd0, need_both} + 5'd1 +: 8];
+  wire [7:0]  room_stay      = pick_room(take_select, free_at_least[8:1], stay0, stay1, stay_both);
+  wire [7:0]  room_pass      = pick_room(take_select, pass_at_least[8:1], passed0, passed1, passed_both);
+  wire [7:0]  room_next      = pass ? room_pass : room_stay;
 
   // ==========================================================================
   // Head
@@ -273,6 +295,7 @@ module pcr_allocator (
       free_base     <= 12'd2048;
       base_at_least <= 24'hffffff;
       taken_last    <= 4'd0;
+      taken_hot     <= 9'd1;
       passed_last   <= 1'b0;
       room          <= 8'hff;
     end else if (load) begin
@@ -283,6 +306,7 @@ module pcr_allocator (
       free_base     <= load_lines;
       base_at_least <= 24'hffffff;
       taken_last    <= 4'd0;
+      taken_hot     <= 9'd1;
       passed_last   <= 1'b0;
       room          <= 8'hff;
     end else begin
@@ -293,6 +317,7 @@ module pcr_allocator (
       free_base     <= free;
       base_at_least <= free_at_least_next;
       taken_last    <= taken;
+      taken_hot     <= taken_hot_next;
       passed_last   <= pass;
       room          <= room_next;
     end

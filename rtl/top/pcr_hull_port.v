@@ -114,7 +114,8 @@ module pcr_hull_port (
   wire         in_header      = in_index == 2'd0;
   wire [1:0]   in_beats_now   = in_header ? hull_data[13:12] : in_beats;
   wire         in_end         = in_index == in_beats_now;
-  wire [1:0]   in_index_next  = push ? (in_end ? 2'd0 : in_index + 2'd1) : in_index;
+  wire [1:0]   in_index_step  = in_end ? 2'd0 : in_index + 2'd1;
+  wire [1:0]   in_index_next  = push ? in_index_step : in_index;
   wire         fresh_next     = push & in_header;
 
   always @(posedge clk) begin
@@ -128,8 +129,12 @@ module pcr_hull_port (
   end
 
   // A header is taken only if its decision will find room in the create
-  // queue and the result tracker, counting the decision still to come
-  wire         room_next;
+  // queue and the result tracker, counting the decision still to come.
+  // Ready is worked out for both outcomes of the late push and picked last.
+  wire         room_push;
+  wire         room_idle;
+  wire         ready_push = accept_enable & ~(spare_valid ? ~pop : head_valid & ~pop) & ((in_index_step != 2'd0) | room_push);
+  wire         ready_idle = accept_enable & ~(spare_valid & ~pop) & ((in_index != 2'd0) | room_idle);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -139,7 +144,7 @@ module pcr_hull_port (
     end else begin
       head_valid  <= head_valid_next;
       spare_valid <= spare_valid_next;
-      ready       <= accept_enable & ~spare_valid_next & ((in_index_next != 2'd0) | room_next);
+      ready       <= push ? ready_push : ready_idle;
     end
   end
 
@@ -537,8 +542,9 @@ module pcr_hull_port (
 
   // Room for the header accepted at the next edge, after the decision of
   // the next cycle and with no create leaving
-  assign room_next = ~queue_next2 & ~(queue_next1 & fresh_next) &
-                     ({1'b0, track_count_next} + {4'd0, fresh_next} <= 5'd7);
+  assign room_push = ~queue_next2 & ~(queue_next1 & in_header) &
+                     ({1'b0, track_count_next} + {4'd0, in_header} <= 5'd7);
+  assign room_idle = ~queue_next2 & (track_count_next <= 4'd7);
 
   // ==========================================================================
   // Spill, drop and in-progress outputs

@@ -94,11 +94,12 @@ module pcr_refill_fetch (
   reg  [4:0]  burst_read;
   reg  [5:0]  burst_count;
   reg  [1:0]  beat;
+  reg         last_flag;
 
-  wire        burst_end = frame & frame_last;
+  wire        burst_end = frame & last_flag;
 
   assign burst_open = burst_count != 6'd0;
-  assign frame_last = beat == burst_beats[burst_read];
+  assign frame_last = last_flag;
 
   always @(posedge clk) begin
     if (accept) begin
@@ -106,23 +107,30 @@ module pcr_refill_fetch (
     end
   end
 
+  // The last-beat flag is registered, so a frame compares no beat count.
+  // It looks ahead to the head burst of the next cycle, whose count may be
+  // written at this edge, for each outcome of the late frame.
+  wire [4:0]  read_after  = burst_read + 5'd1;
+  wire [1:0]  head_beats  = (accept & (burst_write == burst_read)) ? fq_beats : burst_beats[burst_read];
+  wire [1:0]  after_beats = (accept & (burst_write == read_after)) ? fq_beats : burst_beats[read_after];
+  wire        last_hold   = beat == head_beats;
+  wire        last_step   = beat + 2'd1 == head_beats;
+  wire        last_after  = after_beats == 2'd0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       burst_write <= 5'd0;
       burst_read  <= 5'd0;
       burst_count <= 6'd0;
       beat        <= 2'd0;
+      last_flag   <= 1'b0;
     end
     else begin
       burst_write <= burst_write + {4'd0, accept};
       burst_read  <= burst_read + {4'd0, burst_end};
       burst_count <= burst_count + {5'd0, accept} - {5'd0, burst_end};
-      if (burst_end) begin
-        beat <= 2'd0;
-      end
-      else if (frame) begin
-        beat <= beat + 2'd1;
-      end
+      beat        <= burst_end ? 2'd0 : beat + {1'b0, frame};
+      last_flag   <= frame ? (last_flag ? last_after : last_step) : last_hold;
     end
   end
 

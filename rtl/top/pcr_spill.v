@@ -53,17 +53,14 @@ module pcr_spill (
   // ==========================================================================
 
   // One writer owns the address and data channels from its AW until its
-  // last W beat has been loaded. Its first beat is loaded at the AW
-  // handshake, so WVALID never rises before AWVALID.
+  // last W beat has been loaded and its AW has been accepted.
   reg          owner_valid;
   reg          owner;
   reg          address_done;
+  reg          data_done;
   reg          aw_valid;
   reg  [39:0]  aw_address;
   reg  [1:0]   aw_length;
-  reg          w_valid;
-  reg  [255:0] w_data;
-  reg          w_last;
   reg          b_ready;
 
   reg  [3:0]   list_valid;
@@ -81,42 +78,80 @@ module pcr_spill (
   wire [10:0]  start_patch = start0 ? patch0 : patch1;
   wire [1:0]   start_beats = start0 ? beats0 : beats1;
 
-  wire         w_space     = ~w_valid | axi_wready;
-  wire         w_open      = owner_valid & (address_done | (aw_valid & axi_awready)) & w_space;
+  // ==========================================================================
+  // W stage, output register and spare
+  // ==========================================================================
+
+  // Beats are loaded from the hull port whenever the spare is empty, so
+  // neither AWREADY nor WREADY reaches the hull port's skid. The spare takes
+  // a beat that the output register cannot, and the stage still passes one
+  // beat a cycle. A beat loaded before its AW handshake is held, with WVALID
+  // low, until the handshake.
+  reg          w_valid;
+  reg          w_held;
+  reg  [255:0] w_data;
+  reg          w_last;
+  reg          spare_valid;
+  reg          spare_held;
+  reg  [255:0] spare_data;
+  reg          spare_last;
+
+  wire         w_open = owner_valid & ~data_done & ~spare_valid;
 
   assign load0 = w_open & ~owner & beat_valid0;
   assign load1 = w_open & owner & beat_valid1;
 
   wire         load      = load0 | load1;
   wire         load_last = owner ? beat_last1 : beat_last0;
+  wire [255:0] load_data = owner ? beat_data1 : beat_data0;
+
+  wire         aw_fire     = aw_valid & axi_awready;
+  wire         address_now = address_done | aw_fire;
+  wire         out_free    = (~w_valid & ~w_held) | (w_valid & axi_wready);
+  wire         out_load    = out_free & (spare_valid | load);
+  wire         out_held    = spare_valid ? spare_held : ~address_done;
+  wire         spare_load  = load & ~out_free;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       owner_valid  <= 1'b0;
       address_done <= 1'b0;
+      data_done    <= 1'b0;
       aw_valid     <= 1'b0;
-      w_valid      <= 1'b0;
       b_ready      <= 1'b0;
     end else begin
       b_ready <= 1'b1;
       if (start) begin
         owner_valid  <= 1'b1;
         address_done <= 1'b0;
+        data_done    <= 1'b0;
         aw_valid     <= 1'b1;
       end else begin
-        if (load & load_last) begin
+        if ((data_done | (load & load_last)) & address_now) begin
           owner_valid <= 1'b0;
         end
-        if (aw_valid & axi_awready) begin
+        if (load & load_last) begin
+          data_done <= 1'b1;
+        end
+        if (aw_fire) begin
           aw_valid     <= 1'b0;
           address_done <= 1'b1;
         end
       end
-      if (load) begin
-        w_valid <= 1'b1;
-      end else if (axi_wready) begin
-        w_valid <= 1'b0;
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid     <= 1'b0;
+      w_held      <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_held  <= 1'b0;
+    end else begin
+      w_valid     <= (w_valid & ~axi_wready) | (w_held & aw_fire) | (out_load & (~out_held | aw_fire));
+      w_held      <= (w_held | (out_load & out_held)) & ~aw_fire;
+      spare_valid <= spare_valid ? ~out_free : spare_load;
+      spare_held  <= (spare_load ? ~address_done : spare_held) & ~aw_fire;
     end
   end
 
@@ -126,9 +161,13 @@ module pcr_spill (
       aw_address <= {spill_base, start_patch, 7'd0};
       aw_length  <= start_beats;
     end
-    if (load) begin
-      w_data <= owner ? beat_data1 : beat_data0;
-      w_last <= load_last;
+    if (out_load) begin
+      w_data <= spare_valid ? spare_data : load_data;
+      w_last <= spare_valid ? spare_last : load_last;
+    end
+    if (spare_load) begin
+      spare_data <= load_data;
+      spare_last <= load_last;
     end
   end
 
@@ -182,6 +221,6 @@ module pcr_spill (
   assign busy[0] = |match0;
   assign busy[1] = |match1;
 
-  assign idle = ~owner_valid & ~aw_valid & ~w_valid & ~(|list_valid);
+  assign idle = ~owner_valid & ~aw_valid & ~w_valid & ~spare_valid & ~(|list_valid);
 
 endmodule
