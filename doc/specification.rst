@@ -217,6 +217,9 @@ rule is enough only because each reader issues its ring reads and AXI4
 reads in its request order, and a bank returns table results in the order of its
 table operations, which the scheduler queues as they arrive.
 
+Once both conditions hold and ``hull_free_ready`` stays 1, the report appears
+on ``hull_free`` within 30 cycles.
+
 A released free of an on-chip record decrements its segment counter. A spilled
 record's free touches no counter. Every released free is reported on
 ``hull_free``, which tells the front end that the patch ID may be used again. The
@@ -283,7 +286,8 @@ The write side settles the following points that the rules above leave open.
 
 Each reader has a fetch queue of 16 entries, reserved when the tile port accepts
 the request, and an order queue of 8 beats that records where each beat comes
-from. A freed fetch that must wait for the other reader is stamped with that
+from. Its tile response queue holds 4 beats, the first of which is the tile
+response register. A freed fetch that must wait for the other reader is stamped with that
 reader's youngest matching entry and is released when it retires. Each reader
 holds up to 16 such frees, and retirement stops when the store is full, so no
 free is dropped. At a bank's read port, a read from a reader's fetch queue goes

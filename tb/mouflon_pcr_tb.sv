@@ -276,6 +276,7 @@ module mouflon_pcr_tb;
   int unsigned rsp_stall_at [2] = '{0, 0};
   int unsigned req_after [2] = '{0, 0};
   int          rsp_stall_every = 0;
+  int          rsp_gap [2]     = '{0, 0};
   int          free_ready_pct  = 100;
   int          max_live        = 64;
   int          throttle_lines  = 0;
@@ -283,6 +284,7 @@ module mouflon_pcr_tb;
   bit          track           = 1'b0;
   bit          free_deadline_on = 1'b0;
   int          free_deadline_cycles = 64;
+  int          watch_cycles    = 30;
   bit          w_stream_check  = 1'b0;
   bit          first_log_on    = 1'b0;
 
@@ -316,6 +318,8 @@ module mouflon_pcr_tb;
   bit          reserved   [PATCHES];
   bit          in_pool    [PATCHES];
   int          free_reports [PATCHES];
+  int          hold_reader  [PATCHES];
+  int unsigned hold_beats   [PATCHES];
 
   int          pool [$];
   int          fl_shared [$];
@@ -332,6 +336,10 @@ module mouflon_pcr_tb;
   int unsigned rsp_first [2] = '{0, 0};
   int          unlock_patch [$];
   int unsigned unlock_cycle [$];
+  int          watch_patch [$];
+  logic [19:0] watch_seq [$];
+  int unsigned watch_cycle [$];
+  int unsigned accepted_requests [2] = '{0, 0};
   int          deadline_patch [$];
   logic [19:0] deadline_seq [$];
   int unsigned deadline_cycle [$];
@@ -493,6 +501,8 @@ module mouflon_pcr_tb;
       lock_count[p] = 0;
       reserved[p]   = 1'b0;
       free_reports[p] = 0;
+      hold_reader[p]  = -1;
+      hold_beats[p]   = 0;
       in_pool[p]    = 1'b1;
       pool.push_back(p);
     end
@@ -513,6 +523,11 @@ module mouflon_pcr_tb;
     end
     unlock_patch.delete();
     unlock_cycle.delete();
+    watch_patch.delete();
+    watch_seq.delete();
+    watch_cycle.delete();
+    accepted_requests[0] = 0;
+    accepted_requests[1] = 0;
     deadline_patch.delete();
     deadline_seq.delete();
     deadline_cycle.delete();
@@ -723,6 +738,11 @@ module mouflon_pcr_tb;
           fail($sformatf("hull_free reports spilled patch %0d after %0d of its %0d refill bursts ended", patch,
                          seq_rdone[seq], seq_count[seq]));
         end
+        if (hold_reader[patch] >= 0 && rsp_beats[hold_reader[patch]] < hold_beats[patch]) begin
+          fail($sformatf("hull_free reports patch %0d at tile%0d beat %0d, before beat %0d that its ring read needs",
+                         patch, hold_reader[patch], rsp_beats[hold_reader[patch]], hold_beats[patch]));
+        end
+        hold_reader[patch] = -1;
         if (seq_onchip_inflight[seq]) begin
           seq_onchip_inflight[seq] = 1'b0;
           onchip_inflight--;
@@ -885,6 +905,7 @@ module mouflon_pcr_tb;
     end
     request = req_q[r].pop_front();
     request.accepted = cycle;
+    accepted_requests[r]++;
     patch = int'(request.patch);
     exp_fetches++;
     if (first_take[2 + r] == 0) first_take[2 + r] = cycle;
@@ -1014,6 +1035,9 @@ module mouflon_pcr_tb;
     if (rsp_last[r] || beat == 3) begin
       void'(exp_q[r].pop_front());
       rsp_beat[r] = 0;
+      if (hold_reader[request.patch] == r && !seq_freed[seq] && !seq_spilled[seq]) begin
+        watch_free(int'(request.patch), seq);
+      end
       if (free_deadline_on && seq_count[seq] == 8'd1 && !seq_freed[seq]) begin
         deadline_patch.push_back(int'(request.patch));
         deadline_seq.push_back(seq);
@@ -1157,6 +1181,9 @@ module mouflon_pcr_tb;
         end
         if (ar_beat[axi_rid] == int'(ar_q[axi_rid][0].len)) begin
           seq_rdone[rbeat.seq]++;
+          if (hold_reader[seq_patch[rbeat.seq]] == int'(axi_rid) && !seq_freed[rbeat.seq]) begin
+            watch_free(int'(seq_patch[rbeat.seq]), rbeat.seq);
+          end
           void'(ar_q[axi_rid].pop_front());
           ar_beat[axi_rid] = 0;
         end else begin
@@ -1264,6 +1291,31 @@ module mouflon_pcr_tb;
           quiet_mode = 0;
           core_up    = 1'b1;
         end
+      end
+    end
+  endtask
+
+  // A free that waited for the holder is due soon after the holder's fetch has finished
+  task automatic watch_free(input int patch, input logic [19:0] seq);
+    watch_patch.push_back(patch);
+    watch_seq.push_back(seq);
+    watch_cycle.push_back(cycle + watch_cycles);
+  endtask
+
+  task automatic check_watches();
+    while (watch_cycle.size() != 0) begin
+      if (seq_freed[watch_seq[0]]) begin
+        void'(watch_patch.pop_front());
+        void'(watch_seq.pop_front());
+        void'(watch_cycle.pop_front());
+      end else if (watch_cycle[0] < cycle) begin
+        fail($sformatf("patch %0d not reported on hull_free %0d cycles after the holding reader's fetch finished",
+                       watch_patch[0], watch_cycles));
+        void'(watch_patch.pop_front());
+        void'(watch_seq.pop_front());
+        void'(watch_cycle.pop_front());
+      end else begin
+        break;
       end
     end
   endtask
@@ -1426,6 +1478,13 @@ module mouflon_pcr_tb;
       if (rsp_stall_every != 0 && cycle % rsp_stall_every == 0) begin
         ready = 1'b0;
       end
+      // gaps alternate in length, so beats k and k + 2 are an odd number of cycles apart
+      if (rsp_gap[r] != 0 && rsp_valid[r] && rsp_ready[r]) begin
+        rsp_stall_until[r] = cycle + rsp_gap[r] + rsp_beats[r] % 2;
+      end
+      if (cycle < rsp_stall_until[r]) begin
+        ready = 1'b0;
+      end
       rsp_ready[r] <= ready;
     end
     hull_free_ready <= free_ready_pct >= 100 || $urandom_range(0, 99) < free_ready_pct;
@@ -1469,6 +1528,7 @@ module mouflon_pcr_tb;
       monitor_response(1);
       check_holds();
       check_deadlines();
+      check_watches();
       run_commands();
       generate_writes();
       generate_reads();
@@ -1597,6 +1657,8 @@ module mouflon_pcr_tb;
       rsp_stall_until[r] = 0;
     end
     rsp_stall_every = 0;
+    rsp_gap[0]      = 0;
+    rsp_gap[1]      = 0;
     error_fetch_pct = 0;
     free_ready_pct  = 100;
     // every reference not yet listed for a reader goes to the shared list
@@ -1960,8 +2022,12 @@ module mouflon_pcr_tb;
   // accepted with A at T. D reads at T+2 and T+3, and E's read waits behind
   // it until T+4, because a reader issues one ring read a cycle in request
   // order.
-  localparam int CLASH_FAST   = 0;
-  localparam int CLASH_QUEUED = 1;
+  // Arriving clash: tile0 and tile1 each fetch one beat in bank b, accepted
+  // together at T from table banks 0 and 1, so both reads would issue
+  // straight from their results at T+3.
+  localparam int CLASH_FAST     = 0;
+  localparam int CLASH_QUEUED   = 1;
+  localparam int CLASH_ARRIVING = 2;
 
   // reader that lost the last clash at each bank, -1 before the first
   int clash_owed [4] = '{-1, -1, -1, -1};
@@ -1981,6 +2047,39 @@ module mouflon_pcr_tb;
     first_log[0].delete();
     first_log[1].delete();
     first_log_on = 1'b1;
+    if (kind == CLASH_ARRIVING) begin
+      fetch(0, clash_patch(trial, 0));
+      fetch(1, clash_patch(trial, 1));
+      wait_idle(8);
+      first_log_on = 1'b0;
+      if (first_log[0].size() != 1 || first_log[1].size() != 1) begin
+        fail($sformatf("bench: arriving clash at bank %0d logged %0d and %0d responses", b, first_log[0].size(),
+                       first_log[1].size()));
+        return;
+      end
+      a = first_log[0][0];
+      d = first_log[1][0];
+      t = int'(a.accepted);
+      if (int'(d.accepted) != t) begin
+        fail($sformatf("bench: arriving clash at bank %0d accepted at %0d and %0d", b, t, d.accepted));
+        return;
+      end
+      if (int'(a.first) == t + LATENCY && int'(d.first) == t + LATENCY + 1) begin
+        winner = 0;
+      end else if (int'(a.first) == t + LATENCY + 1 && int'(d.first) == t + LATENCY) begin
+        winner = 1;
+      end else begin
+        fail($sformatf("bank %0d arriving clash: beats at +%0d and +%0d, expected +7 and +8", b,
+                       int'(a.first) - t, int'(d.first) - t));
+        return;
+      end
+      if (clash_owed[b] >= 0 && winner != clash_owed[b]) begin
+        fail($sformatf("bank %0d read port: tile%0d went first between reads from arriving results, but tile%0d lost there last time",
+                       b, winner, clash_owed[b]));
+      end
+      clash_owed[b] = 1 - winner;
+      return;
+    end
     if (kind == CLASH_QUEUED) begin
       req_after[x] = cycle + 2;
     end
@@ -2045,14 +2144,27 @@ module mouflon_pcr_tb;
     clash_owed[b] = 1 - winner;
   endtask
 
-  // The fast reader is always the one that lost the last clash, so the old
-  // turn alone would grant it. It loses again and stays owed, whether or not
-  // a fast clash moves the turn.
+  // A queued read goes first whichever reader is owed, and the turn stays
+  // where it was, so the next clash between queued or between arriving reads
+  // is won by the same reader. Fast clashes alternate between an owed fast
+  // reader (a turn handed to the winner is seen) and an owed queued reader (a
+  // turn handed to the loser is seen). Arriving clashes go by the turn and
+  // move it like queued ones.
+  localparam int CLASH_KINDS = 13;
+
   task automatic test_read_clash();
-    int kinds [5] = '{CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED};
+    int kinds [CLASH_KINDS] = '{CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED, CLASH_FAST, CLASH_QUEUED, CLASH_ARRIVING,
+                                CLASH_QUEUED, CLASH_ARRIVING, CLASH_ARRIVING, CLASH_FAST, CLASH_ARRIVING,
+                                CLASH_FAST, CLASH_QUEUED};
+    int fast_count;
     place_start();
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < CLASH_KINDS; k++) begin
       for (int b = 0; b < 4; b++) begin
+        if (kinds[k] == CLASH_ARRIVING) begin
+          place_record(clash_patch(4 * k + b, 0), 1, 1, 4, b);
+          place_record(clash_patch(4 * k + b, 1), 1, 1, 4, b);
+          continue;
+        end
         place_record(clash_patch(4 * k + b, 0), 2, 1, 4, (b + 3) % 4);
         if (kinds[k] == CLASH_FAST) begin
           place_record(clash_patch(4 * k + b, 1), 1, 1, 4, (b + 1) % 4);
@@ -2063,16 +2175,24 @@ module mouflon_pcr_tb;
       end
     end
     wait_idle();
-    for (int k = 0; k < 5; k++) begin
+    fast_count = 0;
+    for (int k = 0; k < CLASH_KINDS; k++) begin
+      if (kinds[k] == CLASH_FAST) fast_count++;
       for (int b = 0; b < 4; b++) begin
         int trial;
         int x;
         trial = 4 * k + b;
+        if (kinds[k] == CLASH_ARRIVING) begin
+          check_placed(clash_patch(trial, 0), 4, b);
+          check_placed(clash_patch(trial, 1), 4, b);
+          read_clash(b, kinds[k], 0, trial);
+          continue;
+        end
         check_placed(clash_patch(trial, 0), 4, (b + 3) % 4);
         check_placed(clash_patch(trial, 1), 4, kinds[k] == CLASH_FAST ? (b + 1) % 4 : b);
         check_placed(clash_patch(trial, 2), 4, b);
         if (kinds[k] == CLASH_FAST) begin
-          x = clash_owed[b] == 0 ? 1 : 0;
+          x = fast_count % 2 == 1 ? 1 - clash_owed[b] : clash_owed[b];
         end else begin
           x = (k / 2 + b) % 2;
         end
@@ -2532,6 +2652,120 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Sixteen waiting frees released one fetch at a time
+  // ==========================================================================
+  // Error fetches move a reader's next fetch queue slot to the one given, so
+  // the next fetch lands in a known slot.
+  task automatic align_slot(input int r, input int slot);
+    wait_idle();
+    while (accepted_requests[r] % 16 != slot) begin
+      fetch(r, 2047);
+      wait_cycles(2);
+      wait_accepted(r);
+    end
+    wait_idle();
+  endtask
+
+  // On-chip: ten one-beat fillers in one bank fill tile0's response queue and
+  // its read-return queue there, so none of the sixteen fetches behind them
+  // can issue a ring read. tile1 then frees all sixteen, and every free waits
+  // in the free store. Each beat that tile0 accepts, one every 40 or 41
+  // cycles, returns a credit and lets one more ring read issue. At most
+  // RRQ_DEPTH (6 at most) plus four beats of tile0 lie between a read and its
+  // acceptance, so the free of held patch k may be reported only after tile0
+  // has accepted k + 1 beats. The first held fetch lies in slot 7, so the
+  // ninth free waits on slot 15.
+  localparam int PACE_FILLERS = 10;
+  localparam int PACE_HELD    = 16;
+
+  task automatic paced_onchip(input int first, input int bank);
+    int unsigned beats_before;
+    int          held;
+    held = first + PACE_FILLERS;
+    place_start();
+    for (int i = 0; i < PACE_FILLERS + PACE_HELD; i++) begin
+      place_record(first + i, 1, i < PACE_FILLERS ? 1 : 2, 4, bank);
+    end
+    wait_idle();
+    for (int i = 0; i < PACE_FILLERS + PACE_HELD; i++) check_placed(first + i, 4, bank);
+    align_slot(0, (7 - PACE_FILLERS + 16) % 16);
+
+    beats_before = rsp_beats[0];
+    rsp_stall_until[0] = cycle + 100000;
+    for (int i = 0; i < PACE_FILLERS + PACE_HELD; i++) fetch(0, first + i);
+    for (int k = 0; k < PACE_HELD; k++) begin
+      hold_reader[held + k] = 0;
+      hold_beats[held + k]  = beats_before + k + 1;
+    end
+    wait_cycles(2);
+    wait_accepted(0);
+    wait_cycles(20);
+    for (int k = 0; k < PACE_HELD; k++) fetch(1, held + k);
+    wait_cycles(2);
+    while (req_q[1].size() != 0 || exp_q[1].size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    if (rsp_beats[0] != beats_before) begin
+      fail("bench: tile0 accepted beats during its stall");
+    end
+    rsp_gap[0] = 40;
+    rsp_stall_until[0] = 0;
+    wait_idle(16, 2500);
+    rsp_gap[0] = 0;
+    fetch_fillers();
+  endtask
+
+  // Spilled: tile0's fetches finish at their R beats, which the memory
+  // passes one every 60 or 61 cycles, so a free released at the wrong one is
+  // seen early or late. The first held fetch lies in slot 0, so the ninth free
+  // waits on slot 8.
+  task automatic paced_spilled(input int first, input int records);
+    int filled;
+    fill_ring(first + 64, filled);
+    wait_idle(80);
+    for (int i = 0; i < records; i++) begin
+      write_record(i % 2, first + i, 1, 2);
+    end
+    wait_idle(80);
+    for (int i = 0; i < records; i++) begin
+      if (!seq_spilled[cur_seq[first + i]]) begin
+        fail($sformatf("bench: patch %0d was not spilled into a full ring", first + i));
+      end
+    end
+    align_slot(0, 0);
+
+    u_memory.r_hold[0] = 1'b1;
+    for (int i = 0; i < records; i++) begin
+      fetch(0, first + i);
+      hold_reader[first + i] = 0;
+    end
+    wait_cycles(2);
+    wait_accepted(0);
+    wait_cycles(20);
+    for (int i = 0; i < records; i++) fetch(1, first + i);
+    wait_cycles(2);
+    while (req_q[1].size() != 0 || exp_q[1].size() != 0) wait_cycles(1);
+    wait_cycles(40);
+    for (int i = 0; i < records; i++) begin
+      u_memory.r_pass[0] = 1;
+      wait_cycles(60 + i % 2);
+    end
+    u_memory.r_hold[0] = 1'b0;
+    wait_idle(16, 1500);
+    for (int i = 0; i < filled; i++) fetch(i % 2, first + 64 + i);
+    wait_idle(80);
+  endtask
+
+  task automatic paced_phase();
+    configure(3, 0, 32'h6D00_0000, 8'h12);
+    filler_next = 1500;
+    paced_onchip(1700, 2);
+    check_status(am_used());
+    configure(1, 5, 32'h6D00_0000, 8'h12);
+    paced_spilled(1800, PACE_HELD);
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
   // Exactly full ring, head advance, and frees of spilled records
   // ==========================================================================
   task automatic test_full_ring();
@@ -2620,6 +2854,7 @@ module mouflon_pcr_tb;
     check_status(am_used());
 
     free_store_phase();
+    paced_phase();
     check_all_reported();
     check_counters();
     check_status(am_used());
@@ -2814,13 +3049,62 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Report queue near full, with frees of both readers and drops together
+  // ==========================================================================
+  // With hull_free_ready low, four frees leave one report on the port and
+  // three in the queue. Three frees of tile1 in consecutive cycles, one of
+  // tile0 and two count-0 drops then arrive at offsets swept against each
+  // other, so that the queue sees every mix of one, two and three arrivals
+  // while it fills from three entries. A queue that takes more than it holds
+  // loses or repeats a report.
+  localparam int BURST_FIRST = 1500;
+
+  task automatic report_trial(input int tile0_at, input int drop_at);
+    int reports_before [10];
+    for (int i = 0; i < 8; i++) write_record(i % 2, BURST_FIRST + i, 1, 1);
+    wait_idle();
+    for (int i = 0; i < 10; i++) reports_before[i] = free_reports[BURST_FIRST + i];
+    free_ready_pct = 0;
+    for (int i = 0; i < 4; i++) fetch(i % 2, BURST_FIRST + i);
+    wait_cycles(40);
+    for (int k = 0; k < 12; k++) begin
+      if (k == 6) begin
+        for (int i = 4; i < 7; i++) fetch(1, BURST_FIRST + i);
+      end
+      if (k == tile0_at) fetch(0, BURST_FIRST + 7);
+      if (k == drop_at) begin
+        write_record(0, BURST_FIRST + 8, 1, 0);
+        write_record(1, BURST_FIRST + 9, 1, 0);
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(30);
+    free_ready_pct = 100;
+    wait_idle(16, 400);
+    for (int i = 0; i < 10; i++) begin
+      if (free_reports[BURST_FIRST + i] != reports_before[i] + 1) begin
+        fail($sformatf("report queue trial %0d/%0d: patch %0d reported %0d times", tile0_at, drop_at,
+                       BURST_FIRST + i, free_reports[BURST_FIRST + i] - reports_before[i]));
+      end
+    end
+  endtask
+
+  task automatic report_burst();
+    for (int tile0_at = 0; tile0_at < 12; tile0_at++) begin
+      for (int drop_at = 0; drop_at < 12; drop_at++) begin
+        report_trial(tile0_at, drop_at);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Count-0 records, pending records, and directed protocol errors
   // ==========================================================================
   task automatic test_pending();
     int unsigned lines_before;
     int          filled;
     int          reports_before;
-    watchdog_limit = 20000;
+    watchdog_limit = 40000;
     start();
     configure(1, 64, 32'h2468_0000, 8'h07);
     track = 1'b1;
@@ -2898,6 +3182,24 @@ module mouflon_pcr_tb;
       fail("bench: the write response of patch 400 was not held");
     end
 
+    // tile0 against a held write response, four times, so that every entry
+    // of the pending-spill list holds one
+    for (int i = 0; i < 4; i++) begin
+      u_memory.b_delay_once = 200;
+      write_record(i % 2, 410 + i, 2, 1);
+      while (pstate[410 + i] != PATCH_LIVE) wait_cycles(1);
+      wait_cycles(1);
+      fetch(0, 410 + i);
+      wait_cycles(150);
+      if (exp_q[0].size() == 0) begin
+        fail($sformatf("tile0's fetch of patch %0d finished before its write response could return", 410 + i));
+      end
+      wait_idle();
+      if (seq_bdone[cur_seq[410 + i]] < seq_done[cur_seq[410 + i]] + 200) begin
+        fail($sformatf("bench: the write response of patch %0d was not held", 410 + i));
+      end
+    end
+
     // protocol errors
     begin
       record_t record;
@@ -2973,6 +3275,7 @@ module mouflon_pcr_tb;
       fetch(i % 2, 500 + i);
     end
     wait_idle(80);
+    report_burst();
     check_all_reported();
     check_counters();
     check_status(am_used());

@@ -51,6 +51,7 @@ module pcr_axi_memory (
   bit stray_once    = 1'b0;
   bit stray_id      = 1'b0;
   bit [1:0] r_hold  = 2'b00;
+  int r_pass [2]    = '{0, 0};
 
   // --------------------------------------------------------------------------
   // State
@@ -201,8 +202,8 @@ module pcr_axi_memory (
         bit ready0;
         bit ready1;
         bit pick;
-        ready0 = read_q[0].size() != 0 && read_q[0][0].due <= cycle && !r_hold[0];
-        ready1 = read_q[1].size() != 0 && read_q[1][0].due <= cycle && !r_hold[1];
+        ready0 = read_q[0].size() != 0 && read_q[0][0].due <= cycle && (!r_hold[0] || r_pass[0] != 0);
+        ready1 = read_q[1].size() != 0 && read_q[1][0].due <= cycle && (!r_hold[1] || r_pass[1] != 0);
         pick = r_owner;
         if (r_busy && !interleave) begin
           ready0 = ready0 && r_owner == 1'b0;
@@ -230,6 +231,10 @@ module pcr_axi_memory (
           rresp  <= 2'b00;
         end else if ((ready0 || ready1) && chance(r_beat_pct)) begin
           transfer = read_q[pick][0];
+          // a held reader gets only the beats passed to it
+          if (r_hold[pick] && r_pass[pick] != 0) begin
+            r_pass[pick]--;
+          end
           r_owner = pick;
           r_busy  = 1'b1;
           rvalid <= 1'b1;
