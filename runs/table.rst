@@ -28,4 +28,6 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_place_fourth``         detailed placement  -113.5    -186,115.0   21.8       n/a       n/a    7,635
 ``mouflon_pcr_place_fifth``          global placement    -162.1    -13,014.4    22.0       n/a       n/a    7,516
 ``mouflon_pcr_place_fifth``          detailed placement  -76.0     -2,363.1     22.0       n/a       n/a    7,526
+``mouflon_pcr_place_sixth``          global placement    -55.5     -1,479.5     21.4       n/a       n/a    7,640
+``mouflon_pcr_place_sixth``          detailed placement  2.2       0.0          21.4       n/a       n/a    7,641
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========

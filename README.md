@@ -38,3 +38,40 @@ the bank partition through detailed placement with its floorplan and scan check 
 settings file), and `signoff run --early` on both levels (the bank's placed database, the top's synthesized
 netlist). Outside CI, `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place`
 places the top.
+
+## Status
+
+The trial netlist is complete: specification, model checks, reference model, the whole RTL at full size,
+the testbench, constraints by level and mode, sign-off configuration, and the flow through detailed
+placement at both levels. Nothing is signed off: clock trees, routing, GDS and the full sign-off runs
+come next. The placed figures come from run `mouflon_pcr_place_sixth` at commit 4fe528f, and the bench
+figures from the CI run of commit 6e78fc9, which has the same RTL.
+
+The targets are listed against the measured figures below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained throughput, four ports | at least 3.0 beats per cycle | 3.709 | bench `test=sustained` |
+| Ring read latency, tile port to tile port | at most 8 cycles, same for every bank | 7, spread 0 | bench `test=latency` |
+| Refill, one reader of spilled records | 1 beat per cycle | 0.998 | bench `test=refill` |
+| Spill, one writer, zero-wait memory | 1 beat per cycle | 0.388 (open) | bench `test=refill` |
+| Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make bench` |
+| Bank cells at first synthesis | about 20,000 | 10,874 (RRQ_DEPTH 6) | `pcr_bank_synth_first` |
+| Top cells of its own at synthesis | about 17,000 | 44,391 | `mouflon_pcr_place_sixth` |
+| Bank setup slack, placed, slow corner | at least -44 ps | -7.8 ps | `mouflon_pcr_place_sixth` (bank as in `pcr_bank_place_second`) |
+| Top setup slack, placed, slow corner | at least -44 ps | +2.2 ps, TNS 0 | `mouflon_pcr_place_sixth` |
+| SLVT share | at most 25% | 0% (RVT only so far) | flow setting `VT_TAGS` |
+| Clock insertion, skew, IR drop | 595 / 350 ps, 100 ps, 3% | not measured yet | needs the clock tree and routing |
+
+Open items:
+
+- The top level holds about 2.5 times the plan's 17,000 cells, mostly the tile response queues, the
+  crossbar's write registers, the fetch queues and the allocator's counters. The bank holds about half of
+  its 20,000. The locked size figures are twice the requirements' estimates; `signoff/pending` says so.
+- A lone writer that spills moves 0.388 beats per cycle, because every record waits for its create to
+  return before its burst. Closing it needs about four more 256-bit skid entries in each hull port.
+- The ring beats of a record dropped for a live patch ID are still written; a writer stalled for a whole
+  ring lap could then overwrite a reallocated line (specification 4.7). No test reaches it.
+- The hull and tile ports are not yet checked against external registers clocked at 595 ps, which needs
+  the clock tree and flat timing.
+- Scan chains are not stitched yet; scan flops and clock-gate test enables are in.
