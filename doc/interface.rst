@@ -171,5 +171,5 @@ Reorder buffer half full                    No further AXI4 read is issued for t
 Read-return queue full                      No ring read is issued to that bank for that reader until a beat is taken.
 Configuration write under traffic           ``ENABLE`` takes effect at once. Geometry and spill base take effect only while ``ENABLE`` is 0 and the ring is empty. A spilled patch that is live when ``SPILL_BASE`` changes is refilled from the new region.
 ``rst_n`` alone                             Every core register and both table SRAMs of every bank are cleared. Hull and tile ports hold ready low for 256 cycles after the release, then accept in the first cycle that ready is 1. AHB-Lite accesses meanwhile end with ERROR.
-``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. The first AHB-Lite access after the release is served normally.
+``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. ``ahb_hreadyout`` is low during the reset and for one ``hclk`` cycle after it, so the first AHB-Lite access after the release waits and is then served normally.
 ==========================================  ==============================================================

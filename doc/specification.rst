@@ -326,7 +326,7 @@ entry back at edge ``k+2``, and the crossbar sends no operation to that SRAM at
 operation held by that rule is contention, so one table SRAM serves at most two
 operations in four cycles.
 
-The plan uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
+The pipeline uses 7 of the 8 cycles allowed. The spare cycle is held in reserve for
 the round trip of about 250 um from the south ports to the north banks.
 
 6 Clocks, resets and modes

@@ -7,7 +7,7 @@ Mouflon-PCR verification plan
 
 The design is verified against its specification at three levels. Two Murphi
 models check the protocol and the table pipeline before the RTL. An event-level
-Python model of the specification holds the plan's cases. A self-checking
+Python model of the specification holds the review's cases. A self-checking
 top-level testbench, written from the specification apart from the RTL, checks
 every response beat, every ``hull_free`` report, the AXI4 traffic and the status
 counters, and the sign-off command runs it on the RTL, on mutants and later on

@@ -25,7 +25,7 @@ Clock gates (ICGx1)        167      43.8
 ``pcr_bank``               4        n/a
 =========================  =======  ==========
 
-The top's own cells are 2.5 times the 17,000 of the plan, and with the banks
+The top's own cells are 2.5 times the estimated 17,000, and with the banks
 the subsystem holds 82,800 cells, against 37,000 unique cells estimated. The
 flop count (10,560) drives it. The spine of 80 x 301 um still holds the top's
 standard-cell area several times over, so the floorplan is not changed by it.

@@ -24,7 +24,7 @@ Clock gates (ICGx1)        13       3.4
 ``fakeram7_256x34``        2        750
 =========================  =======  ==========
 
-The bank is half the size of the 20,000 cells that the plan estimated, and its
+The bank is half the size of the estimated 20,000 cells, and its
 standard-cell area is 1,807 um2 against the 2,800 um2 of the estimate. The
 outline was therefore recomputed from this netlist (111.024 x 144.720 um in
 place of 115.4 x 150.0 um). Scan adds 0.073 um2 a flop, 275 um2 in all.
@@ -47,7 +47,7 @@ Depth      Cells     Flops   Die (um)
 =========  ========  ======  ==============
 
 Depth 6 comes nearest to the planned 20,000 cells and is now the default. The
-bank is still about 9,100 cells short of the plan. The cause is the estimate,
+bank is still about 9,100 cells short of the estimate. The cause is the estimate,
 not missing function: the bank holds only the SRAMs, the table pipeline, a
 three-line write buffer and the read-return queues, and about 40% of its cells
 are the queues' flops. Nothing was added to reach the planned size.

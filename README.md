@@ -65,7 +65,7 @@ The targets are listed against the measured figures below.
 
 Open items:
 
-- The top level holds about 2.5 times the plan's 17,000 cells, mostly the tile response queues, the
+- The top level holds about 2.6 times the estimated 17,000 cells, mostly the tile response queues, the
   crossbar's write registers, the fetch queues and the allocator's counters. The bank holds about half of
   its 20,000. The locked size figures are twice the requirements' estimates; `signoff/pending` says so.
 - A lone writer that spills moves 0.388 beats per cycle, because every record waits for its create to
