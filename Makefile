@@ -49,4 +49,4 @@ early: early-bank early-top
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model bench ci-flow early
+ci: test-model bench ci-flow early-bank early-top

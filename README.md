@@ -33,11 +33,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
     bash .ci/run
 
-It runs `make ci`: the reference-model tests, `signoff run --only lock,design,bench,mutants` on the top,
-the bank partition through detailed placement with its floorplan and scan check (seen failing on a bad
-settings file), and `signoff run --early` on both levels (the bank's placed database, the top's synthesized
-netlist). Outside CI, `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place`
-places the top.
+It runs the steps of `make ci` one by one and ends with a line that counts them: the reference-model
+tests, `signoff run --only lock,design,bench,mutants` on the top, the bank partition through detailed
+placement with its floorplan and scan check and the flow's own checks on bad inputs, and
+`signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist). It took
+13 minutes on a clean clone. Outside CI, `make model` runs the Murphi models and
+`make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
 
