@@ -121,9 +121,8 @@ Two rules of the specification fail as written and had to be decided:
 The specification took the first decision as it stands. For the second it ends
 a dropped spilled or count-0 record's progress at its create result, which is
 earlier than the models and equally safe, because no beat of such a record is
-written anywhere. The RTL still writes the ring beats of a dropped live-ID ring
-record, so the lap case above remains an open weakness of the design, listed in
-the specification's write-side details.
+written anywhere. For a dropped live-ID ring record the RTL discards every beat
+after the create result, which closes the lap case above.
 
 The free rule of section 4.5 looks only at the other reader. A freeing reader's
 own earlier fetch of the same patch is safe only because each reader issues its

@@ -249,11 +249,11 @@ The write side settles the following points that the rules above leave open.
 
 * A count-0 probe carries zero in every field but the patch and count. The writer
   waits until the probe's result is back and its report, if any, is queued.
-* A record whose header names a live patch still writes its ring beats. Its
-  segment counter is decremented two cycles after the create result. A beat
-  written after that could in principle land on a line that the tail has taken
-  again after a full lap of the ring. That needs the writer to stall for a whole
-  lap, which no test has reached, and it is an open weakness.
+* A ring record whose create result finds a live patch writes no beat after that
+  result. Its remaining beats are taken from the hull port and discarded, a beat
+  still waiting for its bank is withdrawn, and its segment counter is decremented
+  two cycles after the result. Beats granted up to the result stay written, and
+  the record stays in progress until its last beat leaves the hull port.
 * A spilled record's beats wait in the hull port's skid until its create has
   returned. One writer holds the AXI4 write channels from its ``AW`` handshake to
   its last ``W`` beat, ``hull0`` first when both wait, and ``W`` starts after the

@@ -391,6 +391,58 @@ module pcr_hull_port (
   end
 
   // ==========================================================================
+  // Live-patch drops
+  // ==========================================================================
+
+  // Every record keeps its tracker slot, so a ring result with error finds
+  // its record while it waits, while it runs, or as the beat still waiting
+  // for its bank. Done flags stop a slot from matching a later lap.
+  wire         ring_error = result_ring & cres_error;
+
+  reg  [2:0]   wait_slot0;
+  reg          wait_done0;
+  reg          wait_drop0;
+  reg  [2:0]   wait_slot1;
+  reg          wait_done1;
+  reg          wait_drop1;
+  reg  [2:0]   slot;
+  reg          done;
+  reg          dropped;
+
+  wire         hit_wait0   = cres_valid & ~wait_done0 & (track_read == wait_slot0);
+  wire         hit_wait1   = cres_valid & ~wait_done1 & (track_read == wait_slot1);
+  wire         hit_active  = cres_valid & ~done & (track_read == slot);
+  wire [2:0]   begin_slot  = wait_valid0 ? wait_slot0 : track_write;
+  wire         begin_done  = wait_valid0 & (wait_done0 | hit_wait0);
+  wire         begin_drop  = wait_valid0 & (wait_drop0 | (hit_wait0 & ring_error));
+  wire [2:0]   frame_slot  = active ? slot : begin_slot;
+  wire         frame_done  = active ? (done | hit_active) : begin_done;
+  wire         frame_drop  = active ? (dropped | (hit_active & ring_error)) : begin_drop;
+
+  always @(posedge clk) begin
+    if (wait_write0) begin
+      wait_slot0 <= track_write;
+      wait_done0 <= 1'b0;
+      wait_drop0 <= 1'b0;
+    end else if (wait_pop) begin
+      wait_slot0 <= wait_slot1;
+      wait_done0 <= wait_done1 | hit_wait1;
+      wait_drop0 <= wait_drop1 | (hit_wait1 & ring_error);
+    end else begin
+      wait_done0 <= wait_done0 | hit_wait0;
+      wait_drop0 <= wait_drop0 | (hit_wait0 & ring_error);
+    end
+    if (wait_write1) begin
+      wait_slot1 <= track_write;
+      wait_done1 <= 1'b0;
+      wait_drop1 <= 1'b0;
+    end else begin
+      wait_done1 <= wait_done1 | hit_wait1;
+      wait_drop1 <= wait_drop1 | (hit_wait1 & ring_error);
+    end
+  end
+
+  // ==========================================================================
   // Record state
   // ==========================================================================
 
@@ -403,13 +455,21 @@ module pcr_hull_port (
       result_seen  <= 1'b0;
       result_error <= 1'b0;
       beats_done   <= 1'b0;
+      done         <= 1'b0;
+      dropped      <= 1'b0;
     end else if (begin_record) begin
       active       <= ~(pop_ring & frame_last);
       started      <= spill_start;
       result_seen  <= result_take;
       result_error <= result_value;
       beats_done   <= begin_zero & frame_last;
+      done         <= begin_done;
+      dropped      <= begin_drop;
     end else begin
+      if (hit_active) begin
+        done    <= 1'b1;
+        dropped <= ring_error;
+      end
       if (record_end | zero_finish) begin
         active <= 1'b0;
       end
@@ -429,6 +489,7 @@ module pcr_hull_port (
   always @(posedge clk) begin
     if (begin_record) begin
       kind  <= begin_kind;
+      slot  <= begin_slot;
       index <= {1'b0, pop};
       beats <= header_beats;
       patch <= header_patch;
@@ -448,11 +509,30 @@ module pcr_hull_port (
   // Ring beat register
   // ==========================================================================
 
+  // Beats of a dropped record are popped but never offered, and a beat still
+  // waiting when its record is dropped is withdrawn, so none is written after
+  // the segment release
+  reg  [2:0]   beat_slot;
+  reg          beat_open;
+
+  wire         beat_hit  = cres_valid & beat_open & (track_read == beat_slot);
+  wire         beat_kill = beat_hit & ring_error;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= pop_ring | (beat_valid & ~wr_grant);
+      beat_valid <= (pop_ring & ~frame_drop) | (beat_valid & ~wr_grant & ~beat_kill);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      beat_open <= 1'b0;
+    end else if (pop_ring) begin
+      beat_open <= ~frame_done;
+    end else if (beat_hit) begin
+      beat_open <= 1'b0;
     end
   end
 
@@ -461,6 +541,7 @@ module pcr_hull_port (
       beat_data  <= head_data;
       beat_line  <= frame_line;
       beat_patch <= frame_patch;
+      beat_slot  <= frame_slot;
     end
   end
 

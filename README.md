@@ -46,7 +46,7 @@ The trial netlist is complete: specification, model checks, reference model, the
 the testbench, constraints by level and mode, sign-off configuration, and the flow through detailed
 placement at both levels. Nothing is signed off: clock trees, routing, GDS and the full sign-off runs
 come next. The placed figures come from run `mouflon_pcr_place_sixth` at commit 4fe528f, and the bench
-figures from the CI run of commit 6e78fc9, which has the same RTL.
+figures from the CI run of commit 595b94b, which has the same RTL.
 
 The targets are listed against the measured figures below.
 
@@ -71,8 +71,6 @@ Open items:
   its 20,000. The locked size figures are twice the requirements' estimates; `signoff/pending` says so.
 - A lone writer that spills moves 0.388 beats per cycle, because every record waits for its create to
   return before its burst. Closing it needs about four more 256-bit skid entries in each hull port.
-- The ring beats of a record dropped for a live patch ID are still written; a writer stalled for a whole
-  ring lap could then overwrite a reallocated line (specification 4.7). No test reaches it.
 - The hull and tile ports are not yet checked against external registers clocked at 595 ps, which needs
   the clock tree and flat timing.
 - Scan chains are not stitched yet; scan flops and clock-gate test enables are in.
