@@ -3098,10 +3098,89 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Live-ID record second behind a stuck count-0 probe
+  // ==========================================================================
+  // With the report queue full, a count-0 probe on writer w waits for its
+  // report while two live-ID records of a spilled patch queue behind it, so
+  // the second one's result arrives while it is second in the hull port's
+  // wait list. The other writer then fills the whole ring, which reuses the
+  // lines the two dropped records were given. A beat of theirs written after
+  // release would overwrite a filler, and the filler fetches would catch it.
+  task automatic live_behind_probe(input int w, input int first);
+    int      other;
+    int      filled;
+    int      fillers;
+    int      free_lines;
+    int      live_patch;
+    record_t record;
+    other      = 1 - w;
+    live_patch = first + 40;
+
+    // spilled live patch over a full ring, then an empty ring
+    fill_ring(first, filled);
+    write_record(other, live_patch, 1, 1);
+    wait_idle();
+    if (seq_place[cur_seq[live_patch]] != PLACE_SPILL) begin
+      fail($sformatf("bench: patch %0d was expected to spill", live_patch));
+    end
+    for (int i = 0; i < filled; i++) fetch(i % 2, first + i);
+    wait_idle(80);
+
+    // seven reports fill the port and the queue
+    free_ready_pct = 0;
+    for (int i = 0; i < 7; i++) write_record(other, first + 50 + i, 1, 0);
+    wait_cycles(80);
+    if (wr_q[other].size() != 0) begin
+      fail($sformatf("bench: hull%0d count-0 records stuck before the report queue was full", other));
+    end
+
+    // stuck probe, then two live-ID records
+    write_record(w, first + 57, 1, 0);
+    record = make_record(live_patch, 1, 1);
+    record.live_error = 1'b1;
+    queue_record(w, record);
+    record = make_record(live_patch, 4, 2);
+    record.live_error = 1'b1;
+    queue_record(w, record);
+    wait_cycles(60);
+    if (wr_q[w].size() != 1 || wr_beat[w] != 1) begin
+      fail($sformatf("bench: hull%0d holds %0d records at beat %0d, not the second live-ID header", w,
+                     wr_q[w].size(), wr_beat[w]));
+    end
+
+    // other writer refills every free line
+    free_lines = am_lines - am_used();
+    fillers    = 0;
+    while (free_lines > 0) begin
+      int beats;
+      beats = free_lines >= 4 ? 4 : free_lines;
+      write_record(other, first + 60 + fillers, beats, 1);
+      free_lines -= beats;
+      fillers++;
+    end
+    wait_cycles(2);
+    for (int i = 0; i < 400 && wr_q[other].size() != 0; i++) wait_cycles(1);
+    wait_cycles(30);
+    if (wr_q[other].size() != 0 || am_used() != am_lines) begin
+      fail($sformatf("bench: hull%0d refill left %0d records queued, %0d lines used", other, wr_q[other].size(),
+                     am_used()));
+    end
+
+    // release, then read every filler back
+    free_ready_pct = 100;
+    wait_idle(16, 2000);
+    fetch(w, live_patch);
+    for (int i = 0; i < fillers; i++) fetch(i % 2, first + 60 + i);
+    wait_idle(80);
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
   // Count-0 records, pending records, and directed protocol errors
   // ==========================================================================
   task automatic test_pending();
     int unsigned lines_before;
+    int unsigned spills_before;
     int          filled;
     int          reports_before;
     watchdog_limit = 40000;
@@ -3122,6 +3201,10 @@ module mouflon_pcr_tb;
       fail($sformatf("count-0 patch 100 reported %0d times", free_reports[100] - reports_before));
     end
 
+    // live-ID result for the second waiting record, on each writer
+    live_behind_probe(0, 600);
+    live_behind_probe(1, 700);
+
     // three laps of a 128-line ring with no spill
     gen_beats_min  = 1;
     gen_beats_max  = 4;
@@ -3134,6 +3217,7 @@ module mouflon_pcr_tb;
     gen_writes     = 1'b1;
     gen_reads      = 1'b1;
     lines_before   = hull_beats[0] + hull_beats[1];
+    spills_before  = spill_bursts;
     while (hull_beats[0] + hull_beats[1] - lines_before < 400) begin
       wait_cycles(10);
     end
@@ -3141,8 +3225,8 @@ module mouflon_pcr_tb;
     wait_idle(80);
     gen_reads  = 1'b0;
     count0_pct = 0;
-    if (spill_bursts != 0) begin
-      fail($sformatf("%0d spills while the ring never held more than 48 lines", spill_bursts));
+    if (spill_bursts != spills_before) begin
+      fail($sformatf("%0d spills while the ring never held more than 48 lines", spill_bursts - spills_before));
     end
     check_status(am_used());
 
