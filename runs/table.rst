@@ -30,4 +30,6 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_place_fifth``          detailed placement  -76.0     -2,363.1     22.0       n/a       n/a    7,526
 ``mouflon_pcr_place_sixth``          global placement    -55.5     -1,479.5     21.4       n/a       n/a    7,640
 ``mouflon_pcr_place_sixth``          detailed placement  2.2       0.0          21.4       n/a       n/a    7,641
+``mouflon_pcr_place_seventh``        global placement    -95.2     -3,786.0     21.8       n/a       n/a    7,672
+``mouflon_pcr_place_seventh``        detailed placement  -22.8     -1,206.2     21.8       n/a       n/a    7,675
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========

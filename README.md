@@ -45,8 +45,8 @@ placement with its floorplan and scan check and the flow's own checks on bad inp
 The trial netlist is complete: specification, model checks, reference model, the whole RTL at full size,
 the testbench, constraints by level and mode, sign-off configuration, and the flow through detailed
 placement at both levels. Nothing is signed off: clock trees, routing, GDS and the full sign-off runs
-come next. The placed figures come from run `mouflon_pcr_place_sixth` at commit 4fe528f, and the bench
-figures from the CI run of commit 595b94b, which has the same RTL.
+come next. The placed figures come from run `mouflon_pcr_place_seventh` at commit 725d16e, the RTL of this
+landing, and the bench figures from the CI run of commit 219ad87.
 
 The targets are listed against the measured figures below.
 
@@ -58,9 +58,9 @@ The targets are listed against the measured figures below.
 | Spill, one writer, zero-wait memory | 1 beat per cycle | 0.388 (open) | bench `test=refill` |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make bench` |
 | Bank cells at first synthesis | about 20,000 | 10,874 (RRQ_DEPTH 6) | `pcr_bank_synth_first` |
-| Top cells of its own at synthesis | about 17,000 | 44,391 | `mouflon_pcr_place_sixth` |
-| Bank setup slack, placed, slow corner | at least -44 ps | -7.8 ps | `mouflon_pcr_place_sixth` (bank as in `pcr_bank_place_second`) |
-| Top setup slack, placed, slow corner | at least -44 ps | +2.2 ps, TNS 0 | `mouflon_pcr_place_sixth` |
+| Top cells of its own at synthesis | about 17,000 | 44,284 | `mouflon_pcr_place_seventh` |
+| Bank setup slack, placed, slow corner | at least -44 ps | -7.8 ps | `pcr_bank_place_second` (bank RTL unchanged since) |
+| Top setup slack, placed, slow corner | at least -44 ps | -22.8 ps (TNS -1,206 ps) | `mouflon_pcr_place_seventh` |
 | SLVT share | at most 25% | 0% (RVT only so far) | flow setting `VT_TAGS` |
 | Clock insertion, skew, IR drop | 595 / 350 ps, 100 ps, 3% | not measured yet | needs the clock tree and routing |
 
