@@ -496,8 +496,50 @@ is 1 is held and takes effect when those conditions are next met. ``ENABLE``
 itself takes effect at once. While it is 0 the hull and tile ports accept nothing,
 and work already accepted completes.
 
-9 Sizes and margins
-===================
+9 Floorplan and clocking
+========================
 
-Derived figures and budgets are given in the floorplan and clocking section of
-the implementation notes.
+9.1 Sizes
+---------
+
+The main sizes of the floorplan are listed below. The bank outline is recomputed
+by the flow at every synthesis, so the bank figures follow the RTL (here with
+``RRQ_DEPTH`` 6).
+
+======================  ===================  ======================================================================
+Item                    Value                Derivation
+======================  ===================  ======================================================================
+Bank SRAM area          6,368 um2            4 x 16.72 x 84.00 plus 2 x 8.93 x 42.00
+Bank die                112.32 x 146.34 um   SRAM and cell area of the synthesized bank over 53%, height 1.3 times
+                                             the width
+Bank utilization        52.8% / 55.4%        At the floorplan / after scan and repair
+Top die                 306.83 x 305.10 um   Two banks and the 80 um spine across, two banks and the channel up
+Spine width             80 um                South-edge pins at about half the M5 and M7 tracks
+Channel between pairs   10.2 um              At most 12 um, rounded to whole rows
+South-edge pins         1,216                684 of 1,666 M5 tracks and 532 of 1,250 M7 tracks
+North-edge pins         575                  Hull ports, freed-patch report, clock, reset and scan
+======================  ===================  ======================================================================
+
+The spine runs north-south through the die centre. ``u_bank_nw`` is placed in
+R0, ``u_bank_ne`` in MY, ``u_bank_sw`` in MX and ``u_bank_se`` in R180, so every
+bank's table end, clock pin and latency-critical pins face the die centre next to
+the crossbar. The reorder-buffer SRAM stands in the spine, set back from the south
+edge behind the port registers. The partition port budgets and the bank floorplan
+are derived in the partition budget notes.
+
+9.2 Budgets
+-----------
+
+The clock, power and timing budgets are listed below.
+
+==================  ==================  ==============================================================================
+Budget              Limit               Split
+==================  ==================  ==============================================================================
+Clock insertion     595 ps              245 ps top trunk to the bank clock pins, 350 ps inside a bank
+Skew                100 ps              Across both levels; top registers balanced to the banks' mean register arrival
+Port registers      just under 595 ps   Hull and tile port registers match the front end and tiler
+Static IR drop      21 mV per rail      3% of 0.7 V: 1.0% (7 mV) inside a bank, 2.0% (14 mV) at the top
+SRAM power          69.6 mW             16 x 3.5, 8 x 1.2 and 1 x 4.0 mW; 16.4 mW in each bank
+Ring read latency   8 cycles            7 used, one held for the south-to-north round trip
+SLVT cells          25%                 RVT for flops and clock buffers, LVT and SLVT only in repair
+==================  ==================  ==============================================================================
