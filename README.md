@@ -37,7 +37,7 @@ It runs the steps of `make ci` one by one and ends with a line that counts them:
 tests, `signoff run --only lock,design,bench,mutants` on the top, the bank partition through detailed
 placement with its floorplan and scan check and the flow's own checks on bad inputs, and
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist). It took
-13 minutes on a clean clone. Outside CI, `make model` runs the Murphi models and
+11 minutes on a clean clone of commit f4c0036. Outside CI, `make model` runs the Murphi models and
 `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -46,7 +46,7 @@ The trial netlist is complete: specification, model checks, reference model, the
 the testbench, constraints by level and mode, sign-off configuration, and the flow through detailed
 placement at both levels. Nothing is signed off: clock trees, routing, GDS and the full sign-off runs
 come next. The placed figures come from run `mouflon_pcr_place_seventh` at commit 725d16e, the RTL of this
-landing, and the bench figures from the CI run of commit 219ad87.
+landing, and the bench figures from the clean-clone CI run of commit f4c0036.
 
 The targets are listed against the measured figures below.
 
