@@ -34,6 +34,12 @@ model-faults:
 -include flow/Makefile
 
 # ----------------------------------------------------------------------------
+# Own checks of targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+include $(wildcard checks/*.mk)
+
+# ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # ----------------------------------------------------------------------------
 
@@ -44,6 +50,25 @@ early-top: $(BUILD)/mouflon_pcr/1_synth.v
 	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mouflon_pcr.early
 
 early: early-bank early-top
+
+# ----------------------------------------------------------------------------
+# Full sign-off from a clean checkout: both levels to GDS, the command at each
+# level, then the own checks (make -k signoff runs every part)
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-bank signoff-top handoff own-checks
+
+handoff: pcr_bank-handoff mouflon_pcr-handoff
+
+signoff-bank: pcr_bank-handoff
+	signoff run signoff/pcr_bank.toml -j $(THREADS) --out $(BUILD)/signoff/pcr_bank
+
+signoff-top: mouflon_pcr-handoff
+	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --out $(BUILD)/signoff/mouflon_pcr
+
+own-checks: check-scan check-reset-x check-latency check-flat check-clock check-cells check-ir
+
+signoff: signoff-bank signoff-top own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -24,7 +24,44 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "mouflon_pcr_tb",
+    "files": [
+      "rtl/common/pcr_sync.v",
+      "rtl/common/pcr_reset_sync.v",
+      "rtl/top/pcr_rob_sram.v",
+      "rtl/top/pcr_hull_port.v",
+      "rtl/top/pcr_allocator.v",
+      "rtl/top/pcr_spill.v",
+      "rtl/top/pcr_free_report.v",
+      "rtl/top/pcr_config_counter.v",
+      "rtl/top/pcr_config_ahb.v",
+      "rtl/top/pcr_config_core.v",
+      "rtl/top/pcr_config.v",
+      "rtl/top/pcr_write_path.v",
+      "rtl/top/pcr_tile_port.v",
+      "rtl/top/pcr_xbar.v",
+      "rtl/top/pcr_fetch_queue.v",
+      "rtl/top/pcr_fetch_sched.v",
+      "rtl/top/pcr_refill_fetch.v",
+      "rtl/top/pcr_refill_half.v",
+      "rtl/top/pcr_refill_stream.v",
+      "rtl/top/pcr_refill.v",
+      "rtl/mouflon_pcr.v",
+      "tb/pcr_tb_pkg.sv",
+      "tb/pcr_axi_memory.sv",
+      "tb/mouflon_pcr_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank_nw",
+    "plusargs": [
+      "+test=sustained"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/pcr_model.py",
   "macros": [

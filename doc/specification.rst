@@ -340,7 +340,9 @@ register belongs to the configuration unit.
 in its own domain by ``pcr_reset_sync`` (assertion asynchronous, release after two
 edges). Every other control register has a synchronous reset, because ASAP7 scan
 flops have no reset pin. Data registers that are qualified by a valid bit have no
-reset. The banks get the top's synchronized core reset.
+reset, except those that drive a control output of the subsystem (the tile
+readers' last and error, the AXI4 burst length and last), which must be known
+after reset. The banks get the top's synchronized core reset.
 
 After ``rst_n`` each bank writes zero to all 256 rows of both table SRAMs
 (256 cycles). The hull and tile ports hold ready low until every bank has
@@ -430,7 +432,10 @@ Timing, counted in edges of ``clk``:
 * A take registered at edge ``T`` loads that reader's oldest beat into the return
   register at ``T+1``. The top captures ``ret_beat_*`` at ``T+2``.
 * The top sends no ring write to a bank while it sees ``ret_wbuf_full``, and no
-  table operation before ``ret_clear_done``.
+  table operation before ``ret_clear_done``. The flag holds only
+  ``req_wr_valid``. ``req_wr_row`` and ``req_wr_data`` load from the writer in
+  front in every cycle that one presents a beat for the bank, so they are
+  meaningful only while ``req_wr_valid`` is 1.
 
 7.2 Write side to crossbar and scheduler
 ----------------------------------------

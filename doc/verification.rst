@@ -9,9 +9,11 @@ The design is verified against its specification at three levels. Two Murphi
 models check the protocol and the table pipeline before the RTL. An event-level
 Python model of the specification holds the review's cases. A self-checking
 top-level testbench, written from the specification apart from the RTL, checks
-every response beat, every ``hull_free`` report, the AXI4 traffic and the status
-counters, and the sign-off command runs it on the RTL, on mutants and later on
-the netlists.
+every response beat, every ``hull_free`` report, the AXI4 traffic, the AHB-Lite
+responses and the status counters, and the sign-off command runs it on the RTL,
+on mutants and for coverage. Two short checks of the project's own cover what
+the command does not measure: a four-state simulation of the control outputs
+after reset, and the fixed ring read latency of every bank.
 
 2 Testbench runs
 ================
@@ -23,9 +25,9 @@ The runs of ``tb/mouflon_pcr_tb.sv`` are listed below. Each ends with
 Run                                Content
 =================================  ==============================================================================
 ``test=sustained``                 Both writers always valid with records of 1 to 4 beats, every count 1, both readers trailing, default ring. Prints ``sustained_beats_per_cycle``.
-``test=latency``                   One uncontended fetch from each reader in each bank, table bank and line bank apart. Prints ``ring_read_latency_cycles`` and the spread. Read-port clashes of queued and arriving reads with the turn, table-port order, third write-buffer line.
+``test=latency``                   One uncontended fetch from each reader for every pair of line bank and table bank. Prints one ``LATENCY`` line per bank and ``ring_read_latency_cycles`` with the spread. Read-port clashes of queued and arriving reads with the turn, table-port order, third write-buffer line.
 ``test=random +seed=1``, ``=2``    Random traffic with reader back-pressure, small ring, spills, refills, AXI4 delays and errors, protocol errors.
-``test=core_reset``                ``rst_n`` alone in mid-traffic, ports held during the table clear, access in the first ready cycle, AHB ERROR meanwhile.
+``test=core_reset``                ``rst_n`` alone in mid-traffic, ports held during the table clear, access in the first ready cycle, AHB ERROR meanwhile. Back-to-back AHB-Lite transfers. ``rst_n`` asserted at 16 points across an AHB-Lite read.
 ``test=fabric_reset``              ``hresetn`` alone during spill and refill traffic, AHB access in the first cycle after release.
 ``test=full_ring``                 Exactly full ring (R3), spilled frees and segment counters (R7), frees in segments 32 to 63, waiting frees of spilled records, 16 frees waiting on a paced reader.
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
@@ -33,14 +35,135 @@ Run                                Content
 ``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``.
 =================================  ==============================================================================
 
-3 Other checks
+2.1 AHB-Lite checks
+-------------------
+
+Every run checks the form of an ERROR response on the AHB-Lite port: a cycle
+with ``ahb_hresp`` high and ``ahb_hreadyout`` low, followed by a cycle with both
+high. The back-to-back transfers of ``test=core_reset`` drive each address phase
+in the data phase of the transfer before, so a transfer starts in the cycle
+that ends the previous one. They write and read back ``SEG_SHIFT``,
+``RING_BASE``, ``SPILL_BASE_HI`` and an unmapped address with ``ENABLE`` at 0,
+and read ``CTRL`` and ``FETCHES``.
+
+The reset sweep of ``test=core_reset`` asserts ``rst_n`` 0 to 9 ns after a
+``SEG_SHIFT`` read is started, in steps of 0.6 ns, so the fabric side learns of
+the core reset in every phase of the transfer. The read must end, either with
+ERROR or with the working value from before or after the reset. After each
+reset the ports must stay not ready for the table clear, and ``SEG_SHIFT`` must
+read its reset value of 5.
+
+2.2 Coverage
+------------
+
+The sign-off coverage check counts the lines and branches of the RTL reached by
+all runs together, against a bar of 90% each. Its figures are listed below.
+
+======================================  ===========  ===========  ====================================
+Testbench                               Lines        Branches     Not reached
+======================================  ===========  ===========  ====================================
+Without the AHB-Lite additions          99.7%        99.7%        ``pcr_config_ahb`` lines 83 to 86
+With back-to-back transfers and sweep   100.0%       100.0%       None
+======================================  ===========  ===========  ====================================
+
+The two branches that the first testbench missed are a data phase that finds
+the core gone into reset, and a data phase that waits because the acknowledge
+of the transfer before is still high. No code is excluded.
+
+3 Four-state reset check
+========================
+
+``make check-reset-x`` simulates the design in Icarus Verilog, which keeps
+unknown values that the two-state testbench resolves. The testbench
+``checks/reset_x/reset_x_tb.sv`` instantiates ``mouflon_pcr`` with every input
+at a known value and every ready input low, so a valid register without its
+reset can't be cleared by a handshake. Both resets are held for 12 core cycles
+and released. Every control output is then sampled at each falling edge of
+``clk`` and ``hclk`` for 400 core cycles, past the table clear, and must be 0 or
+1. The run also requires the hull and tile ports to become ready. The last
+line is ``RESET-X PASS`` or ``RESET-X FAIL`` with the outputs that were unknown.
+
+The outputs checked are listed below. The payload buses (``tileN_rsp_data``,
+``hull_free_patch``, ``axi_awaddr``, ``axi_wdata``, ``axi_araddr``,
+``ahb_hrdata`` and ``scan_out``) are not checked, because a data register
+qualified by a valid bit has no reset.
+
+=====================  =====================================================================================
+Interface              Outputs
+=====================  =====================================================================================
+Hull writers           ``hull0_ready``, ``hull1_ready``, ``hull_free_valid``
+Tile readers           ``tileN_req_ready``, ``tileN_rsp_valid``, ``tileN_rsp_last``, ``tileN_rsp_error``
+AXI4 write             ``axi_awvalid``, ``axi_awid``, ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_wvalid``, ``axi_wstrb``, ``axi_wlast``, ``axi_bready``
+AXI4 read              ``axi_arvalid``, ``axi_arid``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_rready``
+AHB-Lite               ``ahb_hreadyout``, ``ahb_hresp``
+=====================  =====================================================================================
+
+The check runs on two views. ``check-reset-x-rtl`` takes the RTL files of
+``design.json`` with the SRAM models in ``sim/``.
+``check-reset-x-netlist`` takes the synthesized netlists of the top and the bank
+(``1_synth.v`` of each level). Their cells are modelled by
+``checks/reset_x/liberty_models.py``, which writes zero-delay models of the
+cells the netlists use from the function, ff and clock-gate groups of the kit's
+typical RVT Liberty files, under the build folder.
+
+``make check-reset-x-bad`` simulates the RTL with
+``tests/cases/reset_x_free_valid.patch`` applied, which removes the reset of the
+register behind ``hull_free_valid``. It passes only when the check fails and
+names that output.
+
+3.1 Results
+-----------
+
+The check was run on the RTL and on the synthesized netlists of both levels,
+with the results listed below. The declaration of ``hunt_valid`` in
+``pcr_fetch_queue`` follows its first use, so the RTL view moves it.
+
+=========  ======  =============================================================================================
+View       Result  Outputs unknown after reset
+=========  ======  =============================================================================================
+RTL        FAIL    ``tile0_rsp_last``, ``tile0_rsp_error``, ``tile1_rsp_last``, ``tile1_rsp_error``, ``axi_awlen``, ``axi_wlast``
+Netlists   FAIL    The same six
+Bad patch  FAIL    The same six and ``hull_free_valid``, as ``check-reset-x-bad`` expects
+=========  ======  =============================================================================================
+
+The six outputs come from registers that are loaded with a beat or a burst and
+have no reset: the last and error bits of each tile response head, and the
+burst length and last-beat bit of the spill engine. Every other control output
+is known from the first sample, and the ports became ready 262 core cycles
+after the release in both views.
+
+4 Ring read latency check
+=========================
+
+The ``test=latency`` run measures the ring read latency, from the edge that
+accepts a tile request to the edge that accepts the first response beat, for
+every pair of line bank and table bank and for both readers. It prints one
+line for each bank with the latency of each reader with that bank holding the
+line and with it holding the table entry. A figure that varies is printed as a
+range. The run fails when any figure differs from the others or from the 7
+cycles of the specification's read pipeline. An example line is given below.
+
+.. code-block:: text
+
+   LATENCY bank 2 (u_bank_sw) tile0 7 tile1 7 as line bank, tile0 7 tile1 7 as table bank
+
+``make check-latency`` builds the testbench with Verilator, runs the
+``test=latency`` entry of ``design.json`` with the first clock's period, and
+reads its log with ``checks/latency/latency_check.py``. It passes only when all
+four banks show one and the same latency for both readers in both roles, that
+latency is at most 8 cycles, and the run ended with ``BENCH PASS``.
+``make check-latency-bad`` runs the script on two logs under ``tests/cases/``,
+one with bank 2 a cycle slower and one with 9 cycles in every bank, and passes
+only when each is rejected for its own reason.
+
+5 Other checks
 ==============
 
 The other checks are listed below with their state.
 
-==============================================  ==========================================  ==================
+==============================================  ==========================================  ==========================
 Check                                           Where                                       State
-==============================================  ==========================================  ==================
+==============================================  ==========================================  ==========================
 Protocol and table-pipeline model checks        ``make model``                              Run, outside CI
 Reference-model cases                           ``make test-model``                         In CI
 Mutants of the sign-off draw                    ``make bench``                              In CI
@@ -48,8 +171,9 @@ Floorplan and scan settings check               ``make ci-flow``                
 Flow checks on bad inputs                       ``make flow-checks-bad``                    In CI
 Early sign-off of constraints and taps          ``make early``                              In CI
 Gate-level simulation of both netlists          ``signoff run`` (gatesim)                   Not run yet
-Coverage of lines and branches                  ``signoff run`` (coverage)                  From RTL freeze
+Coverage of lines and branches                  ``signoff run`` (coverage)                  Passes, section 2.2
+Four-state simulation of control outputs        ``make check-reset-x``                      Fails, section 3.1
+Fixed ring read latency of every bank           ``make check-latency``                      Passes, 7 cycles
 Scan shift through every chain                  Own simulation of the routed netlists       Not written yet
-Four-state simulation of control outputs        Own Icarus simulation                       Not written yet
 Hull and tile ports against 595 ps registers    Own flat timing script                      Not written yet
-==============================================  ==========================================  ==================
+==============================================  ==========================================  ==========================

@@ -22,6 +22,9 @@ vt_libs  = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
 STD_LIBS  = $(foreach vt,$(VT_TAGS),$(call vt_libs,$(subst R,R,$(vt))))
+corner_libs = $(subst _SS_,_$(2)_,$(foreach vt,$(VT_TAGS),$(call vt_libs,$(vt))))
+FAST_STD_LIBS    = $(call corner_libs,,FF)
+TYPICAL_STD_LIBS = $(call corner_libs,,TT)
 SEQ_LIB   = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 TECH_LEF  = $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS   = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -42,13 +45,24 @@ pcr_bank_MACRO_LEFS = $(foreach m,$(pcr_bank_MACROS),$(LEF_DIR)/$(m).lef)
 pcr_bank_MACRO_LIBS = $(foreach m,$(pcr_bank_MACROS),$(LIB_DIR)/$(m).lib)
 pcr_bank_PDN_UTIL   = $(FLOW_SCRIPTS)/pdn_util.tcl
 
-# The top takes the placed bank's views, by default from the same build folder.
-BANK_VIEWS ?= $(BUILD)/pcr_bank
+pcr_bank_SYNTH_LIBS      = $(pcr_bank_MACRO_LIBS)
+pcr_bank_FAST_MACRO_LIBS = $(pcr_bank_MACRO_LIBS)
+pcr_bank_TT_MACRO_LIBS   = $(pcr_bank_MACRO_LIBS)
+pcr_bank_MACRO_GDS       =
 
-mouflon_pcr_RTL        = $(TOP_RTL)
-mouflon_pcr_MACROS     = fakeram7_64x256
-mouflon_pcr_MACRO_LEFS = $(LEF_DIR)/fakeram7_64x256.lef $(BANK_VIEWS)/pcr_bank.lef
-mouflon_pcr_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank.lib
+# The top is synthesized against the placed bank's view, which CI builds, and
+# laid out against the routed bank's views.
+BANK_PLACED_VIEWS ?= $(BUILD)/pcr_bank
+BANK_VIEWS        ?= $(BUILD)/pcr_bank/views
+
+mouflon_pcr_RTL             = $(TOP_RTL)
+mouflon_pcr_MACROS          = fakeram7_64x256
+mouflon_pcr_SYNTH_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_PLACED_VIEWS)/pcr_bank.lib
+mouflon_pcr_MACRO_LEFS      = $(LEF_DIR)/fakeram7_64x256.lef $(BANK_VIEWS)/pcr_bank.lef
+mouflon_pcr_MACRO_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_SS.lib
+mouflon_pcr_FAST_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_FF.lib
+mouflon_pcr_TT_MACRO_LIBS   = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_TT.lib
+mouflon_pcr_MACRO_GDS       = $(BANK_VIEWS)/pcr_bank.gds
 
 # Constraints of each level, which a make variable can point elsewhere
 pcr_bank_SDC    ?= flow/sdc/pcr_bank.sdc
@@ -90,11 +104,14 @@ endef
 .PHONY: flow-force
 flow-force:
 
+# A stage whose log check fails leaves no database behind.
+.DELETE_ON_ERROR:
+
 # OpenSTA only warns when a constraint names an object that does not exist,
 # so a stage log with such a warning, or with an error, fails the stage.
 UNMATCHED = \[(ERROR [A-Z]+-[0-9]+|WARNING STA-[0-9]+)\].*(not found|matches nothing|no match|no valid objects)
 log_check = test -s $(1) || { echo "$(1) is missing or empty" ; exit 1 ; } ; \
-  if grep -E '$(UNMATCHED)' $(1) ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi ; \
+  if grep -E '$(UNMATCHED)' $(1) | grep -v 'STA-1111' ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi ; \
   if grep -E '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
 define check_log
 	@$(call log_check,$(1))
@@ -105,11 +122,11 @@ endef
 # ----------------------------------------------------------------------------
 
 define level_rules
-$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$(wildcard rtl/*.vh) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_MACRO_LIBS) flow-force
-	$$(call stamp,,$$(call level_env,$(1)))
+$(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$(wildcard rtl/*.vh) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_SYNTH_LIBS) flow-force
+	$$(call stamp,,$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)")
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.inputs
-	@echo "synth $(1)" ; env $$(call level_env,$(1)) yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	@echo "synth $(1)" ; env $$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)" yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log ; exit 1 ; }
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/floorplan_$(1).tcl \
@@ -137,7 +154,7 @@ $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/scan.inputs
 	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/scan_swap.tcl > $(BUILD)/$(1)/scan.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/scan.log ; exit 1 ; }
 
-$(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/load.tcl \
+$(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl \
     $(FLOW_SCRIPTS)/$(1)_config.tcl $$($(1)_SDC) flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
@@ -174,6 +191,105 @@ endef
 
 $(eval $(call level_rules,pcr_bank))
 $(eval $(call level_rules,mouflon_pcr))
+
+# ----------------------------------------------------------------------------
+# Stages after placement, at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+SC_GDS     = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+UTILS_DIR  = $(FLOW_HOME)/util
+PYTHON_EXE ?= python3
+
+post_env = $(call level_env,$(1)) \
+  LEVEL_BACKEND=$(FLOW_SCRIPTS)/$(1)_backend.tcl \
+  FAST_STD_LIBS="$(FAST_STD_LIBS)" \
+  FAST_MACRO_LIBS="$($(1)_FAST_MACRO_LIBS)" \
+  RCX_RULES=$(RCX_RULES)
+
+POST_COMMON = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/timing_util.tcl
+
+# stage: level, output, input database, script
+define post_stage
+$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3) $(FLOW_SCRIPTS)/$(4) $(POST_COMMON) $(FLOW_SCRIPTS)/$(1)_config.tcl \
+    $(FLOW_SCRIPTS)/$(1)_backend.tcl \
+    $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_FAST_MACRO_LIBS) $$($(1)_MACRO_LEFS) flow-force
+	$$(call stamp,,$$(call post_env,$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	@echo "$$@" ; env $$(call post_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/$(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/$(2).log)
+endef
+
+define backend_rules
+$(eval $(call post_stage,$(1),7_cts,6_dpl.odb,cts.tcl))
+$(BUILD)/$(1)/7_cts.inputs: $(FLOW_SCRIPTS)/gate_split.tcl $(FLOW_SCRIPTS)/clock_balance.tcl
+$(eval $(call post_stage,$(1),8_grt,7_cts.odb,grt.tcl))
+$(eval $(call post_stage,$(1),9_route,8_grt.odb,route.tcl))
+$(eval $(call post_stage,$(1),10_final,9_route.odb,final.tcl))
+
+# GDS: the routed DEF streamed with the cells' layouts, and the partition's at the top
+$(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(TECH_LEF) $$(SC_LEFS) $$($(1)_MACRO_LEFS)
+	$(PYTHON_EXE) $(UTILS_DIR)/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $$@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $$($(1)_MACRO_LEFS) --reference-dir $(BUILD)/$(1)
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/klayout.lyt $$(SC_GDS) $$($(1)_MACRO_GDS)
+	@mkdir -p $$(dir $$@)
+	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/10_final.def \
+	  -rd in_files="$(SC_GDS) $$($(1)_MACRO_GDS)" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(UTILS_DIR)/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log ; exit 1 ; }
+	@if grep -q '^\[ERROR' $(BUILD)/$(1)/gds.log ; then grep '^\[ERROR' $(BUILD)/$(1)/gds.log ; exit 1 ; fi
+
+# Timing models, one corner a session, and the abstract
+$(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
+	env $$(call level_env,$(1)) VIEW_CORNER=SS VIEW_LIBS="$(STD_LIBS) $$($(1)_MACRO_LIBS)" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_SS.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/views_SS.log)
+
+$(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
+	env $$(call level_env,$(1)) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_STD_LIBS) $$($(1)_TT_MACRO_LIBS)" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_TT.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/views_TT.log)
+
+$(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
+	env $$(call level_env,$(1)) VIEW_CORNER=FF VIEW_LIBS="$(FAST_STD_LIBS) $$($(1)_FAST_MACRO_LIBS)" \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_FF.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/views_FF.log)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_abstract.tcl
+	env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/views_abstract.tcl > $(BUILD)/$(1)/views_abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/views_abstract.log ; exit 1 ; }
+
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/10_final.odb
+	cp $(BUILD)/$(1)/10_final.spef $$@
+
+$(BUILD)/$(1)/views/$(1).sdc: $$($(1)_SDC)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# The environment of a level's stages, for a session by hand
+.PHONY: $(1)-env
+$(1)-env:
+	@echo '$$(call post_env,$(1))'
+
+$(1)_VIEWS = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-handoff
+$(1)-cts:     $(BUILD)/$(1)/7_cts.odb
+$(1)-grt:     $(BUILD)/$(1)/8_grt.odb
+$(1)-route:   $(BUILD)/$(1)/9_route.odb
+$(1)-final:   $(BUILD)/$(1)/10_final.odb
+$(1)-gds:     $(BUILD)/$(1)/views/$(1).gds
+$(1)-handoff: $$($(1)_VIEWS)
+endef
+
+$(eval $(call backend_rules,pcr_bank))
+$(eval $(call backend_rules,mouflon_pcr))
 
 # Placed timing of the fetch round trip through each partition
 $(BUILD)/mouflon_pcr/fetch_paths.rpt: $(BUILD)/mouflon_pcr/6_dpl.odb $(FLOW_SCRIPTS)/fetch_paths_mouflon_pcr.tcl

@@ -218,6 +218,107 @@ foreach inst [$block getInsts] {
 verdict [expr {$plain == 0}] scan:flops "$plain plain flops"
 verdict [expr {$off_enable == 0}] scan:enable "$off_enable scan or gate enables off scan_en"
 
+# Chains: each settings chain runs from its scan_in to its scan_out through
+# flops of its own clock alone, and every scan flop lies on one chain.
+proc net_of_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+}
+
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The flop whose SI a net reaches, through port and repair buffers
+proc next_flops {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^BUF} $master]} {
+      lappend found {*}[next_flops [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm Y] getNet] $port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set on_chain 0
+set chain_faults {}
+foreach {clock bits} $scan_chains {
+  foreach bit $bits {
+    set net [net_of_port "scan_in\[$bit\]"]
+    set length 0
+    set last ""
+    while {$net ne "NULL"} {
+      set next [next_flops $net]
+      if {[llength $next] != 1} break
+      set flop [lindex $next 0]
+      if {[clock_port_of [[$flop findITerm CLK] getNet]] ne $clock} {
+        lappend chain_faults "chain $bit: [$flop getName] is not on $clock"
+      }
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+      if {$length > 100000} break
+    }
+    if {$last eq "" || ![reaches_port $net "scan_out\[$bit\]"]} {
+      lappend chain_faults "chain $bit does not reach scan_out\[$bit\] after $length flops"
+    } elseif {[string match *stage0_reg* [$last getName]]} {
+      lappend chain_faults "chain $bit ends on the synchronizer stage [$last getName]"
+    }
+    incr on_chain $length
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+foreach fault [lrange $chain_faults 0 4] {
+  puts "      $fault"
+}
+verdict [expr {[llength $chain_faults] == 0 && $on_chain == $scan_flops}] scan:chains \
+  "$on_chain of $scan_flops scan flops on [expr {[llength $scan_chains] / 2}] clock domains' chains, [llength $chain_faults] faults"
+
 # ----------------------------------------------------------------------------
 # Bank partition: spine-edge pins, ring row and table column
 # ----------------------------------------------------------------------------

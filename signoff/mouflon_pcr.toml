@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/mouflon_pcr/1_synth.v"
-odb   = "build/mouflon_pcr/6_dpl.odb"
+odb   = "build/mouflon_pcr/10_final.odb"
+gds   = "build/mouflon_pcr/views/mouflon_pcr.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -43,8 +44,9 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "pcr_bank"
-lef  = "build/pcr_bank/pcr_bank.lef"
-lib  = { slow = "build/pcr_bank/pcr_bank.lib", typical = "build/pcr_bank/pcr_bank.lib", fast = "build/pcr_bank/pcr_bank.lib" }
+lef  = "build/pcr_bank/views/pcr_bank.lef"
+gds  = "build/pcr_bank/views/pcr_bank.gds"
+lib  = { slow = "build/pcr_bank/views/pcr_bank_SS.lib", typical = "build/pcr_bank/views/pcr_bank_TT.lib", fast = "build/pcr_bank/views/pcr_bank_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

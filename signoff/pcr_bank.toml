@@ -23,7 +23,8 @@ model = ["sim/fakeram7_256x34.v"]
 
 [files]
 synth = "build/pcr_bank/1_synth.v"
-odb   = "build/pcr_bank/6_dpl.odb"
+odb   = "build/pcr_bank/10_final.odb"
+gds   = "build/pcr_bank/views/pcr_bank.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

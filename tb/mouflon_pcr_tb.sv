@@ -397,6 +397,10 @@ module mouflon_pcr_tb;
   int          latency_min    = 1000000;
   int          latency_count  = 0;
 
+  // latency range by role (0 line bank, 1 table bank), bank and reader
+  int          bank_latency_min [2][4][2];
+  int          bank_latency_max [2][4][2];
+
   // reset observation
   int          quiet_mode      = 0;
   int unsigned release_cycle   = 0;
@@ -928,6 +932,58 @@ module mouflon_pcr_tb;
     exp_q[r].push_back(request);
   endtask
 
+  // ==========================================================================
+  // Ring read latency of each bank
+  // ==========================================================================
+  task automatic clear_bank_latency();
+    for (int role = 0; role < 2; role++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int r = 0; r < 2; r++) begin
+          bank_latency_min[role][b][r] = 1000000;
+          bank_latency_max[role][b][r] = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic note_bank_latency(input int role, input int b, input int r, input int latency);
+    if (latency < bank_latency_min[role][b][r]) bank_latency_min[role][b][r] = latency;
+    if (latency > bank_latency_max[role][b][r]) bank_latency_max[role][b][r] = latency;
+  endtask
+
+  function automatic string bank_latency_text(input int role, input int b, input int r);
+    if (bank_latency_max[role][b][r] < 0) begin
+      return "none";
+    end else if (bank_latency_min[role][b][r] != bank_latency_max[role][b][r]) begin
+      return $sformatf("%0d-%0d", bank_latency_min[role][b][r], bank_latency_max[role][b][r]);
+    end
+    return $sformatf("%0d", bank_latency_max[role][b][r]);
+  endfunction
+
+  // One line per bank, for each reader with the bank holding the line and
+  // with the bank holding the table entry. Every figure must be the same.
+  task automatic report_bank_latency();
+    string instance_name [4] = '{"u_bank_nw", "u_bank_ne", "u_bank_sw", "u_bank_se"};
+    int    reference;
+    reference = bank_latency_max[0][0][0];
+    for (int b = 0; b < 4; b++) begin
+      $display("LATENCY bank %0d (%s) tile0 %s tile1 %s as line bank, tile0 %s tile1 %s as table bank", b,
+               instance_name[b], bank_latency_text(0, b, 0), bank_latency_text(0, b, 1), bank_latency_text(1, b, 0),
+               bank_latency_text(1, b, 1));
+      for (int role = 0; role < 2; role++) begin
+        for (int r = 0; r < 2; r++) begin
+          if (bank_latency_max[role][b][r] < 0) begin
+            fail($sformatf("bench: no latency sample of tile%0d with bank %0d as %s bank", r, b,
+                           role == 0 ? "line" : "table"));
+          end else if (bank_latency_min[role][b][r] != reference || bank_latency_max[role][b][r] != reference) begin
+            fail($sformatf("ring read latency of tile%0d with bank %0d as %s bank is %s cycles, bank 0 gives tile0 %0d",
+                           r, b, role == 0 ? "line" : "table", bank_latency_text(role, b, r), reference));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic monitor_response(input int r);
     fetch_t       request;
     logic [255:0] expected;
@@ -961,6 +1017,8 @@ module mouflon_pcr_tb;
         latency_count++;
         if (latency > latency_max) latency_max = latency;
         if (latency < latency_min) latency_min = latency;
+        note_bank_latency(0, seq_line[seq] % 4, r, latency);
+        note_bank_latency(1, int'(request.patch) % 4, r, latency);
         $display("NOTE tile%0d patch %0d line bank %0d table bank %0d latency %0d", r, request.patch,
                  seq_line[seq] % 4, request.patch % 4, latency);
         if (latency != LATENCY) begin
@@ -1611,6 +1669,89 @@ module mouflon_pcr_tb;
     end
   endtask
 
+  // Transfers of one back-to-back sequence. A read carries its expected value.
+  logic [11:0] pipe_address [$];
+  bit          pipe_write [$];
+  logic [31:0] pipe_data [$];
+
+  task automatic pipe_transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
+    pipe_address.push_back(address);
+    pipe_write.push_back(write);
+    pipe_data.push_back(data);
+  endtask
+
+  // The next address phase is driven in the data phase of the one before, so
+  // a transfer starts in the cycle that ends the previous one. Bus values are
+  // sampled at the falling edge, where they hold for the coming rising edge.
+  task automatic do_ahb_pipeline();
+    int          next;
+    int          in_address;
+    int          in_data;
+    bit          ready;
+    bit          response;
+    logic [31:0] rdata;
+    next       = 0;
+    in_address = -1;
+    in_data    = -1;
+    @(negedge hclk);
+    while (1) begin
+      if (in_address < 0 && next < pipe_address.size()) begin
+        ahb_hsel   = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr  = pipe_address[next];
+        ahb_hwrite = pipe_write[next];
+        ahb_hsize  = 3'b010;
+        in_address = next;
+        next++;
+      end
+      if (in_address < 0 && in_data < 0) break;
+      ready    = ahb_hreadyout;
+      response = ahb_hresp;
+      rdata    = ahb_hrdata;
+      @(negedge hclk);
+      if (!ready) continue;
+      if (in_data >= 0) begin
+        if (response) begin
+          fail($sformatf("back-to-back AHB %s of %s ended with ERROR", pipe_write[in_data] ? "write" : "read",
+                         register_name(pipe_address[in_data])));
+        end else if (!pipe_write[in_data] && rdata != pipe_data[in_data]) begin
+          fail($sformatf("back-to-back AHB read of %s gave %h, expected %h", register_name(pipe_address[in_data]),
+                         rdata, pipe_data[in_data]));
+        end
+      end
+      in_data    = in_address;
+      in_address = -1;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      if (in_data >= 0 && pipe_write[in_data]) begin
+        ahb_hwdata = pipe_data[in_data];
+      end
+    end
+    pipe_address.delete();
+    pipe_write.delete();
+    pipe_data.delete();
+  endtask
+
+  // An ERROR response takes two cycles, HREADYOUT low and then high
+  bit ahb_last_ready    = 1'b0;
+  bit ahb_last_response = 1'b0;
+  bit ahb_last_reset    = 1'b1;
+
+  always @(negedge hclk) begin
+    if (hresetn && !ahb_last_reset) begin
+      if (ahb_hresp && ahb_hreadyout && !(ahb_last_response && !ahb_last_ready)) begin
+        fail("AHB ERROR response ended without its first cycle");
+      end
+      if (ahb_last_response && !ahb_last_ready && !(ahb_hresp && ahb_hreadyout)) begin
+        fail("AHB ERROR response first cycle not followed by its second");
+      end
+    end
+    ahb_last_ready    = ahb_hreadyout;
+    ahb_last_response = ahb_hresp;
+    ahb_last_reset    = !hresetn;
+  end
+
   // ==========================================================================
   // Test steps
   // ==========================================================================
@@ -1828,6 +1969,7 @@ module mouflon_pcr_tb;
   localparam int STEP_READ      = 8;
   localparam int STEP_EXPECT    = 9;
   localparam int STEP_ACCESS    = 10;
+  localparam int STEP_PIPELINE  = 11;
 
   int          step_kind = 0;
   int          step_arg [4] = '{0, 0, 0, 0};
@@ -1859,6 +2001,7 @@ module mouflon_pcr_tb;
         STEP_READ:      do_ahb_read(12'(step_arg[0]), step_data, step_arg[1] != 0);
         STEP_EXPECT:    do_ahb_expect(12'(step_arg[0]), step_arg[1]);
         STEP_ACCESS:    ahb_access(step_arg[0] != 0, 12'(step_arg[1]), step_arg[2], step_data, step_error);
+        STEP_PIPELINE:  do_ahb_pipeline();
         default:        fail("bench: unknown step");
       endcase
       step_pending = 1'b0;
@@ -1908,6 +2051,10 @@ module mouflon_pcr_tb;
     step(STEP_ACCESS, 0, address, 0);
     data  = step_data;
     error = step_error;
+  endtask
+
+  task automatic ahb_pipeline();
+    step(STEP_PIPELINE);
   endtask
 
   task automatic print_figure(input string name, input real value);
@@ -2271,6 +2418,7 @@ module mouflon_pcr_tb;
     watchdog_limit = 20000;
     start();
     track = 1'b1;
+    clear_bank_latency();
 
     // first lines in banks 0..3 against table banks 0..3
     for (int i = 0; i < 16; i++) begin
@@ -2290,6 +2438,7 @@ module mouflon_pcr_tb;
       fetch(i % 2, 100 + i, 1'b1);
       wait_idle(4);
     end
+    report_bank_latency();
     print_figure("ring_read_latency_cycles", real'(latency_max));
     print_figure("ring_read_latency_spread_cycles", real'(latency_max - latency_min));
     if (latency_count != 36) begin
@@ -2499,6 +2648,19 @@ module mouflon_pcr_tb;
     ahb_write(12'h018, 32'hFFFF_FFFF);
     ahb_expect(12'h018, 32'd0);
     ahb_expect(12'hFFC, 32'd0);
+
+    // back-to-back transfers, each starting in the cycle that ends the one before
+    pipe_transfer(1'b1, REG_SEG_SHIFT, 32'd3);
+    pipe_transfer(1'b0, REG_SEG_SHIFT, 32'd3);
+    pipe_transfer(1'b1, REG_RING_BASE, 32'd12);
+    pipe_transfer(1'b1, REG_SPILL_BASE_HI, 32'h5A);
+    pipe_transfer(1'b0, REG_RING_BASE, 32'd12);
+    pipe_transfer(1'b0, REG_SPILL_BASE_HI, 32'h5A);
+    pipe_transfer(1'b1, 12'h040, 32'hFFFF_FFFF);
+    pipe_transfer(1'b0, 12'h040, 32'd0);
+    pipe_transfer(1'b0, REG_CTRL, 32'd0);
+    pipe_transfer(1'b0, REG_FETCHES, exp_fetches);
+    ahb_pipeline();
     ahb_write(REG_CTRL, 32'h1);
 
     configure(4, 7, 32'h0F00_0000, 8'h02);
@@ -2509,6 +2671,65 @@ module mouflon_pcr_tb;
     check_all_reported();
     check_counters();
     check_status(-1);
+    reset_sweep();
+  endtask
+
+  // ==========================================================================
+  // Core reset against an AHB-Lite read in flight
+  // ==========================================================================
+  // rst_n falls at a point swept across the read, so the fabric side learns
+  // of the core reset in each phase of the transfer. The read must end, with
+  // ERROR or with the working value from before or after the reset.
+  localparam int SWEEP_STEPS = 16;
+
+  task automatic reset_sweep();
+    logic [31:0] previous;
+    int          errors_seen;
+    previous    = 32'(cfg_seg_shift);
+    errors_seen = 0;
+    for (int k = 0; k < SWEEP_STEPS; k++) begin
+      logic [31:0] data;
+      bit          error;
+      wait_idle();
+      fork
+        begin
+          repeat (2) @(negedge hclk);
+          ahb_first_access(REG_SEG_SHIFT, data, error);
+        end
+        begin
+          #(0.6 * k);
+          flush   = 1'b1;
+          rst_n   = 1'b0;
+          core_up = 1'b0;
+        end
+      join
+      errors_seen += int'(error);
+      if (!error && data != previous && data != 32'd5) begin
+        fail($sformatf("SEG_SHIFT read across a core reset gave %0d, expected %0d, 5 or ERROR", data, previous));
+      end
+      wait_cycles(2);
+      clear_scoreboard();
+      quiet_mode = 1;
+      wait_cycles(4);
+      for (int i = 0; i < 4; i++) first_ready[i] = 0;
+      flush = 1'b0;
+      @(negedge clk);
+      release_cycle = cycle;
+      rst_n      = 1'b1;
+      quiet_mode = 2;
+      while (quiet_mode != 0) begin
+        @(negedge clk);
+        if (cycle > release_cycle + 2000) begin
+          fail("ports never became ready after rst_n");
+          finish_run();
+        end
+      end
+      // an access in the first three hclk cycles after the clear may still see ERROR
+      wait_cycles(8);
+      ahb_expect(REG_SEG_SHIFT, 32'd5);
+      previous = 32'd5;
+    end
+    $display("NOTE reset sweep: %0d of %0d reads ended with ERROR", errors_seen, SWEEP_STEPS);
   endtask
 
   // ==========================================================================

@@ -16,6 +16,9 @@ buffer_ports -inputs -outputs
 
 # Placement
 global_placement -density $place_density -timing_driven
+
+# Scan chains by location
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

@@ -47,6 +47,10 @@ set mesh_offset         2.0
 set place_density       0.60
 set setup_margin        0
 
+# Scan chains: clock port and scan_in bits
+set scan_chains         {clk {16 17 18} hclk {19}}
+set scan_band_um        5.4
+
 # Routing
 set min_routing_layer   M2
 set max_routing_layer   M7

@@ -27,6 +27,10 @@ set rail_strap_pitch    5.4
 set place_density       0.62
 set setup_margin        0
 
+# Scan chains: clock port and scan_in bits
+set scan_chains         {clk {0 1 2 3}}
+set scan_band_um        5.4
+
 # Routing
 set min_routing_layer   M2
 set max_routing_layer   M6

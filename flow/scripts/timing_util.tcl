@@ -43,3 +43,11 @@ proc design_cell_area {} {
   }
   return $area
 }
+
+# Clock latency and skew of every clock at both corners
+proc report_clock_tree {name} {
+  set file [file join $::level_dir $name.clock.rpt]
+  report_clock_latency -include_internal_latency -digits 1 > $file
+  report_clock_skew -setup -include_internal_latency -digits 1 >> $file
+  report_clock_skew -hold -include_internal_latency -digits 1 >> $file
+}

@@ -57,12 +57,6 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
 
-# The partitions tie their scan outputs low until the chains are stitched, so
-# their timing view has no arc to them and scan_out[15:0] would be endpoints
-# without a launching clock. The pins are held at the value that drives them,
-# in both modes, and this line goes once the chains are stitched.
-set_case_analysis 0 [get_pins u_bank_*/scan_out*]
-
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------

@@ -51,6 +51,15 @@ module pcr_bank_ring (
   assign slot_load[1] = buffer_load & buffer_valid[0] & ~buffer_valid[1];
   assign slot_load[2] = buffer_load & buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
 
+  // The first free slot takes every incoming write, and only slot_load marks
+  // it valid. Its clock gate then needs no compare of the read and write rows,
+  // which came from the top's registers too late for the gate's setup.
+  wire [2:0] slot_take;
+
+  assign slot_take[0] = req_wr_valid & ~buffer_valid[0];
+  assign slot_take[1] = req_wr_valid & buffer_valid[0] & ~buffer_valid[1];
+  assign slot_take[2] = req_wr_valid & buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
+
   genvar i;
   generate
     for (i = 0; i < 3; i = i + 1) begin : slot
@@ -58,7 +67,7 @@ module pcr_bank_ring (
       reg [255:0] data;
 
       always @(posedge clk) begin
-        if (slot_load[i]) begin
+        if (slot_take[i]) begin
           row  <= req_wr_row;
           data <= req_wr_data;
         end

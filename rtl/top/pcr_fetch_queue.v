@@ -318,6 +318,7 @@ module pcr_fetch_queue (
   reg  [4:0]   spill_done_count;
   reg  [4:0]   free_count;
   reg          stage_valid;
+  reg          hunt_valid;
 
   wire         retire_spill   = slot_spilled[retire_slot_now] & (spill_done_count != 5'd0);
   wire         retire_ready   = slot_valid[retire_slot_now] & (slot_done[retire_slot_now] | retire_spill);
@@ -519,7 +520,6 @@ module pcr_fetch_queue (
     end
   endgenerate
 
-  reg          hunt_valid;
   reg  [15:0]  hunt_match;
   reg  [10:0]  hunt_patch;
   reg          hunt_onchip;

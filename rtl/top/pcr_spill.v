@@ -155,15 +155,28 @@ module pcr_spill (
     end
   end
 
+  // Burst length and last are control outputs, so they leave reset known.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_length <= 2'd0;
+      w_last    <= 1'b0;
+    end else begin
+      if (start) begin
+        aw_length <= start_beats;
+      end
+      if (out_load) begin
+        w_last <= spare_valid ? spare_last : load_last;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (start) begin
       owner      <= start1;
       aw_address <= {spill_base, start_patch, 7'd0};
-      aw_length  <= start_beats;
     end
     if (out_load) begin
       w_data <= spare_valid ? spare_data : load_data;
-      w_last <= spare_valid ? spare_last : load_last;
     end
     if (spare_load) begin
       spare_data <= load_data;

@@ -143,7 +143,16 @@ module pcr_tile_port (
   // Head
   always @(posedge clk) begin
     if (head_load) begin
-      head_data  <= ring_empty ? in_data : oldest_data;
+      head_data <= ring_empty ? in_data : oldest_data;
+    end
+  end
+
+  // Last and error are control outputs, so they leave reset known.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_last  <= 1'b0;
+      head_error <= 1'b0;
+    end else if (head_load) begin
       head_last  <= ring_empty ? in_last : oldest_last;
       head_error <= ring_empty ? in_error : oldest_error;
     end

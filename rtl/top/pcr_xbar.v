@@ -129,13 +129,16 @@ module pcr_xbar (
         end
       end
 
+      // Row and data load whatever ret_wbuf_full says, and only the valid
+      // bit waits for it. The flag comes late from the bank and would
+      // otherwise reach every load enable of the 256-bit register.
       always @(posedge clk) begin
-        if (write_go1[b]) begin
-          req_wr_row[b*9 +: 9]      <= wr_line1[10:2];
-          req_wr_data[b*256 +: 256] <= wr_data1;
-        end else if (write_go0[b]) begin
+        if (hit0) begin
           req_wr_row[b*9 +: 9]      <= wr_line0[10:2];
           req_wr_data[b*256 +: 256] <= wr_data0;
+        end else if (hit1) begin
+          req_wr_row[b*9 +: 9]      <= wr_line1[10:2];
+          req_wr_data[b*256 +: 256] <= wr_data1;
         end
       end
     end

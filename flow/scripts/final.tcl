@@ -1,0 +1,27 @@
+# ============================================================================
+# final.tcl : extraction, final timing, netlist and DEF
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/timing_util.tcl
+load_stage [file join $level_dir 9_route.odb]
+load_constraints
+
+# Parasitics
+# The kit has one set of extraction rules. The SPEF is read for each corner,
+# since a single read leaves the fast corner with the slow one's wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $level_dir 10_final.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+report_clock_tree 10_final
+report_stage_timing 10_final
+report_power > [file join $level_dir 10_final.power.rpt]
+
+write_stage 10_final
+write_def [file join $level_dir 10_final.def]
+write_verilog [file join $level_dir 10_final.v]

@@ -1,0 +1,95 @@
+# ============================================================================
+# gate_split.tcl : clock gates cloned per cluster of registers
+# ============================================================================
+
+# Sourced by cts.tcl ahead of the tree. One gate for a 256-bit register set
+# needs three buffer levels below it, which puts its registers far behind the
+# free ones. Each gate is cloned so that every copy clocks at most
+# gate_fanout registers lying together, sits among them and drives them
+# without a tree of its own.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Halves by the longer side until each part is small enough
+proc split_pins {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [[$pin getInst] getLocation] $axis] $pin]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_pins [lrange $sorted $half end] $limit]]
+}
+
+proc centre_of {pins} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  set groups [split_pins $pins $gate_fanout]
+  set master [[ord::get_db] findMaster $gate_master]
+  $gate swapMaster $master
+  set clock  [[$gate findITerm CLK] getNet]
+  set enable [[$gate findITerm ENA] getNet]
+  set test   [[$gate findITerm SE] getNet]
+  set name   [$gate getName]
+
+  lassign [centre_of [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set g 1} {$g < [llength $groups]} {incr g} {
+    set group [lindex $groups $g]
+    set copy [odb::dbInst_create $block $master ${name}_copy$g]
+    [$copy findITerm CLK] connect $clock
+    [$copy findITerm ENA] connect $enable
+    [$copy findITerm SE] connect $test
+    set net [odb::dbNet_create $block ${name}_gclk$g]
+    [$copy findITerm GCLK] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    lassign [centre_of $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr clones
+  }
+}
+global_connect
+puts "gates: [llength $gates] clock gates, $clones copies of at most $gate_fanout registers each"

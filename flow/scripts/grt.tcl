@@ -1,0 +1,38 @@
+# ============================================================================
+# grt.tcl : global route, repair on routed wires, filler cells
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/timing_util.tcl
+load_stage [file join $level_dir 7_cts.odb]
+load_constraints
+set_dont_use [concat $::env(DONT_USE_CELLS)]
+
+# Layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# Global route
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file [file join $level_dir 8_grt.congestion.rpt]
+estimate_parasitics -global_routing
+report_stage_timing 8_grt_initial
+
+# Repair on global-route parasitics, then route the changed nets again
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $level_dir 8_grt.repair_congestion.rpt]
+estimate_parasitics -global_routing
+
+# Every row filled before detailed routing
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+report_clock_tree 8_grt
+report_stage_timing 8_grt
+write_stage 8_grt

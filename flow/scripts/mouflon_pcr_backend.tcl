@@ -1,0 +1,24 @@
+# ============================================================================
+# mouflon_pcr_backend.tcl : subsystem top settings from clock tree to GDS
+# ============================================================================
+
+# Clock tree
+set cts_buffers         {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer     BUFx16f_ASAP7_75t_R
+set cts_cluster_size    20
+set cts_cluster_um      50
+set hold_margin         10
+set gate_fanout         16
+set gate_master         ICGx4_ASAP7_75t_R
+set balance_clocks      {clk hclk}
+set delay_buffer        BUFx2_ASAP7_75t_R
+set delay_step_ps       18
+set balance_rounds      0
+set sram_clock_buffer   BUFx8_ASAP7_75t_R
+set sram_buffer_ps      45
+set sram_leaves         1
+
+# Routing
+set layer_adjustment    0.25
+set route_iterations    64
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
