@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -74,4 +74,8 @@ signoff: signoff-bank signoff-top own-checks
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test-model bench ci-flow early-bank early-top
+# Own checks that need no layout, each with its bad input
+.PHONY: ci-checks
+ci-checks: check-reset-x check-reset-x-bad check-latency check-latency-bad
+
+ci: test-model bench ci-flow early-bank early-top ci-checks

@@ -70,8 +70,9 @@ proc tree_buffers {net} {
 set register_sum 0.0
 set register_count 0
 foreach pin [all_registers -clock_pins] {
-  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-  set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  set register_sum [expr {$register_sum + $arrival}]
   incr register_count
 }
 set register_mean [expr {$register_sum / $register_count}]

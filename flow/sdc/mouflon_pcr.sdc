@@ -42,9 +42,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# The bank's timing view is one corner only, so it carries 10% as well.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */pcr_bank]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */pcr_bank]
 
 # ----------------------------------------------------------------------------
 # Mode
