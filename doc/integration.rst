@@ -59,4 +59,20 @@ in ``WRITER_ERRORS``.
 The subsystem has 20 scan chains. Chains 0 to 15 run through the banks (four
 each), chains 16 to 18 through the top's ``clk`` registers and chain 19 through
 its ``hclk`` registers. ``scan_en`` and ``test_mode`` are 1 in shift mode and 0
-in functional mode.
+in functional mode. Shift runs at 100 MHz on both clocks. Every stage is an
+ASAP7 SDFH flop, which has only an inverted output, so a chain of odd length
+returns its pattern inverted.
+
+The chain lengths of the placed layouts are listed below.
+
+==============  ========  ==============  ==========
+Chains          Clock     Flops each      Where
+==============  ========  ==============  ==========
+0 to 15         ``clk``   1,072 or 1,073  Banks
+16 to 18        ``clk``   3,792 or 3,793  Top
+19              ``hclk``  75              Top
+==============  ========  ==============  ==========
+
+The two reset synchronizers' flops have asynchronous set and reset pins and no
+scan twin, so they stay off the chains. ``rst_n`` and ``hresetn`` must be held
+high while the chains shift.

@@ -548,3 +548,23 @@ SRAM power          69.6 mW             16 x 3.5, 8 x 1.2 and 1 x 4.0 mW; 16.4 m
 Ring read latency   8 cycles            7 used, one held for the south-to-north round trip
 SLVT cells          25%                 RVT for flops and clock buffers, LVT and SLVT only in repair
 ==================  ==================  ==============================================================================
+
+9.3 Clock structure
+-------------------
+
+Each level has one tree for each clock port, built on the port's net only.
+Every clock gate of synthesis is cloned after placement, so that each copy
+(ICGx4) clocks at most 16 registers that lie together and drives them without
+a tree of its own. The tree builder balances the copies' clock pins against the
+free registers, so gated registers arrive one gate delay (about 50 ps at the
+slow corner) after free ones. Each SRAM gets a buffer of its own beside its
+clock pin, fed from the tree buffer whose output arrives one buffer delay ahead
+of the mean register arrival. At the top, the banks' clock pins are sinks of
+the same tree, which takes the banks' own insertion delay from their timing
+views, so that the top's registers meet the banks' mean register arrival.
+
+Scan chains are stitched after global placement. Each chain takes a share of
+one clock domain's scan flops in serpentine order over horizontal bands
+5.4 um high, and no chain ends on a synchronizer's first stage. No chain
+crosses a clock domain, so no lockup latch is needed, and the hold of each
+shift path is repaired with the tree built.

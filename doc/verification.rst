@@ -114,23 +114,22 @@ names that output.
 3.1 Results
 -----------
 
-The check was run on the RTL and on the synthesized netlists of both levels,
-with the results listed below. The declaration of ``hunt_valid`` in
-``pcr_fetch_queue`` follows its first use, so the RTL view moves it.
+The check was run on the RTL and on the synthesized netlists of both levels at
+commit 861bc49, with the results listed below.
 
 =========  ======  =============================================================================================
 View       Result  Outputs unknown after reset
 =========  ======  =============================================================================================
-RTL        FAIL    ``tile0_rsp_last``, ``tile0_rsp_error``, ``tile1_rsp_last``, ``tile1_rsp_error``, ``axi_awlen``, ``axi_wlast``
-Netlists   FAIL    The same six
-Bad patch  FAIL    The same six and ``hull_free_valid``, as ``check-reset-x-bad`` expects
+RTL        PASS    None of the 28
+Netlists   PASS    None of the 28
+Bad patch  FAIL    ``hull_free_valid``, as ``check-reset-x-bad`` expects
 =========  ======  =============================================================================================
 
-The six outputs come from registers that are loaded with a beat or a burst and
-have no reset: the last and error bits of each tile response head, and the
-burst length and last-beat bit of the spill engine. Every other control output
-is known from the first sample, and the ports became ready 262 core cycles
-after the release in both views.
+The first run failed on six outputs, whose registers were loaded with a beat or
+a burst and had no reset: the last and error bits of each tile response head,
+and the burst length and last-beat bit of the spill engine. Those four registers
+now have a reset. The ports become ready 262 core cycles after the release in
+both views.
 
 4 Ring read latency check
 =========================
@@ -170,10 +169,57 @@ Mutants of the sign-off draw                    ``make bench``                  
 Floorplan and scan settings check               ``make ci-flow``                            In CI
 Flow checks on bad inputs                       ``make flow-checks-bad``                    In CI
 Early sign-off of constraints and taps          ``make early``                              In CI
-Gate-level simulation of both netlists          ``signoff run`` (gatesim)                   Not run yet
-Coverage of lines and branches                  ``signoff run`` (coverage)                  Passes, section 2.2
-Four-state simulation of control outputs        ``make check-reset-x``                      Fails, section 3.1
-Fixed ring read latency of every bank           ``make check-latency``                      Passes, 7 cycles
-Scan shift through every chain                  Own simulation of the routed netlists       Not written yet
-Hull and tile ports against 595 ps registers    Own flat timing script                      Not written yet
+Gate-level simulation of both netlists          ``signoff run`` (gatesim)                   Full runs, ``runs/``
+Coverage of lines and branches                  ``signoff run`` (coverage)                  In CI, section 2.2
+Four-state simulation of control outputs        ``make check-reset-x``                      In CI, section 3.1
+Fixed ring read latency of every bank           ``make check-latency``                      In CI, 7 cycles
+Scan shift through every chain                  ``make check-scan``                         Section 6
+Flat timing, ports against 595 ps registers     ``make check-flat``                         Section 7
+Clock insertion and skew across both levels     ``make check-clock``                        Section 7
+SLVT share and utilization                      ``make check-cells``                        Section 7
+IR drop shared between the levels               ``make check-ir``                           Section 7
 ==============================================  ==========================================  ==========================
+
+6 Scan shift simulation
+=======================
+
+``make check-scan`` traces every chain in the final netlists from its
+``scan_out`` back through buffers, scan flops and the bank instances to its
+``scan_in``, and then shifts twice the longest chain plus 64 random bits
+through all chains at once in Icarus, with ``scan_en`` and ``test_mode`` at 1
+and both resets released. The cell models are written at run time from the
+function strings of the kit's Liberty by ``checks/scan/liberty.py``. The check
+fails on a chain that cannot be traced or loops, a scan flop on no chain or on
+two, a chain that mixes ``clk`` and ``hclk``, a chain that ends on a
+synchronizer's first stage, and any mismatch or unknown at a ``scan_out``. The
+bank is simulated whole. At the top, only the logic that can reach a
+``scan_out`` in shift mode is simulated, in three parallel runs, and every pin
+cut off from it reads as unknown, so a flop that still depends on one fails the
+check. ``make check-scan-bad`` runs the check on five copies of a real netlist,
+each with one fault written by ``tests/cases/scan_bad_netlist.py`` (a broken SI
+connection, two swapped SI connections, SE tied low, a chain across both
+clocks, a chain ending on a synchronizer stage), and passes only when each is
+rejected for its own reason.
+
+7 Physical checks of the targets
+================================
+
+The targets that the sign-off command does not measure are checked by short
+scripts on the sign-off runs' final netlists, parasitics and reports, listed
+below. Each has a ``-bad`` target with an input under ``tests/cases/`` that it
+must reject.
+
+=================  ==============================================================================
+Target             ``make`` target and method
+=================  ==============================================================================
+Flat timing        ``check-flat``: both levels' final netlists and SPEF files in ``sta``,
+                   ``read_spef -path`` for each bank, func and shift at SS and FF, and the hull
+                   and tile ports also against external registers clocked at 595 ps
+Insertion, skew    ``check-clock``: arrival at every flop and SRAM clock pin of both levels from
+                   ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, skew at most
+                   100 ps
+SLVT, utilization  ``check-cells``: SLVT cells at most 25% of each level and of the whole;
+                   utilization against the bank's starting 53%
+IR drop            ``check-ir``: each level within its share (bank 1.0%, top 2.0%) and the sum per
+                   rail within 3%
+=================  ==============================================================================

@@ -64,6 +64,10 @@ mouflon_pcr_FAST_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_b
 mouflon_pcr_TT_MACRO_LIBS   = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_TT.lib
 mouflon_pcr_MACRO_GDS       = $(BANK_VIEWS)/pcr_bank.gds
 
+# At global and detailed route the top is timed with scan_en free, so that
+# repair buffers the scan enable and mends hold on the shift paths.
+mouflon_pcr_POST_MODE       = flow
+
 # Constraints of each level, which a make variable can point elsewhere
 pcr_bank_SDC    ?= flow/sdc/pcr_bank.sdc
 mouflon_pcr_SDC ?= flow/sdc/mouflon_pcr.sdc
@@ -210,15 +214,18 @@ post_env = $(call level_env,$(1)) \
 
 POST_COMMON = $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/timing_util.tcl
 
+# A level's own timing mode for the stages after the clock tree: level, stage
+stage_mode = $(if $($(1)_POST_MODE),$(if $(filter 7_cts 10_final,$(2)),, SIGNOFF_MODE=$($(1)_POST_MODE)))
+
 # stage: level, output, input database, script
 define post_stage
 $(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3) $(FLOW_SCRIPTS)/$(4) $(POST_COMMON) $(FLOW_SCRIPTS)/$(1)_config.tcl \
     $(FLOW_SCRIPTS)/$(1)_backend.tcl \
     $$($(1)_SDC) $$($(1)_MACRO_LIBS) $$($(1)_FAST_MACRO_LIBS) $$($(1)_MACRO_LEFS) flow-force
-	$$(call stamp,,$$(call post_env,$(1)))
+	$$(call stamp,,$$(call post_env,$(1))$$(call stage_mode,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
-	@echo "$$@" ; env $$(call post_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/$(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	@echo "$$@" ; env $$(call post_env,$(1))$$(call stage_mode,$(1),$(2)) $(OPENROAD) $(FLOW_SCRIPTS)/$(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/$(2).log)
 endef

@@ -1,0 +1,62 @@
+# ============================================================================
+# flat.mk : flat timing of the top with its four banks
+# ============================================================================
+
+BUILD         ?= build
+SIGNOFF_OUT   ?= build/signoff
+CHECKS_OUT    ?= $(BUILD)/checks
+FLOW_HOME     ?= /opt/orfs/flow
+CHECK_THREADS ?= 3
+
+FLAT_OUT      ?= $(CHECKS_OUT)/flat
+FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
+
+# 1 reports slack violations without failing the target
+FLAT_ALLOW_VIOLATIONS ?= 0
+
+# Final netlists and parasitics of both levels' sign-off runs, at a corner
+flat_views = FLOW_HOME=$(FLOW_HOME) \
+  TOP_NETLIST=$(SIGNOFF_OUT)/mouflon_pcr/layout/final.v \
+  BANK_NETLIST=$(SIGNOFF_OUT)/pcr_bank/layout/final.v \
+  TOP_SPEF=$(SIGNOFF_OUT)/mouflon_pcr/parasitics/$(1).spef \
+  BANK_SPEF=$(SIGNOFF_OUT)/pcr_bank/parasitics/$(1).spef \
+  TOP_SDC=flow/sdc/mouflon_pcr.sdc \
+  BANK_SDC=flow/sdc/pcr_bank.sdc
+
+# One session: mode, corner, report name, extra constraints, violations allowed
+define flat_session
+env $(call flat_views,$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_OUT)/$(3).rpt FLAT_EXTRA=$(4) \
+  FLAT_ALLOW_VIOLATIONS=$(5) \
+  sta -no_init -exit -threads $(CHECK_THREADS) checks/flat/flat_timing.tcl > $(FLAT_OUT)/$(3).log 2>&1
+endef
+
+.PHONY: check-flat check-flat-bad
+
+# Every session runs, and a session without its summary line has failed.
+check-flat:
+	@mkdir -p $(FLAT_OUT)
+	@status=0 ; \
+	for session in $(FLAT_SESSIONS) ; do \
+	  mode=$${session%:*} ; corner=$${session#*:} ; \
+	  $(call flat_session,$$mode,$$corner,$$mode.$$corner,,$(FLAT_ALLOW_VIOLATIONS)) ; result=$$? ; \
+	  grep -E '^(flat|ERROR) ' $(FLAT_OUT)/$$mode.$$corner.log ; \
+	  if ! grep -q '^flat ' $(FLAT_OUT)/$$mode.$$corner.log ; then \
+	    echo "flat $$mode $$corner: no result, see $(FLAT_OUT)/$$mode.$$corner.log" ; result=2 ; \
+	  fi ; \
+	  test $$result -eq 0 || status=1 ; \
+	done ; \
+	exit $$status
+
+# A path through one bank pin held to 50 ps must fail setup and lead its group.
+check-flat-bad:
+	@mkdir -p $(FLAT_OUT)
+	@if $(call flat_session,func,SS,bad,tests/cases/flat_bad_boundary.sdc,0) ; then \
+	  echo "check-flat-bad: the check passed a bad input" ; exit 1 ; \
+	fi
+	@grep -q '^flat func SS: .*FAIL (setup' $(FLAT_OUT)/bad.log || \
+	  { echo "check-flat-bad: stopped without a setup failure" ; tail -3 $(FLAT_OUT)/bad.log ; exit 1 ; }
+	@grep -qE '^req_tab_\* .* u_bank_nw/req_tab_valid$$' $(FLAT_OUT)/bad.rpt || \
+	  { echo "check-flat-bad: the failing path is not the one through u_bank_nw/req_tab_valid" ; exit 1 ; }
+	@grep '^flat ' $(FLAT_OUT)/bad.log
+	@grep -E '^req_tab_\* ' $(FLAT_OUT)/bad.rpt
+	@echo "check-flat-bad: rejected as expected"

@@ -1,0 +1,369 @@
+# ============================================================================
+# flat_timing.tcl : flat setup and hold of the top and its banks
+# ============================================================================
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set mode   $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+set boundary_report [file rootname $report].boundary.rpt
+set allow_violations [expr {[info exists ::env(FLAT_ALLOW_VIOLATIONS)] && $::env(FLAT_ALLOW_VIOLATIONS) eq "1"}]
+file mkdir [file dirname $report]
+foreach input {TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF TOP_SDC} {
+  require_file $::env($input)
+}
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+
+read_corner_libraries
+link_netlists mouflon_pcr [list $::env(BANK_NETLIST) $::env(TOP_NETLIST)]
+require_hierarchy
+
+set parasitics [list $::env(TOP_SPEF) {}]
+foreach bank $banks {
+  lappend parasitics $::env(BANK_SPEF) $bank
+}
+read_parasitics $parasitics
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+require_file $::env(TOP_SDC)
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+set sdc_warnings [capture [list read_sdc $::env(TOP_SDC)]]
+set_propagated_clock [all_clocks]
+
+# The bank's SRAM views are typical-only. The bank's own constraints derate
+# them by 10%, and those constraints are not read in a flat session.
+foreach sram {fakeram_256x128 fakeram7_256x34} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+}
+
+free_clock_gates
+
+# The SDC sets port loads after the parasitics were read, and OpenSTA times
+# such a load wrongly until the SPEF is read again.
+read_parasitics $parasitics
+
+if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+  require_file $::env(FLAT_EXTRA)
+  source $::env(FLAT_EXTRA)
+}
+
+# Uncertainty of clk as the timer holds it
+set written_sdc [file rootname $report].sdc
+write_sdc -no_timestamp $written_sdc
+set sdc_text [read [set channel [open $written_sdc]]]
+close $channel
+foreach side {setup hold} {
+  if {![regexp -line "^set_clock_uncertainty -$side (\\S+) clk\$" $sdc_text -> uncertainty($side)]} {
+    cannot_run "no $side uncertainty of clk in $written_sdc"
+  }
+}
+
+# Front end and tiler registers, clocked 595 ps after the clk pin, against
+# which the hull and tile ports are timed beside their port budgets
+set external_ports {hull0_* 400 hull1_* 400 hull_free_* 400 tile0_* 445 tile1_* 445}
+if {$mode eq "func"} {
+  set clock_pin_arrival [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
+  create_clock -name external_clk -period [get_property [get_clocks clk] period]
+  set_clock_latency [expr {595.0 + $clock_pin_arrival}] [get_clocks external_clk]
+  set_clock_uncertainty -setup $uncertainty(setup) [get_clocks external_clk]
+  set_clock_uncertainty -hold $uncertainty(hold) [get_clocks external_clk]
+  foreach {pattern budget} $external_ports {
+    set inputs [get_ports $pattern -filter "direction == input"]
+    set outputs [get_ports $pattern -filter "direction == output"]
+    set_input_delay -clock external_clk -add_delay -max $budget $inputs
+    set_input_delay -clock external_clk -add_delay -min 0 $inputs
+    set_output_delay -clock external_clk -add_delay -max $budget $outputs
+    set_output_delay -clock external_clk -add_delay -min 0 $outputs
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
+
+# Worst slack against the external registers alone
+set external_setup -
+set external_hold -
+if {$mode eq "func"} {
+  foreach {side figure} {max external_setup min external_hold} {
+    # A search frees the path ends of the one before, so each is read at once.
+    set slacks {}
+    foreach direction {-from -to} {
+      foreach end [find_timing_paths $direction [get_clocks external_clk] -path_delay $side] {
+        lappend slacks [$end slack]
+      }
+    }
+    if {![llength $slacks]} {
+      cannot_run "no path to or from the external registers"
+    }
+    set $figure [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]
+  }
+}
+
+set figures {setup_wns setup_tns hold_wns hold_tns setup_failing hold_failing}
+if {$mode eq "func"} {
+  lappend figures external_setup external_hold
+}
+foreach figure $figures {
+  if {![string is double -strict [set $figure]]} {
+    cannot_run "$figure not understood: [set $figure]"
+  }
+}
+
+set channel [open $report w]
+puts $channel "Flat timing of mouflon_pcr with four pcr_bank instances, mode $mode, corner $corner"
+puts $channel ""
+puts $channel [format "%-24s %12.1f ps" "setup WNS" $setup_wns]
+puts $channel [format "%-24s %12.1f ps" "setup TNS" $setup_tns]
+puts $channel [format "%-24s %12d" "setup failing endpoints" $setup_failing]
+puts $channel [format "%-24s %12.1f ps" "hold WNS" $hold_wns]
+puts $channel [format "%-24s %12.1f ps" "hold TNS" $hold_tns]
+puts $channel [format "%-24s %12d" "hold failing endpoints" $hold_failing]
+puts $channel ""
+if {$mode eq "func"} {
+  puts $channel "Hull and tile ports against front end and tiler registers clocked 595 ps after the clk pin,"
+  puts $channel "with delays of [join [lmap {pattern budget} $external_ports {string cat "$pattern $budget"}] {, }] ps:"
+  puts $channel [format "%-24s %12.1f ps" "setup WNS" $external_setup]
+  puts $channel [format "%-24s %12.1f ps" "hold WNS" $external_hold]
+  puts $channel ""
+}
+puts $channel "Constraint warnings on the flat netlist: [llength $sdc_warnings]"
+foreach warning $sdc_warnings {
+  puts $channel "  $warning"
+}
+puts $channel ""
+close $channel
+
+# ----------------------------------------------------------------------------
+# Bank boundary
+# ----------------------------------------------------------------------------
+
+# Each bank's mean register clock arrival, early and late
+set arrivals [register_arrivals clk]
+foreach level [concat top $banks] {
+  set sums($level) {0.0 0.0 0}
+}
+dict for {pin times} $arrivals {
+  lassign $sums([owner $pin]) early late count
+  set sums([owner $pin]) [list [expr {$early + [lindex $times 0]}] [expr {$late + [lindex $times 1]}] [incr count]]
+}
+foreach level [concat top $banks] {
+  lassign $sums($level) early late count
+  if {$count == 0} {
+    cannot_run "no clk register in $level"
+  }
+  set mean_early($level) [expr {$early / $count}]
+  set mean_late($level) [expr {$late / $count}]
+}
+set period [get_property [get_clocks clk] period]
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e9}]
+}
+
+# Cell pins of the bank that face a boundary pin: loads of an input, the
+# driver of an output
+proc inside_pins {boundary} {
+  set net [[$boundary term] net]
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical]} continue
+    if {[get_property $pin direction] eq [get_property $boundary direction]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set groups {req_tab_* req_wr_* req_rd_* req_take* rst_n ret_*}
+set pin_channel [open $boundary_report w]
+puts $pin_channel "Bank pins, mode $mode, corner $corner, in ps. Arrival and required times are taken at the"
+puts $pin_channel "bank's own cell pin next to the boundary, less the bank's mean register clock arrival."
+puts $pin_channel ""
+puts $pin_channel [format "%-40s %-4s %10s %10s %10s %10s" pin dir late early setup hold]
+foreach group $groups {
+  set worst($group) {}
+  set untimed($group) 0
+  foreach bank $banks {
+    set boundaries [get_pins -quiet $bank/$group]
+    if {![llength $boundaries]} {
+      cannot_run "no pin $bank/$group"
+    }
+    foreach boundary $boundaries {
+      set name [get_full_name $boundary]
+      set direction [get_property $boundary direction]
+      set pins [inside_pins $boundary]
+      if {![llength $pins]} {
+        cannot_run "no cell pin inside $name"
+      }
+      set late {}
+      set early {}
+      set setup {}
+      set hold {}
+      foreach pin $pins {
+        foreach edge {rise fall} {
+          set arrival_max [get_property $pin arrival_max_$edge]
+          set arrival_min [get_property $pin arrival_min_$edge]
+          set slack_max [get_property $pin slack_max_$edge]
+          set slack_min [get_property $pin slack_min_$edge]
+          if {[finite $slack_max] && [finite $arrival_max]} {
+            lappend setup $slack_max
+            if {$direction eq "input"} {
+              lappend late [expr {$arrival_max - $mean_late($bank)}]
+            } else {
+              lappend late [expr {$arrival_max + $slack_max - $mean_early($bank)}]
+            }
+          }
+          if {[finite $slack_min] && [finite $arrival_min]} {
+            lappend hold $slack_min
+            if {$direction eq "input"} {
+              lappend early [expr {$arrival_min - $mean_early($bank)}]
+            } else {
+              lappend early [expr {$arrival_min - $slack_min - $mean_late($bank)}]
+            }
+          }
+        }
+      }
+      if {![llength $setup] || ![llength $hold]} {
+        incr untimed($group)
+        puts $pin_channel [format "%-40s %-4s %10s" $name [string range $direction 0 2] untimed]
+        continue
+      }
+
+      # Inputs: latest and earliest arrival. Outputs: earliest required
+      # time for setup, latest for hold.
+      if {$direction eq "input"} {
+        set late [tcl::mathfunc::max {*}$late]
+        set early [tcl::mathfunc::min {*}$early]
+      } else {
+        set late [tcl::mathfunc::min {*}$late]
+        set early [tcl::mathfunc::max {*}$early]
+      }
+      set setup [tcl::mathfunc::min {*}$setup]
+      set hold [tcl::mathfunc::min {*}$hold]
+      puts $pin_channel [format "%-40s %-4s %10.1f %10.1f %10.1f %10.1f" $name [string range $direction 0 2] \
+        $late $early $setup $hold]
+
+      set record [list $direction $late $early $setup $hold $name]
+      if {![llength $worst($group)]} {
+        set worst($group) [list $record $record $record]
+        continue
+      }
+      lassign $worst($group) by_late by_setup by_hold
+      if {($direction eq "input" && $late > [lindex $by_late 1]) || ($direction eq "output" && $late < [lindex $by_late 1])} {
+        set by_late $record
+      }
+      if {$setup < [lindex $by_setup 3]} {
+        set by_setup $record
+      }
+      if {$hold < [lindex $by_hold 4]} {
+        set by_hold $record
+      }
+      set worst($group) [list $by_late $by_setup $by_hold]
+    }
+  }
+}
+close $pin_channel
+
+# Group summary. The share of the top is the input or output delay that
+# the bank's constraints would need to see the same path.
+set channel [open $report a]
+puts $channel "Bank boundary, worst pin of each group over the four banks, in ps from the bank's mean register"
+puts $channel "clock arrival."
+puts $channel "Top share is the input or output delay that reproduces the flat path at the bank, with a period"
+puts $channel "of [format %.1f $period] and uncertainty [format %.1f $uncertainty(setup)] setup, [format %.1f $uncertainty(hold)] hold."
+puts $channel ""
+puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8s  %s" group dir "top max" "top min" setup hold untimed "worst setup pin"]
+foreach group $groups {
+  if {![llength $worst($group)]} {
+    puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8d" $group - - - - - $untimed($group)]
+    continue
+  }
+  lassign $worst($group) by_late by_setup by_hold
+  set direction [lindex $by_late 0]
+  if {$direction eq "input"} {
+    set share_max [lindex $by_late 1]
+    set share_min [lindex $by_hold 2]
+  } else {
+    set share_max [expr {$period - $uncertainty(setup) - [lindex $by_late 1]}]
+    set share_min [expr {$uncertainty(hold) - [lindex $by_hold 2]}]
+  }
+  puts $channel [format "%-10s %-4s %10.1f %10.1f %10.1f %10.1f %8d  %s" $group [string range $direction 0 2] \
+    $share_max $share_min [lindex $by_setup 3] [lindex $by_hold 4] $untimed($group) [lindex $by_setup 5]]
+}
+puts $channel ""
+puts $channel "Mean register clock arrival, early and late:"
+foreach level [concat top $banks] {
+  puts $channel [format "  %-10s %8.1f %8.1f ps" $level $mean_early($level) $mean_late($level)]
+}
+puts $channel ""
+close $channel
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+set fields {slew cap input_pins fanout}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields $fields -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields $fields -digits 1 >> $report
+foreach group $groups {
+  if {![llength $worst($group)]} continue
+  lassign $worst($group) by_late by_setup by_hold
+  set channel [open $report a]
+  puts $channel "\nWorst setup and hold through $group: [lindex $by_setup 5], [lindex $by_hold 5]"
+  close $channel
+  report_checks -through [get_pins [lindex $by_setup 5]] -path_delay max -format full_clock_expanded \
+    -fields $fields -digits 1 >> $report
+  report_checks -through [get_pins [lindex $by_hold 5]] -path_delay min -format full_clock_expanded \
+    -fields $fields -digits 1 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# Setup is judged at the slow corner, hold at the slow and the fast one.
+set judged [dict get {SS {setup hold} FF {hold} TT {}} $corner]
+set failed {}
+foreach check $judged {
+  if {[set ${check}_wns] < 0.0} {
+    lappend failed $check
+  }
+}
+set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
+if {![llength $judged]} {
+  set verdict "reported only"
+}
+set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, %d failing" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing]
+if {$mode eq "func"} {
+  append summary [format "; external registers at 595 ps: setup %.1f ps, hold %.1f ps" $external_setup $external_hold]
+}
+append summary ": $verdict"
+if {[llength $failed] && $allow_violations} {
+  append summary ", allowed by FLAT_ALLOW_VIOLATIONS"
+}
+set channel [open $report a]
+puts $channel "\n$summary"
+close $channel
+puts $summary
+
+if {[llength $failed] && !$allow_violations} {
+  exit 1
+}
+exit 0
