@@ -115,8 +115,8 @@ flow-force:
 # so a stage log with such a warning, or with an error, fails the stage.
 UNMATCHED = \[(ERROR [A-Z]+-[0-9]+|WARNING STA-[0-9]+)\].*(not found|matches nothing|no match|no valid objects)
 log_check = test -s $(1) || { echo "$(1) is missing or empty" ; exit 1 ; } ; \
-  if grep -E '$(UNMATCHED)' $(1) | grep -v 'STA-1111' ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi ; \
-  if grep -E '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
+  if grep -aE '$(UNMATCHED)' $(1) | grep -v 'STA-1111' ; then echo "$(1): a constraint matches nothing" ; exit 1 ; fi ; \
+  if grep -aE '^\[ERROR' $(1) ; then echo "$(1): errors" ; exit 1 ; fi
 define check_log
 	@$(call log_check,$(1))
 endef

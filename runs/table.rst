@@ -32,4 +32,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_place_sixth``          detailed placement  2.2       0.0          21.4       n/a       n/a    7,641
 ``mouflon_pcr_place_seventh``        global placement    -95.2     -3,786.0     21.8       n/a       n/a    7,672
 ``mouflon_pcr_place_seventh``        detailed placement  -22.8     -1,206.2     21.8       n/a       n/a    7,675
+``pcr_bank_cts_first``               clock tree          -1.4      -1.9         -7.7       n/a       n/a    2,737
+``pcr_bank_route_first``             global route        -15.5     -199.0       0.8        0         n/a    n/a
+``pcr_bank_route_first``             detailed route      -36.6     -2,985.2     1.7        0         1      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========

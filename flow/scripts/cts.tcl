@@ -100,19 +100,27 @@ foreach entry $sram_pins {
       set best_distance $distance
     }
   }
+  # An SRAM behind a clock gate has no tree of its own to join, so its
+  # buffer hangs on the gate's output.
   if {$best eq ""} {
-    error "cts: no tree buffer for [$sram getName]"
+    set source_net $root
+    set best_arrival 0.0
+    set best_distance 0.0
+    set best_name [$root getName]
+  } else {
+    set source_net [[$best findITerm Y] getNet]
+    set best_name [$best getName]
   }
   set name clkbuf_sram_$count
   incr count
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm A] connect $source_net
   set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $net
   [$sram findITerm clk] connect $net
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
-  puts $fh [format "%-32s %-14s from %-24s %7.1f ps %7.1f um" [$sram getName] $name [$best getName] \
+  puts $fh [format "%-32s %-14s from %-24s %7.1f ps %7.1f um" [$sram getName] $name $best_name \
     $best_arrival $best_distance]
 }
 close $fh

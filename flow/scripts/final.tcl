@@ -7,6 +7,12 @@ source $::env(FLOW_SCRIPTS)/timing_util.tcl
 load_stage [file join $level_dir 9_route.odb]
 load_constraints
 
+# Database, DEF and netlist first, because extraction drops the router's
+# patches, which the GDS then misses.
+write_stage 10_final
+write_def [file join $level_dir 10_final.def]
+write_verilog [file join $level_dir 10_final.v]
+
 # Parasitics
 # The kit has one set of extraction rules. The SPEF is read for each corner,
 # since a single read leaves the fast corner with the slow one's wires.
@@ -20,8 +26,4 @@ foreach corner {slow fast} {
 
 report_clock_tree 10_final
 report_stage_timing 10_final
-report_power > [file join $level_dir 10_final.power.rpt]
-
-write_stage 10_final
-write_def [file join $level_dir 10_final.def]
-write_verilog [file join $level_dir 10_final.v]
+report_power -corner slow > [file join $level_dir 10_final.power.rpt]

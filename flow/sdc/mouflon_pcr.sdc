@@ -9,15 +9,18 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "mouflon_pcr.sdc: unknown mode $mode"
 }
+
+# The flow's own mode times everything as func, with scan_en left free.
+set timing_mode [expr {$mode eq "shift" ? "shift" : "func"}]
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   set clk_period  888.8
   set hclk_period 1876.0
 } else {
@@ -48,8 +51,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # ----------------------------------------------------------------------------
 
 # Scan enable and test mode select the mode: both 0 in func, both 1 in shift.
+# The flow leaves scan_en free after the clock tree, so that the shift paths
+# get their hold repaired together with the functional ones.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 }
@@ -88,7 +95,7 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
   scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 
-if {$mode eq "func"} {
+if {$timing_mode eq "func"} {
   # Hull writers and freed-patch report
   port_budget $core_clock 400 [get_ports {hull0_* hull1_* hull_free_*} -filter "direction == input"] \
     [get_ports {hull0_* hull1_* hull_free_*} -filter "direction == output"]

@@ -7,7 +7,7 @@ frees it and reports the ID back to the front end. Records that find the ring fu
 refilled through a reorder buffer. The top level `mouflon_pcr` holds the spine logic and one SRAM; the bank
 partition `pcr_bank` is hardened once and placed four times.
 
-![Placed top level](runs/mouflon_pcr_placed.png)
+![Routed bank partition](runs/pcr_bank_routed.png)
 
 ## Documents
 
@@ -42,35 +42,29 @@ placement with its floorplan and scan check and the flow's own checks on bad inp
 
 ## Status
 
-The trial netlist is complete: specification, model checks, reference model, the whole RTL at full size,
-the testbench, constraints by level and mode, sign-off configuration, and the flow through detailed
-placement at both levels. Nothing is signed off: clock trees, routing, GDS and the full sign-off runs
-come next. The placed figures come from run `mouflon_pcr_place_seventh` at commit 725d16e, the RTL of this
-landing, and the bench figures from the clean-clone CI run of commit f4c0036.
+Not signed off. The bank partition is routed to GDS with its abstract and a timing view per corner, and
+its sign-off run fails on the items in `signoff/pending`; the top is placed but has no clock tree or
+routing yet. RTL freeze is declared at commit 9e13ee8: a later RTL change needs a reason from a report,
+a review or a failing test. Coverage runs in CI. The bank figures come from runs `pcr_bank_cts_first` and
+`pcr_bank_route_first` on the RTL of 9e13ee8, and the bench figures from commit 861bc49.
 
 The targets are listed against the measured figures below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.709 | bench `test=sustained` |
-| Ring read latency, tile port to tile port | at most 8 cycles, same for every bank | 7, spread 0 | bench `test=latency` |
-| Refill, one reader of spilled records | 1 beat per cycle | 0.998 | bench `test=refill` |
-| Spill, one writer, zero-wait memory | 1 beat per cycle | 0.388 (open) | bench `test=refill` |
-| Mutants caught, all and control | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `make bench` |
-| Bank cells at first synthesis | about 20,000 | 10,874 (RRQ_DEPTH 6) | `pcr_bank_synth_first` |
-| Top cells of its own at synthesis | about 17,000 | 44,284 | `mouflon_pcr_place_seventh` |
-| Bank setup slack, placed, slow corner | at least -44 ps | -7.8 ps | `pcr_bank_place_second` (bank RTL unchanged since) |
-| Top setup slack, placed, slow corner | at least -44 ps | -22.8 ps (TNS -1,206 ps) | `mouflon_pcr_place_seventh` |
-| SLVT share | at most 25% | 0% (RVT only so far) | flow setting `VT_TAGS` |
-| Clock insertion, skew, IR drop | 595 / 350 ps, 100 ps, 3% | not measured yet | needs the clock tree and routing |
+| Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
+| Spill, one writer | 1 beat per cycle | 0.388 (open) | bench `test=refill` |
+| Coverage, lines and branches | 90% | 100%, 100% | `make bench` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make bench` |
+| Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
+| Bank setup, routed, SS | 0 ps | -36.6 ps (open) | `pcr_bank_route_first` |
+| Bank hold, routed, FF | 0 ps | -2.75 ps (open) | `pcr_bank_route_first` |
+| Bank insertion, clock tree | 350 ps | 337.9 ps (placement parasitics) | `pcr_bank_cts_first` |
+| Skew across levels | 100 ps | not measured (top not routed) | |
+| Top insertion | 595 ps | not measured | |
+| SLVT share | 25% | 0% (RVT only) | flow setting `VT_TAGS` |
+| Static IR drop | 1% bank, 2% top, 3% in all | not measured | |
 
-Open items:
-
-- The top level holds about 2.6 times the estimated 17,000 cells, mostly the tile response queues, the
-  crossbar's write registers, the fetch queues and the allocator's counters. The bank holds about half of
-  its 20,000. The locked size figures are twice the requirements' estimates; `signoff/pending` says so.
-- A lone writer that spills moves 0.388 beats per cycle, because every record waits for its create to
-  return before its burst. Closing it needs about four more 256-bit skid entries in each hull port.
-- The hull and tile ports are not yet checked against external registers clocked at 595 ps, which needs
-  the clock tree and flat timing.
-- Scan chains are not stitched yet; scan flops and clock-gate test enables are in.
+Open items are listed in `signoff/pending`. The sign-off command is the project's sign-off; where a
+target is open, the row there gives its figure and run.
