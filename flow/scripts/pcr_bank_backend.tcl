@@ -21,8 +21,11 @@ set sram_stage_ps       70
 set sram_leaves         1
 
 # The ring SRAMs' write data arrives late and their read data has about
-# 170 ps to spare, so their clocks come 40 ps after the registers' mean.
-set sram_late_ps        {fakeram_256x128 40}
+# 170 ps to spare, so their clocks come 60 ps after the registers' mean. At
+# 40 ps the SRAMs' address and data inputs missed setup by 21.0 ps (run
+# pcr_bank_route_fourth); at 60 ps the worst of them missed by 6.8 ps and the
+# clocks check still passed (run pcr_bank_sram_late).
+set sram_late_ps        {fakeram_256x128 60}
 
 # No register is clocked early. The registered buffer hits are fed from
 # inputs that arrive about 360 ps after the mean register clock, and with a

@@ -51,14 +51,18 @@ module pcr_bank_ring (
   assign slot_load[1] = buffer_load & buffer_valid[0] & ~buffer_valid[1];
   assign slot_load[2] = buffer_load & buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
 
-  // The first free slot takes every incoming write, and only slot_load marks
-  // it valid. Its clock gate then needs no compare of the read and write rows,
-  // which came from the top's registers too late for the gate's setup.
+  // The first free slot takes the write inputs in every cycle, and only
+  // slot_load marks it valid. Its clock gate then needs neither the compare of
+  // the read and write rows nor req_wr_valid, both of which came from the
+  // top's registers too late for the gate's setup (req_wr_valid missed it by
+  // 8.5 ps in the bank build with the ring SRAMs clocked 60 ps late). A free
+  // slot's contents are read nowhere: every use of slot_row, slot_pair and
+  // slot_data is masked by buffer_valid or buffer_next.
   wire [2:0] slot_take;
 
-  assign slot_take[0] = req_wr_valid & ~buffer_valid[0];
-  assign slot_take[1] = req_wr_valid & buffer_valid[0] & ~buffer_valid[1];
-  assign slot_take[2] = req_wr_valid & buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
+  assign slot_take[0] = ~buffer_valid[0];
+  assign slot_take[1] = buffer_valid[0] & ~buffer_valid[1];
+  assign slot_take[2] = buffer_valid[0] & buffer_valid[1] & ~buffer_valid[2];
 
   genvar i;
   generate
