@@ -26,7 +26,10 @@ set rail_strap_pitch    5.4
 
 # Placement
 set place_density       0.62
-set setup_margin        0
+# Setup is repaired to 15 ps beyond the limit: the flow's own slack after
+# the ECO stage was -4.0 ps where sign-off read -21.0 ps (run
+# pcr_bank_route_fourth).
+set setup_margin        15
 
 # Scan chains: clock port and scan_in bits
 set scan_chains         {clk {0 1 2 3}}

@@ -8,6 +8,7 @@ module pcr_bank_rrq (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         push,
+  input  wire         fill,
   input  wire [255:0] push_data,
   input  wire         pop,
   output wire [255:0] head_data,
@@ -61,8 +62,14 @@ module pcr_bank_rrq (
     for (i = 0; i < RRQ_DEPTH; i = i + 1) begin : entry
       reg [255:0] data;
 
+      // Every arriving beat (fill) is written at write_select, and only push
+      // advances write_select and counts the entry. An arriving beat that is
+      // not pushed goes straight out of an empty queue, whose entries are all
+      // free, so the write stores nothing that is read. The entry's clock
+      // gate then needs no req_take, which arrives late from the top (it
+      // missed the gate's setup by 5.5 ps in run pcr_bank_sram_late).
       always @(posedge clk) begin
-        if (push & write_select[i]) begin
+        if (fill & write_select[i]) begin
           data <= push_data;
         end
       end
