@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 export TMPDIR ?= /tmp
 
-.PHONY: ci bench early early-bank early-top model model-faults test-model formal-hit
+.PHONY: ci bench early early-bank early-top model model-faults test-model formal-proofs
 
 # ----------------------------------------------------------------------------
 # Function
@@ -27,10 +27,11 @@ model:
 model-faults:
 	$(MAKE) -C formal model-faults
 
-# Proof that the bank's registered buffer hits equal the compare they replace,
-# and the same proof failing on a compare without the loading slot
-formal-hit:
-	$(MAKE) -C formal hit hit-bad MODEL_BUILD=$(abspath $(BUILD))/model
+# Proofs of RTL properties by induction, each also failing on a bad copy of
+# its RTL: the bank's registered buffer hits (hit), a reader queue's ask
+# (ask) and a hull port's input skid (skid)
+formal-proofs:
+	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad MODEL_BUILD=$(abspath $(BUILD))/model
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -87,6 +88,6 @@ signoff:
 
 # Own checks that need no layout, each with its bad input, and the proof
 .PHONY: ci-checks
-ci-checks: formal-hit check-reset-x check-reset-x-bad check-latency check-latency-bad
+ci-checks: formal-proofs check-reset-x check-reset-x-bad check-latency check-latency-bad
 
 ci: test-model bench ci-flow early-bank early-top ci-checks

@@ -598,9 +598,21 @@ Each SRAM clock pin is driven by a buffer of its own beside the pin, or by its
 clock gate where the gate drives nothing else (the reorder buffer). That driver
 is tried on the eight tree buffers that promise the nearest arrival, and keeps
 the one that brings the pin nearest its target. The target is the mean
-register arrival, except for the bank's ring SRAMs, which are clocked 40 ps
-later. Their write data comes from the top's registers and the write buffer,
-and their read data has about 170 ps to spare.
+register arrival, except for the bank's ring SRAMs, which are clocked 60 ps
+later. Their write data comes from the top's registers and the write buffer.
+With their clocks 40 ps late, their read data had about 170 ps to spare and
+their address and data inputs missed setup by 21.0 ps (run
+``pcr_bank_route_fourth``).
+
+A gate copy's clock pin comes about one gate delay, plus the variation of the
+branches apart, before the registers that start its enable, and its setup is
+about twice a flop's. Wide registers whose write enable comes late therefore
+take their data in every cycle in which they hold nothing that is read, so
+that their gates' enables come from flops: the bank's write-buffer slots
+(while free) and read-return entries (at every arriving beat), and at the top
+the spill buffer's slots (while free), the ``W`` register and the tile
+response heads (whenever free), and the hull ports' skids, whose wide data sits
+in two entries written at each push (formal proof ``skid``).
 
 The bank's buffer hits are registered from the next slot rows, valid bits and
 read row, so its 256-bit hit multiplexer starts from flops. No register is

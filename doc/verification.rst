@@ -194,18 +194,32 @@ Flat timing, ports against 595 ps registers     ``make check-flat``             
 Clock insertion and skew across both levels     ``make check-clock``                        Section 7
 SLVT share and utilization                      ``make check-cells``                        Section 7
 IR drop shared between the levels               ``make check-ir``                           Section 7
-Registered buffer hits of the bank              ``make formal-hit``                         In CI, proof below
+Proofs of three RTL properties                  ``make formal-proofs``                      In CI, proofs below
 ==============================================  ==========================================  ==========================
 
-The bank registers its buffer hits from the next slot rows, valid bits and
-read row (specification, clock tree section). ``make formal-hit`` proves with
-SymbiYosys, by k-induction on ``pcr_bank_ring`` with the ring SRAMs returning
-any data, that every registered copy of the hits equals the compare of the
-registered valid bits, slot rows and read row that it replaced. The same
-proof fails, as the target expects, on a copy of the RTL whose hit compare
-lacks the term of a slot that loads the incoming write. The bench passed on
-that bad copy: no bench test reads a row in the same cycle as a write of the
-same row enters a bank's buffer, so that case stands on the proof alone.
+``make formal-proofs`` runs three proofs with SymbiYosys, each by k-induction
+on one module with every input free unless stated, and each also on a bad copy
+of that module's RTL, on which the proof must fail and does:
+
+* ``hit``: the bank registers its buffer hits from the next slot rows, valid
+  bits and read row (specification, clock tree section). Every registered copy
+  of the hits equals the compare of the registered valid bits, slot rows and
+  read row that it replaced (``pcr_bank_ring``, the ring SRAMs returning any
+  data). The bad copy's hit compare lacks the term of a slot that loads the
+  incoming write. The bench passed on that bad copy: no bench test reads a row
+  in the same cycle as a write of the same row enters a bank's buffer, so that
+  case stands on the proof alone.
+* ``ask``: a reader queue forms its busy query's select from flops only
+  (``pcr_fetch_queue``). It equals the candidate's valid and pending bits, as
+  formed before, given the scheduler's rule that ``fast_went`` follows a cycle
+  with a fast want; without that assumption the proof fails, since an arrival
+  that waits never went fast only by that rule. The bad copy lets a waiting
+  arrival ask without being valid.
+* ``skid``: a hull port keeps the wide part of its head and spare beats in two
+  entries written at every push (``pcr_hull_port``). The spare is empty at
+  every push, the entry pointers follow the beats held, and the head and spare
+  data equal those of registers loaded as before the entries. The bad copy
+  takes the spare's term out of ``ready`` while idle.
 
 The mutant draws of both levels pass. Three mutants of the bank draw survive,
 none of which the bench can see at the subsystem's ports, so each stays listed

@@ -17,7 +17,7 @@ PROTOCOL_FAULTS := BAD_FREE_RULE BAD_NO_LAP BAD_SPILL_COUNTER BAD_EARLY_BURST \
                    BAD_NO_HOLD LITERAL_PENDING LITERAL_DROP
 PIPELINE_FAULTS := BAD_PORT_RULE BAD_NO_BYPASS
 
-.PHONY: model model-faults hit hit-bad clean
+.PHONY: model model-faults clean
 
 # ----------------------------------------------------------------------------
 # Passing runs
@@ -74,39 +74,72 @@ model-faults:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Bank buffer hits: proof by induction with SymbiYosys, and a bad copy of the
-# compare (the loading slot's term taken out), which must fail
+# Proofs of RTL properties by induction with SymbiYosys. Each proof NAME reads
+# NAME.sby, whose RTL_FILE line names the RTL under proof, and has a bad copy
+# of that RTL (NAME-bad), made by a sed script, which must fail the proof.
 # ----------------------------------------------------------------------------
 
-HIT_BUILD ?= $(MODEL_BUILD)/hit
-SBY       ?= sby
-RING_RTL  := $(abspath $(FORMAL)../rtl/bank/pcr_bank_ring.v)
+PROOF_BUILD ?= $(MODEL_BUILD)
+SBY         ?= sby
+RTL         := $(abspath $(FORMAL)../rtl)
 
-hit:
-	mkdir -p $(HIT_BUILD)
-	sed 's|^RING_RTL$$|$(RING_RTL)|' $(FORMAL)hit.sby > $(HIT_BUILD)/hit.sby
-	cp $(FORMAL)fakeram_256x128_box.v $(FORMAL)../rtl/bank/pcr_ring_sram.v $(HIT_BUILD)/
-	cd $(HIT_BUILD) && timeout $(TIME_LIMIT) $(SBY) -f hit.sby > hit.log 2>&1; \
-	rc=$$?; \
-	if [ $$rc -eq 0 ] && grep -q 'DONE (PASS' $(HIT_BUILD)/hit.log; then \
-	  echo "PASS hit: registered buffer hits equal the compare they replace"; \
+# name, RTL file, other files, bad copy's sed script, grep pattern of a line
+# that the RTL holds and the bad copy must not, text of the pass, text of the
+# caught failure
+define proof_rules
+.PHONY: $(1) $(1)-bad
+
+$(1):
+	mkdir -p $(PROOF_BUILD)/$(1)
+	sed 's|^RTL_FILE$$$$|$(2)|' $(FORMAL)$(1).sby > $(PROOF_BUILD)/$(1)/$(1).sby
+	$(if $(3),cp $(3) $(PROOF_BUILD)/$(1)/)
+	cd $(PROOF_BUILD)/$(1) && timeout $(TIME_LIMIT) $(SBY) -f $(1).sby > $(1).log 2>&1; \
+	rc=$$$$?; \
+	if [ $$$$rc -eq 0 ] && grep -q 'DONE (PASS' $(PROOF_BUILD)/$(1)/$(1).log; then \
+	  echo "PASS $(1): $(strip $(6))"; \
 	else \
-	  echo "FAIL hit (exit $$rc), see $(HIT_BUILD)/hit.log"; exit 1; \
+	  echo "FAIL $(1) (exit $$$$rc), see $(PROOF_BUILD)/$(1)/$(1).log"; exit 1; \
 	fi
 
-hit-bad:
-	mkdir -p $(HIT_BUILD)/bad
-	sed '/assign hit_next\[[0-2]\] = /s/ |$$/;/; /^ *(slot_load\[[0-2]\] & write_matches);$$/d' $(RING_RTL) > $(HIT_BUILD)/bad/pcr_bank_ring.v
-	test `grep -c 'slot_load\[[0-2]\] & write_matches' $(HIT_BUILD)/bad/pcr_bank_ring.v` -eq 0
-	sed 's|^RING_RTL$$|$(HIT_BUILD)/bad/pcr_bank_ring.v|' $(FORMAL)hit.sby > $(HIT_BUILD)/bad/hit.sby
-	cp $(FORMAL)fakeram_256x128_box.v $(FORMAL)../rtl/bank/pcr_ring_sram.v $(HIT_BUILD)/bad/
-	cd $(HIT_BUILD)/bad && timeout $(TIME_LIMIT) $(SBY) -f hit.sby > hit.log 2>&1; \
-	rc=$$?; \
-	if [ $$rc -ne 0 ] && grep -q 'DONE (FAIL' $(HIT_BUILD)/bad/hit.log; then \
-	  echo "CAUGHT hit-bad: the compare without the loading slot fails the proof"; \
+$(1)-bad:
+	mkdir -p $(PROOF_BUILD)/$(1)/bad
+	sed $(4) $(2) > $(PROOF_BUILD)/$(1)/bad/$(notdir $(2))
+	grep -q $(5) $(2)
+	! grep -q $(5) $(PROOF_BUILD)/$(1)/bad/$(notdir $(2))
+	sed 's|^RTL_FILE$$$$|$(PROOF_BUILD)/$(1)/bad/$(notdir $(2))|' $(FORMAL)$(1).sby > $(PROOF_BUILD)/$(1)/bad/$(1).sby
+	$(if $(3),cp $(3) $(PROOF_BUILD)/$(1)/bad/)
+	cd $(PROOF_BUILD)/$(1)/bad && timeout $(TIME_LIMIT) $(SBY) -f $(1).sby > $(1).log 2>&1; \
+	rc=$$$$?; \
+	if [ $$$$rc -ne 0 ] && grep -q 'DONE (FAIL' $(PROOF_BUILD)/$(1)/bad/$(1).log; then \
+	  echo "CAUGHT $(1)-bad: $(strip $(7))"; \
 	else \
-	  echo "MISSED hit-bad (exit $$rc), see $(HIT_BUILD)/bad/hit.log"; exit 1; \
+	  echo "MISSED $(1)-bad (exit $$$$rc), see $(PROOF_BUILD)/$(1)/bad/$(1).log"; exit 1; \
 	fi
+endef
+
+# Bank buffer hits: the bad copy drops the loading slot's term of the compare.
+$(eval $(call proof_rules,hit,$(RTL)/bank/pcr_bank_ring.v,\
+  $(FORMAL)fakeram_256x128_box.v $(RTL)/bank/pcr_ring_sram.v,\
+  '/assign hit_next\[[0-2]\] = /s/ |$$$$/;/; /^ *(slot_load\[[0-2]\] & write_matches);$$$$/d',\
+  'slot_load\[[0-2]\] & write_matches',\
+  registered buffer hits equal the compare they replace,\
+  the compare without the loading slot fails the proof))
+
+# A reader queue's ask without the fast-issue bits: the bad copy lets an
+# arrival that waits ask without being valid.
+$(eval $(call proof_rules,ask,$(RTL)/top/pcr_fetch_queue.v,,\
+  '/wire  *ask_cand  *=/s/(arr_valid & arr_wait)/arr_wait/',\
+  'ask_cand *= head_valid ? head_pending : .arr_valid & arr_wait.;',\
+  the reader queue's ask equals the candidate's valid and pending bits,\
+  an ask without the arrival's valid bit fails the proof))
+
+# A hull port's input skid with its two entries: the bad copy takes the
+# spare's term out of ready while idle.
+$(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
+  '/wire  *ready_idle *=/s/ & ~(spare_valid & ~pop)//',\
+  'ready_idle = accept_enable & ~.spare_valid & ~pop. &',\
+  the hull port's skid entries hold the head and spare data of the registers they replace,\
+  ready without the spare's term fails the proof))
 
 clean:
 	rm -rf $(MODEL_BUILD)

@@ -217,13 +217,43 @@ module pcr_fetch_queue (
 
   wire [10:0]  line_next    = (cand_line == ring_last) ? cfg_ring_base : cand_line + 11'd1;
 
-  wire         ask_cand     = cand_valid & cand_pending;
+  // The candidate asks while it is pending. An arrival that waits never went
+  // fast (the fast issue needs ~res_wait, and arr_wait registers res_wait in
+  // the cycle that fast_any registers that issue), so its ask needs neither
+  // arr_went nor arr_single. The ask then starts from flops only: through
+  // arr_went it ran from the fetch scheduler's fast_any register via
+  // busy_patch and the hull and spill compares into head_pending, the top's
+  // slowest path (-142.9 ps in run mouflon_pcr_route_third).
+  wire         ask_cand     = head_valid ? head_pending : (arr_valid & arr_wait);
 
   assign busy_patch = ask_cand ? cand_patch : ask_patch;
 
   always @(posedge clk) begin
     ask_busy <= ask_cand | busy;
   end
+
+`ifdef FORMAL
+  // Property of the formal check (formal folder, make ask): the ask equals
+  // the candidate's valid and pending bits, as it was formed before, given
+  // the scheduler's rule that fast_went follows a cycle with a fast want
+  // (fast_any registers grants, and every grant is a want).
+  reg formal_started = 1'b0;
+  reg formal_fast_wanted;
+
+  always @(posedge clk) begin
+    formal_started     <= 1'b1;
+    formal_fast_wanted <= |fast_want;
+  end
+
+  initial assume (!rst_n);
+
+  always @(*) begin
+    if (formal_started) begin
+      assume (!fast_went || formal_fast_wanted);
+      assert (ask_cand == (cand_valid & cand_pending));
+    end
+  end
+`endif
 
   // Issue
   wire [3:0]   head_want    = {4{~head_error & ~head_spilled & ~head_pending}} & head_bank;

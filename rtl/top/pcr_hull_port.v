@@ -91,15 +91,28 @@ module pcr_hull_port (
   // The head entry is the beat being framed. Ready is registered on the
   // assumption that nothing pops, so the spare always has room for the beat
   // accepted in the cycle ready falls.
+  //
+  // The head and the spare keep the header fields (bits 13:0), the last and
+  // header flags. The rest of each beat, bits 255:14, sits in one of two
+  // entries, written at every push and never moved: entry_head marks the
+  // head's entry and the spare's is the other. Only these pointers follow
+  // pop, so the entries' clock gates need no pop, which came from the
+  // allocator's decision too late for a gate's setup (the head's data gate
+  // missed it by 58.3 ps in run mouflon_pcr_route_third).
   reg          head_valid;
-  reg  [255:0] head_data;
+  reg  [13:0]  head_info;
   reg          head_last;
   reg          head_header;
   reg          spare_valid;
-  reg  [255:0] spare_data;
+  reg  [13:0]  spare_info;
   reg          spare_last;
   reg          spare_header;
   reg          ready;
+  reg  [255:14] entry0;
+  reg  [255:14] entry1;
+  reg          entry_write;
+  reg          entry_head;
+  wire [255:0] head_data;
 
   wire         pop;
   wire         push             = hull_valid & ready;
@@ -109,6 +122,38 @@ module pcr_hull_port (
   wire         spare_valid_next = spare_valid ? ~pop : spare_load;
 
   assign hull_ready = ready;
+
+`ifdef FORMAL
+  // Properties of the formal check (formal folder, make skid): the spare is
+  // empty whenever a beat is pushed, and the head and spare data are those
+  // of registers loaded as before the entries (the head at head_load from
+  // the spare or the input, the spare at spare_load from the input).
+  reg           formal_started = 1'b0;
+  reg  [255:0]  formal_head;
+  reg  [255:0]  formal_spare;
+
+  always @(posedge clk) begin
+    formal_started <= 1'b1;
+    if (head_load) begin
+      formal_head <= spare_valid ? formal_spare : hull_data;
+    end
+    if (spare_load) begin
+      formal_spare <= hull_data;
+    end
+  end
+
+  initial assume (!rst_n);
+
+  always @(*) begin
+    if (formal_started) begin
+      assert (!(push && spare_valid));
+      assert (!spare_valid || head_valid);
+      assert (entry_write == (entry_head ^ head_valid ^ spare_valid));
+      assert (!head_valid || head_data == formal_head);
+      assert (!spare_valid || {entry_head ? entry0 : entry1, spare_info} == formal_spare);
+    end
+  end
+`endif
 
   // Input framing by the header's beat count marks every header as it is
   // accepted, so it is decided in the next cycle wherever it sits in the skid
@@ -154,16 +199,48 @@ module pcr_hull_port (
 
   always @(posedge clk) begin
     if (head_load) begin
-      head_data   <= spare_valid ? spare_data : hull_data;
+      head_info   <= spare_valid ? spare_info : hull_data[13:0];
       head_last   <= spare_valid ? spare_last : hull_last;
       head_header <= spare_valid ? spare_header : in_header;
     end
-    if (spare_load) begin
-      spare_data   <= hull_data;
+    // Ready is registered so that the spare is empty whenever a beat is
+    // pushed, so the spare takes every pushed beat and only spare_load marks
+    // it valid. Its clock gate then needs no pop, which came from the
+    // allocator's decision too late for the gate's setup (-84.6 ps in run
+    // mouflon_pcr_route_third); the spare's contents are used only while
+    // spare_valid is set.
+    if (push) begin
+      spare_info   <= hull_data[13:0];
       spare_last   <= hull_last;
       spare_header <= in_header;
     end
   end
+
+  // Entries: a push writes entry_write, which then steps; a pop of a valid
+  // head steps entry_head. With both pointers equal after reset,
+  // entry_write is entry_head plus the number of beats held, so a push
+  // writes the head's entry when nothing is held and the spare's when the
+  // head alone is held.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_write <= 1'b0;
+      entry_head  <= 1'b0;
+    end else begin
+      entry_write <= entry_write ^ push;
+      entry_head  <= entry_head ^ (pop & head_valid);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push & ~entry_write) begin
+      entry0 <= hull_data[255:14];
+    end
+    if (push & entry_write) begin
+      entry1 <= hull_data[255:14];
+    end
+  end
+
+  assign head_data = {entry_head ? entry1 : entry0, head_info};
 
   // Copy of the header accepted at the last edge. A count of 0 is flagged on
   // entry, which keeps the count compare out of the allocator's decision path.

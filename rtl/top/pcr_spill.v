@@ -245,8 +245,18 @@ module pcr_spill (
     end
   end
 
+  // The slot at slot_write is free whenever the buffer is not full, so it
+  // takes the selected beat in every such cycle, and only load advances
+  // slot_write and counts the slot. Its clock gate then needs no part of
+  // load, which came from the allocator's decision too late for the gate's
+  // setup (-97.3 ps in run mouflon_pcr_route_third). What a free slot holds
+  // is used nowhere: a value read at slot_read reaches the W register, the
+  // spare or move_first only with beat_move, which needs a stored beat, and
+  // slot_read equals slot_write only while the buffer is empty or full.
+  wire         slot_open = slot_count != SLOTS;
+
   always @(posedge clk) begin
-    if (load) begin
+    if (slot_open) begin
       slot_data[slot_write] <= load_data;
       slot_last[slot_write] <= load_last;
     end
@@ -365,8 +375,13 @@ module pcr_spill (
     end
   end
 
+  // The W data loads whenever the register opens: with no beat to move,
+  // WVALID and the held flag both fall, and the data of an invalid beat is
+  // free. Its clock gate then needs no next_present, which stood behind
+  // WREADY in the gate's enable (axi_wready missed the gate's setup by
+  // 27.5 ps in run mouflon_pcr_route_third).
   always @(posedge clk) begin
-    if (w_open & next_present) begin
+    if (w_open) begin
       w_data <= spare_valid ? spare_data : slot_data[slot_read];
     end
   end

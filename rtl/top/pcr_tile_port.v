@@ -141,8 +141,13 @@ module pcr_tile_port (
   endgenerate
 
   // Head
+  // The head's data loads whenever the head is free: with nothing to load,
+  // rsp_valid falls, and the data of an invalid response is free. Its clock
+  // gate then needs only rsp_valid and rsp_ready, which arrives late
+  // (tile1_rsp_ready missed the gate's setup by 28.1 ps in run
+  // mouflon_pcr_route_third, through head_load).
   always @(posedge clk) begin
-    if (head_load) begin
+    if (head_free) begin
       head_data <= ring_empty ? in_data : oldest_data;
     end
   end
