@@ -221,9 +221,11 @@ of that module's RTL, on which the proof must fail and does:
   data equal those of registers loaded as before the entries. The bad copy
   takes the spare's term out of ``ready`` while idle.
 
-The mutant draws of both levels pass. Three mutants of the bank draw survive,
-none of which the bench can see at the subsystem's ports, so each stays listed
-here rather than behind a test that cannot fail.
+The mutant draws of both levels pass. Four mutants of the bank draw survive
+(28 of 30 and 18 of 20 caught on the RTL of commit f1d59f1), none of which the
+bench can see at the subsystem's ports, so each stays listed here rather than
+behind a test that cannot fail. That none can be seen is reasoned below from
+the RTL, not proved.
 
 ==================================================  ==========================================================
 Surviving mutant                                    Why no port sees it
@@ -235,6 +237,10 @@ Surviving mutant                                    Why no port sees it
                                                     idle cycles.
 ``ret_tab_create`` stuck at 1                       The crossbar uses it only together with ``ret_tab_valid``
                                                     and bit 1 of the returned tag, which is the create bit.
+``buffer_valid[0]`` stuck at 1 in the third         Slot 2 then also takes the write inputs while slot 0 is
+write-buffer slot's take                            free. Slot 2 is free whenever it takes them, only
+                                                    ``slot_load`` marks a slot valid, and a free slot's row,
+                                                    pair bit and data are read nowhere.
 ==================================================  ==========================================================
 
 A test at the bank's own ports would see the first two. The bank has no
