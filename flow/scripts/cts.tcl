@@ -253,6 +253,10 @@ global_connect
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 
+# The constraints pick the register nearest the mean clock arrival, from
+# which the port delays count, on the parasitics that they are read on, so
+# the finished tree's wires are estimated first, and again after them.
+estimate_parasitics -placement
 load_constraints 1
 estimate_parasitics -placement
 detailed_placement

@@ -29,6 +29,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the parasitics,
+# they picked it on unloaded wires: the bank's reference register stood
+# 67 ps after the mean of the extracted arrivals, so every input path was
+# timed that much late and every output path that much early. They are read
+# again on the extracted wires, and the parasitics after them, since a load
+# that the constraints set is timed wrongly until the parasitics are read.
+load_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
 report_clock_tree 10_final
 report_stage_timing 10_final
 report_power -corner slow > [file join $level_dir 10_final.power.rpt]

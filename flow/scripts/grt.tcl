@@ -19,6 +19,14 @@ pin_access
 global_route -congestion_iterations 50 -allow_congestion -verbose -resistance_aware \
   -congestion_report_file [file join $level_dir 8_grt.congestion.rpt]
 estimate_parasitics -global_routing
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: read in a fresh session,
+# they pick it on unloaded wires. They are read again on the routed wires,
+# and the parasitics after them, since a load that the constraints set is
+# timed wrongly until the parasitics are estimated again.
+load_constraints
+estimate_parasitics -global_routing
 report_stage_timing 8_grt_initial
 
 # Repair on global-route parasitics, then route the changed nets again.
