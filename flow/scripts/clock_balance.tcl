@@ -121,8 +121,20 @@ for {set round 1} {$round <= max(1, $balance_rounds)} {incr round} {
       lassign $branch entry sinks
       lappend ends [list $entry [mean_arrival $sinks] [llength $sinks]]
     }
+    # The branches end together at the latest branch mean, or, with
+    # balance_target set to mean, the earlier ones are brought up to the
+    # register mean and the later ones are left as they are.
     set target [tcl::mathfunc::max {*}[lmap end $ends {lindex $end 1}]]
-    puts $balance_report [format "round %d %s: %d branches, latest mean %.1f ps" $round $clock_port [llength $ends] $target]
+    if {[info exists ::balance_target] && $::balance_target eq "mean"} {
+      set weighted 0.0
+      set sinks 0
+      foreach end $ends {
+        set weighted [expr {$weighted + [lindex $end 1] * [lindex $end 2]}]
+        incr sinks [lindex $end 2]
+      }
+      set target [expr {$weighted / $sinks}]
+    }
+    puts $balance_report [format "round %d %s: %d branches, target %.1f ps" $round $clock_port [llength $ends] $target]
     foreach end $ends {
       lassign $end entry mean count
       set steps [expr {int(($target - $mean) / $delay_step_ps)}]

@@ -267,8 +267,10 @@ write_stage 7_cts_tree
 
 repair_timing -setup -setup_margin $setup_margin
 # Scan paths between gated and free leaves need several buffers each, which
-# ran past the default limit of 20% of the cells in the bank.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+# ran past the default limit of 20% of the cells in the bank, and a level may
+# allow more (hold_buffer_percent).
+set hold_buffer_limit [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 40}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
 optimize_mirroring
 check_placement -verbose

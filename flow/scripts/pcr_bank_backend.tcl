@@ -14,7 +14,14 @@ set gate_master         ICGx5_ASAP7_75t_R
 set balance_clocks      clk
 set delay_buffer        BUFx2_ASAP7_75t_R
 set delay_step_ps       18
-set balance_rounds      0
+# One round of delay buffers brings the free registers and the early gate
+# copies up to the register mean; the late copies stay. Without it, the
+# tree of commit dcefd96 clocked the free registers about 60 ps ahead of
+# most gated ones (100 ps at worst), and the hold repair of the scan paths
+# between them ran out of buffers (RSZ-0060, at 6,400).
+set balance_rounds      1
+set balance_target      mean
+set hold_buffer_percent 60
 set sram_clock_buffer   BUFx8_ASAP7_75t_R
 set sram_candidates     8
 set sram_stage_ps       70
