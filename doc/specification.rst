@@ -498,8 +498,11 @@ Signal                        Dir     Bits   Meaning
 ``cr_behind[w]``              to X    1      A further create of writer ``w`` waits behind ``cr_valid``; no fetch is sent meanwhile
 ``cres_valid[w]``             from X  1      Create result, in grant order
 ``cres_error[w]``             from X  1      Entry was live
-``busy_patch[r]``             from S  11     Patch that reader ``r``'s scheduler asks about
-``busy[r]``                   to S    1      That patch is in progress (combinational)
+``busy_patch[r]``             from S  11     Reader ``r``'s candidate patch
+``ask_patch[r]``              from X  11     Patch of reader ``r``'s fetch whose table result comes next (register)
+``busy[r]``                   to S    1      The candidate patch is in progress (combinational)
+``busy[2+r]``                 to S    1      The ask patch is in progress (combinational); the scheduler uses the
+                                             candidate's answer while the candidate is pending, else this one
 ``fr_valid[r]``               from S  1      Released free
 ``fr_patch[r]``               from S  11
 ``fr_onchip[r]``              from S  1      Decrement ``fr_segment[r]``

@@ -209,8 +209,9 @@ of that module's RTL, on which the proof must fail and does:
   incoming write. The bench passed on that bad copy: no bench test reads a row
   in the same cycle as a write of the same row enters a bank's buffer, so that
   case stands on the proof alone.
-* ``ask``: a reader queue forms its busy query's select from flops only
-  (``pcr_fetch_queue``). It equals the candidate's valid and pending bits, as
+* ``ask``: a reader queue picks between the busy answers for its candidate's
+  patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
+  equals the candidate's valid and pending bits, as
   formed before, given the scheduler's rule that ``fast_went`` follows a cycle
   with a fast want; without that assumption the proof fails, since an arrival
   that waits never went fast only by that rule. The bad copy lets a waiting

@@ -131,7 +131,7 @@ module mouflon_pcr (
   wire [1:0]    cres_valid;
   wire [1:0]    cres_error;
   wire [21:0]   busy_patch;
-  wire [1:0]    busy;
+  wire [3:0]    busy;
   wire [1:0]    fr_valid;
   wire [21:0]   fr_patch;
   wire [1:0]    fr_onchip;
@@ -298,6 +298,8 @@ module mouflon_pcr (
     .cres_error       (cres_error),
     .busy_patch0      (busy_patch[10:0]),
     .busy_patch1      (busy_patch[21:11]),
+    .busy_patch2      (ask_patch[10:0]),
+    .busy_patch3      (ask_patch[21:11]),
     .busy             (busy),
     .fr_valid         (fr_valid),
     .fr_patch0        (fr_patch[10:0]),
@@ -489,7 +491,8 @@ module mouflon_pcr (
     .take            (take),
     .ret_beat_data   (ret_beat_data),
     .busy_patch      (busy_patch),
-    .busy            (busy),
+    .busy            (busy[1:0]),
+    .busy_ask        (busy[3:2]),
     .fr_valid        (fr_valid),
     .fr_patch        (fr_patch),
     .fr_onchip       (fr_onchip),

@@ -25,9 +25,11 @@ module pcr_fetch_queue (
   input               req_ready,
   output              slot_ok,
 
-  // In-progress query
+  // In-progress queries: the candidate's patch and the ask patch are looked
+  // up side by side, and the ask picks one answer
   output      [10:0]  busy_patch,
-  input               busy,
+  input               busy_cand,
+  input               busy_ask,
 
   // Ring read issue
   input       [3:0]   credit_ok,
@@ -226,7 +228,14 @@ module pcr_fetch_queue (
   // slowest path (-142.9 ps in run mouflon_pcr_route_third).
   wire         ask_cand     = head_valid ? head_pending : (arr_valid & arr_wait);
 
-  assign busy_patch = ask_cand ? cand_patch : ask_patch;
+  // The candidate's patch and the ask patch are both looked up, so the ask
+  // only picks between the two answers: as the select of the looked-up patch
+  // it stood ahead of the hull and spill compares on the top's slowest path
+  // (head_valid to head_pending, -52.5 ps at detailed placement at commit
+  // e4fcc35).
+  wire         busy         = ask_cand ? busy_cand : busy_ask;
+
+  assign busy_patch = cand_patch;
 
   always @(posedge clk) begin
     ask_busy <= ask_cand | busy;

@@ -42,7 +42,8 @@ module pcr_fetch_sched (
 
   // Write side
   output      [21:0]  busy_patch,
-  input       [1:0]   busy,
+  input       [1:0]   busy,        // of each reader's candidate patch
+  input       [1:0]   busy_ask,    // of each reader's ask patch
   output      [1:0]   fr_valid,
   output      [21:0]  fr_patch,
   output      [1:0]   fr_onchip,
@@ -123,7 +124,8 @@ module pcr_fetch_sched (
         .req_ready         (req_ready[r]),
         .slot_ok           (slot_ok[r]),
         .busy_patch        (busy_patch[r*11 +: 11]),
-        .busy              (busy[r]),
+        .busy_cand         (busy[r]),
+        .busy_ask          (busy_ask[r]),
         .credit_ok         (credit_ok[r*4 +: 4]),
         .rd_want           (rd_want[r*4 +: 4]),
         .fast_want         (fast_want[r*4 +: 4]),

@@ -66,10 +66,12 @@ module pcr_hull_port (
   output [10:0]  drop_patch,
   input          drop_accept,
 
-  // In-progress query
+  // In-progress queries: each reader's candidate (0, 1) and ask (2, 3)
   input  [10:0]  busy_patch0,
   input  [10:0]  busy_patch1,
-  output [1:0]   busy,
+  input  [10:0]  busy_patch2,
+  input  [10:0]  busy_patch3,
+  output [3:0]   busy,
   output         idle,
 
   // Status events
@@ -759,10 +761,15 @@ module pcr_hull_port (
   wire         wait_busy0  = wait_valid0 & (wait_kind0 != KIND_ZERO);
   wire         wait_busy1  = wait_valid1 & (wait_kind1 != KIND_ZERO);
 
-  assign busy[0] = (record_busy & (patch == busy_patch0)) | (beat_valid & (beat_patch == busy_patch0)) |
-                   (wait_busy0 & (wait_patch0 == busy_patch0)) | (wait_busy1 & (wait_patch1 == busy_patch0));
-  assign busy[1] = (record_busy & (patch == busy_patch1)) | (beat_valid & (beat_patch == busy_patch1)) |
-                   (wait_busy0 & (wait_patch0 == busy_patch1)) | (wait_busy1 & (wait_patch1 == busy_patch1));
+  function busy_for;
+    input [10:0] query;
+    begin
+      busy_for = (record_busy & (patch == query)) | (beat_valid & (beat_patch == query)) |
+                 (wait_busy0 & (wait_patch0 == query)) | (wait_busy1 & (wait_patch1 == query));
+    end
+  endfunction
+
+  assign busy = {busy_for(busy_patch3), busy_for(busy_patch2), busy_for(busy_patch1), busy_for(busy_patch0)};
 
   assign idle = ~head_valid & ~active & ~beat_valid & ~queue_valid0 & ~fresh & ~wait_valid0 &
                 (track_count == 4'd0);

@@ -48,10 +48,13 @@ module pcr_spill (
   output         axi_bready,
   input  [1:0]   axi_bresp,
 
-  // In-progress query and status
+  // In-progress queries (each reader's candidate, then each reader's ask)
+  // and status
   input  [10:0]  busy_patch0,
   input  [10:0]  busy_patch1,
-  output [1:0]   busy,
+  input  [10:0]  busy_patch2,
+  input  [10:0]  busy_patch3,
+  output [3:0]   busy,
   output         idle,
   output         response_error
 );
@@ -441,24 +444,24 @@ module pcr_spill (
 
   // A record dropped by its create result stops being in progress at once
   wire [RECORDS-1:0] record_live = record_valid & ~(record_known & record_error);
-  wire [RECORDS-1:0] record_match0;
-  wire [RECORDS-1:0] record_match1;
-  wire [3:0]         list_match0;
-  wire [3:0]         list_match1;
+  wire [43:0] queries = {busy_patch3, busy_patch2, busy_patch1, busy_patch0};
 
+  genvar q;
   generate
-    for (e = 0; e < RECORDS; e = e + 1) begin : g_record_match
-      assign record_match0[e] = record_live[e] & (record_patch[e] == busy_patch0);
-      assign record_match1[e] = record_live[e] & (record_patch[e] == busy_patch1);
-    end
-    for (e = 0; e < 4; e = e + 1) begin : g_list_match
-      assign list_match0[e] = list_valid[e] & (list_patch[e] == busy_patch0);
-      assign list_match1[e] = list_valid[e] & (list_patch[e] == busy_patch1);
+    for (q = 0; q < 4; q = q + 1) begin : g_query
+      wire [RECORDS-1:0] record_match;
+      wire [3:0]         list_match;
+
+      for (e = 0; e < RECORDS; e = e + 1) begin : g_record_match
+        assign record_match[e] = record_live[e] & (record_patch[e] == queries[q*11 +: 11]);
+      end
+      for (e = 0; e < 4; e = e + 1) begin : g_list_match
+        assign list_match[e] = list_valid[e] & (list_patch[e] == queries[q*11 +: 11]);
+      end
+
+      assign busy[q] = (|record_match) | (|list_match);
     end
   endgenerate
-
-  assign busy[0] = (|record_match0) | (|list_match0);
-  assign busy[1] = (|record_match1) | (|list_match1);
 
   assign idle = ~loading & ~(|record_valid) & ~aw_valid & ~aw_spare & (order_count == 3'd0) & (slot_count == 3'd0) &
                 ~w_valid & ~w_held & ~spare_valid & ~(|list_valid);

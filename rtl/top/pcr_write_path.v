@@ -78,10 +78,12 @@ module pcr_write_path (
   input  [1:0]   cres_valid,
   input  [1:0]   cres_error,
 
-  // In-progress query
+  // In-progress queries: each reader's candidate (0, 1) and ask (2, 3)
   input  [10:0]  busy_patch0,
   input  [10:0]  busy_patch1,
-  output [1:0]   busy,
+  input  [10:0]  busy_patch2,
+  input  [10:0]  busy_patch3,
+  output [3:0]   busy,
 
   // Released frees
   input  [1:0]   fr_valid,
@@ -161,9 +163,9 @@ module pcr_write_path (
   wire [10:0]    drop_patch1;
   wire [1:0]     drop_accept;
 
-  wire [1:0]     busy_hull0;
-  wire [1:0]     busy_hull1;
-  wire [1:0]     busy_spill;
+  wire [3:0]     busy_hull0;
+  wire [3:0]     busy_hull1;
+  wire [3:0]     busy_spill;
   wire [1:0]     hull_idle;
 
   wire [1:0]     ring_stored;
@@ -234,6 +236,8 @@ module pcr_write_path (
     .drop_accept      (drop_accept[0]),
     .busy_patch0      (busy_patch0),
     .busy_patch1      (busy_patch1),
+    .busy_patch2      (busy_patch2),
+    .busy_patch3      (busy_patch3),
     .busy             (busy_hull0),
     .idle             (hull_idle[0]),
     .ring_stored      (ring_stored[0]),
@@ -296,6 +300,8 @@ module pcr_write_path (
     .drop_accept      (drop_accept[1]),
     .busy_patch0      (busy_patch0),
     .busy_patch1      (busy_patch1),
+    .busy_patch2      (busy_patch2),
+    .busy_patch3      (busy_patch3),
     .busy             (busy_hull1),
     .idle             (hull_idle[1]),
     .ring_stored      (ring_stored[1]),
@@ -384,6 +390,8 @@ module pcr_write_path (
     .axi_bresp      (axi_bresp),
     .busy_patch0    (busy_patch0),
     .busy_patch1    (busy_patch1),
+    .busy_patch2    (busy_patch2),
+    .busy_patch3    (busy_patch3),
     .busy           (busy_spill),
     .idle           (spill_idle),
     .response_error (spill_error)
