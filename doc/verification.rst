@@ -223,10 +223,19 @@ of that module's RTL, on which the proof must fail and does:
   takes the spare's term out of ``ready`` while idle.
 
 The mutant draws of both levels pass. Four mutants of the bank draw survive
-(28 of 30 and 18 of 20 caught on the RTL of commit f1d59f1), none of which the
-bench can see at the subsystem's ports, so each stays listed here rather than
-behind a test that cannot fail. That none can be seen is reasoned below from
+the draw on the RTL alone (28 of 30 and 18 of 20 caught on the RTL of commit
+f1d59f1); in the full sign-off run ``pcr_bank_route_sixth`` the command
+proved the fourth below equivalent and three survive. None of them can be seen
+at the subsystem's ports, so each stays listed here rather than behind a test
+that cannot fail. That the first three cannot be seen is reasoned below from
 the RTL, not proved.
+
+Coverage leaves one branch of the bank open, in every run so far (99.85% of
+the top's branches, 98.5% of the bank's): the buffer-hit side of the bank's
+return multiplexer (``beat_data`` from ``hit_data``). No bench test reads a
+line while it waits in a bank's write buffer, so the data path of a buffer hit
+is not simulated; the hits themselves stand on the ``hit`` proof, and the
+multiplexer on the bench's other reads only.
 
 ==================================================  ==========================================================
 Surviving mutant                                    Why no port sees it
