@@ -58,6 +58,17 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_third``          clock tree          -94.1     -14,624.6    1.5        n/a       n/a    10,224
 ``mouflon_pcr_route_third``          global route        -97.2     -23,408.8    9.7        0         n/a    10,224
 ``mouflon_pcr_route_third``          ECO, rerouted       -142.9    -16,540.0    9.8        0         0      10,311
+``pcr_bank_route_fifth``             clock tree          8.9       0.0          13.5       n/a       n/a    2,992
+``pcr_bank_route_fifth``             global route        -13.3     -24.0        13.2       0         n/a    2,992
+``pcr_bank_route_fifth``             ECO, rerouted       -9.2      -31.1        10.4       0         0      3,153
+``pcr_bank_gate_eight``              global route        11.6      0.0          9.4        0         n/a    n/a
+``pcr_bank_gate_eight``              ECO, rerouted       0.9       0.0          14.7       0         0      3,258
+``pcr_bank_route_sixth``             clock tree          -4.6      -8.7         17.5       n/a       n/a    n/a
+``pcr_bank_route_sixth``             global route        7.8       0.0          14.6       0         n/a    n/a
+``pcr_bank_route_sixth``             ECO, rerouted       4.4       0.0          15.6       0         0      3,176
+``pcr_bank_sram_35``                 clock tree          14.4      0.0          14.8       n/a       n/a    n/a
+``pcr_bank_sram_35``                 global route        -0.9      -0.9         12.2       0         n/a    n/a
+``pcr_bank_sram_35``                 ECO, rerouted       1.5       0.0          16.5       0         0      3,061
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -70,3 +81,31 @@ electrical failed only on the pending rows of the earlier run, which it
 still carried (nothing failed under them). The top
 was laid out against ``pcr_bank_route_fourth``, so the setting was not taken
 into the committed flow.
+
+The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
+``pcr_bank_route_sixth`` and ``pcr_bank_sram_35`` are sign-off's slack, the
+others each stage's own.
+The flow's stages after the tree up to commit e4fcc35 counted the port delays
+from a reference register that the constraints had picked on unloaded wires
+(``pcr_bank_route_fifth``, section 5), so their port paths were misstated;
+commit dcefd96 reads the constraints again on each stage's parasitics.
+
+``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
+bank with each clock-gate copy clocking at most 8 registers in place of 16,
+from the clock tree on, with the flow of commit e4fcc35 except that its ECO and
+final stages read the constraints again after extraction, as commit dcefd96
+does (6 threads). Its sign-off slack was +0.9 ps and every other check passed
+but the pending row and the record; the own clock check gave 344.7 ps of
+insertion from the bank's clock pin (limit 350 ps) and 90.7 ps of skew. The
+committed flow keeps copies of 16, since the top was laid out against
+``pcr_bank_route_sixth``.
+
+``pcr_bank_sram_35`` is the build of ``pcr_bank_route_sixth`` with the ring
+SRAMs hung 35 ps after the tree stage's estimated register mean in place of
+60 ps, from the clock tree on, at commit 9682a60 with that one setting
+changed (6 threads). Every sign-off check passed but the record, which it
+was compared against without being recorded: setup +1.5 ps, hold +16.5 ps.
+The own clock check gave 306.9 ps of insertion from the bank's clock pin
+(limit 350 ps), the SRAM pins at 284.3 to 300.6 ps, and 51.7 ps of skew. It
+would close ``bank_insertion``; the committed flow keeps 60 ps, since the top
+run ``mouflon_pcr_route_fourth`` was laid out against ``pcr_bank_route_sixth``.
