@@ -44,64 +44,63 @@ bad input. It took 5 minutes on a clean clone of commit 5df1af6 ("ci: 6 passed, 
 
 ## Status
 
-Not signed off. Both levels were built to GDS with `make signoff THREADS=8` at commit e8fe908 in a clean
-clone (the bank's stages up to detailed placement were built at commit 21cabc9 with the same inputs and
-copied in, the rest from empty), and each has had a full sign-off run. No later commit changes a flow
-input. The bank's run `pcr_bank_route_fourth` ends SIGNOFF OPEN:
-25 checks pass, routing, electrical and clocks among them, and only setup (-21.0 ps, from the request
-inputs into the ring SRAMs' address and data pins) stands in `signoff/pending`. The top's run
-`mouflon_pcr_route_third`, laid out against that bank, ends SIGNOFF OPEN: IR, clocks, macros, routing,
-DRC and hold pass, and setup (-142.9 ps), four slew pins at SS and the level check (the bank is OPEN)
-stand in `signoff/pending`. RTL freeze was declared at commit 9e13ee8. Five RTL changes have come since,
-each with its reason from a report or a failing figure: the pair select copied per quarter word (commit
-4b90966, run `pcr_bank_route_first`), the write buffer's drain choice registered (commit e0c82fe, run
-`pcr_bank_route_second`), `ret_wbuf_full` registered at the crossbar with a third-write rule (commit
-15eaaff, run `mouflon_pcr_route_first`), the bank's buffer-hit compare registered (commits f53bee4 and
-0b67b89, run `pcr_bank_route_third`, with a proof of equivalence in CI), and the spill engine that moves
-one beat a cycle (merge 51795e0, the bench's spill figure of 0.388). The figures below come from the RTL
-of commit 0b67b89 and the flow of commit e8fe908, and the records of both runs give the details.
-Coverage runs in CI.
+The bank is signed off; the top is not. Both levels were built to GDS with `make signoff-bank` and
+`make signoff-top` at 8 threads in one clean clone: the bank's stages up to detailed placement at commit
+f1d59f1, its later stages at commit 6603689, and the top with the RTL of commit 9682a60 and the flow of
+commit 6603689. No later commit changes a flow input. The bank's run `pcr_bank_route_sixth` ends
+SIGNOFF PASS (26 checks; setup +4.4 ps, hold +15.6 ps). The top's run `mouflon_pcr_route_fourth`, laid
+out against that bank, ends with setup -65.9 ps over 176 endpoints and four slew pins at SS open in
+`signoff/pending`; IR, clocks, macros, routing, DRC, hold and the level check pass. Among the own checks,
+the bank's insertion from its clock pin (366.2 ps, limit 350) and flat timing at the ports are open.
+RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
+failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
+write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
+registered at the crossbar (commit 15eaaff, run `mouflon_pcr_route_first`), the bank's buffer-hit compare
+registered (commits f53bee4 and 0b67b89, run `pcr_bank_route_third`), the spill engine that moves one
+beat a cycle (merge 51795e0), clock-gate enables taken from flops in wide registers of both levels
+(commits 65b0974, f1d59f1 and d5bcea6, from the paths of `pcr_bank_sram_late` and
+`mouflon_pcr_route_third`), and the busy query answered for two patches side by side (commit 9682a60,
+from detailed placement at commit e4fcc35). Proofs of the changed logic (`make formal-proofs`) and
+coverage run in CI. The run records in `runs/` give the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 100% | `make bench` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_third` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `pcr_bank_route_fourth` |
+| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_fourth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_fourth` |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30 (one proved equivalent), 18 of 20 | `pcr_bank_route_sixth` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
-| Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,302 registers) | `make check-scan` |
-| Bank setup, SS | 0 ps | -21.0 ps (open) | `pcr_bank_route_fourth` |
-| Bank hold, FF | 0 ps | +10.5 ps | `pcr_bank_route_fourth` |
-| Top setup, SS | 0 ps | -142.9 ps (open) | `mouflon_pcr_route_third` |
-| Top hold, FF | 0 ps | +9.8 ps | `mouflon_pcr_route_third` |
-| Flat setup and hold, func SS | 0 ps | -166.1 ps, -70.4 ps at the ports (open) | `make check-flat` |
-| Insertion inside a bank | 350 ps | 308.7 ps (flat), 317.8 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 500.0 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 91.3 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | -12.2 ps | `make check-clock` |
+| Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
+| Bank setup, SS | 0 ps | +4.4 ps | `pcr_bank_route_sixth` |
+| Bank hold, FF | 0 ps | +15.6 ps | `pcr_bank_route_sixth` |
+| Top setup, SS | 0 ps | -65.9 ps (open) | `mouflon_pcr_route_fourth` |
+| Top hold, FF | 0 ps | +14.9 ps | `mouflon_pcr_route_fourth` |
+| Flat setup and hold, func SS | 0 ps | -187.2 ps, -89.4 ps at the ports (open) | `make check-flat` |
+| Insertion inside a bank | 350 ps | 354.2 ps (flat), 366.2 ps (bank alone) (open) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 547.2 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 97.0 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | -10.8 ps | `make check-clock` |
 | SLVT share | 25% | 0% (RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | bank 59.8%, top 41.3% outside macros | `make check-cells` |
-| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.56% VDD, 0.69% VSS; top 1.85%, 1.91%; both 2.42% VDD, 2.60% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 40.7 mW, top 193.5 mW with the four banks | both runs |
+| Utilization | 30 to 80% | top 41.1% outside macros; bank 60.7% (sign-off) | `make check-cells` |
+| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.53% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.46% VSS | `make check-ir` |
+| Power, sign-off corner | none | bank 41.2 mW, top 197.6 mW with the four banks | both runs |
 
-Figures marked open miss their limit. The sign-off command is the project's sign-off; where a target is
-open, its row in `signoff/pending` gives the figure and the run. A limit of the locked sign-off
-configuration misstates the requirements: its cell counts (34,000 top, 40,000 bank) are twice the
-requirements' estimates, and the row `size_against_requirements` says so.
+Figures marked open miss their limit; the own checks' figures are from runs of `make own-checks` on the
+outputs of both runs above. The sign-off command is the project's sign-off; where a target is open, its
+row in `signoff/pending` gives the figure and the run. A limit of the locked sign-off configuration
+misstates the requirements: its cell counts (34,000 top, 40,000 bank) are twice the requirements'
+estimates, and the row `size_against_requirements` says so.
 
-Closed in these runs: the bank's router marker (the table SRAMs now stand 0.48 um apart), the scan-enable
-slew of the clock-gate copies at both levels (the enables are buffered in groups of six), the bank's
-clock slew (ICGx5 copies), the top's IR drop (spine straps at 5.4 um), clock slew and port skew, hold,
-the `macros` finding (the top was laid out against the final bank), skew across both levels, and the
-spill rate. Open: setup at both levels, four slew pins of the top at SS (worst the `test_mode` port net,
-which the port buffers leave out since it is held by case analysis), and flat timing at the ports. A bank
-build with the ring SRAMs clocked 60 ps late, in place of 40 ps, reached -8.5 ps (run table,
-`pcr_bank_sram_late`); the top was laid out against the 40 ps bank, so the committed flow keeps 40 ps.
-The top's setup worsened from -81.0 to -142.9 ps against `mouflon_pcr_route_second`, in the fetch
-scheduler's queue logic and in clock-gate enables of the write path. The flat check holds the front-end
-and tiler registers at 595 ps, and the port registers are clocked at about 430 ps, so its func figures
-at the ports are pessimistic. `make handoff` builds GDS, LEF, Liberty per corner (each in a session of
-one corner), netlist, SPEF and SDC of both levels into `build/*/views`, and `make signoff` rebuilds both
-levels from a clean checkout, runs the sign-off command at each and then the own checks.
+Closed in these runs: the bank's setup (the flow now picks the port delays' reference register on
+loaded wires), the top's level check, its output setup and the `test_mode` slew. Open: the top's setup
+(-65.9 ps: the `tile1_rsp_ready` input into the response queue's room count, the spill AW address
+gates' enable, the hull decision loop), four slew pins of the top at SS, the bank's insertion from its
+clock pin (the ring SRAMs, 366.2 ps against 350; a bank build with the SRAMs hung 35 ps late in place of
+60 ps passed every sign-off check at 306.9 ps, run table `pcr_bank_sram_35`, and is not yet in the flow,
+since the top was laid out against `pcr_bank_route_sixth`), and flat timing at the ports, where the port
+registers are clocked at about 440 ps against front-end and tiler registers at 595 ps. `make handoff`
+builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and SDC of both
+levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout, runs the
+sign-off command at each and then the own checks.
