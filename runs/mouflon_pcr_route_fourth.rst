@@ -94,8 +94,20 @@ logic outputs still do. The worst paths now start at the ``tile1_rsp_ready``
 input, whose budget leaves about 300 ps for the response queue's room count,
 then at a hull's ``track_read`` into the enable of the spill engine's AW
 address gates (the address loads only with a new burst, a rule of the
-bench), and in the hull decision loop. The result of the repeated run is in
-the run table.
+bench), and in the hull decision loop. The repeated run, with the rows
+rewritten, ended ``SIGNOFF OPEN mouflon_pcr (not signed off): 26 passed;
+open: slack, electrical``, with the same figures, recorded in
+``runs/signoff.csv``.
+
+The own checks read: scan 4 of 4 chains at the bank and 20 of 20 at the top
+(30,306 registers); control outputs known after reset in RTL and netlist;
+latency 7 cycles in every bank; insertion 547.2 ps from ``clk`` (limit
+595 ps) and 352.1 to 354.2 ps from each bank's pin (limit 350 ps, open);
+skew 97.0 ps over 30,233 registers (limit 100 ps), top minus banks -10.8 ps;
+IR 2.45% on VDD and 2.46% on VSS over both levels (limit 3%); SLVT 0%;
+utilization 41.1% outside macros; flat timing at the ports func SS setup
+-187.2 ps and hold -89.4 ps, func FF hold -325.2 ps (open), shift mode
+passing.
 
 6 Not checked
 =============
