@@ -29,6 +29,26 @@ SEQ_LIB   = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 TECH_LEF  = $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS   = $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# Threshold flavours that timing repair may use besides RVT, from the clock
+# tree stage on. RVT keeps the flops, clock gates and clock buffers, since
+# the flavours' sequential views are never read (specification, budgets).
+# The bank closes on RVT; the top's routed run mouflon_pcr_route_fourth
+# missed setup by 65.9 ps on RVT alone.
+pcr_bank_REPAIR_VT    =
+mouflon_pcr_REPAIR_VT = L
+repair_libs = $(foreach vt,$(1),$(subst _SS_,_$(2)_,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+           $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz))
+level_sc_lefs = $(strip $(SC_LEFS) $(foreach vt,$($(1)_REPAIR_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef))
+level_sc_gds  = $(strip $(foreach vt,$(VT_TAGS) $($(1)_REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds))
+# Only a level that uses other flavours gets the variables, so the bank's
+# stage inputs stay as they were.
+empty :=
+space := $(empty) $(empty)
+repair_env = $(if $($(1)_REPAIR_VT),$(space)REPAIR_LIBS="$(call repair_libs,$($(1)_REPAIR_VT),SS)" \
+  REPAIR_FAST_LIBS="$(call repair_libs,$($(1)_REPAIR_VT),FF)")
+
 # DFFHQx4 has no scan twin, and the kit's x1p and xp sizes crowd the pins.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -92,7 +112,7 @@ level_env = DESIGN=$(1) \
   FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) \
-  SC_LEFS="$(SC_LEFS)" \
+  SC_LEFS="$(call level_sc_lefs,$(1))" \
   STD_LIBS="$(STD_LIBS)" \
   SEQ_LIB=$(SEQ_LIB) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" \
@@ -101,7 +121,7 @@ level_env = DESIGN=$(1) \
   RTL_INCLUDE=rtl \
   SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
   CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"$(call repair_env,$(1))
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -209,7 +229,6 @@ $(eval $(call level_rules,mouflon_pcr))
 # ----------------------------------------------------------------------------
 
 RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
-SC_GDS     = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 UTILS_DIR  = $(FLOW_HOME)/util
 PYTHON_EXE ?= python3
@@ -253,31 +272,31 @@ $(eval $(call post_stage,$(1),9_eco,9_route.odb,eco.tcl))
 $(BUILD)/$(1)/9_eco.inputs: $(wildcard $(FLOW_SCRIPTS)/eco_$(1).tcl)
 
 # GDS: the routed DEF streamed with the cells' layouts, and the partition's at the top
-$(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(TECH_LEF) $$(SC_LEFS) $$($(1)_MACRO_LEFS)
+$(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(TECH_LEF) $$(call level_sc_lefs,$(1)) $$($(1)_MACRO_LEFS)
 	$(PYTHON_EXE) $(UTILS_DIR)/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $$@ \
-	  --lef-files $(TECH_LEF) $(SC_LEFS) $$($(1)_MACRO_LEFS) --reference-dir $(BUILD)/$(1)
+	  --lef-files $(TECH_LEF) $(call level_sc_lefs,$(1)) $$($(1)_MACRO_LEFS) --reference-dir $(BUILD)/$(1)
 
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/klayout.lyt $$(SC_GDS) $$($(1)_MACRO_GDS)
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/klayout.lyt $$(call level_sc_gds,$(1)) $$($(1)_MACRO_GDS)
 	@mkdir -p $$(dir $$@)
 	env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/10_final.def \
-	  -rd in_files="$(SC_GDS) $$($(1)_MACRO_GDS)" -rd seal_file= -rd out_file=$$@ \
+	  -rd in_files="$(call level_sc_gds,$(1)) $$($(1)_MACRO_GDS)" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(UTILS_DIR)/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log ; exit 1 ; }
 	@if grep -q '^\[ERROR' $(BUILD)/$(1)/gds.log ; then grep '^\[ERROR' $(BUILD)/$(1)/gds.log ; exit 1 ; fi
 
 # Timing models, one corner a session, and the abstract
 $(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
-	env $$(call level_env,$(1)) VIEW_CORNER=SS VIEW_LIBS="$(STD_LIBS) $$($(1)_MACRO_LIBS)" \
+	env $$(call level_env,$(1)) VIEW_CORNER=SS VIEW_LIBS="$(STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),SS) $$($(1)_MACRO_LIBS)" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_SS.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_SS.log)
 
 $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
-	env $$(call level_env,$(1)) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_STD_LIBS) $$($(1)_TT_MACRO_LIBS)" \
+	env $$(call level_env,$(1)) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),TT) $$($(1)_TT_MACRO_LIBS)" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_TT.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_TT.log)
 
 $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
-	env $$(call level_env,$(1)) VIEW_CORNER=FF VIEW_LIBS="$(FAST_STD_LIBS) $$($(1)_FAST_MACRO_LIBS)" \
+	env $$(call level_env,$(1)) VIEW_CORNER=FF VIEW_LIBS="$(FAST_STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),FF) $$($(1)_FAST_MACRO_LIBS)" \
 	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_FF.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_FF.log)
 

@@ -21,6 +21,17 @@ foreach lib [concat $::env(FAST_STD_LIBS) $::env(FAST_MACRO_LIBS)] {
   read_liberty -corner fast $lib
 }
 
+# Other threshold flavours that repair may use, where the level has them;
+# their flops are never read, so flops stay RVT.
+if {[info exists ::env(REPAIR_LIBS)]} {
+  foreach lib $::env(REPAIR_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(REPAIR_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc load_stage {db_file} {
   read_db $db_file
 }

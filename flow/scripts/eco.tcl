@@ -72,6 +72,14 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 
+# Hold buffers load the nets that they split, and the level that sets
+# eco_slew_after_hold repairs slew once more after them: on the top of run
+# mouflon_pcr_route_fourth, four logic outputs ended 0.3 to 22.5 ps over
+# the 0.32 ns limit at the slow corner.
+if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+
 # Cells that kept their master stay where they are: only new and resized
 # ones are legalized.
 set locked {}

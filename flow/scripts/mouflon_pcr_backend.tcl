@@ -37,6 +37,7 @@ set trunk_step_um       60
 set feed_max_delays     40
 
 # Routing
+set eco_slew_after_hold 1
 set layer_adjustment    0.25
 set route_iterations    64
 set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

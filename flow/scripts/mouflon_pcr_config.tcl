@@ -52,7 +52,10 @@ set stack_max_columns   3
 
 # Placement
 set place_density       0.60
-set setup_margin        0
+# Setup is repaired to 15 ps beyond the limit, as in the bank: the top's
+# slack read -38.8 ps after repair at global route and -58.5 ps once routed
+# and extracted (run mouflon_pcr_route_fourth).
+set setup_margin        15
 
 # Scan chains: clock port and scan_in bits
 set scan_chains         {clk {16 17 18} hclk {19}}

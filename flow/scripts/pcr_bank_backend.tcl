@@ -28,11 +28,15 @@ set sram_stage_ps       70
 set sram_leaves         1
 
 # The ring SRAMs' write data arrives late and their read data has about
-# 170 ps to spare, so their clocks come 60 ps after the registers' mean. At
-# 40 ps the SRAMs' address and data inputs missed setup by 21.0 ps (run
-# pcr_bank_route_fourth); at 60 ps the worst of them missed by 6.8 ps and the
-# clocks check still passed (run pcr_bank_sram_late).
-set sram_late_ps        {fakeram_256x128 60}
+# 170 ps to spare, so their clocks come after the registers' mean. At 40 ps
+# the SRAMs' address and data inputs missed setup by 21.0 ps (run
+# pcr_bank_route_fourth). At 60 ps they came 87 ps after the extracted mean,
+# since the tree stage's estimate of the mean stood 34 ps above it, and the
+# bank reached 366.2 ps from its clock pin, over the 350 ps limit (run
+# pcr_bank_route_sixth). At 35 ps, with the write buffer and the request
+# entries loaded early (commits 65b0974 and f1d59f1), setup passed by 1.5 ps
+# and the insertion was 306.9 ps (run pcr_bank_sram_35).
+set sram_late_ps        {fakeram_256x128 35}
 
 # No register is clocked early. The registered buffer hits are fed from
 # inputs that arrive about 360 ps after the mean register clock, and with a
