@@ -69,6 +69,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_sram_35``                 clock tree          14.4      0.0          14.8       n/a       n/a    n/a
 ``pcr_bank_sram_35``                 global route        -0.9      -0.9         12.2       0         n/a    n/a
 ``pcr_bank_sram_35``                 ECO, rerouted       1.5       0.0          16.5       0         0      3,061
+``pcr_bank_route_seventh``           clock tree          14.4      0.0          14.8       n/a       n/a    n/a
+``pcr_bank_route_seventh``           global route        -0.9      -0.9         12.2       0         n/a    n/a
+``pcr_bank_route_seventh``           ECO, rerouted       1.5       0.0          16.5       0         0      3,061
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -83,8 +86,8 @@ was laid out against ``pcr_bank_route_fourth``, so the setting was not taken
 into the committed flow.
 
 The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
-``pcr_bank_route_sixth`` and ``pcr_bank_sram_35`` are sign-off's slack, the
-others each stage's own.
+``pcr_bank_route_sixth``, ``pcr_bank_sram_35`` and ``pcr_bank_route_seventh``
+are sign-off's slack, the others each stage's own.
 The flow's stages after the tree up to commit e4fcc35 counted the port delays
 from a reference register that the constraints had picked on unloaded wires
 (``pcr_bank_route_fifth``, section 5), so their port paths were misstated;
@@ -109,3 +112,6 @@ The own clock check gave 306.9 ps of insertion from the bank's clock pin
 (limit 350 ps), the SRAM pins at 284.3 to 300.6 ps, and 51.7 ps of skew. It
 would close ``bank_insertion``; the committed flow keeps 60 ps, since the top
 run ``mouflon_pcr_route_fourth`` was laid out against ``pcr_bank_route_sixth``.
+Commit 25e75af takes the setting into the committed flow, and
+``pcr_bank_route_seventh`` is its release build, with the same final netlist
+(SIGNOFF PASS, its own record).
