@@ -40,4 +40,6 @@ set feed_max_delays     40
 set eco_slew_after_hold 1
 set layer_adjustment    0.25
 set route_iterations    64
-set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Gaps between LVT cells take LVT fillers: the filler placer matches each
+# gap's implant layer (DPL-0050 without them).
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
