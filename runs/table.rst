@@ -72,6 +72,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_seventh``           clock tree          14.4      0.0          14.8       n/a       n/a    n/a
 ``pcr_bank_route_seventh``           global route        -0.9      -0.9         12.2       0         n/a    n/a
 ``pcr_bank_route_seventh``           ECO, rerouted       1.5       0.0          16.5       0         0      3,061
+``mouflon_pcr_route_fifth``          clock tree          6.3       0.0          14.0       n/a       n/a    n/a
+``mouflon_pcr_route_fifth``          global route        8.6       0.0          2.9        0         n/a    n/a
+``mouflon_pcr_route_fifth``          ECO, rerouted       -18.1     -20.1        15.6       0         0      10,316
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -86,8 +89,10 @@ was laid out against ``pcr_bank_route_fourth``, so the setting was not taken
 into the committed flow.
 
 The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
-``pcr_bank_route_sixth``, ``pcr_bank_sram_35`` and ``pcr_bank_route_seventh``
-are sign-off's slack, the others each stage's own.
+``pcr_bank_route_sixth``, ``pcr_bank_sram_35``, ``pcr_bank_route_seventh`` and
+``mouflon_pcr_route_fifth`` are sign-off's slack, the others each stage's own.
+``mouflon_pcr_route_fifth`` is the first top run whose repair may use LVT
+cells (its own record).
 The flow's stages after the tree up to commit e4fcc35 counted the port delays
 from a reference register that the constraints had picked on unloaded wires
 (``pcr_bank_route_fifth``, section 5), so their port paths were misstated;

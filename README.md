@@ -39,19 +39,22 @@ tests, `signoff run --only lock,design,bench,mutants` on the top, the bank parti
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
 the own checks that need no layout, the three RTL proofs (`make formal-proofs`) among them, each with its
-bad input. It took 6.5 minutes on a clean clone of commit 9682a60 ("ci: 6 passed, 0 failed"). Outside CI,
+bad input. It took 6.0 minutes on a clean clone of commit ff3f11e ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
 
-The bank is signed off; the top is not. Both levels were built to GDS with `make signoff-bank` and
-`make signoff-top` at 8 threads in one clean clone: the bank's stages up to detailed placement at commit
-f1d59f1, its later stages at commit 6603689, and the top with the RTL of commit 9682a60 and the flow of
-commit 6603689. No later commit changes a flow input. The bank's run `pcr_bank_route_sixth` ends
-SIGNOFF PASS (26 checks; setup +4.4 ps, hold +15.6 ps). The top's run `mouflon_pcr_route_fourth`, laid
-out against that bank, ends with setup -65.9 ps over 176 endpoints and four slew pins at SS open in
-`signoff/pending`; IR, clocks, macros, routing, DRC, hold and the level check pass. Among the own checks,
-the bank's insertion from its clock pin (366.2 ps, limit 350) and flat timing at the ports are open.
+The bank is signed off; the top is not. Both levels were built to GDS and their views at 8 threads in one
+clean clone: the bank's release build `pcr_bank_route_seventh` at commit 25e75af (its stages up to
+detailed placement shared with the content-identical build `pcr_bank_sram_35`), and the top
+`mouflon_pcr_route_fifth` at commit ff3f11e, laid out against that bank. No later commit changes a flow
+input. The bank ends SIGNOFF PASS (26 checks; setup +1.5 ps, hold +16.5 ps). The top ends SIGNOFF FAIL
+(25 passed): setup -18.1 ps over 3 endpoints (open in `signoff/pending`), slew at every corner, led by one
+long constant-one net into the reset synchronizers (0.35 to 0.37 ns, limit 0.32), and port skew of the
+core clock at 48.7 ps (limit 44.4 ps). Both failures are new in this run and now stand in
+`signoff/pending`; a repeat of the sign-off run with those rows was started at the end of the session
+and its verdict is not recorded here. Among the own checks, flat timing at the ports is open; the bank's
+insertion from its clock pin now passes alone (306.9 ps) and in all four instances (294.1 to 295.9 ps).
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
@@ -60,47 +63,49 @@ registered (commits f53bee4 and 0b67b89, run `pcr_bank_route_third`), the spill 
 beat a cycle (merge 51795e0), clock-gate enables taken from flops in wide registers of both levels
 (commits 65b0974, f1d59f1 and d5bcea6, from the paths of `pcr_bank_sram_late` and
 `mouflon_pcr_route_third`), and the busy query answered for two patches side by side (commit 9682a60,
-from detailed placement at commit e4fcc35). Proofs of the changed logic (`make formal-proofs`) and
-coverage run in CI. The run records in `runs/` give the details.
+from detailed placement at commit e4fcc35). No RTL changed in the runs above. Proofs of the changed logic
+(`make formal-proofs`) and coverage run in CI. The run records in `runs/` give the details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_fourth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_fourth` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30 (one proved equivalent), 18 of 20 | `pcr_bank_route_sixth` |
+| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_fifth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_fifth` |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `pcr_bank_route_seventh` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
-| Bank setup, SS | 0 ps | +4.4 ps | `pcr_bank_route_sixth` |
-| Bank hold, FF | 0 ps | +15.6 ps | `pcr_bank_route_sixth` |
-| Top setup, SS | 0 ps | -65.9 ps (open) | `mouflon_pcr_route_fourth` |
-| Top hold, FF | 0 ps | +14.9 ps | `mouflon_pcr_route_fourth` |
-| Flat setup and hold, func SS | 0 ps | -187.2 ps, -89.4 ps at the ports (open) | `make check-flat` |
-| Insertion inside a bank | 350 ps | 354.2 ps (flat), 366.2 ps (bank alone) (open) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 547.2 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 97.0 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | -10.8 ps | `make check-clock` |
-| SLVT share | 25% | 0% (RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | top 41.1% outside macros; bank 60.7% (sign-off) | `make check-cells` |
-| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.53% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.46% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 41.2 mW, top 197.6 mW with the four banks | both runs |
+| Bank setup, SS | 0 ps | +1.5 ps | `pcr_bank_route_seventh` |
+| Bank hold, FF | 0 ps | +16.5 ps | `pcr_bank_route_seventh` |
+| Top setup, SS | 0 ps | -18.1 ps, 3 endpoints (open) | `mouflon_pcr_route_fifth` |
+| Top hold, FF | 0 ps | +15.6 ps | `mouflon_pcr_route_fifth` |
+| Top slew, every corner | 0.32 ns | 0.3527 ns SS, 0.3653 ns FF (open) | `mouflon_pcr_route_fifth` |
+| Top port skew, core clock | 44.4 ps | 48.7 ps (open) | `mouflon_pcr_route_fifth` |
+| Flat setup and hold, func SS | 0 ps | -137.3 ps, -90.6 ps at the ports (open) | `make check-flat` |
+| Insertion inside a bank | 350 ps | 295.9 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 491.2 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 97.6 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | -7.7 ps | `make check-clock` |
+| SLVT share | 25% | 0% (top 528 LVT cells of 70,938, bank RVT only) | `make check-cells` |
+| Utilization | 30 to 80% | top 41.3% outside macros; bank 60.0% (sign-off) | `make check-cells` |
+| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.56% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.49% VSS | `make check-ir` |
+| Power, sign-off corner | none | bank 41.1 mW, top 197.4 mW with the four banks | both runs |
 
-Figures marked open miss their limit; the own checks' figures are from runs of `make own-checks` on the
-outputs of both runs above. The sign-off command is the project's sign-off; where a target is open, its
-row in `signoff/pending` gives the figure and the run. A limit of the locked sign-off configuration
-misstates the requirements: its cell counts (34,000 top, 40,000 bank) are twice the requirements'
-estimates, and the row `size_against_requirements` says so.
+Figures marked open miss their limit; the own checks' figures are from `make -k own-checks` and
+`make check-ir` on the outputs of both runs above, and all figures are from commit ff3f11e's flow. The
+sign-off command is the project's sign-off; where a target is open, its row in `signoff/pending` gives
+the figure and the run. A limit of the locked sign-off configuration misstates the requirements: its cell
+counts (34,000 top, 40,000 bank) are twice the requirements' estimates, and the row
+`size_against_requirements` says so.
 
-Closed in these runs: the bank's setup (the flow now picks the port delays' reference register on
-loaded wires), the top's level check, its output setup and the `test_mode` slew. Open: the top's setup
-(-65.9 ps: the `tile1_rsp_ready` input into the response queue's room count, the spill AW address
-gates' enable, the hull decision loop), four slew pins of the top at SS, the bank's insertion from its
-clock pin (the ring SRAMs, 366.2 ps against 350; a bank build with the SRAMs hung 35 ps late in place of
-60 ps passed every sign-off check at 306.9 ps, run table `pcr_bank_sram_35`, and is not yet in the flow,
-since the top was laid out against `pcr_bank_route_sixth`), and flat timing at the ports, where the port
-registers are clocked at about 440 ps against front-end and tiler registers at 595 ps. `make handoff`
-builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and SDC of both
-levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout, runs the
-sign-off command at each and then the own checks.
+Closed in these runs: the bank's insertion (the ring SRAMs hang 35 ps after the estimated register mean),
+most of the top's setup (repair may now use LVT cells, which the specification's budgets allow; flops,
+clock gates and clock buffers stay RVT) and the four logic-output slew pins of the earlier run. Open: the
+top's setup at the hull data inputs into each hull port's `fresh_zero` register; the constant-one net of
+one tie cell that the flow does not split; the core clock's port skew at the tile response heads; flat
+timing at the ports, where the port registers are clocked at about 442 ps against front-end and tiler
+registers at 595 ps; and the late edges of the bank's port budgets, which flat timing overruns.
+`make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
+SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
+runs the sign-off command at each and then the own checks.
