@@ -102,9 +102,11 @@ has grown long in this placement (0.35 to 0.37 ns at every corner); the
 flow splits no tie net. The port skew of the core clock is 48.7 ps (limit
 44.4 ps): the tile response heads sit on an early leaf of the
 free-register tree, 48.7 ps before the port registers' mean. Neither has a
-fix in this run; ``signoff/pending`` now lists both with their figures, and
-a repeat of the run with those rows in place was started at the end of the
-session.
+fix in this run; ``signoff/pending`` now lists both with their figures. The
+run repeated with those rows into a folder of its own (``signoff run
+signoff/mouflon_pcr.toml -j 6 --out build/signoff/mouflon_pcr_repeat``, not
+recorded) ended ``SIGNOFF OPEN mouflon_pcr (not signed off): 26 passed;
+open: slack, clocks, electrical``.
 
 6 Own checks
 ============

@@ -52,8 +52,8 @@ input. The bank ends SIGNOFF PASS (26 checks; setup +1.5 ps, hold +16.5 ps). The
 (25 passed): setup -18.1 ps over 3 endpoints (open in `signoff/pending`), slew at every corner, led by one
 long constant-one net into the reset synchronizers (0.35 to 0.37 ns, limit 0.32), and port skew of the
 core clock at 48.7 ps (limit 44.4 ps). Both failures are new in this run and now stand in
-`signoff/pending`; a repeat of the sign-off run with those rows was started at the end of the session
-and its verdict is not recorded here. Among the own checks, flat timing at the ports is open; the bank's
+`signoff/pending`; the repeated sign-off run with those rows ends SIGNOFF OPEN (26 passed; open: slack,
+clocks, electrical). Among the own checks, flat timing at the ports is open; the bank's
 insertion from its clock pin now passes alone (306.9 ps) and in all four instances (294.1 to 295.9 ps).
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
