@@ -44,18 +44,17 @@ bad input. It took 6.0 minutes on a clean clone of commit ff3f11e ("ci: 6 passed
 
 ## Status
 
-The bank is signed off; the top is not. Both levels were built to GDS and their views at 8 threads in one
-clean clone: the bank's release build `pcr_bank_route_seventh` at commit 25e75af (its stages up to
-detailed placement shared with the content-identical build `pcr_bank_sram_35`), and the top
-`mouflon_pcr_route_fifth` at commit ff3f11e, laid out against that bank. No later commit changes a flow
-input. The bank ends SIGNOFF PASS (26 checks; setup +1.5 ps, hold +16.5 ps). The top ends SIGNOFF FAIL
-(25 passed): setup -18.1 ps over 3 endpoints (open in `signoff/pending`), slew at every corner, led by one
-long constant-one net into the reset synchronizers (0.35 to 0.37 ns, limit 0.32), and port skew of the
-core clock at 48.7 ps (limit 44.4 ps). Both failures are new in this run and now stand in
-`signoff/pending`; the repeated sign-off run with those rows ends SIGNOFF OPEN (26 passed; open: slack,
-clocks, electrical). Among the own checks, flat timing at the ports is open; the bank's
-insertion from its clock pin now passes alone (306.9 ps) and in all four instances (294.1 to 295.9 ps).
-RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
+The bank is signed off; the top is not. Both levels were built to GDS and their views at 8 threads from
+committed files: the bank's release build `pcr_bank_route_seventh` at commit 25e75af, and the top
+`mouflon_pcr_route_fifth` at commit ff3f11e, laid out against that bank. The top's ECO stage was then
+built again on that routed database with the ECO scripts of commit 9f56258, as run
+`mouflon_pcr_eco_second`; no later commit changes a flow input. The bank ends SIGNOFF PASS (26 checks;
+setup +1.5 ps, hold +16.5 ps). The top ends SIGNOFF FAIL with 27 checks passing: setup (+0.9 ps), hold
+(+6.6 ps) and slew now pass at every corner, and only the clock check fails, on 11 clock pins behind one
+clock gate at 60.9 ps of slew at the typical corner (limit 60 ps) and on the port-register skew of the
+core clock, 46.1 ps (limit 44.4 ps), where the tile response heads of tile port 1 come late. Both stand in
+`signoff/pending`. Among the own checks, flat timing at the ports is open. RTL freeze was declared at
+commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
 registered at the crossbar (commit 15eaaff, run `mouflon_pcr_route_first`), the bank's buffer-hit compare
@@ -71,41 +70,42 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_fifth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_fifth` |
+| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_eco_second` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_eco_second` |
 | Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `pcr_bank_route_seventh` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
 | Bank setup, SS | 0 ps | +1.5 ps | `pcr_bank_route_seventh` |
 | Bank hold, FF | 0 ps | +16.5 ps | `pcr_bank_route_seventh` |
-| Top setup, SS | 0 ps | -18.1 ps, 3 endpoints (open) | `mouflon_pcr_route_fifth` |
-| Top hold, FF | 0 ps | +15.6 ps | `mouflon_pcr_route_fifth` |
-| Top slew, every corner | 0.32 ns | 0.3527 ns SS, 0.3653 ns FF (open) | `mouflon_pcr_route_fifth` |
-| Top port skew, core clock | 44.4 ps | 48.7 ps (open) | `mouflon_pcr_route_fifth` |
-| Flat setup and hold, func SS | 0 ps | -137.3 ps, -90.6 ps at the ports (open) | `make check-flat` |
-| Insertion inside a bank | 350 ps | 295.9 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 491.2 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 97.6 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | -7.7 ps | `make check-clock` |
-| SLVT share | 25% | 0% (top 528 LVT cells of 70,938, bank RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | top 41.3% outside macros; bank 60.0% (sign-off) | `make check-cells` |
+| Top setup, SS | 0 ps | +0.9 ps | `mouflon_pcr_eco_second` |
+| Top hold, FF | 0 ps | +6.6 ps | `mouflon_pcr_eco_second` |
+| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_eco_second` |
+| Top clock-pin slew, TT | 60 ps | 60.9 ps (open) | `mouflon_pcr_eco_second` |
+| Top port skew, core clock | 44.4 ps | 46.1 ps (open) | `mouflon_pcr_eco_second` |
+| Flat setup and hold, func SS | 0 ps | -38.1 ps, -11.7 ps at the ports (open) | `make check-flat` |
+| Insertion inside a bank | 350 ps | 296.1 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 542.3 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 88.5 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | -8.5 ps | `make check-clock` |
+| SLVT share | 25% | 0% (top 725 LVT cells of 71,233, bank RVT only) | `make check-cells` |
+| Utilization | 30 to 80% | top 41.4% outside macros; bank 60.0% (sign-off) | `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.56% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.49% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 41.1 mW, top 197.4 mW with the four banks | both runs |
+| Power, sign-off corner | none | bank 41.1 mW, top 197.5 mW with the four banks | both runs |
 
-Figures marked open miss their limit; the own checks' figures are from `make -k own-checks` and
-`make check-ir` on the outputs of both runs above, and all figures are from commit ff3f11e's flow. The
-sign-off command is the project's sign-off; where a target is open, its row in `signoff/pending` gives
-the figure and the run. A limit of the locked sign-off configuration misstates the requirements: its cell
-counts (34,000 top, 40,000 bank) are twice the requirements' estimates, and the row
-`size_against_requirements` says so.
+Figures marked open miss their limit; the own checks' figures are from `make -k own-checks` on the
+outputs of the bank's run and of `mouflon_pcr_eco_second`, and all figures are from the flow of commit
+9f56258 (the bank's stages are unchanged by it). The sign-off command is the project's sign-off; where a
+target is open, its row in `signoff/pending` gives the figure and the run. A limit of the locked sign-off
+configuration misstates the requirements: its cell counts (34,000 top, 40,000 bank) are twice the
+requirements' estimates, and the row `size_against_requirements` says so.
 
-Closed in these runs: the bank's insertion (the ring SRAMs hang 35 ps after the estimated register mean),
-most of the top's setup (repair may now use LVT cells, which the specification's budgets allow; flops,
-clock gates and clock buffers stay RVT) and the four logic-output slew pins of the earlier run. Open: the
-top's setup at the hull data inputs into each hull port's `fresh_zero` register; the constant-one net of
-one tie cell that the flow does not split; the core clock's port skew at the tile response heads; flat
-timing at the ports, where the port registers are clocked at about 442 ps against front-end and tiler
-registers at 595 ps; and the late edges of the bank's port budgets, which flat timing overruns.
+Closed by the ECO stage of commit 9f56258: the top's setup (the nets that repair changes are estimated
+from placement, so that hold buffers are no longer timed without wire), the constant-one net (one tie cell
+a load) and every slew pin. Open: the clock-pin slew behind one clock gate at the typical corner, which
+moved over the limit when the ECO stage rerouted the clock nets; the core clock's port skew at the late
+tile response heads of tile port 1; flat timing at the ports, where the port registers are clocked at
+about 492 ps against front-end and tiler registers at 595 ps (three trunk buffers at the clock root took
+the whole tree 51 ps later); and the late edges of the bank's port budgets, which flat timing overruns.
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
 runs the sign-off command at each and then the own checks.
