@@ -94,10 +94,10 @@ Neither clock failure has a fix in the committed flow. Two edits of the
 ECO stage were tried on the same routed database and not committed:
 moving the late gates of tile port 1 one stage up the tree, which took
 them to 52 ps before the mean on the ECO stage's estimated wires (that
-build was stopped before routing); and giving the late group's clock gates
+build ran out of memory in detailed routing, beside another run); and giving the late group's clock gates
 and their leaf buffer the next drive strength, which the ECO stage's port
 report put at +29.4 ps from the mean (estimated wires), with every clock
 driver whose pins exceeded 66 ps of slew at the slow corner upsized as
-well (50 clock gates). That build stopped on an error in its clock-driver
+well (47 clock gates). That build stopped on an error in its clock-driver
 step, before routing, so neither edit has a routed or signed-off result.
 The routed and signed-off state is the one above.
