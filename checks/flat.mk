@@ -23,10 +23,13 @@ flat_views = FLOW_HOME=$(FLOW_HOME) \
   TOP_SDC=flow/sdc/mouflon_pcr.sdc \
   BANK_SDC=flow/sdc/pcr_bank.sdc
 
-# One session: mode, corner, report name, extra constraints, violations allowed
+# One session: mode, corner, report name, extra constraints, violations
+# allowed, and optionally the slow session to scale from. A slow session
+# writes the mean register clock arrival, which the fast session of its
+# mode reads to scale the external registers' insertion.
 define flat_session
 env $(call flat_views,$(2)) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_OUT)/$(3).rpt FLAT_EXTRA=$(4) \
-  FLAT_ALLOW_VIOLATIONS=$(5) \
+  FLAT_ALLOW_VIOLATIONS=$(5) FLAT_SCALE_OUT=$(FLAT_OUT)/$(3).arrival FLAT_SCALE_IN=$(FLAT_OUT)/$(if $(6),$(6),$(1).SS).arrival \
   sta -no_init -exit -threads $(CHECK_THREADS) checks/flat/flat_timing.tcl > $(FLAT_OUT)/$(3).log 2>&1
 endef
 
@@ -35,6 +38,7 @@ endef
 # Every session runs, and a session without its summary line has failed.
 check-flat:
 	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/*.arrival
 	@status=0 ; \
 	for session in $(FLAT_SESSIONS) ; do \
 	  mode=$${session%:*} ; corner=$${session#*:} ; \
@@ -47,7 +51,8 @@ check-flat:
 	done ; \
 	exit $$status
 
-# A path through one bank pin held to 50 ps must fail setup and lead its group.
+# A path through one bank pin held to 50 ps must fail setup and lead its
+# group, and a fast session without the slow corner's arrival must stop.
 check-flat-bad:
 	@mkdir -p $(FLAT_OUT)
 	@if $(call flat_session,func,SS,bad,tests/cases/flat_bad_boundary.sdc,0) ; then \
@@ -59,4 +64,10 @@ check-flat-bad:
 	  { echo "check-flat-bad: the failing path is not the one through u_bank_nw/req_tab_valid" ; exit 1 ; }
 	@grep '^flat ' $(FLAT_OUT)/bad.log
 	@grep -E '^req_tab_\* ' $(FLAT_OUT)/bad.rpt
+	@rm -f $(FLAT_OUT)/missing.arrival
+	@if $(call flat_session,func,FF,bad_scale,,0,missing) ; then \
+	  echo "check-flat-bad: the fast session ran without the slow corner's register arrival" ; exit 1 ; \
+	fi
+	@grep -q '^ERROR missing input: .*missing.arrival' $(FLAT_OUT)/bad_scale.log || \
+	  { echo "check-flat-bad: the fast session stopped for another reason" ; tail -3 $(FLAT_OUT)/bad_scale.log ; exit 1 ; }
 	@echo "check-flat-bad: rejected as expected"

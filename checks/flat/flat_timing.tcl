@@ -66,13 +66,45 @@ foreach side {setup hold} {
   }
 }
 
-# Front end and tiler registers, clocked 595 ps after the clk pin, against
-# which the hull and tile ports are timed beside their port budgets
+# Front end and tiler registers, balanced to 595 ps after the clk pin,
+# against which the hull and tile ports are timed beside their port budgets.
+# 595 ps is their insertion at the slow corner, where the insertion limit is
+# judged. At the fast corner their tree is taken to be as much faster as
+# this design's: 595 ps times the ratio of the mean register clock arrival
+# of clk at this corner to that at the slow corner, which the slow session
+# writes (FLAT_SCALE_OUT) and the fast one reads (FLAT_SCALE_IN).
 set external_ports {hull0_* 400 hull1_* 400 hull_free_* 400 tile0_* 445 tile1_* 445}
+set external_insertion 595.0
 if {$mode eq "func"} {
+  set late_sum 0.0
+  set late_count 0
+  dict for {pin times} [register_arrivals clk] {
+    set late_sum [expr {$late_sum + [lindex $times 1]}]
+    incr late_count
+  }
+  set mean_register_arrival [expr {$late_sum / $late_count}]
+  if {$corner eq "SS"} {
+    if {[info exists ::env(FLAT_SCALE_OUT)] && $::env(FLAT_SCALE_OUT) ne ""} {
+      set channel [open $::env(FLAT_SCALE_OUT) w]
+      puts $channel [format "%.3f" $mean_register_arrival]
+      close $channel
+    }
+  } else {
+    if {![info exists ::env(FLAT_SCALE_IN)] || $::env(FLAT_SCALE_IN) eq ""} {
+      cannot_run "no slow-corner register arrival given (FLAT_SCALE_IN) to scale the external registers"
+    }
+    require_file $::env(FLAT_SCALE_IN)
+    set channel [open $::env(FLAT_SCALE_IN)]
+    set slow_mean [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $slow_mean] || $slow_mean <= 0.0} {
+      cannot_run "slow-corner register arrival not understood: $slow_mean"
+    }
+    set external_insertion [expr {595.0 * $mean_register_arrival / $slow_mean}]
+  }
   set clock_pin_arrival [get_property [sta::get_port_pin [get_ports clk]] arrival_max_rise]
   create_clock -name external_clk -period [get_property [get_clocks clk] period]
-  set_clock_latency [expr {595.0 + $clock_pin_arrival}] [get_clocks external_clk]
+  set_clock_latency [expr {$external_insertion + $clock_pin_arrival}] [get_clocks external_clk]
   set_clock_uncertainty -setup $uncertainty(setup) [get_clocks external_clk]
   set_clock_uncertainty -hold $uncertainty(hold) [get_clocks external_clk]
   foreach {pattern budget} $external_ports {
@@ -136,7 +168,8 @@ puts $channel [format "%-24s %12.1f ps" "hold TNS" $hold_tns]
 puts $channel [format "%-24s %12d" "hold failing endpoints" $hold_failing]
 puts $channel ""
 if {$mode eq "func"} {
-  puts $channel "Hull and tile ports against front end and tiler registers clocked 595 ps after the clk pin,"
+  puts $channel [format "Hull and tile ports against front end and tiler registers clocked %.1f ps after the clk pin," \
+    $external_insertion]
   puts $channel "with delays of [join [lmap {pattern budget} $external_ports {string cat "$pattern $budget"}] {, }] ps:"
   puts $channel [format "%-24s %12.1f ps" "setup WNS" $external_setup]
   puts $channel [format "%-24s %12.1f ps" "hold WNS" $external_hold]
@@ -352,7 +385,8 @@ if {![llength $judged]} {
 set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, %d failing" \
   $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing]
 if {$mode eq "func"} {
-  append summary [format "; external registers at 595 ps: setup %.1f ps, hold %.1f ps" $external_setup $external_hold]
+  append summary [format "; external registers at %.1f ps: setup %.1f ps, hold %.1f ps" $external_insertion \
+    $external_setup $external_hold]
 }
 append summary ": $verdict"
 if {[llength $failed] && $allow_violations} {

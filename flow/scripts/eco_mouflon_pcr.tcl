@@ -3,17 +3,25 @@
 # ============================================================================
 
 # Settings of the top's ECO stage, here rather than in the level's backend
-# settings, which every stage from the clock tree on reads: three trunk
+# settings, which every stage from the clock tree on reads: five trunk
 # buffers at the clock root, a delay buffer for port registers more than
 # 25 ps ahead of their mean, setup repaired again after hold to 35 ps
 # (eco.tcl), and drivers upsized where a standard-cell pin stays above
-# 0.25 ns of slew after repair (eco.tcl; the limit is 0.32 ns).
-set eco_root_stages             3
+# 0.25 ns of slew after repair (eco.tcl; the limit is 0.32 ns). Port
+# registers more than 25 ps after the mean get a stronger clock gate and
+# leaf buffer, and clock pins above 76 ps of slew at the slow corner a
+# stronger driver: sign-off holds clock pins to 60 ps at the typical corner,
+# and on the bank of run pcr_bank_route_seventh a clock pin's typical slew
+# was 0.65 to 0.74 times its slow one, so 76 ps at the slow corner is at
+# most 56 ps at the typical one.
+set eco_root_stages             5
 set port_skew_target_ps         25
 set port_delay_buffer           BUFx4_ASAP7_75t_R
 set eco_setup_after_hold        1
 set eco_setup_after_hold_margin 35
 set eco_upsize_slew_ps          250
+set port_late_target_ps         25
+set eco_clock_slew_ps           76
 
 # Wires of new and changed nets. Without an estimate, the timer gives the
 # nets that repair makes no wire at all (EST-0027): in run
@@ -96,7 +104,10 @@ puts "eco_mouflon_pcr: $ties_before tie cells became [tie_cell_count $block]"
 # path. eco_root_stages trunk buffers go between the clk port and all of its
 # loads, which moves every register of both levels by the same delay; skew,
 # the port budgets (which count from the registers' mean) and the bank's
-# insertion from its own pin stay as they were.
+# insertion from its own pin stay as they were. Three stages took every
+# register 51 ps later (insertion 542.3 ps, run mouflon_pcr_eco_second),
+# and flat timing still missed setup at the ports by 38.1 ps; two more
+# are expected to take the insertion to about 576 ps of the 595 allowed.
 set clock_bterm [$block findBTerm $partition_clock]
 set clock_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
@@ -230,16 +241,176 @@ dict for {net_name entries} $groups {
   incr early_count $count
   incr index
 }
-# Arrivals again, on the changed netlist
-set after_sum 0.0
-set after_arrivals {}
-foreach pin [port_register_clock_pins $partition_clock] {
-  set arrival [slow_clock_arrival $pin]
-  lappend after_arrivals $arrival
-  set after_sum [expr {$after_sum + $arrival}]
-}
-set after_mean [expr {$after_sum / [llength $after_arrivals]}]
-set worst_after [expr {[tcl::mathfunc::min {*}$after_arrivals] - $after_mean}]
-puts $report [format "after: earliest port register %.1f ps from the mean (estimated wires on the new nets)" $worst_after]
-close $report
 puts "eco_mouflon_pcr: $early_count port registers on $index clock nets delayed"
+
+# ----------------------------------------------------------------------------
+# Stronger clock drivers
+# ----------------------------------------------------------------------------
+
+# One drive step up within a family of the clock tree's cells, of the same
+# threshold flavour
+set clock_ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+}
+proc stronger_master {name} {
+  if {![regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $name -> base suffix]} {
+    return ""
+  }
+  foreach ladder $::clock_ladders {
+    set at [lsearch -exact $ladder $base]
+    if {$at >= 0 && $at + 1 < [llength $ladder]} {
+      return "[lindex $ladder [expr {$at + 1}]]$suffix"
+    }
+  }
+  return ""
+}
+
+# The instance that drives a database pin's net, or NULL
+proc net_driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock input of a clock gate or buffer, or NULL
+proc clock_input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each instance once; returns 1 where it took a stronger master
+set upsized_clock_cells [dict create]
+set strongest_clock_cells [dict create]
+proc upsize_clock_cell {inst why} {
+  set name [$inst getName]
+  if {[dict exists $::upsized_clock_cells $name] || [dict exists $::strongest_clock_cells $name]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  set bigger [stronger_master $master]
+  if {$bigger eq ""} {
+    dict set ::strongest_clock_cells $name $master
+    puts $::report "$name ($master): no stronger master, $why"
+    return 0
+  }
+  set bigger_master [[ord::get_db] findMaster $bigger]
+  if {$bigger_master eq "NULL"} {
+    error "eco_mouflon_pcr: master $bigger not loaded"
+  }
+  $inst swapMaster $bigger_master
+  dict set ::upsized_clock_cells $name $bigger
+  puts $::report "$name $master -> $bigger: $why"
+  return 1
+}
+
+proc port_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [port_register_clock_pins $clock] {
+    dict set arrivals [get_full_name $pin] [list $pin [slow_clock_arrival $pin]]
+  }
+  return $arrivals
+}
+
+proc arrival_mean {arrivals} {
+  set sum 0.0
+  dict for {name entry} $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / [dict size $arrivals]}]
+}
+
+# Port registers more than port_late_target_ps after the mean: their clock
+# gate and the buffer that clocks it each take one drive step up. In run
+# mouflon_pcr_eco_second, 32 tile response heads of tile port 1 behind two
+# gates of one leaf buffer came 46.1 ps after the mean at sign-off, over the
+# 44.4 ps that the specification allows.
+set now [port_arrivals $partition_clock]
+set now_mean [arrival_mean $now]
+set late_count 0
+dict for {name entry} $now {
+  lassign $entry pin arrival
+  if {$arrival <= $now_mean + $port_late_target_ps} continue
+  incr late_count
+  set gate [net_driver_inst [sta::sta_to_db_pin $pin]]
+  if {$gate eq "NULL"} continue
+  set why [format "port register %s %.1f ps after the mean" $name [expr {$arrival - $now_mean}]]
+  upsize_clock_cell $gate $why
+  set input [clock_input_iterm $gate]
+  if {$input ne "NULL"} {
+    set above [net_driver_inst $input]
+    if {$above ne "NULL"} {
+      upsize_clock_cell $above "drives [$gate getName], $why"
+    }
+  }
+}
+puts $report [format "port registers more than %.1f ps after the mean of %.1f ps: %d" \
+  $port_late_target_ps $now_mean $late_count]
+
+# Clock pins whose slew at the slow corner exceeds eco_clock_slew_ps: the
+# driver of each takes one drive step up, in up to two rounds. Sign-off
+# holds clock pins to 60 ps at the typical corner; in run
+# mouflon_pcr_eco_second, 11 register clock pins behind one clock gate of
+# the fetch queue read 60.9 ps there once the ECO stage had rerouted the
+# clock nets.
+proc clock_pins_over {limit_ps} {
+  set pins [all_registers -clock_pins]
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    lappend pins {*}[get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]
+  }
+  set over {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set worst 0.0
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit_ps} {
+      lappend over [list $pin $worst]
+    }
+  }
+  return $over
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set over [clock_pins_over $eco_clock_slew_ps]
+  puts $report [format "round %d: %d clock pins above %.1f ps at the slow corner" $round [llength $over] $eco_clock_slew_ps]
+  set changed 0
+  foreach entry $over {
+    lassign $entry pin slew
+    set driver [net_driver_inst [sta::sta_to_db_pin $pin]]
+    if {$driver eq "NULL"} continue
+    incr changed [upsize_clock_cell $driver [format "%s at %.1f ps" [get_full_name $pin] $slew]]
+  }
+  if {!$changed} break
+}
+puts "eco_mouflon_pcr: [dict size $upsized_clock_cells] clock cells upsized"
+
+# Arrivals again, on the changed netlist
+set after [port_arrivals $partition_clock]
+set after_mean [arrival_mean $after]
+set after_values [lmap {name entry} $after {lindex $entry 1}]
+puts $report [format "after: mean %.1f ps, earliest %.1f ps, latest %+.1f ps from the mean (estimated wires on the new nets)" \
+  $after_mean [expr {[tcl::mathfunc::min {*}$after_values] - $after_mean}] \
+  [expr {[tcl::mathfunc::max {*}$after_values] - $after_mean}]]
+set over [clock_pins_over $eco_clock_slew_ps]
+puts $report [format "after: %d clock pins above %.1f ps at the slow corner" [llength $over] $eco_clock_slew_ps]
+close $report
