@@ -394,7 +394,10 @@ The front end and tiler registers are clocked 595 ps after the subsystem's
 ``clk`` pin. The port registers of the hull and tile ports must therefore be
 balanced to just under 595 ps, and those ports are checked in flat timing against
 external registers clocked at 595 ps, setup and hold, as well as against the port
-budgets counted from the mean arrival.
+budgets counted from the mean arrival. The 595 ps hold at the slow corner, where
+the insertion limit is judged; at the fast corner the external registers' tree is
+taken to be as much faster as this design's, by the ratio of the mean register
+clock arrivals at the two corners.
 
 The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and both clocks run at 100 MHz. Every scan chain holds one

@@ -291,7 +291,9 @@ Target             ``make`` target and method
 =================  ==============================================================================
 Flat timing        ``check-flat``: both levels' final netlists and SPEF files in ``sta``,
                    ``read_spef -path`` for each bank, func and shift at SS and FF, and the hull
-                   and tile ports also against external registers clocked at 595 ps
+                   and tile ports also against external registers clocked at 595 ps at SS and,
+                   at FF, at 595 ps times the ratio of the design's mean register clock
+                   arrival at FF to that at SS
 Insertion, skew    ``check-clock``: arrival at every flop and SRAM clock pin of both levels from
                    ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, skew at most
                    100 ps

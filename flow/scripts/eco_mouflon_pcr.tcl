@@ -266,52 +266,53 @@ proc stronger_master {name} {
   return ""
 }
 
-# The instance that drives a database pin's net, or NULL
-proc net_driver_inst {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
+# The instance that drives a pin's net, or "" (timer objects)
+proc net_driver_inst {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
   }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
   }
-  return NULL
+  return [get_cells -of_objects [lindex $drivers 0]]
 }
 
-# The clock input of a clock gate or buffer, or NULL
-proc clock_input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return $iterm
+# The clock input of a clock gate or buffer, or ""
+proc clock_input_pin {inst} {
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      return $pin
     }
   }
-  return NULL
+  return ""
 }
 
-# Each instance once; returns 1 where it took a stronger master
+# Each instance once; returns 1 where it took a stronger master. The
+# resizer's replace_cell marks the changed nets for the incremental global
+# route: a master swapped in the database alone left the router without a
+# segment at the new pin positions (GRT-0703 at the next timing repair).
 set upsized_clock_cells [dict create]
 set strongest_clock_cells [dict create]
 proc upsize_clock_cell {inst why} {
-  set name [$inst getName]
+  set name [get_full_name $inst]
   if {[dict exists $::upsized_clock_cells $name] || [dict exists $::strongest_clock_cells $name]} {
     return 0
   }
-  set master [[$inst getMaster] getName]
+  set master [get_property $inst ref_name]
   set bigger [stronger_master $master]
   if {$bigger eq ""} {
     dict set ::strongest_clock_cells $name $master
     puts $::report "$name ($master): no stronger master, $why"
     return 0
   }
-  set bigger_master [[ord::get_db] findMaster $bigger]
-  if {$bigger_master eq "NULL"} {
+  if {![llength [get_lib_cells -quiet */$bigger]]} {
     error "eco_mouflon_pcr: master $bigger not loaded"
   }
-  $inst swapMaster $bigger_master
+  replace_cell $inst $bigger
   dict set ::upsized_clock_cells $name $bigger
   puts $::report "$name $master -> $bigger: $why"
   return 1
@@ -345,15 +346,15 @@ dict for {name entry} $now {
   lassign $entry pin arrival
   if {$arrival <= $now_mean + $port_late_target_ps} continue
   incr late_count
-  set gate [net_driver_inst [sta::sta_to_db_pin $pin]]
-  if {$gate eq "NULL"} continue
+  set gate [net_driver_inst $pin]
+  if {$gate eq ""} continue
   set why [format "port register %s %.1f ps after the mean" $name [expr {$arrival - $now_mean}]]
   upsize_clock_cell $gate $why
-  set input [clock_input_iterm $gate]
-  if {$input ne "NULL"} {
+  set input [clock_input_pin $gate]
+  if {$input ne ""} {
     set above [net_driver_inst $input]
-    if {$above ne "NULL"} {
-      upsize_clock_cell $above "drives [$gate getName], $why"
+    if {$above ne ""} {
+      upsize_clock_cell $above "drives [get_full_name $gate], $why"
     }
   }
 }
@@ -396,8 +397,8 @@ for {set round 0} {$round < 2} {incr round} {
   set changed 0
   foreach entry $over {
     lassign $entry pin slew
-    set driver [net_driver_inst [sta::sta_to_db_pin $pin]]
-    if {$driver eq "NULL"} continue
+    set driver [net_driver_inst $pin]
+    if {$driver eq ""} continue
     incr changed [upsize_clock_cell $driver [format "%s at %.1f ps" [get_full_name $pin] $slew]]
   }
   if {!$changed} break
