@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Settings of the top's ECO stage, here rather than in the level's backend
-# settings, which every stage from the clock tree on reads: five trunk
+# settings, which every stage from the clock tree on reads: four trunk
 # buffers at the clock root, a delay buffer for port registers more than
 # 25 ps ahead of their mean, setup repaired again after hold to 35 ps
 # (eco.tcl), and drivers upsized where a standard-cell pin stays above
@@ -14,7 +14,7 @@
 # and on the bank of run pcr_bank_route_seventh a clock pin's typical slew
 # was 0.65 to 0.74 times its slow one, so 76 ps at the slow corner is at
 # most 56 ps at the typical one.
-set eco_root_stages             5
+set eco_root_stages             4
 set port_skew_target_ps         25
 set port_delay_buffer           BUFx4_ASAP7_75t_R
 set eco_setup_after_hold        1
@@ -106,8 +106,10 @@ puts "eco_mouflon_pcr: $ties_before tie cells became [tie_cell_count $block]"
 # the port budgets (which count from the registers' mean) and the bank's
 # insertion from its own pin stay as they were. Three stages took every
 # register 51 ps later (insertion 542.3 ps, run mouflon_pcr_eco_second),
-# and flat timing still missed setup at the ports by 38.1 ps; two more
-# are expected to take the insertion to about 576 ps of the 595 allowed.
+# and flat timing still missed setup at the ports by 38.1 ps. Four are
+# set: with five, the first setup repair after these edits stopped with
+# GRT-0703 (no routing segment at a pin) on the routed top of run
+# mouflon_pcr_route_sixth, where a trial with four ran through every repair.
 set clock_bterm [$block findBTerm $partition_clock]
 set clock_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
