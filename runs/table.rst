@@ -77,6 +77,8 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_fifth``          ECO, rerouted       -18.1     -20.1        15.6       0         0      10,316
 ``mouflon_pcr_eco_first``            ECO, rerouted       -27.8     -139.3       10.7       0         0      10,355
 ``mouflon_pcr_eco_second``           ECO, rerouted       0.9       0.0          6.6        0         0      10,343
+``mouflon_pcr_route_sixth``          global route        8.6       0.0          2.9        0         n/a    n/a
+``mouflon_pcr_route_sixth``          ECO, rerouted       8.2       0.0          4.7        0         0      10,350
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -92,10 +94,12 @@ into the committed flow.
 
 The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
 ``pcr_bank_route_sixth``, ``pcr_bank_sram_35``, ``pcr_bank_route_seventh`` and
-``mouflon_pcr_route_fifth``, ``mouflon_pcr_eco_first`` and ``mouflon_pcr_eco_second`` are sign-off's
-slack, the others each stage's own. The two ECO runs rebuilt only the ECO
-stage and what follows it, on the routed database of
-``mouflon_pcr_route_fifth`` (their own records).
+``mouflon_pcr_route_fifth``, ``mouflon_pcr_eco_first``, ``mouflon_pcr_eco_second`` and
+``mouflon_pcr_route_sixth`` are sign-off's slack, the others each stage's own. The two ECO runs
+rebuilt only the ECO stage and what follows it, on the routed database of
+``mouflon_pcr_route_fifth`` (their own records). ``mouflon_pcr_route_sixth`` rebuilt both levels
+from an empty build folder; its bank and its top up to global route repeated
+``pcr_bank_route_seventh`` and ``mouflon_pcr_route_fifth`` (its own record).
 ``mouflon_pcr_route_fifth`` is the first top run whose repair may use LVT
 cells (its own record).
 The flow's stages after the tree up to commit e4fcc35 counted the port delays

@@ -44,16 +44,15 @@ bad input. It took 6.1 minutes on a clean clone of commit 52915af ("ci: 6 passed
 
 ## Status
 
-The bank is signed off; the top is not. Both levels were built to GDS and their views at 8 threads from
-committed files: the bank's release build `pcr_bank_route_seventh` at commit 25e75af, and the top
-`mouflon_pcr_route_fifth` at commit ff3f11e, laid out against that bank. The top's ECO stage was then
-built again on that routed database with the ECO scripts of commit 9f56258, as run
-`mouflon_pcr_eco_second`; no later commit changes a flow input. The bank ends SIGNOFF PASS (26 checks;
-setup +1.5 ps, hold +16.5 ps). The top ends SIGNOFF FAIL with 27 checks passing: setup (+0.9 ps), hold
-(+6.6 ps) and slew now pass at every corner, and only the clock check fails, on 11 clock pins behind one
-clock gate at 60.9 ps of slew at the typical corner (limit 60 ps) and on the port-register skew of the
-core clock, 46.1 ps (limit 44.4 ps), where the tile response heads of tile port 1 come late. Both stand in
-`signoff/pending`. Among the own checks, flat timing at the ports is open. RTL freeze was declared at
+Both levels are signed off. Both were rebuilt from an empty build folder at 8 threads from committed
+files, as run `mouflon_pcr_route_sixth`: the bank and the top up to detailed routing at commit e29883d
+(whose flow inputs are those of commit 9f56258), and the top's ECO stage, final stage and views at
+commit afad530; no later commit changes a flow input. The bank ends SIGNOFF PASS (27 checks; setup
++1.5 ps, hold +16.5 ps), the same figures as its release build `pcr_bank_route_seventh`. The top ends
+SIGNOFF PASS (28 checks; setup +8.2 ps, hold +4.7 ps, clock-pin slew 51.1 ps at the typical corner,
+port-register skew 39.7 ps). Among the own checks, flat timing is open: at the ports, whose
+registers are clocked at a mean of 517.0 ps against the front end's and tiler's 595 ps, and at the
+bank boundary, where the top overruns the bank's late input budgets. RTL freeze was declared at
 commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
@@ -70,42 +69,46 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_eco_second` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_eco_second` |
+| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_sixth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_sixth` |
 | Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `pcr_bank_route_seventh` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
-| Bank setup, SS | 0 ps | +1.5 ps | `pcr_bank_route_seventh` |
-| Bank hold, FF | 0 ps | +16.5 ps | `pcr_bank_route_seventh` |
-| Top setup, SS | 0 ps | +0.9 ps | `mouflon_pcr_eco_second` |
-| Top hold, FF | 0 ps | +6.6 ps | `mouflon_pcr_eco_second` |
-| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_eco_second` |
-| Top clock-pin slew, TT | 60 ps | 60.9 ps (open) | `mouflon_pcr_eco_second` |
-| Top port skew, core clock | 44.4 ps | 46.1 ps (open) | `mouflon_pcr_eco_second` |
-| Flat setup and hold, func SS | 0 ps | -38.1 ps, -11.7 ps at the ports (open) | `make check-flat` |
-| Insertion inside a bank | 350 ps | 296.1 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 542.3 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 88.5 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | -8.5 ps | `make check-clock` |
-| SLVT share | 25% | 0% (top 725 LVT cells of 71,233, bank RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | top 41.4% outside macros; bank 60.0% (sign-off) | `make check-cells` |
+| Bank setup, SS | 0 ps | +1.5 ps | `pcr_bank_route_seventh`, again in `mouflon_pcr_route_sixth` |
+| Bank hold, FF | 0 ps | +16.5 ps | `pcr_bank_route_seventh`, again in `mouflon_pcr_route_sixth` |
+| Top setup, SS | 0 ps | +8.2 ps | `mouflon_pcr_route_sixth` |
+| Top hold, FF | 0 ps | +4.7 ps | `mouflon_pcr_route_sixth` |
+| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_sixth` |
+| Top clock-pin slew, TT | 60 ps | 51.1 ps | `mouflon_pcr_route_sixth` |
+| Top port skew, core clock | 44.4 ps | 39.7 ps (SS), 31.0 ps (TT), 27.4 ps (FF) | `mouflon_pcr_route_sixth` |
+| Flat setup, func SS | 0 ps | -16.6 ps at the bank boundary, -8.5 ps at the ports (open) | `make check-flat` |
+| Flat hold, func FF | 0 ps | -14.1 ps at the ports (open) | `make check-flat` |
+| Flat setup and hold, shift | 0 ps | met at SS and FF | `make check-flat` |
+| Insertion inside a bank | 350 ps | 296.3 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 566.2 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 87.4 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | -8.9 ps | `make check-clock` |
+| SLVT share | 25% | 0% (top 715 LVT cells of 71,318, bank RVT only) | `make check-cells` |
+| Utilization | 30 to 80% | top 41.4% outside macros; bank 59.4% | `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.56% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.49% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 41.1 mW, top 197.5 mW with the four banks | both runs |
+| Power, sign-off corner | none | bank 41.1 mW, top 197.6 mW with the four banks | both runs |
 
-Figures marked open miss their limit; the own checks' figures are from `make -k own-checks` on the
-outputs of the bank's run and of `mouflon_pcr_eco_second`, and all figures are from the flow of commit
-9f56258 (the bank's stages are unchanged by it). The sign-off command is the project's sign-off; where a
-target is open, its row in `signoff/pending` gives the figure and the run. A limit of the locked sign-off
-configuration misstates the requirements: its cell counts (34,000 top, 40,000 bank) are twice the
-requirements' estimates, and the row `size_against_requirements` says so.
+Figures marked open miss their limit. The own checks' figures are from `make -k own-checks` on the
+outputs of both sign-off runs of `mouflon_pcr_route_sixth`. The sign-off command is the project's
+sign-off; where a target is open, its row in `signoff/pending` gives the figure and the run. A limit
+of the locked sign-off configuration misstates the requirements: its cell counts (34,000 top, 40,000
+bank) are twice the requirements' estimates, and the row `size_against_requirements` says so.
 
-Closed by the ECO stage of commit 9f56258: the top's setup (the nets that repair changes are estimated
-from placement, so that hold buffers are no longer timed without wire), the constant-one net (one tie cell
-a load) and every slew pin. Open: the clock-pin slew behind one clock gate at the typical corner, which
-moved over the limit when the ECO stage rerouted the clock nets; the core clock's port skew at the late
-tile response heads of tile port 1; flat timing at the ports, where the port registers are clocked at
-about 492 ps against front-end and tiler registers at 595 ps (three trunk buffers at the clock root took
-the whole tree 51 ps later); and the late edges of the bank's port budgets, which flat timing overruns.
+Closed by the ECO stage of commit afad530: the clock-pin slew at the typical corner (the driver of
+every clock pin above 76 ps of slew at the slow corner takes one drive step up; 60.9 ps before) and
+the port-register skew of the core clock (the clock gates and leaf buffer of port registers more than
+25 ps after the mean are strengthened; 46.1 ps before). Open: flat timing, at the ports, where a fourth
+trunk buffer at the clock root took every register 23.9 ps later and a fifth stopped the ECO stage's
+router update, and at the bank boundary, where flat timing reads the request paths into the banks
+about 25 ps worse than the top's sign-off through the bank's timing model does; and the late edges of
+the bank's port budgets, which the top overruns. Flat timing holds the front end's and tiler's
+registers at 595 ps at the slow corner and scales them at the fast one by the ratio of the design's
+mean register arrivals (341.0 ps in `mouflon_pcr_route_sixth`).
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
 runs the sign-off command at each and then the own checks.
