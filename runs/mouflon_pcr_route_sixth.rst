@@ -142,8 +142,14 @@ timing model passes with 8.2 ps to spare.
   stop the router's incremental update and four do not was not found.
 * The top's sign-off through the bank's timing model and flat timing differ
   by about 25 ps on the request paths into the banks (+8.2 ps against
-  -16.6 ps); the cause was not analysed. The bank's late input budgets stay
-  as they were (``port_rebudget``).
+  -16.6 ps). The worst flat path runs from a register of hull port 0's
+  queue, clocked at 540.2 ps, through the top's request-table logic into
+  ``u_bank_nw`` (176.8 ps of slew at the bank's pin) and on to the address
+  of a table SRAM, whose clock arrives at 513.4 ps after the edge; in flat
+  timing the derates act on the whole clock path below the last common
+  buffer at 114.6 ps (15.4 ps of common-path credit). Which part of the
+  difference the model misses was not worked out. The bank's late input
+  budgets stay as they were (``port_rebudget``).
 * The flat clock check reports the latest derated arrival, 609.1 ps, beside
   the judged insertion of 566.2 ps; the 595 ps limit is judged on the
   insertion without derates.
