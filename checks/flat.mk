@@ -52,7 +52,8 @@ check-flat:
 	exit $$status
 
 # A path through one bank pin held to 50 ps must fail setup and lead its
-# group, and a fast session without the slow corner's arrival must stop.
+# group, pins held to 60 ps of slew must fail the slew count, and a fast
+# session without the slow corner's arrival must stop.
 check-flat-bad:
 	@mkdir -p $(FLAT_OUT)
 	@if $(call flat_session,func,SS,bad,tests/cases/flat_bad_boundary.sdc,0) ; then \
@@ -64,6 +65,12 @@ check-flat-bad:
 	  { echo "check-flat-bad: the failing path is not the one through u_bank_nw/req_tab_valid" ; exit 1 ; }
 	@grep '^flat ' $(FLAT_OUT)/bad.log
 	@grep -E '^req_tab_\* ' $(FLAT_OUT)/bad.rpt
+	@if $(call flat_session,func,SS,bad_slew,tests/cases/flat_bad_slew.sdc,0) ; then \
+	  echo "check-flat-bad: the check passed pins over a 60 ps slew limit" ; exit 1 ; \
+	fi
+	@grep -qE '^flat func SS: .* [1-9][0-9]* pins over their slew limit.*FAIL \(.*slew' $(FLAT_OUT)/bad_slew.log || \
+	  { echo "check-flat-bad: stopped without a slew failure" ; tail -3 $(FLAT_OUT)/bad_slew.log ; exit 1 ; }
+	@grep '^flat ' $(FLAT_OUT)/bad_slew.log
 	@rm -f $(FLAT_OUT)/missing.arrival
 	@if $(call flat_session,func,FF,bad_scale,,0,missing) ; then \
 	  echo "check-flat-bad: the fast session ran without the slow corner's register arrival" ; exit 1 ; \

@@ -293,7 +293,11 @@ Flat timing        ``check-flat``: both levels' final netlists and SPEF files in
                    ``read_spef -path`` for each bank, func and shift at SS and FF, and the hull
                    and tile ports also against external registers clocked at 595 ps at SS and,
                    at FF, at 595 ps times the ratio of the design's mean register clock
-                   arrival at FF to that at SS
+                   arrival at FF to that at SS; slew at every cell pin of both levels against
+                   its Liberty limit, since the bank's timing views carry no limit on their
+                   pins and the top's sign-off does not see the edge that a top wire brings
+                   to a bank's input cells (bad inputs: a bank pin held to 50 ps, and every
+                   pin held to 60 ps of slew)
 Insertion, skew    ``check-clock``: arrival at every flop and SRAM clock pin of both levels from
                    ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, skew at most
                    100 ps

@@ -147,7 +147,22 @@ if {$mode eq "func"} {
   }
 }
 
-set figures {setup_wns setup_tns hold_wns hold_tns setup_failing hold_failing}
+# Slew against the cells' own limits, the banks' cells included. The bank's
+# timing views carry no limit on their pins, so the top's sign-off does not
+# see the edge that a top wire delivers to a bank's input cells.
+sta::redirect_string_begin
+set slew_failed [catch {report_check_types -max_slew -violators} slew_message]
+set slew_text [sta::redirect_string_end]
+if {$slew_failed} {
+  cannot_run "slew report: $slew_message"
+}
+set slew_lines [regexp -all -inline -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $slew_text]
+set slew_failing [llength $slew_lines]
+if {$slew_failing != [regexp -all {VIOLATED} $slew_text]} {
+  cannot_run "slew report not understood: $slew_text"
+}
+
+set figures {setup_wns setup_tns hold_wns hold_tns setup_failing hold_failing slew_failing}
 if {$mode eq "func"} {
   lappend figures external_setup external_hold
 }
@@ -166,6 +181,10 @@ puts $channel [format "%-24s %12d" "setup failing endpoints" $setup_failing]
 puts $channel [format "%-24s %12.1f ps" "hold WNS" $hold_wns]
 puts $channel [format "%-24s %12.1f ps" "hold TNS" $hold_tns]
 puts $channel [format "%-24s %12d" "hold failing endpoints" $hold_failing]
+puts $channel [format "%-24s %12d" "pins over their slew limit" $slew_failing]
+foreach line [lrange $slew_lines 0 9] {
+  puts $channel "  $line"
+}
 puts $channel ""
 if {$mode eq "func"} {
   puts $channel [format "Hull and tile ports against front end and tiler registers clocked %.1f ps after the clk pin," \
@@ -370,7 +389,8 @@ foreach group $groups {
 # Verdict
 # ----------------------------------------------------------------------------
 
-# Setup is judged at the slow corner, hold at the slow and the fast one.
+# Setup is judged at the slow corner, hold at the slow and the fast one,
+# slew at both.
 set judged [dict get {SS {setup hold} FF {hold} TT {}} $corner]
 set failed {}
 foreach check $judged {
@@ -378,12 +398,15 @@ foreach check $judged {
     lappend failed $check
   }
 }
+if {$slew_failing > 0} {
+  lappend failed slew
+}
 set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
 if {![llength $judged]} {
   set verdict "reported only"
 }
-set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, %d failing" \
-  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing]
+set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, %d failing; hold WNS %.1f ps, %d failing; %d pins over their slew limit" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_failing $slew_failing]
 if {$mode eq "func"} {
   append summary [format "; external registers at %.1f ps: setup %.1f ps, hold %.1f ps" $external_insertion \
     $external_setup $external_hold]
