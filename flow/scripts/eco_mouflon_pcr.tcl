@@ -185,12 +185,17 @@ foreach entry $chosen {
       if {$distance >= $length || ![inside_macro $x $y]} break
       set distance [expr {min($length, $distance + 2.0)}]
     }
-    set name bankpin_$repeaters
     insert_buffer -buffer_cell $bank_pin_buffer -load_pins [list $load] -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    set_dont_touch [get_cells $name]
-    set load [get_pins $name/A]
-    lappend names $name
+      -buffer_name bankpin_$repeaters -net_name bankpin_${repeaters}_net
+    # The new buffer drives the load now; insert_buffer appends a number to
+    # the names that it is given.
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+    if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $bank_pin_buffer} {
+      error "eco_mouflon_pcr: no repeater in front of [get_full_name $load]"
+    }
+    set_dont_touch $buffer
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend names [get_full_name $buffer]
     incr repeaters
   }
   puts $report [format "%s: slew %.1f ps, slack %s ps, %.1f um from %s (%s): %s" $pin_name $slew \
