@@ -175,6 +175,7 @@ foreach entry $chosen {
   # One repeater a third of the way for a slow edge, else evenly spaced
   set load $pin
   set names {}
+  set buffers {}
   for {set k 1} {$k <= $count} {incr k} {
     set fraction [expr {$count == 1 && $slew <= $eco_bank_pin_slew_limit_ps ? 2.0 / 3.0 : double($k) / ($count + 1)}]
     set distance [expr {max($length * $fraction, min($bank_pin_clearance_um, $length))}]
@@ -193,10 +194,15 @@ foreach entry $chosen {
     if {[llength $buffer] != 1 || [get_property $buffer ref_name] ne $bank_pin_buffer} {
       error "eco_mouflon_pcr: no repeater in front of [get_full_name $load]"
     }
-    set_dont_touch $buffer
     set load [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend buffers $buffer
     lappend names [get_full_name $buffer]
     incr repeaters
+  }
+  # Kept out of timing repair once the chain stands (a buffer cannot go in
+  # ahead of one that is kept out, RSZ-3017)
+  foreach buffer $buffers {
+    set_dont_touch $buffer
   }
   puts $report [format "%s: slew %.1f ps, slack %s ps, %.1f um from %s (%s): %s" $pin_name $slew \
     [expr {[string is double -strict $slack] ? [format %.1f $slack] : "-"}] $length $driver_name \
