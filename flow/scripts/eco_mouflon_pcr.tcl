@@ -200,9 +200,13 @@ foreach entry $chosen {
     incr repeaters
   }
   # Kept out of timing repair once the chain stands (a buffer cannot go in
-  # ahead of one that is kept out, RSZ-3017)
-  foreach buffer $buffers {
-    set_dont_touch $buffer
+  # ahead of one that is kept out, RSZ-3017). A chain from a port stays
+  # free: the test_mode port gets its own buffer ahead of all its loads
+  # below, and its net is held constant in every repair after that.
+  if {$driver_master ne "port"} {
+    foreach buffer $buffers {
+      set_dont_touch $buffer
+    }
   }
   puts $report [format "%s: slew %.1f ps, slack %s ps, %.1f um from %s (%s): %s" $pin_name $slew \
     [expr {[string is double -strict $slack] ? [format %.1f $slack] : "-"}] $length $driver_name \
