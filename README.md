@@ -39,7 +39,7 @@ tests, `signoff run --only lock,design,bench,mutants` on the top, the bank parti
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
 the own checks that need no layout, the three RTL proofs (`make formal-proofs`) among them, each with its
-bad input. It took 8.9 minutes on a clean clone of commit 6058a49 ("ci: 6 passed, 0 failed"). Outside CI,
+bad input. It took 9.9 minutes on a clean clone of commit 9dc0f66 ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -47,12 +47,19 @@ bad input. It took 8.9 minutes on a clean clone of commit 6058a49 ("ci: 6 passed
 Both levels are signed off. Both were rebuilt from an empty build folder at 8 threads from committed
 files, as run `mouflon_pcr_route_sixth`: the bank and the top up to detailed routing at commit e29883d
 (whose flow inputs are those of commit 9f56258), and the top's ECO stage, final stage and views at
-commit afad530; no later commit changes a flow input. The bank ends SIGNOFF PASS (27 checks; setup
+commit afad530; the flow inputs at the head of main are those of commit afad530 (the ECO script of the trial `mouflon_pcr_route_seventh`, commits 9dc0f66 to a094bde, was set back to it). The bank ends SIGNOFF PASS (27 checks; setup
 +1.5 ps, hold +16.5 ps), the same figures as its release build `pcr_bank_route_seventh`. The top ends
 SIGNOFF PASS (28 checks; setup +8.2 ps, hold +4.7 ps, clock-pin slew 51.1 ps at the typical corner,
 port-register skew 39.7 ps). Among the own checks, flat timing is open: at the ports, whose
-registers are clocked at a mean of 517.0 ps against the front end's and tiler's 595 ps, and at the
-bank boundary, where the top overruns the bank's late input budgets. RTL freeze was declared at
+registers are clocked at a mean of 517.0 ps against the front end's and tiler's 595 ps, at the
+bank boundary, where the top overruns the bank's late input budgets, and in slew: top wires bring
+edges of up to 750 ps to the banks' inputs, and 269 of the banks' own input cell pins are over
+their 0.32 ns limit, which the top's sign-off through the bank's views does not see (the views
+carry no slew limit on their pins; `check-flat` counts it since commit ea53991). A trial of the
+ECO stage with repeaters on the bank inputs, run `mouflon_pcr_route_seventh`, cleared those pins
+and most of the boundary misses, but failed sign-off (setup -15.9 ps, hold -1.7 ps, one output at
+388 ps, and 796 repeaters left off the supplies); its script is not the committed one, and its
+record says what it showed. RTL freeze was declared at
 commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
@@ -84,6 +91,7 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Flat setup, func SS | 0 ps | -16.6 ps at the bank boundary, -8.5 ps at the ports (open) | `make check-flat` |
 | Flat hold, func FF | 0 ps | -14.1 ps at the ports (open) | `make check-flat` |
 | Flat setup and hold, shift | 0 ps | met at SS and FF | `make check-flat` |
+| Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | 269 bank input cell pins over at SS, up to 759.8 ps (open) | `make check-flat` at commit ea53991 on the outputs of `mouflon_pcr_route_sixth` |
 | Insertion inside a bank | 350 ps | 296.3 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
 | Insertion from the `clk` pin | 595 ps | 566.2 ps | `make check-clock` |
 | Skew across both levels | 100 ps | 87.4 ps | `make check-clock` |
@@ -94,7 +102,8 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Power, sign-off corner | none | bank 41.1 mW, top 197.6 mW with the four banks | both runs |
 
 Figures marked open miss their limit. The own checks' figures are from `make -k own-checks` on the
-outputs of both sign-off runs of `mouflon_pcr_route_sixth`. The sign-off command is the project's
+outputs of both sign-off runs of `mouflon_pcr_route_sixth`, the flat slew count from the func SS
+session of `make check-flat` at commit ea53991 on the same outputs. The sign-off command is the project's
 sign-off; where a target is open, its row in `signoff/pending` gives the figure and the run. A limit
 of the locked sign-off configuration misstates the requirements: its cell counts (34,000 top, 40,000
 bank) are twice the requirements' estimates, and the row `size_against_requirements` says so.
@@ -108,7 +117,10 @@ router update, and at the bank boundary, where flat timing reads the request pat
 about 25 ps worse than the top's sign-off through the bank's timing model does; and the late edges of
 the bank's port budgets, which the top overruns. Flat timing holds the front end's and tiler's
 registers at 595 ps at the slow corner and scales them at the fast one by the ratio of the design's
-mean register arrivals (341.0 ps in `mouflon_pcr_route_sixth`).
+mean register arrivals (341.0 ps in `mouflon_pcr_route_sixth`). The bank's timing views hold
+scalar setup and hold values written with ideal edges at its inputs, so at a slow edge flat timing
+reads the request paths into the banks up to 64 ps worse than the top's sign-off through the views
+(`mouflon_pcr_route_seventh`, section 2).
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
 runs the sign-off command at each and then the own checks.
