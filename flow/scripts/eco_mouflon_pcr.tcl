@@ -747,14 +747,48 @@ puts [format "eco_mouflon_pcr: hull and tile inputs +%.1f ps, outputs -%.1f ps e
 # own ahead of its clock pin, shared by the gates of one leaf net, which
 # moves the gate and its registers later by the buffer's delay. The gate
 # that clocks the reference register of the budgets keeps its clock, so
-# that the budgets stay where they are.
-set eco_gate_enable_slack_ps 10.0
-set gate_clock_buffer        BUFx4_ASAP7_75t_R
+# that the budgets stay where they are. Sign-off holds the port registers
+# within 44.4 ps of their mean: a gate keeps its clock where a port
+# register behind it would come more than eco_gate_late_limit_ps after the
+# mean, with the buffer's delay taken as eco_gate_delay_estimate_ps. A
+# trial of the stage without that rule on the routed top of run
+# mouflon_pcr_route_sixth delayed 59 gates with less than 10 ps of slack,
+# and tile port 1's response heads came up to 50.0 ps after the mean
+# (before: 29.5 ps).
+set eco_gate_enable_slack_ps    0.0
+set eco_gate_late_limit_ps      30.0
+set eco_gate_delay_estimate_ps  35.0
+set gate_clock_buffer           BUFx4_ASAP7_75t_R
+
+# Clock pins that a clock gate's output reaches, through buffers (timer
+# objects' names)
+proc clock_sinks_behind {gate} {
+  set sinks {}
+  set frontier [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach driver $frontier {
+      set net [get_nets -quiet -of_objects $driver]
+      if {![llength $net]} continue
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } else {
+          lappend sinks [get_full_name $pin]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
 set external_inputs [get_ports {hull0_* hull1_* hull_free_* tile0_* tile1_*} -filter "direction == input"]
 set reference_gate [net_driver_inst $reference_pin]
 set reference_gate_name [expr {$reference_gate eq "" ? "" : [get_full_name $reference_gate]}]
 set gate_groups [dict create]
 set gate_slacks [dict create]
+set gates_kept [dict create]
 foreach path [find_timing_paths -from $external_inputs -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $eco_gate_enable_slack_ps] {
   set pin [get_property $path endpoint]
@@ -764,13 +798,29 @@ foreach path [find_timing_paths -from $external_inputs -path_delay max -group_pa
   if {[get_full_name $cell] eq $reference_gate_name} continue
   set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   set net_name [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
-  if {[dict exists $gate_slacks [get_full_name $clock_pin]]} continue
+  if {[dict exists $gate_slacks [get_full_name $clock_pin]] || [dict exists $gates_kept [get_full_name $clock_pin]]} continue
+  # The latest port register behind the gate, against the mean
+  set latest ""
+  foreach sink [clock_sinks_behind $cell] {
+    if {![dict exists $after $sink]} continue
+    set arrival [expr {[lindex [dict get $after $sink] 1] - $after_mean}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  if {$latest ne "" && $latest + $eco_gate_delay_estimate_ps > $eco_gate_late_limit_ps} {
+    dict set gates_kept [get_full_name $clock_pin] [list [get_property $path slack] $latest]
+    continue
+  }
   dict set gate_slacks [get_full_name $clock_pin] [get_property $path slack]
   dict lappend gate_groups $net_name $clock_pin
 }
 set report [open [file join $level_dir port_clock.rpt] a]
-puts $report [format "clock gates enabled from the hull and tile inputs below %.1f ps of setup slack: %d on %d leaf nets" \
-  $eco_gate_enable_slack_ps [dict size $gate_slacks] [dict size $gate_groups]]
+puts $report [format "clock gates enabled from the hull and tile inputs below %.1f ps of setup slack: %d on %d leaf nets delayed, %d kept" \
+  $eco_gate_enable_slack_ps [dict size $gate_slacks] [dict size $gate_groups] [dict size $gates_kept]]
+dict for {name entry} $gates_kept {
+  puts $report [format "  %s kept: slack %.1f ps, a port register behind it %+.1f ps from the mean" $name {*}$entry]
+}
 set index 0
 dict for {net_name pins} $gate_groups {
   set sx 0.0
@@ -801,8 +851,14 @@ foreach path [find_timing_paths -from $external_inputs -path_delay max -group_pa
   puts $report [format "  after: %s %.1f ps (estimated wires on the new nets)" \
     [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
+set gated [port_arrivals $partition_clock]
+set gated_mean [arrival_mean $gated]
+set gated_values [lmap {name entry} $gated {lindex $entry 1}]
+puts $report [format "  port registers after: mean %.1f ps, earliest %.1f ps, latest %+.1f ps from the mean (estimated wires on the new nets)" \
+  $gated_mean [expr {[tcl::mathfunc::min {*}$gated_values] - $gated_mean}] \
+  [expr {[tcl::mathfunc::max {*}$gated_values] - $gated_mean}]]
 close $report
-puts "eco_mouflon_pcr: [dict size $gate_slacks] clock gates on $index leaf nets delayed"
+puts "eco_mouflon_pcr: [dict size $gate_slacks] clock gates on $index leaf nets delayed, [dict size $gates_kept] kept"
 
 # ----------------------------------------------------------------------------
 # Output port drivers
