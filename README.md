@@ -47,7 +47,7 @@ bad input. It took 10.1 minutes on a clean clone of commit ffc60f5 ("ci: 6 passe
 Both levels are signed off. Both were rebuilt from an empty build folder at 8 threads from committed
 files, as run `mouflon_pcr_route_sixth`: the bank and the top up to detailed routing at commit e29883d
 (whose flow inputs are those of commit 9f56258), and the top's ECO stage, final stage and views at
-commit afad530; the flow inputs at the head of main are those of commit afad530 (the ECO script of the trial `mouflon_pcr_route_seventh`, commits 9dc0f66 to a094bde, was set back to it). The bank ends SIGNOFF PASS (27 checks; setup
+commit afad530; the flow inputs at the head of main are those of commit afad530 (the ECO script of the trial `mouflon_pcr_route_seventh`, commits 9dc0f66 to a094bde, and that of commits 6bfec7d and 5b5aab9, whose build is not recorded, were set back to it). The bank ends SIGNOFF PASS (27 checks; setup
 +1.5 ps, hold +16.5 ps), the same figures as its release build `pcr_bank_route_seventh`. The top ends
 SIGNOFF PASS (28 checks; setup +8.2 ps, hold +4.7 ps, clock-pin slew 51.1 ps at the typical corner,
 port-register skew 39.7 ps). Among the own checks, flat timing is open: at the ports, whose
