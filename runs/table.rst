@@ -80,6 +80,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_sixth``          global route        8.6       0.0          2.9        0         n/a    n/a
 ``mouflon_pcr_route_sixth``          ECO, rerouted       8.2       0.0          4.7        0         0      10,350
 ``mouflon_pcr_route_seventh``        ECO, rerouted       -15.9     -27.2        -1.7       0         0      10,469
+``mouflon_pcr_route_eighth``         ECO, rerouted       1.4       0.0          -0.7       0         0      10,580
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -96,7 +97,7 @@ into the committed flow.
 The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
 ``pcr_bank_route_sixth``, ``pcr_bank_sram_35``, ``pcr_bank_route_seventh`` and
 ``mouflon_pcr_route_fifth``, ``mouflon_pcr_eco_first``, ``mouflon_pcr_eco_second`` and
-``mouflon_pcr_route_sixth`` and ``mouflon_pcr_route_seventh`` are sign-off's slack, the others each stage's own. The two ECO runs
+``mouflon_pcr_route_sixth``, ``mouflon_pcr_route_seventh`` and ``mouflon_pcr_route_eighth`` are sign-off's slack, the others each stage's own. The two ECO runs
 rebuilt only the ECO stage and what follows it, on the routed database of
 ``mouflon_pcr_route_fifth`` (their own records). ``mouflon_pcr_route_sixth`` rebuilt both levels
 from an empty build folder; its bank and its top up to global route repeated
@@ -104,6 +105,10 @@ from an empty build folder; its bank and its top up to global route repeated
 ``mouflon_pcr_route_seventh`` is a trial of the ECO stage on the routed top of
 ``mouflon_pcr_route_sixth`` (repeaters on bank inputs): not signed off, and
 its ECO script is not the committed one (its own record).
+``mouflon_pcr_route_eighth`` is a second trial of the ECO stage on the same
+routed top (clock gates of the ports clocked later, repeaters on the
+supplies): it missed sign-off by 0.7 ps of hold on one endpoint, and its ECO
+script (commit 5b5aab9) is not the committed one (its own record).
 ``mouflon_pcr_route_fifth`` is the first top run whose repair may use LVT
 cells (its own record).
 The flow's stages after the tree up to commit e4fcc35 counted the port delays

@@ -39,7 +39,7 @@ tests, `signoff run --only lock,design,bench,mutants` on the top, the bank parti
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
 the own checks that need no layout, the three RTL proofs (`make formal-proofs`) among them, each with its
-bad input. It took 10.1 minutes on a clean clone of commit ffc60f5 ("ci: 6 passed, 0 failed"). Outside CI,
+bad input. It took 9.7 minutes on a clean clone of commit bafeff0 ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -59,7 +59,15 @@ carry no slew limit on their pins; `check-flat` counts it since commit ea53991).
 ECO stage with repeaters on the bank inputs, run `mouflon_pcr_route_seventh`, cleared those pins
 and most of the boundary misses, but failed sign-off (setup -15.9 ps, hold -1.7 ps, one output at
 388 ps, and 796 repeaters left off the supplies); its script is not the committed one, and its
-record says what it showed. RTL freeze was declared at
+record says what it showed. A second trial, run `mouflon_pcr_route_eighth` (ECO script of commit
+5b5aab9: the repeaters joined to the supplies, the clock gates enabled from the hull and tile
+inputs clocked later by a buffer, the outputs' hold budget counted from the reference register's
+early arrival), met the front end's and tiler's registers in flat timing at both corners (setup
++8.3 ps, hold +13.9 ps), passed flat timing at the fast corner in both modes and left no pin over
+its slew limit; flat timing still misses setup into the banks' SRAMs by up to 6.2 ps (6 endpoints)
+and shift-mode hold at the slow corner by 5.5 ps (2 hull data inputs). Its top sign-off passed
+every check but slack: setup +1.4 ps, hold -0.7 ps (slow) and -0.4 ps (fast) on one hull data
+input each. It is not signed off, and its script is not the committed one. RTL freeze was declared at
 commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
