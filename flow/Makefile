@@ -94,7 +94,7 @@ pcr_bank_POST_MODE          = flow
 # which mends the slew, setup and hold misses that appear only with extracted
 # wires (the top's routed run mouflon_pcr_route_second missed hold by 4.4 ps).
 pcr_bank_FINAL_FROM         = 9_eco
-mouflon_pcr_FINAL_FROM      = 9_eco
+mouflon_pcr_FINAL_FROM      = 9_fix
 
 # Constraints of each level, which a make variable can point elsewhere
 pcr_bank_SDC    ?= flow/sdc/pcr_bank.sdc
@@ -271,6 +271,17 @@ $(eval $(call post_stage,$(1),10_final,$(if $($(1)_FINAL_FROM),$($(1)_FINAL_FROM
 $(eval $(call post_stage,$(1),9_eco,9_route.odb,eco.tcl))
 $(BUILD)/$(1)/9_eco.inputs: $(wildcard $(FLOW_SCRIPTS)/eco_$(1).tcl)
 
+# Repair of single endpoints on the ECO stage's routed database, with an
+# incremental route (the level whose FINAL_FROM names 9_fix)
+$(eval $(call post_stage,$(1),9_fix,9_eco.odb,fix.tcl))
+$(BUILD)/$(1)/9_fix.inputs: $(wildcard $(FLOW_SCRIPTS)/fix_$(1).tcl) $(BUILD)/$(1)/9_fix_input.spef
+
+# Its parasitics, extracted in a session of their own
+$(BUILD)/$(1)/9_fix_input.spef: $(BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/extract.tcl
+	env $$(call post_env,$(1)) EXTRACT_FROM=9_eco EXTRACT_SPEF=$$@ $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl \
+	  > $(BUILD)/$(1)/9_fix_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/9_fix_extract.log ; exit 1 ; }
+	$$(call check_log,$(BUILD)/$(1)/9_fix_extract.log)
+
 # GDS: the routed DEF streamed with the cells' layouts, and the partition's at the top
 $(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(TECH_LEF) $$(call level_sc_lefs,$(1)) $$($(1)_MACRO_LEFS)
 	$(PYTHON_EXE) $(UTILS_DIR)/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $$@ \
@@ -323,11 +334,12 @@ $(1)-env:
 
 $(1)_VIEWS = $(addprefix $(BUILD)/$(1)/views/$(1),.gds .lef _SS.lib _SS.latency _TT.lib _FF.lib .v .spef .sdc)
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-handoff
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-fix $(1)-final $(1)-gds $(1)-handoff
 $(1)-cts:     $(BUILD)/$(1)/7_cts.odb
 $(1)-grt:     $(BUILD)/$(1)/8_grt.odb
 $(1)-route:   $(BUILD)/$(1)/9_route.odb
 $(1)-eco:     $(BUILD)/$(1)/9_eco.odb
+$(1)-fix:     $(BUILD)/$(1)/9_fix.odb
 $(1)-final:   $(BUILD)/$(1)/10_final.odb
 $(1)-gds:     $(BUILD)/$(1)/views/$(1).gds
 $(1)-handoff: $$($(1)_VIEWS)

@@ -1,0 +1,31 @@
+# ============================================================================
+# fix_mouflon_pcr.tcl : the top's settings of the repair of single endpoints
+# after the ECO stage (fix.tcl)
+# ============================================================================
+
+# Partition cells, whose input pins are timed with more setup uncertainty
+set partition_master pcr_bank
+
+# The partition's timing models leave out the derates of its input paths and
+# clock tree: sign-off on them gave u_bank_nw/req_tab_index[2] +15.0 ps of
+# setup slack where flat timing missed the path by 6.2 ps (run
+# mouflon_pcr_route_eighth). The partitions' inputs are repaired with 40 ps
+# more setup uncertainty than the constraints' 27 ps.
+set fix_partition_setup_uncertainty_ps 67
+
+# Register data pins below 12 ps of hold slack at either corner get a buffer
+# of their own where their setup slack is at least 60 ps: sign-off missed
+# hold on two hull data inputs by 0.7 and 0.4 ps (run mouflon_pcr_route_eighth),
+# and flat timing in shift mode missed one of them by 5.5 ps.
+set hold_fix_target_ps       12
+set hold_fix_setup_guard_ps  60
+
+# Every signal net is routed again, as in the ECO stage. In trials of this
+# stage on the ECO stage's database of run mouflon_pcr_route_eighth, routing
+# only the changed nets (and then also the 913 nets whose guides came within
+# a micron of a new or resized cell) left detailed routing at 38 and 34
+# spacing violations on M1 and M2 that its iterations did not mend. With
+# every net rerouted the setup paths' wires change too, so setup is repaired
+# to 10 ps by sizing first.
+set fix_route_all        1
+set fix_setup_margin_ps  10
