@@ -81,6 +81,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_sixth``          ECO, rerouted       8.2       0.0          4.7        0         0      10,350
 ``mouflon_pcr_route_seventh``        ECO, rerouted       -15.9     -27.2        -1.7       0         0      10,469
 ``mouflon_pcr_route_eighth``         ECO, rerouted       1.4       0.0          -0.7       0         0      10,580
+``mouflon_pcr_route_ninth``          repair, rerouted    4.7       0.0          11.9       0         0      10,581
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -97,7 +98,7 @@ into the committed flow.
 The ECO rows of ``pcr_bank_route_fifth``, ``pcr_bank_gate_eight``,
 ``pcr_bank_route_sixth``, ``pcr_bank_sram_35``, ``pcr_bank_route_seventh`` and
 ``mouflon_pcr_route_fifth``, ``mouflon_pcr_eco_first``, ``mouflon_pcr_eco_second`` and
-``mouflon_pcr_route_sixth``, ``mouflon_pcr_route_seventh`` and ``mouflon_pcr_route_eighth`` are sign-off's slack, the others each stage's own. The two ECO runs
+``mouflon_pcr_route_sixth``, ``mouflon_pcr_route_seventh``, ``mouflon_pcr_route_eighth`` and ``mouflon_pcr_route_ninth`` are sign-off's slack, the others each stage's own. The two ECO runs
 rebuilt only the ECO stage and what follows it, on the routed database of
 ``mouflon_pcr_route_fifth`` (their own records). ``mouflon_pcr_route_sixth`` rebuilt both levels
 from an empty build folder; its bank and its top up to global route repeated
@@ -109,6 +110,11 @@ its ECO script is not the committed one (its own record).
 routed top (clock gates of the ports clocked later, repeaters on the
 supplies): it missed sign-off by 0.7 ps of hold on one endpoint, and its ECO
 script (commit 5b5aab9) is not the committed one (its own record).
+``mouflon_pcr_route_ninth`` is the release build of commit f50f917 on the
+ECO stage of ``mouflon_pcr_route_eighth``, whose ECO script that commit takes
+back, with a repair stage after it (setup into the banks, setup to 10 ps and
+hold to 12 ps, every net rerouted): SIGNOFF PASS, and flat timing passes in
+both modes at both corners (its own record).
 ``mouflon_pcr_route_fifth`` is the first top run whose repair may use LVT
 cells (its own record).
 The flow's stages after the tree up to commit e4fcc35 counted the port delays

@@ -44,31 +44,33 @@ bad input. It took 9.7 minutes on a clean clone of commit bafeff0 ("ci: 6 passed
 
 ## Status
 
-Both levels are signed off. Both were rebuilt from an empty build folder at 8 threads from committed
-files, as run `mouflon_pcr_route_sixth`: the bank and the top up to detailed routing at commit e29883d
-(whose flow inputs are those of commit 9f56258), and the top's ECO stage, final stage and views at
-commit afad530; the flow inputs at the head of main are those of commit afad530 (the ECO script of the trial `mouflon_pcr_route_seventh`, commits 9dc0f66 to a094bde, and that of commits 6bfec7d and 5b5aab9, whose build is not recorded, were set back to it). The bank ends SIGNOFF PASS (27 checks; setup
-+1.5 ps, hold +16.5 ps), the same figures as its release build `pcr_bank_route_seventh`. The top ends
-SIGNOFF PASS (28 checks; setup +8.2 ps, hold +4.7 ps, clock-pin slew 51.1 ps at the typical corner,
-port-register skew 39.7 ps). Among the own checks, flat timing is open: at the ports, whose
-registers are clocked at a mean of 517.0 ps against the front end's and tiler's 595 ps, at the
-bank boundary, where the top overruns the bank's late input budgets, and in slew: top wires bring
-edges of up to 750 ps to the banks' inputs, and 269 of the banks' own input cell pins are over
-their 0.32 ns limit, which the top's sign-off through the bank's views does not see (the views
-carry no slew limit on their pins; `check-flat` counts it since commit ea53991). A trial of the
-ECO stage with repeaters on the bank inputs, run `mouflon_pcr_route_seventh`, cleared those pins
-and most of the boundary misses, but failed sign-off (setup -15.9 ps, hold -1.7 ps, one output at
-388 ps, and 796 repeaters left off the supplies); its script is not the committed one, and its
-record says what it showed. A second trial, run `mouflon_pcr_route_eighth` (ECO script of commit
-5b5aab9: the repeaters joined to the supplies, the clock gates enabled from the hull and tile
-inputs clocked later by a buffer, the outputs' hold budget counted from the reference register's
-early arrival), met the front end's and tiler's registers in flat timing at both corners (setup
-+8.3 ps, hold +13.9 ps), passed flat timing at the fast corner in both modes and left no pin over
-its slew limit; flat timing still misses setup into the banks' SRAMs by up to 6.2 ps (6 endpoints)
-and shift-mode hold at the slow corner by 5.5 ps (2 hull data inputs). Its top sign-off passed
-every check but slack: setup +1.4 ps, hold -0.7 ps (slow) and -0.4 ps (fast) on one hull data
-input each. It is not signed off, and its script is not the committed one. RTL freeze was declared at
-commit 9e13ee8. The RTL changes since, each with its reason from a report or a
+Both levels are signed off, and flat timing across them passes. The figures are from run
+`mouflon_pcr_route_ninth`, the release build of commit f50f917, whose flow inputs are those of the head
+of main: the bank and the top up to detailed routing as rebuilt from an empty build folder in run
+`mouflon_pcr_route_sixth` (commit e29883d, flow inputs of commit 9f56258), the top's ECO stage as built
+in the trial `mouflon_pcr_route_eighth` (ECO script of commit 5b5aab9, which commit f50f917 takes back),
+and a repair stage after it (`flow/scripts/fix.tcl`), the final stage and the views at commit f50f917.
+The bank ends SIGNOFF PASS (27 checks; setup +1.5 ps, hold +16.5 ps; its release build
+`pcr_bank_route_seventh`). The top ends SIGNOFF PASS (28 checks; setup +4.7 ps, hold +11.9 ps,
+clock-pin slew 54.4 ps at the typical corner, port-register skew 43.7 ps against 44.4 ps). Flat timing
+(`make check-flat`, both levels' final netlists and parasitics) passes in both modes at both corners:
+setup +6.4 ps and hold +10.9 ps in func mode, +7.6 ps of setup and +13.9 ps of hold against the front
+end's and tiler's registers at 595 ps, and no cell pin over its slew limit.
+
+The repair stage times the banks' input pins with 40 ps more setup uncertainty than the constraints,
+because the bank's timing models carry none of the constraints' derates: `write_timing_model` wrote the
+same model with and without them, and sign-off through the models read a request-table path into a bank
+21.2 ps better than flat timing (run record `mouflon_pcr_route_ninth`, section 2). That margin is a
+repair setting of the top, not a property of the views: the hand-off Liberty views of the bank are
+optimistic by the derates of its input paths and clock tree, and an integrator timing through them
+should add that margin or use flat timing. Views that carry the derates would rebuild the top.
+
+Open: the late edges of the bank's port budgets (row `port_rebudget` in `signoff/pending`). The top's
+request-table inputs reach the banks up to 611.6 ps after the bank's mean register clock arrival
+against a budget of 533 ps, and the write requests up to 448.3 ps against 355 ps; flat timing meets
+both, but the bank's stages read its constraints, so new budgets rebuild the bank and then the top.
+
+RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
 write buffer's drain choice registered (commit e0c82fe, run `pcr_bank_route_second`), `ret_wbuf_full`
 registered at the crossbar (commit 15eaaff, run `mouflon_pcr_route_first`), the bank's buffer-hit compare
@@ -84,51 +86,40 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_sixth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_sixth` |
+| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_ninth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_ninth` |
 | Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | `pcr_bank_route_seventh` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
 | Bank setup, SS | 0 ps | +1.5 ps | `pcr_bank_route_seventh`, again in `mouflon_pcr_route_sixth` |
 | Bank hold, FF | 0 ps | +16.5 ps | `pcr_bank_route_seventh`, again in `mouflon_pcr_route_sixth` |
-| Top setup, SS | 0 ps | +8.2 ps | `mouflon_pcr_route_sixth` |
-| Top hold, FF | 0 ps | +4.7 ps | `mouflon_pcr_route_sixth` |
-| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_sixth` |
-| Top clock-pin slew, TT | 60 ps | 51.1 ps | `mouflon_pcr_route_sixth` |
-| Top port skew, core clock | 44.4 ps | 39.7 ps (SS), 31.0 ps (TT), 27.4 ps (FF) | `mouflon_pcr_route_sixth` |
-| Flat setup, func SS | 0 ps | -16.6 ps at the bank boundary, -8.5 ps at the ports (open) | `make check-flat` |
-| Flat hold, func FF | 0 ps | -14.1 ps at the ports (open) | `make check-flat` |
-| Flat setup and hold, shift | 0 ps | met at SS and FF | `make check-flat` |
-| Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | 269 bank input cell pins over at SS, up to 759.8 ps (open) | `make check-flat` at commit ea53991 on the outputs of `mouflon_pcr_route_sixth` |
-| Insertion inside a bank | 350 ps | 296.3 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 566.2 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 87.4 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | -8.9 ps | `make check-clock` |
-| SLVT share | 25% | 0% (top 715 LVT cells of 71,318, bank RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | top 41.4% outside macros; bank 59.4% | `make check-cells` |
+| Top setup, SS | 0 ps | +4.7 ps | `mouflon_pcr_route_ninth` |
+| Top hold, FF | 0 ps | +11.9 ps | `mouflon_pcr_route_ninth` |
+| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_ninth` |
+| Top clock-pin slew, TT | 60 ps | 54.4 ps | `mouflon_pcr_route_ninth` |
+| Top port skew, core clock | 44.4 ps | 43.7 ps (SS), 28.5 ps (TT), 22.1 ps (FF) | `mouflon_pcr_route_ninth` |
+| Flat setup, func SS | 0 ps | +6.4 ps; +7.6 ps against the front end's and tiler's registers | `make check-flat` |
+| Flat hold, func FF | 0 ps | +10.9 ps; +13.9 ps against those registers | `make check-flat` |
+| Flat setup and hold, shift | 0 ps | hold +4.3 ps (SS), +5.3 ps (FF) | `make check-flat` |
+| Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | no pin over, SS and FF | `make check-flat` |
+| Insertion inside a bank | 350 ps | 297.8 ps (flat), 306.9 ps (bank alone) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 563.9 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 85.1 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | -7.0 ps | `make check-clock` |
+| SLVT share | 25% | 0% (top 911 LVT cells of 73,657, bank RVT only) | `make check-cells` |
+| Utilization | 30 to 80% | top 42.3% outside macros; bank 59.4% | `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.57% VDD, 0.56% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.49% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 41.1 mW, top 197.6 mW with the four banks | both runs |
+| Power, sign-off corner | none | bank 41.1 mW, top 198.2 mW with the four banks | both runs |
 
-Figures marked open miss their limit. The own checks' figures are from `make -k own-checks` on the
-outputs of both sign-off runs of `mouflon_pcr_route_sixth`, the flat slew count from the func SS
-session of `make check-flat` at commit ea53991 on the same outputs. The sign-off command is the project's
-sign-off; where a target is open, its row in `signoff/pending` gives the figure and the run. A limit
-of the locked sign-off configuration misstates the requirements: its cell counts (34,000 top, 40,000
-bank) are twice the requirements' estimates, and the row `size_against_requirements` says so.
 
-Closed by the ECO stage of commit afad530: the clock-pin slew at the typical corner (the driver of
-every clock pin above 76 ps of slew at the slow corner takes one drive step up; 60.9 ps before) and
-the port-register skew of the core clock (the clock gates and leaf buffer of port registers more than
-25 ps after the mean are strengthened; 46.1 ps before). Open: flat timing, at the ports, where a fourth
-trunk buffer at the clock root took every register 23.9 ps later and a fifth stopped the ECO stage's
-router update, and at the bank boundary, where flat timing reads the request paths into the banks
-about 25 ps worse than the top's sign-off through the bank's timing model does; and the late edges of
-the bank's port budgets, which the top overruns. Flat timing holds the front end's and tiler's
-registers at 595 ps at the slow corner and scales them at the fast one by the ratio of the design's
-mean register arrivals (341.0 ps in `mouflon_pcr_route_sixth`). The bank's timing views hold
-scalar setup and hold values written with ideal edges at its inputs, so at a slow edge flat timing
-reads the request paths into the banks up to 64 ps worse than the top's sign-off through the views
-(`mouflon_pcr_route_seventh`, section 2).
+No figure in the table misses its limit. The own checks' figures are from `make -k check-flat` and
+`make -k check-scan check-reset-x check-latency check-clock check-cells check-ir` on the outputs of the
+top's sign-off run of `mouflon_pcr_route_ninth` and the bank's of `mouflon_pcr_route_sixth`; every one
+passed. The sign-off command is the project's sign-off; where a target is open, its row in
+`signoff/pending` gives the figure and the run. A limit of the locked sign-off configuration misstates
+the requirements: its cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates, and
+the row `size_against_requirements` says so.
+
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
 runs the sign-off command at each and then the own checks.
