@@ -129,6 +129,11 @@ group table above is condensed from ``func.SS.boundary.rpt`` by group).
 Against ``mouflon_pcr_route_eighth``: setup into the banks' SRAMs from -6.2
 to +6.4 ps, shift-mode hold at SS from -5.5 to +4.3 ps; the front end's and
 tiler's registers stay met (setup +7.6 ps, hold +13.9 ps).
+The boundary report lists eight bank pins as untimed, each bank's
+``ret_beat_valid`` and ``ret_beat_reader``: the top's RTL connects them to
+wires that nothing reads (``rtl/mouflon_pcr.v``; the top takes the beats by
+its own order queue and reads only ``ret_beat_data``), so no path ends
+behind them.
 
 The bank's late input budgets are still overrun: the request table inputs
 arrive up to 611.6 ps after the bank's mean register clock arrival
