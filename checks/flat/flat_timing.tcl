@@ -9,8 +9,23 @@ set report $::env(FLAT_REPORT)
 set boundary_report [file rootname $report].boundary.rpt
 set allow_violations [expr {[info exists ::env(FLAT_ALLOW_VIOLATIONS)] && $::env(FLAT_ALLOW_VIOLATIONS) eq "1"}]
 file mkdir [file dirname $report]
-foreach input {TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF TOP_SDC} {
+foreach input {TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF TOP_SDC FLAT_BUDGETS} {
   require_file $::env($input)
+}
+
+# The bank's port budgets in this mode (flat_budgets.tcl): {port {late early}}
+set budget_of {}
+set channel [open $::env(FLAT_BUDGETS) r]
+foreach line [split [read $channel] "\n"] {
+  if {[string trim $line] eq "" || [string match "#*" $line]} continue
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+    cannot_run "unparsed line in $::env(FLAT_BUDGETS): $line"
+  }
+  dict set budget_of [lindex $line 0] [lrange $line 2 3]
+}
+close $channel
+if {![dict size $budget_of]} {
+  cannot_run "no budget in $::env(FLAT_BUDGETS)"
 }
 
 # ----------------------------------------------------------------------------
@@ -246,11 +261,18 @@ set groups {req_tab_* req_wr_* req_rd_* req_take* rst_n ret_*}
 set pin_channel [open $boundary_report w]
 puts $pin_channel "Bank pins, mode $mode, corner $corner, in ps. Arrival and required times are taken at the"
 puts $pin_channel "bank's own cell pin next to the boundary, less the bank's mean register clock arrival."
+puts $pin_channel "Budget margins: late budget less the late arrival (inputs) or less the top's share after the"
+puts $pin_channel "pin (outputs: period less setup uncertainty less the required time), and early arrival less"
+puts $pin_channel "the early budget (inputs); negative where the top overruns the bank's budget."
 puts $pin_channel ""
-puts $pin_channel [format "%-40s %-4s %10s %10s %10s %10s" pin dir late early setup hold]
+puts $pin_channel [format "%-40s %-4s %10s %10s %10s %10s %10s %10s" pin dir late early setup hold "late bgt" "early bgt"]
+set budget_kind_worst(late) {}
+set budget_kind_worst(early) {}
+set budget_over 0
 foreach group $groups {
   set worst($group) {}
   set untimed($group) 0
+  set budget_worst($group) {}
   foreach bank $banks {
     set boundaries [get_pins -quiet $bank/$group]
     if {![llength $boundaries]} {
@@ -308,8 +330,35 @@ foreach group $groups {
       }
       set setup [tcl::mathfunc::min {*}$setup]
       set hold [tcl::mathfunc::min {*}$hold]
-      puts $pin_channel [format "%-40s %-4s %10.1f %10.1f %10.1f %10.1f" $name [string range $direction 0 2] \
-        $late $early $setup $hold]
+
+      # Against the bank's budgets
+      set port [string range $name [expr {[string first / $name] + 1}] end]
+      if {![dict exists $budget_of $port]} {
+        cannot_run "no budget for bank port $port"
+      }
+      lassign [dict get $budget_of $port] budget_late budget_early
+      if {$direction eq "input"} {
+        set margin_late [expr {$budget_late - $late}]
+        set margin_early [expr {$early - $budget_early}]
+      } else {
+        set margin_late [expr {$budget_late - ($period - $uncertainty(setup) - $late)}]
+        set margin_early ""
+      }
+      foreach {margin kind} [list $margin_late late $margin_early early] {
+        if {$margin eq ""} continue
+        if {$margin < 0} {
+          incr budget_over
+        }
+        if {![llength $budget_kind_worst($kind)] || $margin < [lindex $budget_kind_worst($kind) 0]} {
+          set budget_kind_worst($kind) [list $margin $name]
+        }
+        if {![llength $budget_worst($group)] || $margin < [lindex $budget_worst($group) 0]} {
+          set budget_worst($group) [list $margin $name $kind]
+        }
+      }
+      puts $pin_channel [format "%-40s %-4s %10.1f %10.1f %10.1f %10.1f %10.1f %10s" $name [string range $direction 0 2] \
+        $late $early $setup $hold $margin_late \
+        [expr {$margin_early eq "" ? "-" : [format %.1f $margin_early]}]]
 
       set record [list $direction $late $early $setup $hold $name]
       if {![llength $worst($group)]} {
@@ -340,10 +389,11 @@ puts $channel "clock arrival."
 puts $channel "Top share is the input or output delay that reproduces the flat path at the bank, with a period"
 puts $channel "of [format %.1f $period] and uncertainty [format %.1f $uncertainty(setup)] setup, [format %.1f $uncertainty(hold)] hold."
 puts $channel ""
-puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8s  %s" group dir "top max" "top min" setup hold untimed "worst setup pin"]
+puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8s %10s  %s" group dir "top max" "top min" setup hold untimed \
+  "budget" "worst setup pin"]
 foreach group $groups {
   if {![llength $worst($group)]} {
-    puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8d" $group - - - - - $untimed($group)]
+    puts $channel [format "%-10s %-4s %10s %10s %10s %10s %8d %10s" $group - - - - - $untimed($group) -]
     continue
   }
   lassign $worst($group) by_late by_setup by_hold
@@ -355,9 +405,14 @@ foreach group $groups {
     set share_max [expr {$period - $uncertainty(setup) - [lindex $by_late 1]}]
     set share_min [expr {$uncertainty(hold) - [lindex $by_hold 2]}]
   }
-  puts $channel [format "%-10s %-4s %10.1f %10.1f %10.1f %10.1f %8d  %s" $group [string range $direction 0 2] \
-    $share_max $share_min [lindex $by_setup 3] [lindex $by_hold 4] $untimed($group) [lindex $by_setup 5]]
+  puts $channel [format "%-10s %-4s %10.1f %10.1f %10.1f %10.1f %8d %10.1f  %s" $group [string range $direction 0 2] \
+    $share_max $share_min [lindex $by_setup 3] [lindex $by_hold 4] $untimed($group) \
+    [lindex $budget_worst($group) 0] [lindex $by_setup 5]]
 }
+puts $channel ""
+puts $channel "Budget is the least margin of the group's pins against the bank's budgets (late and early edges;"
+puts $channel "negative where the top overruns one), as in the pin report."
+
 puts $channel ""
 puts $channel "Mean register clock arrival, early and late:"
 foreach level [concat top $banks] {
@@ -401,6 +456,11 @@ foreach check $judged {
 if {$slew_failing > 0} {
   lappend failed slew
 }
+
+# The budgets count from the slow corner's arrivals: judged there.
+if {$corner eq "SS" && $budget_over > 0} {
+  lappend failed budget
+}
 set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
 if {![llength $judged]} {
   set verdict "reported only"
@@ -411,6 +471,8 @@ if {$mode eq "func"} {
   append summary [format "; external registers at %.1f ps: setup %.1f ps, hold %.1f ps" $external_insertion \
     $external_setup $external_hold]
 }
+append summary [format "; bank budgets: %d pin edges overrun, late margin %.1f ps (%s), early margin %.1f ps (%s)" \
+  $budget_over {*}$budget_kind_worst(late) {*}$budget_kind_worst(early)]
 append summary ": $verdict"
 if {[llength $failed] && $allow_violations} {
   append summary ", allowed by FLAT_ALLOW_VIOLATIONS"
