@@ -6,12 +6,12 @@
 # Partition cells, whose input pins are timed with more setup uncertainty
 set partition_master pcr_bank
 
-# The partition's timing models leave out the derates of its input paths and
-# clock tree: sign-off on them gave u_bank_nw/req_tab_index[2] +15.0 ps of
-# setup slack where flat timing missed the path by 6.2 ps (run
-# mouflon_pcr_route_eighth). The partitions' inputs are repaired with 40 ps
-# more setup uncertainty than the constraints' 27 ps.
-set fix_partition_setup_uncertainty_ps 67
+# The partition's timing models carry the derates of its input paths (their
+# setup and hold constraints are raised by what the derates take from each
+# pin), but their constraints are scalars, written at an ideal input slew:
+# the partitions' inputs are repaired with 10 ps more setup uncertainty than
+# the constraints' 27 ps, for the first cells' slew.
+set fix_partition_setup_uncertainty_ps 37
 
 # Register data pins below 12 ps of hold slack at either corner get a buffer
 # of their own where their setup slack is at least 60 ps: sign-off missed

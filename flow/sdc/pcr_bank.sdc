@@ -82,20 +82,39 @@ set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 
 if {$mode in {func flow}} {
-  # Table operation from the top's arbiter, about 250 um away
-  # The early edges come from flat timing of the routed top, which brought
-  # req_tab_* no sooner than 140 ps and the top registers' outputs no sooner
-  # than 76 ps after the bank's mean register clock.
-  set_input_delay {*}$outside -max 533 [get_ports req_tab_*]
+  # Budgets from flat timing of the routed top with its four routed banks
+  # (budgets document, section 5): each late edge lies between the latest
+  # arrival that flat timing found at that group of pins in any bank and the
+  # latest arrival that the bank met there, and the early edges lie below the
+  # earliest flat arrivals (req_tab_* no sooner than 140 ps, the top
+  # registers' outputs no sooner than 76 ps after the mean register clock).
+
+  # Table operation from the top's arbiter, about 250 um away. The index and
+  # valid bits reach the table SRAMs' address and enable pins and have the
+  # least room in the bank; the rest of the operation reaches registers.
+  set tab_address [get_ports {req_tab_index* req_tab_valid}]
+  set tab_operation [get_ports {req_tab_beats* req_tab_count* req_tab_create req_tab_line*
+    req_tab_pending req_tab_segment* req_tab_spilled req_tab_tag*}]
+  set_input_delay {*}$outside -max 585 $tab_address
+  set_input_delay {*}$outside -max 680 $tab_operation
   set_input_delay {*}$outside -min 100 [get_ports req_tab_*]
 
-  # Ring requests, take and core reset, straight from top registers
-  set top_registered [get_ports {req_wr_* req_rd_* req_take* rst_n}]
+  # Ring requests, take and core reset, straight from top registers. The
+  # write data and the upper row bits reach the ring SRAMs' data and address
+  # pins; the lowest row bit selects the SRAM pair and has the least room.
+  set top_registered [get_ports {req_wr_valid req_wr_row[0] req_rd_* req_take*}]
+  set_input_delay {*}$outside -max 480 [get_ports req_wr_data*]
+  set_input_delay {*}$outside -max 410 [get_ports {req_wr_row[1] req_wr_row[2] req_wr_row[3]
+    req_wr_row[4] req_wr_row[5] req_wr_row[6] req_wr_row[7] req_wr_row[8]}]
   set_input_delay {*}$outside -max 355 $top_registered
-  set_input_delay {*}$outside -min 50 $top_registered
+  set_input_delay {*}$outside -max 424 [get_ports rst_n]
+  set_input_delay {*}$outside -min 50 [get_ports {req_wr_* req_rd_* req_take* rst_n}]
 
-  # Return bus, bank registers captured at the spine
-  set_output_delay {*}$outside -max 489 [get_ports ret_*]
+  # Return bus, bank registers captured at the spine. The beats have the
+  # least room in the bank; the table's results, the clear and the write
+  # buffer state have more.
+  set_output_delay {*}$outside -max 530 [get_ports ret_beat_*]
+  set_output_delay {*}$outside -max 600 [get_ports {ret_tab_* ret_clear_done ret_wbuf_full}]
   set_output_delay {*}$outside -min 0 [get_ports ret_*]
 
   # Scan ports
