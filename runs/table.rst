@@ -82,6 +82,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_seventh``        ECO, rerouted       -15.9     -27.2        -1.7       0         0      10,469
 ``mouflon_pcr_route_eighth``         ECO, rerouted       1.4       0.0          -0.7       0         0      10,580
 ``mouflon_pcr_route_ninth``          repair, rerouted    4.7       0.0          11.9       0         0      10,581
+``pcr_bank_route_eighth``            clock tree          14.1      0.0          12.3       n/a       n/a    n/a
+``pcr_bank_route_eighth``            global route        5.9       0.0          12.4       0         n/a    n/a
+``pcr_bank_route_eighth``            ECO, rerouted       14.3      0.0          13.7       0         0      3,048
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
