@@ -76,8 +76,9 @@ started every top path that missed setup.
 The synchronized core reset is a top register, and it is budgeted like the
 ring requests. The scan ports take 30% of the period in each mode.
 
-The budgets of the bank's ports are listed below, late edge first and early
-edge in parentheses.
+The budgets derived here are listed below, late edge first and early edge in
+parentheses. They served until flat timing of the routed top gave the real
+arrivals; the budgets that the constraints now set are those of section 5.
 
 ===================================  =========  ============  ==============
 Ports                                Direction  Func (ps)     Shift (ps)
@@ -91,8 +92,8 @@ Ports                                Direction  Func (ps)     Shift (ps)
 ``scan_out``                         out        267 (0)       3,000 (0)
 ===================================  =========  ============  ==============
 
-The early edges of the inputs are rebudgeted from flat timing (section 5).
-The late edges stand as derived here until the top meets them.
+Both edges of the inputs and the late edges of the outputs are rebudgeted
+from flat timing (section 5). The scan ports keep these budgets.
 
 4 Bank timing view
 ==================
@@ -108,7 +109,24 @@ model would count a driving cell into every arc, and the top adds its own
 drivers at the bank's pins.
 
 The models keep the bank's clock-tree arcs, so every arc counts from the bank's
-clock pin and carries the bank's insertion delay. The slow session also writes
+clock pin and carries the bank's insertion delay.
+
+``write_timing_model`` leaves the constraints' derates out: it writes the same
+model with them and without them. The top derates the model's clock-to-output
+arcs as it derates its own cells, which covers the bank's output paths, but an
+input pin's setup and hold constraints would count the bank's input path and
+clock tree underated. Sign-off of the top through such models read a
+request-table path 21.2 ps better than flat timing did (run
+``mouflon_pcr_route_ninth``). Each view session therefore raises every input
+pin's setup and hold constraint by what the derates take from that pin: its
+worst slack without derates less its worst slack with them, each with the
+pin's own arrival taken out, since the bank's input delays count from one of
+its register clock pins, whose late derate the top's launching register does
+not have. The raises are written beside each model (``pcr_bank_SS.derate``);
+on the bank of run ``pcr_bank_route_seventh`` at SS they were up to 32.7 ps
+for setup (the ring write and read requests) and 20.6 ps at
+``req_tab_index[2]``, the path above. The constraints stay scalars, written at
+an ideal input slew. The slow session also writes
 the mean, least and greatest register latency behind the pin
 (``pcr_bank_SS.latency``), which the top's clock trunks are balanced against
 (specification, section 9.3).
@@ -117,23 +135,67 @@ the mean, least and greatest register latency behind the pin
 5 Flat timing against the budgets
 =================================
 
-Flat timing of the routed top with its four routed banks (``make check-flat``,
-run ``mouflon_pcr_route_first``) gives the arrivals at the bank pins, counted
-from each bank's mean register clock arrival. They are summarized below for
-func mode at the slow corner, over all four banks.
+Flat timing (``make check-flat``) gives, at every bank pin, the latest and
+earliest arrival of the top's signal at the bank's first cell (inputs), and the
+time that the top takes after the bank's driver (outputs: the period less the
+setup uncertainty less the required time there), counted from each bank's mean
+register clock arrival. It holds them against the budgets that the bank's
+constraints set, read from those constraints in a session of their own
+(``checks/flat/flat_budgets.tcl``), and fails at the slow corner where an input
+arrives after its late budget or before its early budget, or where the top
+takes longer after an output than its late budget. The input arrivals are
+taken after the bank's own wire from the pin, so the comparison errs on the
+safe side.
 
-===================================  ==========  ===========  ==========  ===========
-Inputs                               Late (ps)   Budget (ps)  Early (ps)  Budget (ps)
-===================================  ==========  ===========  ==========  ===========
-``req_tab_*``                        566.8       533          140.2       100
-``req_wr_*``, ``req_rd_*``,          417.3       355          75.6        50
-``req_take``, ``rst_n``
-===================================  ==========  ===========  ==========  ===========
+The derived budgets of section 3 were overrun in run
+``mouflon_pcr_route_ninth``, whose flat timing passed nevertheless. The early
+edges had been rebudgeted from flat timing before (they were 0, which left the
+table SRAMs' address pins no window between setup and hold). The late edges are
+now set group by group between the latest arrival that flat timing found in any
+bank in that run and the latest arrival that the bank's routed database of run
+``pcr_bank_route_seventh`` met, which is the old budget plus the bank's own
+slack at the pin at SS with derates. Where the two are far apart, the budget
+lies about midway.
 
-The early edges were 0, which left the table SRAMs' address pins no window
-between setup and hold, so the bank missed hold by 4.4 ps at the fast corner.
-They are now set 40 ps and 26 ps below the earliest flat arrivals. With them
-the bank's routed database passes hold at every corner in both modes
-(+12.6 ps). The late edges are not raised, because the top overruns them by
-34 ps and 62 ps, and the bank has no slack to give on those paths. The top
-must meet them.
+========================================  =========  =========  =========  =========
+Ports                                     Flat,      Bank met   Late       Early
+                                          latest     up to      budget     budget
+========================================  =========  =========  =========  =========
+``req_tab_index*``, ``req_tab_valid``     570.1      603.8      585        100
+other ``req_tab_*``                       611.6      749.5      680        100
+``req_wr_data*``                          448.3      516.5      480        50
+``req_wr_row[8:1]``                       385.1      440.5      410        50
+``req_wr_row[0]``, ``req_wr_valid``,      329.9      356.5      355        50
+``req_rd_*``, ``req_take*``
+``rst_n``                                 412.2      435.3      424        50
+``ret_beat_*`` (top's time after)         511.6      548.9      530        0
+other ``ret_*`` (top's time after)        559.6      642.2      600        0
+========================================  =========  =========  =========  =========
+
+The lowest row bit of a ring write selects the SRAM pair and so has less room
+in the bank than the other row bits, which reach the SRAMs' address pins; the
+table's index and valid bits reach the table SRAMs' address and enable pins,
+and the rest of a table operation reaches registers. The earliest flat arrivals
+of that run were 176.3 ps for ``req_tab_*`` and 99.0 ps for the top registers'
+outputs, above the early budgets of 100 and 50 ps.
+
+Shift mode keeps 3,000 ps for every port, with the early edges of func.
+
+With these budgets the bank was rebuilt (run ``pcr_bank_route_eighth``,
+SIGNOFF PASS with +14.3 ps of setup), and the top was laid out again against
+its views (run ``mouflon_pcr_route_tenth``). Flat timing of that pair
+overruns no budget at the slow corner: the least late margin is 23.3 ps
+(``u_bank_sw/req_tab_index[7]``), the least early margin 32.7 ps
+(``u_bank_nw/req_wr_row[0]``), and the top's time after the outputs keeps
+27.5 ps to its budget (``u_bank_ne/ret_beat_data[195]``). The latest
+arrivals by group were 649.2 ps (``req_tab_*``), 438.2 ps (``req_wr_*``),
+318.5 ps (``req_rd_*``), 284.6 ps (``req_take*``) and 398.8 ps (``rst_n``).
+
+The budgets are single figures in ps, applied at every corner, and their
+early edges come from the slow corner's arrivals. At the fast corner the top's
+signals arrive sooner: 147 input pin edges come before their early budget, by
+up to 30.5 ps (``u_bank_nw/req_tab_segment[3]``), so the bank's own hold check
+at the fast corner is that much kinder than the top it sits in. Flat timing
+judges those paths in place and meets hold at the fast corner by 7.3 ps (func)
+and 3.1 ps (shift); the check reports the fast corner's budget margins but
+judges budgets at the slow corner only.

@@ -85,6 +85,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_eighth``            clock tree          14.1      0.0          12.3       n/a       n/a    n/a
 ``pcr_bank_route_eighth``            global route        5.9       0.0          12.4       0         n/a    n/a
 ``pcr_bank_route_eighth``            ECO, rerouted       14.3      0.0          13.7       0         0      3,048
+``mouflon_pcr_route_tenth``          clock tree          5.7       0.0          4.5        n/a       n/a    n/a
+``mouflon_pcr_route_tenth``          global route        6.1       0.0          5.0        0         n/a    n/a
+``mouflon_pcr_route_tenth``          repair, rerouted    5.3       0.0          12.4       0         0      10,527
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
