@@ -39,7 +39,7 @@ tests, `signoff run --only lock,design,bench,mutants` on the top, the bank parti
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
 the own checks that need no layout, the three RTL proofs (`make formal-proofs`) among them, each with its
-bad input. It took 8.6 minutes on a clean clone of commit 3ba0c20 ("ci: 6 passed, 0 failed"). Outside CI,
+bad input. It took 8.6 minutes on a clean clone of commit a85f08d ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
