@@ -39,23 +39,49 @@ name = "shift"
 sdc  = ["flow/sdc/pcr_bank.sdc"]
 
 # ----------------------------------------------------------------------------
-# Port budgets of the partition
+# Port budgets of the partition, from flat timing
 # ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["req_tab_index*", "req_tab_valid"]
+modes    = ["func"]
+input_ns = [0.100, 0.585]
 
 [[timing.port]]
 name     = ["req_tab_*"]
 modes    = ["func"]
-input_ns = [0.100, 0.533]
+input_ns = [0.100, 0.680]
 
 [[timing.port]]
-name     = ["req_wr_*", "req_rd_*", "req_take*", "rst_n"]
+name     = ["req_wr_data*"]
+modes    = ["func"]
+input_ns = [0.050, 0.480]
+
+[[timing.port]]
+name     = ["req_wr_row[1]", "req_wr_row[2]", "req_wr_row[3]", "req_wr_row[4]",
+            "req_wr_row[5]", "req_wr_row[6]", "req_wr_row[7]", "req_wr_row[8]"]
+modes    = ["func"]
+input_ns = [0.050, 0.410]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.050, 0.424]
+
+[[timing.port]]
+name     = ["req_wr_*", "req_rd_*", "req_take*"]
 modes    = ["func"]
 input_ns = [0.050, 0.355]
 
 [[timing.port]]
+name      = ["ret_beat_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
 name      = ["ret_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.489]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
