@@ -2507,6 +2507,30 @@ module mouflon_pcr_tb;
     wait_idle();
   endtask
 
+  // Reader 1 reads pair p of bank 0 in every cycle while hull0 writes one
+  // line there, so the line is held in the write buffer. Reader 0 fetches
+  // that record as soon as its header is in, and its read must be served
+  // from the buffer before the line can drain.
+  task automatic wbuf_read_hit(input int pair, input int first);
+    int target;
+    target = first + 24;
+    place_start();
+    for (int i = 0; i < 24; i++) place_record(first + i, 1, 2, 8, 4 * pair);
+    place_pad(8, 4 * pair);
+    wait_idle();
+    for (int i = 0; i < 24; i++) check_placed(first + i, 8, 4 * pair);
+
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 24; i++) fetch(1, first + i);
+    end
+    wait_cycles(16);
+    write_record(0, target, 1, 1);
+    while (pstate[target] != PATCH_LIVE) wait_cycles(1);
+    check_placed(target, 8, 4 * pair);
+    fetch(0, target);
+    wait_idle();
+  endtask
+
   // Both writers stream while both readers keep bank 0 busy, mostly on one
   // pair. A read of the other pair lets one line drain, and the writers held
   // by ret_wbuf_full then meet the buffer in consecutive cycles, which is
@@ -2546,6 +2570,8 @@ module mouflon_pcr_tb;
     wbuf_waiting_reader(1, 920);
     wbuf_other_pair(0, 1000);
     wbuf_other_pair(1, 1050);
+    wbuf_read_hit(0, 1100);
+    wbuf_read_hit(1, 1130);
     fetch_fillers();
     drain();
     filler_next = 1200;
