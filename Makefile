@@ -29,9 +29,10 @@ model-faults:
 
 # Proofs of RTL properties by induction, each also failing on a bad copy of
 # its RTL: the bank's registered buffer hits (hit), a reader queue's ask
-# (ask) and a hull port's input skid (skid)
+# (ask), a hull port's input skid (skid) and the bank ring against a copy
+# with a wider slot take (slot-take)
 formal-proofs:
-	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad MODEL_BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad slot-take slot-take-bad MODEL_BUILD=$(abspath $(BUILD))/model
 
 # ----------------------------------------------------------------------------
 # Flow

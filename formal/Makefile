@@ -141,5 +141,42 @@ $(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
   the hull port's skid entries hold the head and spare data of the registers they replace,\
   ready without the spare's term fails the proof))
 
+# ----------------------------------------------------------------------------
+# The bank ring against a changed copy of its RTL, both side by side with one
+# set of SRAM read data (ring_equivalence.sv). slot-take holds the copy whose
+# third write-buffer slot also takes the write inputs while slot 0 is free,
+# which must match the RTL. slot-take-bad marks that slot valid while slot 0
+# is free, which must fail.
+# ----------------------------------------------------------------------------
+
+RING_OTHER := 's/^module pcr_bank_ring (/module pcr_bank_ring_other (/'
+
+# name, sed script of the change, sby result it must give, text of that result
+define ring_rules
+.PHONY: $(1)
+
+$(1):
+	mkdir -p $(PROOF_BUILD)/$(1)
+	sed -e $(RING_OTHER) -e $(2) $(RTL)/bank/pcr_bank_ring.v > $(PROOF_BUILD)/$(1)/pcr_bank_ring_other.v
+	test `diff $(RTL)/bank/pcr_bank_ring.v $(PROOF_BUILD)/$(1)/pcr_bank_ring_other.v | grep -c '^>'` -eq 2
+	cp $(FORMAL)ring_equivalence.sby $(FORMAL)ring_equivalence.sv $(FORMAL)fakeram_256x128_box.v \
+	   $(RTL)/bank/pcr_ring_sram.v $(RTL)/bank/pcr_bank_ring.v $(PROOF_BUILD)/$(1)/
+	cd $(PROOF_BUILD)/$(1) && timeout $(TIME_LIMIT) $(SBY) -f ring_equivalence.sby > $(1).log 2>&1; \
+	rc=$$$$?; \
+	if grep -q 'DONE ($(strip $(3))' $(PROOF_BUILD)/$(1)/$(1).log; then \
+	  echo "$(if $(filter PASS,$(strip $(3))),PASS,CAUGHT) $(1): $(strip $(4))"; \
+	else \
+	  echo "$(if $(filter PASS,$(strip $(3))),FAIL,MISSED) $(1) (exit $$$$rc), see $(PROOF_BUILD)/$(1)/$(1).log"; exit 1; \
+	fi
+endef
+
+$(eval $(call ring_rules,slot-take,\
+  's/^\(  assign slot_take\[2\] = \)buffer_valid\[0\] & /\1/',\
+  PASS,the ring with slot 2 taking inputs while slot 0 is free equals the RTL))
+
+$(eval $(call ring_rules,slot-take-bad,\
+  's/^\(  assign slot_load\[2\] = buffer_load & \)buffer_valid\[0\] & /\1/',\
+  FAIL,slot 2 marked valid while slot 0 is free fails the proof))
+
 clean:
 	rm -rf $(MODEL_BUILD)
