@@ -18,6 +18,15 @@ name  = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
 
 # ----------------------------------------------------------------------------
+# Bench of the bank's own ports
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "pcr_bank_tb"
+files    = ["tb/pcr_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
