@@ -11,9 +11,10 @@ Python model of the specification holds the review's cases. A self-checking
 top-level testbench, written from the specification apart from the RTL, checks
 every response beat, every ``hull_free`` report, the AXI4 traffic, the AHB-Lite
 responses and the status counters, and the sign-off command runs it on the RTL,
-on mutants and for coverage. Two short checks of the project's own cover what
-the command does not measure: a four-state simulation of the control outputs
-after reset, and the fixed ring read latency of every bank.
+on mutants and for coverage. A testbench of the bank's table port checks the
+bank's own ports for the bank's draw. Two short checks of the project's own
+cover what the command does not measure: a four-state simulation of the
+control outputs after reset, and the fixed ring read latency of every bank.
 
 2 Testbench runs
 ================
@@ -33,8 +34,22 @@ Run                                Content
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
 ``test=pending``                   Fetches of records in progress (R5), count-0 records (D3), live-ID headers, last-beat mismatches, invalid fetches, AXI4 errors, held write responses, report-queue bursts with ``hull_free_ready`` low, a held write response that keeps the ring from being empty after every counter reaches zero.
 ``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling.
-``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer.
+``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. In each pair, a line is read while its write waits in the buffer. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer.
 =================================  ==============================================================================
+
+The bench holds the twelve runs that sign-off allows, so new directed steps
+join the run whose unit they test.
+
+The read of a buffered line is made in each SRAM pair of bank 0. ``tile1``
+reads 24 one-beat records of the pair twice over, one read a cycle, and
+``hull0`` meanwhile writes a one-beat record to a line of the same pair. Its
+write meets a read of the pair and waits in the buffer, and ``tile0`` fetches
+the record as soon as its header has been accepted. That read is issued while
+the pair is still read in every cycle, so it is served from the buffer, and
+the beat is checked as every other. With the hit data taken out of the bank's
+return multiplexer (``tests/cases/ring_hit_data.patch``), both
+``test=write_buffer`` runs fail on a data mismatch of the two fetched records
+(patches 1124 and 1154).
 
 The crossbar registers ``ret_wbuf_full`` and, for the edge that this costs,
 sends a bank no third write in three edges. With that rule taken out of the
@@ -69,22 +84,70 @@ ERROR or with the working value from before or after the reset. After each
 reset the ports must stay not ready for the table clear, and ``SEG_SHIFT`` must
 read its reset value of 5.
 
-2.3 Coverage
+2.3 Bank testbench
+------------------
+
+The subsystem's testbench watches the subsystem's ports only, because
+sign-off allows no testbench to reach inside the design. The bank therefore
+has a testbench of its own, ``tb/pcr_bank_tb.sv``, which the bank's sign-off
+runs as an extra bench for coverage and mutants (seeds 1 and 2). Sign-off does
+not count an extra bench at a release, so what it catches is listed apart in
+section 5.
+
+The testbench drives the table port of one ``pcr_bank`` with the ring ports
+idle. It keeps a model of the 512 entries and checks every result on
+``ret_tab_*`` at the edge after the table SRAM latches the operation, with
+``ret_tab_valid`` at no other edge. Each result must echo the operation
+(``ret_tab_create``, ``ret_tab_tag``, ``ret_tab_index``) and give the error
+bit. A fetch must also give the freed bit and, for a live entry, its fields.
+The fields that a create returns are not specified and are not checked. Its
+stimulus follows the table-port rules of the specification. Operations go to
+twelve hot indices on both SRAMs, 40% repeat the index of the cycle before,
+and no operation goes to an SRAM at the edge that writes back the operation
+of two cycles before. The payload is random while ``req_tab_valid`` is 0. The
+table clear is checked after the first reset and after a reset in mid-run,
+when every entry must read as not valid.
+
+The figures of one run are listed below. A run fails with fewer than 1,000
+creates or fetches, 200 frees or 200 operations on the entry of the cycle
+before.
+
+======  =======  =======  ========================  =====  =========================
+Seed    Creates  Fetches  Refused (error results)   Freed  On the entry just before
+======  =======  =======  ========================  =====  =========================
+1       1,436    2,767    2,259                     531    768
+2       1,475    2,693    2,238                     499    802
+======  =======  =======  ========================  =====  =========================
+
+With ``ret_tab_create`` stuck at 1 in a copy of the RTL, both runs fail on the
+echo of the first fetch.
+
+2.4 Coverage
 ------------
 
 The sign-off coverage check counts the lines and branches of the RTL reached by
 all runs together, against a bar of 90% each. Its figures are listed below.
 
-======================================  ===========  ===========  ====================================
+======================================  ===========  ===========  ==========================================
 Testbench                               Lines        Branches     Not reached
-======================================  ===========  ===========  ====================================
+======================================  ===========  ===========  ==========================================
 Without the AHB-Lite additions          99.7%        99.7%        ``pcr_config_ahb`` lines 83 to 86
 With back-to-back transfers and sweep   100.0%       100.0%       None
-======================================  ===========  ===========  ====================================
+With the registered buffer hits         100.0%       99.85%       ``pcr_bank_ring`` line 321, the hit side
+With reads of buffered lines            100.0%       100.0%       None
+======================================  ===========  ===========  ==========================================
 
 The two branches that the first testbench missed are a data phase that finds
 the core gone into reset, and a data phase that waits because the acknowledge
-of the transfer before is still high. No code is excluded.
+of the transfer before is still high. Once the bank registered its buffer
+hits, the hit side of its return multiplexer was reached by no run, because
+no run read a line while it waited in the buffer (run
+``mouflon_pcr_route_tenth``, and 98.5% of the bank's branches in run
+``pcr_bank_route_eighth``). The reads of buffered lines in
+``test=write_buffer`` reach it. At commit 4086916 the top's draw (run
+``top_draw``) covers 1,262 of 1,262 lines and 685 of 685 branches, and the
+bank's (run ``bank_draw``) 121 of 121 lines and 67 of 67 branches, with the
+subsystem's bench alone as with the bank testbench. No code is excluded.
 
 3 Four-state reset check
 ========================
@@ -186,7 +249,7 @@ Floorplan and scan settings check               ``make ci-flow``                
 Flow checks on bad inputs                       ``make flow-checks-bad``                    In CI
 Early sign-off of constraints and taps          ``make early``                              In CI
 Gate-level simulation of both netlists          ``signoff run`` (gatesim)                   Full runs, ``runs/``
-Coverage of lines and branches                  ``signoff run`` (coverage)                  In CI, section 2.3
+Coverage of lines and branches                  ``signoff run`` (coverage)                  In CI, section 2.4
 Four-state simulation of control outputs        ``make check-reset-x``                      In CI, section 3.1
 Fixed ring read latency of every bank           ``make check-latency``                      In CI, 7 cycles
 Scan shift through every chain                  ``make check-scan``                         Section 6
@@ -194,12 +257,12 @@ Flat timing, ports against 595 ps registers     ``make check-flat``             
 Clock insertion and skew across both levels     ``make check-clock``                        Section 7
 SLVT share and utilization                      ``make check-cells``                        Section 7
 IR drop shared between the levels               ``make check-ir``                           Section 7
-Proofs of three RTL properties                  ``make formal-proofs``                      In CI, proofs below
+Proofs of RTL properties                        ``make formal-proofs``                      In CI, proofs below
 ==============================================  ==========================================  ==========================
 
-``make formal-proofs`` runs three proofs with SymbiYosys, each by k-induction
-on one module with every input free unless stated, and each also on a bad copy
-of that module's RTL, on which the proof must fail and does:
+``make formal-proofs`` runs four proofs with SymbiYosys, each by k-induction
+with every input free unless stated, and each also on a bad copy of the RTL,
+on which the proof must fail and does:
 
 * ``hit``: the bank registers its buffer hits from the next slot rows, valid
   bits and read row (specification, clock tree section). Every registered copy
@@ -221,41 +284,76 @@ of that module's RTL, on which the proof must fail and does:
   every push, the entry pointers follow the beats held, and the head and spare
   data equal those of registers loaded as before the entries. The bad copy
   takes the spare's term out of ``ready`` while idle.
+* ``slot-take``: the bank ring with the surviving mutant of the third
+  write-buffer slot's take, under which slot 2 also takes the write inputs
+  while slot 0 is free, equals the RTL at its ports (``pcr_bank_ring``). The
+  two copies stand side by side in ``formal/ring_equivalence.sv`` with every
+  input shared. The script turns their SRAM wrappers into ports, so both read
+  one set of free data. That data stands for any SRAM contents only while the
+  SRAM pins of the copies agree, which is asserted with the ports. The buffer's
+  valid bits, its valid slots, the drain choices, the hits and the read
+  registers are held equal too, because a line can wait in the buffer for any
+  number of cycles and the ports alone are not inductive. The proof closes at
+  depth 6 in 38 s. The bad copy marks slot 2 valid while slot 0 is free, and
+  the base case fails at step 4, where the copies' valid bits part.
 
-The mutant draws of both levels pass. Four mutants of the bank draw survive
-the draw on the RTL alone (28 of 30 and 18 of 20 caught on the RTL of commit
-f1d59f1); in the full sign-off run ``pcr_bank_route_sixth`` the command
-proved the fourth below equivalent and three survive. None of them can be seen
-at the subsystem's ports, so each stays listed here rather than behind a test
-that cannot fail. That the first three cannot be seen is reasoned below from
-the RTL, not proved.
-
-Coverage leaves one branch of the bank open, in every run so far (99.85% of
-the top's branches, 98.5% of the bank's): the buffer-hit side of the bank's
-return multiplexer (``beat_data`` from ``hit_data``). No bench test reads a
-line while it waits in a bank's write buffer, so the data path of a buffer hit
-is not simulated; the hits themselves stand on the ``hit`` proof, and the
-multiplexer on the bench's other reads only.
+The mutant draws of both levels pass. The top's draw of run ``top_draw`` at
+commit 4086916 catches 30 of 30 and 20 of 20. The bank's draw left four
+survivors in run ``pcr_bank_route_eighth`` (28 of 30 and 18 of 20 caught). Of
+these, ``ret_tab_create`` stuck at 1 is now caught by the bank testbench. The
+bank's draw of run ``bank_draw`` at commit 4086916 catches 28 of 30 and 19 of
+20, and 18 of 20 by the subsystem's bench alone, which is what counts at a
+release. The bank's draw runs in its full sign-off, not in CI. The four
+mutants are listed below.
 
 ==================================================  ==========================================================
-Surviving mutant                                    Why no port sees it
+Mutant                                              State
 ==================================================  ==========================================================
-``u_table.u_table_1.ce`` stuck at 1                 Adds reads of a table SRAM in idle cycles. They change
-                                                    ``ret_tab_*`` only while ``ret_tab_valid`` is 0, which
-                                                    the crossbar then ignores. Only power changes.
-``req_tab_valid`` stuck at 1 in ``select_0``        The same for the other table SRAM, which reads row 0 in
+``ret_tab_create`` stuck at 1                       Caught by the bank testbench (run ``pcr_bank_tb.seed=1``).
+                                                    The subsystem's bench cannot see it, because the crossbar
+                                                    reads the bit only with ``ret_tab_valid`` and bit 1 of the
+                                                    returned tag.
+``buffer_valid[0]`` stuck at 1 in the third         Survives the draw, proved equivalent at the ring's ports
+write-buffer slot's take                            by ``slot-take``. Slot 2 then also takes the write inputs
+                                                    while slot 0 is free, and a free slot is read nowhere.
+``u_table.u_table_1.ce`` stuck at 1                 Survives. It adds reads of table SRAM 1 in idle cycles,
+                                                    which change no result while ``ret_tab_valid`` is 1.
+``req_tab_valid`` stuck at 1 in ``select_0``        Survives. The same for table SRAM 0, which reads row 0 in
                                                     idle cycles.
-``ret_tab_create`` stuck at 1                       The crossbar uses it only together with ``ret_tab_valid``
-                                                    and bit 1 of the returned tag, which is the create bit.
-``buffer_valid[0]`` stuck at 1 in the third         Slot 2 then also takes the write inputs while slot 0 is
-write-buffer slot's take                            free. Slot 2 is free whenever it takes them, only
-                                                    ``slot_load`` marks a slot valid, and a free slot's row,
-                                                    pair bit and data are read nowhere.
 ==================================================  ==========================================================
 
-A test at the bank's own ports would see the first two. The bank has no
-testbench of its own, and its sign-off draw runs the subsystem's bench on
-``u_bank_nw``.
+The last two could be seen only as changes of ``ret_tab_*`` while
+``ret_tab_valid`` is 0. The unmutated RTL does not keep those outputs still
+while ``ret_tab_valid`` is 0, so no such check can be added and the
+specification states no such property. This was measured with a probe of the
+four banks' ports in a copy of the subsystem's testbench (a probe that
+sign-off would not accept in the testbench itself), over all twelve runs of
+the testbench of commit cffb4b8. The changes of ``ret_tab_*`` at edges where
+``ret_tab_valid`` is 0, summed over the four banks, are listed below.
+
+=================================  ======  ===================  =============  ===========  ========
+Run                                Total   Where a result ends  Between idles  Table clear  In reset
+=================================  ======  ===================  =============  ===========  ========
+``test=sustained``                 12,279  11,356               919            0            4
+``test=latency``                   2,136   2,059                73             0            4
+``test=random +seed=1``            4,793   4,583                206            0            4
+``test=random +seed=2``            5,154   4,908                242            0            4
+``test=core_reset +seed=1``        2,247   2,057                105            70           15
+``test=fabric_reset +seed=4``      1,604   1,530                70             0            4
+``test=full_ring``                 1,761   1,753                4              0            4
+``test=stall +seed=5``             2,752   2,648                100            0            4
+``test=pending``                   3,501   3,435                62             0            4
+``test=refill``                    1,577   1,565                8              0            4
+``test=write_buffer +seed=1``      12,215  11,808               403            0            4
+``test=write_buffer +seed=3``      12,264  11,865               395            0            4
+=================================  ======  ===================  =============  ===========  ========
+
+The operation register loads ``req_tab_*`` in every cycle, and the crossbar
+drives them to zero while it grants nothing, so the echo and error bits go to
+their idle values at the edge after the last result. The fields then follow
+the table SRAM output, which a write-back or the bypass of the last entry can
+change in idle cycles. During the table clear after ``rst_n`` in mid-traffic,
+the SRAM output steps through the old entries.
 
 6 Scan shift simulation
 =======================

@@ -38,7 +38,7 @@ It runs the steps of `make ci` one by one and ends with a line that counts them:
 tests, `signoff run --only lock,design,bench,mutants` on the top, the bank partition through detailed
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
-the own checks that need no layout, the three RTL proofs (`make formal-proofs`) among them, each with its
+the own checks that need no layout, the four RTL proofs (`make formal-proofs`) among them, each with its
 bad input. It took 8.6 minutes on a clean clone of commit a85f08d ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
@@ -71,7 +71,8 @@ clock pins.
 
 Close to their limits in these runs: the clock-pin slew (59.3 of 60 ps), the insertion delay from
 `clk` (590.6 of 595 ps, at a bank SRAM) and the port-register skew (41.2 of 44.4 ps). The bank's
-mutant draw leaves four survivors that no port of the subsystem sees (verification plan, section 5).
+mutant draw leaves three survivors that no port of the subsystem sees, one of them proved equivalent
+(verification plan, section 5).
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
