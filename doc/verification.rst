@@ -51,6 +51,11 @@ return multiplexer (``tests/cases/ring_hit_data.patch``), both
 ``test=write_buffer`` runs fail on a data mismatch of the two fetched records
 (patches 1124 and 1154).
 
+The testbench of commit 4086916 also passes on the netlists. The gate-level
+runs of the bank (run ``bank_gatesim``) and of the top (run ``top_gatesim``)
+each pass all 24 items, which are the twelve runs on the synthesized and on
+the final netlist, each from three random starts and from all ones.
+
 The crossbar registers ``ret_wbuf_full`` and, for the edge that this costs,
 sends a bank no third write in three edges. With that rule taken out of the
 RTL, ``test=write_buffer`` with seed 3 fails on a data mismatch (record 988),
@@ -271,7 +276,9 @@ on which the proof must fail and does:
   data). The bad copy's hit compare lacks the term of a slot that loads the
   incoming write. The bench passed on that bad copy: no bench test reads a row
   in the same cycle as a write of the same row enters a bank's buffer, so that
-  case stands on the proof alone.
+  case stands on the proof alone. Both ``test=write_buffer`` runs still pass
+  on it at commit 4086916, because their reads of buffered lines come after
+  the write has entered the buffer.
 * ``ask``: a reader queue picks between the busy answers for its candidate's
   patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
   equals the candidate's valid and pending bits, as
@@ -294,7 +301,8 @@ on which the proof must fail and does:
   valid bits, its valid slots, the drain choices, the hits and the read
   registers are held equal too, because a line can wait in the buffer for any
   number of cycles and the ports alone are not inductive. The proof closes at
-  depth 6 in 38 s. The bad copy marks slot 2 valid while slot 0 is free, and
+  depth 6 in 38 s, and the eight targets of ``make formal-proofs`` take 52 s
+  together at commit d398d3b. The bad copy marks slot 2 valid while slot 0 is free, and
   the base case fails at step 4, where the copies' valid bits part.
 
 The mutant draws of both levels pass. The top's draw of run ``top_draw`` at
