@@ -88,6 +88,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_tenth``          clock tree          5.7       0.0          4.5        n/a       n/a    n/a
 ``mouflon_pcr_route_tenth``          global route        6.1       0.0          5.0        0         n/a    n/a
 ``mouflon_pcr_route_tenth``          repair, rerouted    5.3       0.0          12.4       0         0      10,527
+``pcr_bank_route_ninth``             clock tree          14.1      0.0          12.3       n/a       n/a    n/a
+``pcr_bank_route_ninth``             global route        5.9       0.0          12.4       0         n/a    n/a
+``pcr_bank_route_ninth``             ECO, rerouted       14.3      0.0          13.7       0         0      3,048
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -127,6 +130,10 @@ The flow's stages after the tree up to commit e4fcc35 counted the port delays
 from a reference register that the constraints had picked on unloaded wires
 (``pcr_bank_route_fifth``, section 5), so their port paths were misstated;
 commit dcefd96 reads the constraints again on each stage's parasitics.
+
+``pcr_bank_route_ninth`` is the release build from an empty build folder, with
+the flow inputs of commit 8915597. Every stage's report, netlist and view
+equals that of ``pcr_bank_route_eighth`` (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,

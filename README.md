@@ -39,7 +39,8 @@ tests, `signoff run --only lock,design,bench,mutants` on the top, the bank parti
 placement with its floorplan and scan check and the flow's own checks on bad inputs,
 `signoff run --early` on both levels (the bank's placed database, the top's synthesized netlist), and
 the own checks that need no layout, the four RTL proofs (`make formal-proofs`) among them, each with its
-bad input. It took 8.6 minutes on a clean clone of commit a85f08d ("ci: 6 passed, 0 failed"). Outside CI,
+bad input. It took 9.1 minutes on a clean clone of commit 8915597 ("ci: 6 passed, 0 failed"), with a layout run
+beside it on the same machine. Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -51,7 +52,9 @@ head of main: both levels rebuilt, the bank from its floorplan and the top from 
 bank's port budgets were taken from flat timing and its timing views made to carry its derates. The bank
 ends SIGNOFF PASS (26 checks; setup +14.3 ps, hold +13.7 ps). The top ends SIGNOFF PASS (28 checks;
 setup +5.3 ps, hold +12.4 ps, clock-pin slew 59.3 ps at the typical corner against 60 ps,
-port-register skew 41.2 ps against 44.4 ps). Flat timing (`make check-flat`, both levels' final netlists
+port-register skew 41.2 ps against 44.4 ps). The bank was built again from an empty build folder in run
+`pcr_bank_route_ninth`, whose reports, netlists and views equal those of `pcr_bank_route_eighth` byte for
+byte; its sign-off run adds the testbench's reads of buffered lines and the bank's own testbench. Flat timing (`make check-flat`, both levels' final netlists
 and parasitics) passes in both modes at both corners: setup +4.3 ps and hold +7.3 ps in func mode,
 +4.3 ps of setup and +7.3 ps of hold against the front end's and tiler's registers at 595 ps, hold
 +3.1 ps in shift mode, no cell pin over its slew limit, and no bank pin outside its budget at the slow
@@ -71,8 +74,8 @@ clock pins.
 
 Close to their limits in these runs: the clock-pin slew (59.3 of 60 ps), the insertion delay from
 `clk` (590.6 of 595 ps, at a bank SRAM) and the port-register skew (41.2 of 44.4 ps). The bank's
-mutant draw leaves three survivors that no port of the subsystem sees, one of them proved equivalent
-(verification plan, section 5).
+mutant draw leaves two survivors, reads of a table SRAM in idle cycles that no port of the subsystem
+sees (verification plan, section 5).
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
@@ -92,11 +95,11 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
 | Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_tenth` |
 | Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_tenth` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 (survivors listed in the verification plan) | `pcr_bank_route_eighth` |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30 and one proved equivalent, 18 of 20 by the subsystem's testbench (19 with the bank's own); survivors listed in the verification plan | `pcr_bank_route_ninth` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
-| Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_eighth` |
-| Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_eighth` |
+| Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_ninth` |
+| Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_ninth` |
 | Top setup, SS | 0 ps | +5.3 ps | `mouflon_pcr_route_tenth` |
 | Top hold, FF | 0 ps | +12.4 ps | `mouflon_pcr_route_tenth` |
 | Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_tenth` |
