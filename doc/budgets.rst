@@ -191,11 +191,22 @@ overruns no budget at the slow corner: the least late margin is 23.3 ps
 arrivals by group were 649.2 ps (``req_tab_*``), 438.2 ps (``req_wr_*``),
 318.5 ps (``req_rd_*``), 284.6 ps (``req_take*``) and 398.8 ps (``rst_n``).
 
+The release build from an empty build folder (runs ``pcr_bank_route_ninth``
+and ``mouflon_pcr_route_eleventh``) also overruns no budget at the slow
+corner. Its least late margin is 15.5 ps (``u_bank_sw/req_wr_data[39]``), its
+least early margin 38.9 ps (``u_bank_nw/req_wr_row[0]``), and its latest
+arrivals by group were 648.4 ps (``req_tab_*``), 464.5 ps (``req_wr_*``),
+309.4 ps (``req_rd_*``), 283.2 ps (``req_take*``) and 401.2 ps (``rst_n``).
+The bank's sign-off configuration states the same budgets as its
+constraints, so that the sign-off command holds the constraints to them.
+
 The budgets are single figures in ps, applied at every corner, and their
 early edges come from the slow corner's arrivals. At the fast corner the top's
 signals arrive sooner: 147 input pin edges come before their early budget, by
 up to 30.5 ps (``u_bank_nw/req_tab_segment[3]``), so the bank's own hold check
 at the fast corner is that much kinder than the top it sits in. Flat timing
 judges those paths in place and meets hold at the fast corner by 7.3 ps (func)
-and 3.1 ps (shift); the check reports the fast corner's budget margins but
+and 3.1 ps (shift) in run ``mouflon_pcr_route_tenth``, and in the release
+build 149 pin edges come up to 28.7 ps early, with hold met by 7.5 ps (func)
+and 2.3 ps (shift); the check reports the fast corner's budget margins but
 judges budgets at the slow corner only.

@@ -51,10 +51,11 @@ return multiplexer (``tests/cases/ring_hit_data.patch``), both
 ``test=write_buffer`` runs fail on a data mismatch of the two fetched records
 (patches 1124 and 1154).
 
-The testbench of commit 4086916 also passes on the netlists. The gate-level
-runs of the bank (run ``bank_gatesim``) and of the top (run ``top_gatesim``)
-each pass all 24 items, which are the twelve runs on the synthesized and on
-the final netlist, each from three random starts and from all ones.
+The testbench also passes on the netlists. The gate-level checks of the
+bank's run ``pcr_bank_route_ninth`` and the top's run
+``mouflon_pcr_route_eleventh`` each pass all 24 items, which are the twelve
+runs on the synthesized and on the final netlist, each from three random
+starts and from all ones.
 
 The crossbar registers ``ret_wbuf_full`` and, for the edge that this costs,
 sends a bank no third write in three edges. With that rule taken out of the
@@ -149,10 +150,10 @@ hits, the hit side of its return multiplexer was reached by no run, because
 no run read a line while it waited in the buffer (run
 ``mouflon_pcr_route_tenth``, and 98.5% of the bank's branches in run
 ``pcr_bank_route_eighth``). The reads of buffered lines in
-``test=write_buffer`` reach it. At commit 4086916 the top's draw (run
-``top_draw``) covers 1,262 of 1,262 lines and 685 of 685 branches, and the
-bank's (run ``bank_draw``) 121 of 121 lines and 67 of 67 branches, with the
-subsystem's bench alone as with the bank testbench. No code is excluded.
+``test=write_buffer`` reach it. In the sign-off runs ``mouflon_pcr_route_eleventh``
+and ``pcr_bank_route_ninth`` the top's draw covers 1,262 of 1,262 lines and
+685 of 685 branches, and the bank's 121 of 121 lines and 67 of 67 branches,
+with the subsystem's testbench alone as with the bank testbench. No code is excluded.
 
 3 Four-state reset check
 ========================
@@ -277,7 +278,7 @@ on which the proof must fail and does:
   incoming write. The bench passed on that bad copy: no bench test reads a row
   in the same cycle as a write of the same row enters a bank's buffer, so that
   case stands on the proof alone. Both ``test=write_buffer`` runs still pass
-  on it at commit 4086916, because their reads of buffered lines come after
+  on it, because their reads of buffered lines come after
   the write has entered the buffer.
 * ``ask``: a reader queue picks between the busy answers for its candidate's
   patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
@@ -305,14 +306,15 @@ on which the proof must fail and does:
   together at commit d398d3b. The bad copy marks slot 2 valid while slot 0 is free, and
   the base case fails at step 4, where the copies' valid bits part.
 
-The mutant draws of both levels pass. The top's draw of run ``top_draw`` at
-commit 4086916 catches 30 of 30 and 20 of 20. The bank's draw left four
-survivors in run ``pcr_bank_route_eighth`` (28 of 30 and 18 of 20 caught). Of
-these, ``ret_tab_create`` stuck at 1 is now caught by the bank testbench. The
-bank's draw of run ``bank_draw`` at commit 4086916 catches 28 of 30 and 19 of
-20, and 18 of 20 by the subsystem's bench alone, which is what counts at a
-release. The bank's draw runs in its full sign-off, not in CI. The four
-mutants are listed below.
+The mutant draws of both levels pass. The top's draw of run
+``mouflon_pcr_route_eleventh`` catches 30 of 30 and 20 of 20. The bank's draw
+left four survivors in run ``pcr_bank_route_eighth`` (28 of 30 and 18 of 20
+caught), before the bank testbench and the reads of buffered lines. In run
+``pcr_bank_route_ninth`` it catches 29 of 30, and the command proved the
+slot-take mutant equivalent, as ``slot-take`` does. The control draw catches
+19 of 20 with the bank testbench and 18 of 20 by the subsystem's testbench
+alone, which is what counts at a release. The bank's draw runs in its full
+sign-off, not in CI. The four mutants are listed below.
 
 ==================================================  ==========================================================
 Mutant                                              State

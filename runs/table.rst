@@ -91,6 +91,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_ninth``             clock tree          14.1      0.0          12.3       n/a       n/a    n/a
 ``pcr_bank_route_ninth``             global route        5.9       0.0          12.4       0         n/a    n/a
 ``pcr_bank_route_ninth``             ECO, rerouted       14.3      0.0          13.7       0         0      3,048
+``mouflon_pcr_route_eleventh``       clock tree          5.7       0.0          4.5        n/a       n/a    n/a
+``mouflon_pcr_route_eleventh``       global route        6.7       0.0          5.0        0         n/a    n/a
+``mouflon_pcr_route_eleventh``       repair, rerouted    4.3       0.0          12.1       0         0      10,522
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -131,6 +134,10 @@ from a reference register that the constraints had picked on unloaded wires
 (``pcr_bank_route_fifth``, section 5), so their port paths were misstated;
 commit dcefd96 reads the constraints again on each stage's parasitics.
 
+``mouflon_pcr_route_eleventh`` is the top of the same release build. It
+repeats ``mouflon_pcr_route_tenth`` up to the clock tree's build; three cells
+mirrored otherwise after the tree's repair make every later stage differ
+slightly. Its last row is sign-off's slack (its own record).
 ``pcr_bank_route_ninth`` is the release build from an empty build folder, with
 the flow inputs of commit 8915597. Every stage's report, netlist and view
 equals that of ``pcr_bank_route_eighth`` (its own record).

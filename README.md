@@ -45,26 +45,25 @@ flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
 
-Both levels are signed off, and flat timing across them passes with the top's arrivals inside the
-bank's port budgets. The figures are from the runs `pcr_bank_route_eighth` (bank) and
-`mouflon_pcr_route_tenth` (top), the release build of commit 0db285e, whose flow inputs are those of the
-head of main: both levels rebuilt, the bank from its floorplan and the top from its synthesis, after the
-bank's port budgets were taken from flat timing and its timing views made to carry its derates. The bank
-ends SIGNOFF PASS (26 checks; setup +14.3 ps, hold +13.7 ps). The top ends SIGNOFF PASS (28 checks;
-setup +5.3 ps, hold +12.4 ps, clock-pin slew 59.3 ps at the typical corner against 60 ps,
-port-register skew 41.2 ps against 44.4 ps). The bank was built again from an empty build folder in run
-`pcr_bank_route_ninth`, whose reports, netlists and views equal those of `pcr_bank_route_eighth` byte for
-byte; its sign-off run adds the testbench's reads of buffered lines and the bank's own testbench. Flat timing (`make check-flat`, both levels' final netlists
-and parasitics) passes in both modes at both corners: setup +4.3 ps and hold +7.3 ps in func mode,
-+4.3 ps of setup and +7.3 ps of hold against the front end's and tiler's registers at 595 ps, hold
-+3.1 ps in shift mode, no cell pin over its slew limit, and no bank pin outside its budget at the slow
-corner (least margin 23.3 ps).
+Both levels are signed off, and flat timing across them passes with the top's arrivals inside the bank's
+port budgets. The figures are from the release build of commit 8915597, the head of main's flow inputs,
+made by `make signoff` from an empty build folder: runs `pcr_bank_route_ninth` (bank) and
+`mouflon_pcr_route_eleventh` (top). The bank ends SIGNOFF PASS (26 checks; setup +14.3 ps, hold +13.7
+ps) and repeats the earlier build `pcr_bank_route_eighth` byte for byte. The top ends SIGNOFF PASS (29
+checks; setup +4.3 ps, hold +12.1 ps, clock-pin slew 56.4 ps at the typical corner against 60 ps, port-
+register skew 30.0 ps against 44.4 ps). It repeats the earlier build `mouflon_pcr_route_tenth` up to the
+clock tree; OpenROAD's mirroring optimization after the tree's repair flipped three cells otherwise, so
+its later stages differ slightly (run record, section 2). Flat timing (`make check-flat`, both levels'
+final netlists and parasitics) passes in both modes at both corners: setup +1.5 ps, against the front
+end's and tiler's registers at 595 ps, and hold +7.5 ps in func mode, hold +2.3 ps in shift mode at the
+fast corner, no cell pin over its slew limit, and no bank pin outside its budget at the slow corner
+(least margin 15.5 ps).
 
 The bank's port budgets (budgets document, section 5) lie group by group between the latest arrival
 that flat timing found in run `mouflon_pcr_route_ninth` and the latest arrival that the bank met;
 `make check-flat` reads them from the bank's constraints and fails on an overrun at the slow corner.
 Their early edges come from slow-corner arrivals: at the fast corner the top's signals come up to
-30.5 ps before them at 147 pin edges, so the bank's own fast-corner hold check is kinder than its place
+28.7 ps before them at 149 pin edges, so the bank's own fast-corner hold check is kinder than its place
 in the top; flat timing meets hold there. The bank's Liberty views raise each input pin's setup and hold
 constraints by what the bank's derates take from that pin (`write_timing_model` leaves derates out;
 section 4 of the budgets document), and sign-off through them now reads the banks' inputs within 8.3 ps
@@ -72,10 +71,10 @@ of flat timing (run record `mouflon_pcr_route_tenth`, section 4). The views' con
 at an ideal input slew, so the top's repair stage keeps 10 ps of extra setup uncertainty at the bank
 clock pins.
 
-Close to their limits in these runs: the clock-pin slew (59.3 of 60 ps), the insertion delay from
-`clk` (590.6 of 595 ps, at a bank SRAM) and the port-register skew (41.2 of 44.4 ps). The bank's
-mutant draw leaves two survivors, reads of a table SRAM in idle cycles that no port of the subsystem
-sees (verification plan, section 5).
+Close to their limits in these runs: flat setup against the external registers (+1.5 ps), flat shift
+hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk`
+(583.0 of 595 ps, at a bank SRAM). The bank's mutant draw leaves two survivors, reads of a table SRAM in
+idle cycles that no port of the subsystem sees (verification plan, section 5).
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
@@ -93,36 +92,35 @@ from detailed placement at commit e4fcc35). No RTL changed in the runs above. Pr
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 99.85% | `mouflon_pcr_route_tenth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_tenth` |
+| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_eleventh`, `pcr_bank_route_ninth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_eleventh` |
 | Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30 and one proved equivalent, 18 of 20 by the subsystem's testbench (19 with the bank's own); survivors listed in the verification plan | `pcr_bank_route_ninth` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
 | Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_ninth` |
 | Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_ninth` |
-| Top setup, SS | 0 ps | +5.3 ps | `mouflon_pcr_route_tenth` |
-| Top hold, FF | 0 ps | +12.4 ps | `mouflon_pcr_route_tenth` |
-| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_tenth` |
-| Top clock-pin slew, TT | 60 ps | 59.3 ps | `mouflon_pcr_route_tenth` |
-| Top port skew, core clock | 44.4 ps | 41.2 ps (SS), 28.5 ps (TT), 21.2 ps (FF) | `mouflon_pcr_route_tenth` |
-| Flat setup, func SS | 0 ps | +4.3 ps; +4.3 ps against the front end's and tiler's registers | `make check-flat` |
-| Flat hold, func FF | 0 ps | +7.3 ps; +7.3 ps against those registers | `make check-flat` |
-| Flat setup and hold, shift | 0 ps | hold +7.9 ps (SS), +3.1 ps (FF) | `make check-flat` |
-| Bank port budgets, flat arrivals at SS | none overrun | least margin 23.3 ps late, 32.7 ps early | `make check-flat` |
+| Top setup, SS | 0 ps | +4.3 ps | `mouflon_pcr_route_eleventh` |
+| Top hold, FF | 0 ps | +12.1 ps | `mouflon_pcr_route_eleventh` |
+| Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_eleventh` |
+| Top clock-pin slew, TT | 60 ps | 56.4 ps | `mouflon_pcr_route_eleventh` |
+| Top port skew, core clock | 44.4 ps | 30.0 ps (SS), 22.0 ps (TT), 19.0 ps (FF) | `mouflon_pcr_route_eleventh` |
+| Flat setup, func SS | 0 ps | +1.5 ps, against the front end's and tiler's registers | `make check-flat` |
+| Flat hold, func FF | 0 ps | +7.5 ps; +7.5 ps against those registers | `make check-flat` |
+| Flat setup and hold, shift | 0 ps | hold +8.4 ps (SS), +2.3 ps (FF) | `make check-flat` |
+| Bank port budgets, flat arrivals at SS | none overrun | least margin 15.5 ps late, 38.9 ps early | `make check-flat` |
 | Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | no pin over, SS and FF | `make check-flat` |
-| Insertion inside a bank | 350 ps | 317.4 ps (flat), 329.6 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 590.6 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 70.1 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | +1.3 ps | `make check-clock` |
-| SLVT share | 25% | 0% (top 1,071 LVT cells of 72,988, bank RVT only) | `make check-cells` |
+| Insertion inside a bank | 350 ps | 322.4 ps (flat), 329.6 ps (bank alone) | `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 583.0 ps | `make check-clock` |
+| Skew across both levels | 100 ps | 65.7 ps | `make check-clock` |
+| Top against bank mean register arrival | balanced | +2.8 ps | `make check-clock` |
+| SLVT share | 25% | 0% (top 1,051 LVT cells of 72,928, bank RVT only) | `make check-cells` |
 | Utilization | 30 to 80% | top 42.1% outside macros; bank 59.3% | `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.73% VDD, 0.74% VSS; top 1.88%, 1.94%; both 2.61% VDD, 2.68% VSS | `make check-ir` |
 | Power, sign-off corner | none | bank 41.2 mW, top 198.2 mW with the four banks | both runs |
 
 
-No figure in the table misses its limit. The own checks' figures are from `make -k check-flat` and
-`make -k check-scan check-reset-x check-latency check-clock check-cells check-ir` on the outputs of the
-sign-off runs of `mouflon_pcr_route_tenth` and `pcr_bank_route_eighth`; every one passed. The sign-off
+No figure in the table misses its limit. The own checks' figures are from the own-checks step of that `make signoff` run (scan,
+reset, latency, flat timing, clock, cells and IR drop), on the outputs of the sign-off runs of `mouflon_pcr_route_eleventh` and `pcr_bank_route_ninth`; every one passed. The sign-off
 command is the project's sign-off; where a target is open, its row in `signoff/pending` gives the figure
 and the run. A limit of the locked sign-off configuration misstates the requirements: its cell counts
 (34,000 top, 40,000 bank) are twice the requirements' estimates, and the row
