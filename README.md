@@ -39,9 +39,8 @@ tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the b
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, the four RTL proofs (`make formal-proofs`) among them, each with its bad
-input. It took 9.1 minutes on a clean clone of commit 8915597 ("ci: 6 passed, 0 failed"), with a layout
-run beside it on the same machine. Outside CI, `make model` runs the Murphi models and `make -f
-flow/Makefile mouflon_pcr-place` places the top.
+input. It took 7.4 minutes on a clean clone of commit 4d6082b ("ci: 6 passed, 0 failed"). Outside CI,
+`make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
 
