@@ -16,7 +16,9 @@ estimate_parasitics -placement
 # Setup repair on placed wires, then legalize the new cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-optimize_mirroring
+if {![info exists mirror_cells] || $mirror_cells} {
+  optimize_mirroring
+}
 check_placement -verbose
 estimate_parasitics -placement
 
