@@ -1,8 +1,10 @@
 // ============================================================================
-// pcr_bank_tb.sv : bank partition testbench, patch-table port
+// pcr_bank_tb.sv : bank partition testbench, table and ring ports
 // ============================================================================
 
 `timescale 1ns/1ps
+
+`include "pcr_params.vh"
 
 module pcr_bank_tb;
 
@@ -10,6 +12,12 @@ module pcr_bank_tb;
   localparam int CYCLES       = 6000;
   localparam int RESET_AT     = 3000;
   localparam int HOT_INDICES  = 12;
+  localparam int HOT_ROWS     = 8;
+  localparam int RECENT_ROWS  = 16;
+  localparam int RRQ_DEPTH    = `PCR_RRQ_DEPTH;
+  localparam int RING_QUIET   = 24;
+  localparam int SETTLE_IDLE  = 4;
+  localparam int PHASE_CYCLES = 64;
 
   // ==========================================================================
   // Clock and reset
@@ -33,6 +41,14 @@ module pcr_bank_tb;
   logic [5:0]  req_tab_segment = 6'd0;
   logic        req_tab_spilled = 1'b0;
   logic        req_tab_pending = 1'b0;
+
+  logic         req_wr_valid  = 1'b0;
+  logic [8:0]   req_wr_row    = 9'd0;
+  logic [255:0] req_wr_data   = 256'd0;
+  logic         req_rd_valid  = 1'b0;
+  logic         req_rd_reader = 1'b0;
+  logic [8:0]   req_rd_row    = 9'd0;
+  logic [1:0]   req_take      = 2'b00;
 
   wire         ret_beat_valid;
   wire         ret_beat_reader;
@@ -59,13 +75,13 @@ module pcr_bank_tb;
     .test_mode       (1'b0),
     .scan_in         (4'b0000),
     .scan_out        (scan_out),
-    .req_wr_valid    (1'b0),
-    .req_wr_row      (9'd0),
-    .req_wr_data     (256'd0),
-    .req_rd_valid    (1'b0),
-    .req_rd_reader   (1'b0),
-    .req_rd_row      (9'd0),
-    .req_take        (2'b00),
+    .req_wr_valid    (req_wr_valid),
+    .req_wr_row      (req_wr_row),
+    .req_wr_data     (req_wr_data),
+    .req_rd_valid    (req_rd_valid),
+    .req_rd_reader   (req_rd_reader),
+    .req_rd_row      (req_rd_row),
+    .req_take        (req_take),
     .req_tab_valid   (req_tab_valid),
     .req_tab_create  (req_tab_create),
     .req_tab_tag     (req_tab_tag),
@@ -264,6 +280,307 @@ module pcr_bank_tb;
   endtask
 
   // ==========================================================================
+  // Ring generator
+  // ==========================================================================
+  // The ring side draws from its own generator, so the table-port stream and
+  // its figures are those of the table-only bench.
+  logic [31:0] ring_state = 32'h1;
+
+  function automatic logic [31:0] ring_random();
+    ring_state ^= ring_state << 13;
+    ring_state ^= ring_state >> 17;
+    ring_state ^= ring_state << 5;
+    return ring_state;
+  endfunction
+
+  function automatic int ring_range(input int low, input int high);
+    return low + int'(ring_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit ring_chance(input int percent);
+    return ring_range(0, 99) < percent;
+  endfunction
+
+  function automatic logic [255:0] ring_line();
+    logic [255:0] line;
+    for (int i = 0; i < 8; i++) line[32*i +: 32] = ring_random();
+    return line;
+  endfunction
+
+  // ==========================================================================
+  // Reference ring
+  // ==========================================================================
+  typedef struct packed {
+    logic [8:0]   row;
+    logic [255:0] data;
+  } beat_t;
+
+  logic [255:0] ring_model [512];
+  bit           ring_known [512];
+  bit           ring_held  [512];
+  int           hot_row    [HOT_ROWS];
+  int           recent     [RECENT_ROWS];
+  int           pair_idle  [2];
+  int           held_rows  [$];
+  beat_t        waiting    [2][8];
+  int           first      [2];
+  int           count      [2];
+
+  bit           taking;
+  bit           taking_reader;
+  beat_t        taking_beat;
+  bit           expect_full;
+  bit           full_last;
+  bit           full_before;
+  bit           wrote_last;
+  bit           wrote_before;
+  bit           stalled [2];
+  int           phase;
+  int           pressure_pair;
+
+  int ring_writes = 0;
+  int ring_reads  = 0;
+  int beats       = 0;
+  int same_edge   = 0;
+  int held_reads  = 0;
+  int flag_holds  = 0;
+  int full_checks = 0;
+
+  // The specification leaves the ring's contents after a reset open, so no
+  // line is known then
+  task automatic clear_ring();
+    for (int i = 0; i < 512; i++) begin
+      ring_known[i] = 1'b0;
+      ring_held[i]  = 1'b0;
+    end
+    for (int i = 0; i < RECENT_ROWS; i++) recent[i] = hot_row[i % HOT_ROWS];
+    held_rows.delete();
+    first         = '{0, 0};
+    count         = '{0, 0};
+    pair_idle     = '{SETTLE_IDLE, SETTLE_IDLE};
+    stalled       = '{1'b0, 1'b0};
+    taking        = 1'b0;
+    expect_full   = 1'b0;
+    full_last     = 1'b0;
+    full_before   = 1'b0;
+    wrote_last    = 1'b0;
+    wrote_before  = 1'b0;
+    req_wr_valid  = 1'b0;
+    req_rd_valid  = 1'b0;
+    req_take      = 2'b00;
+  endtask
+
+  function automatic bit is_held(input int row);
+    foreach (held_rows[i]) begin
+      if (held_rows[i] == row) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int waiting_beats(input bit reader);
+    return count[reader];
+  endfunction
+
+  task automatic push_beat(input bit reader, input int row);
+    waiting[reader][(first[reader] + count[reader]) % 8] = '{row: 9'(row), data: ring_model[row]};
+    count[reader]++;
+  endtask
+
+  task automatic pop_beat(input bit reader);
+    taking_beat   = waiting[reader][first[reader]];
+    first[reader] = (first[reader] + 1) % 8;
+    count[reader]--;
+  endtask
+
+  // ==========================================================================
+  // Ring checks
+  // ==========================================================================
+  // Runs at every falling edge while the ring is in use. A beat is due in the
+  // cycle after its take, and ret_beat_valid at no other time.
+  task automatic check_ring();
+    if (ret_beat_valid !== taking) begin
+      fail($sformatf("ret_beat_valid %b, expected %b", ret_beat_valid, taking));
+    end else if (taking) begin
+      beats++;
+      if (ret_beat_reader !== taking_reader) begin
+        fail($sformatf("ret_beat_reader %b, expected %b", ret_beat_reader, taking_reader));
+      end else if (ret_beat_data !== taking_beat.data) begin
+        fail($sformatf("reader %0d row %0d: ret_beat_data %h, expected %h", taking_reader, taking_beat.row,
+                       ret_beat_data[63:0], taking_beat.data[63:0]));
+      end
+    end
+
+    // Two lines that cannot have left the buffer must show as full
+    if (expect_full) begin
+      full_checks++;
+      if (ret_wbuf_full !== 1'b1) begin
+        fail($sformatf("ret_wbuf_full %b with rows %p held", ret_wbuf_full, held_rows));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring stimulus
+  // ==========================================================================
+  // Eight hot rows, half in each SRAM pair, keep writes meeting reads of their
+  // own pair, so lines wait in the buffer. A read often names the row written
+  // in the same cycle, or a row whose line cannot yet have left the buffer.
+  // Phases change the mix, and a pressure phase reads mostly one pair, which
+  // fills the buffer and raises ret_wbuf_full.
+  //
+  // The outcome of a second write to a row whose first write may still wait
+  // in the buffer is not specified, so no such write is sent. A row counts as
+  // possibly held from the write that met a read of its pair until that pair
+  // has been idle (neither read nor written) for SETTLE_IDLE cycles in a row.
+  // The specification gives no drain time, so this bound is the bench's own:
+  // three lines at most, each free to drain in an idle cycle of its pair.
+  function automatic int pick_write_row();
+    int row;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (ring_chance(75)) begin
+        row = hot_row[ring_range(0, HOT_ROWS - 1)];
+      end else begin
+        row = ring_range(0, 511);
+      end
+      if (!ring_held[row]) begin
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_read_row(input int written_row);
+    int row;
+    if (written_row >= 0 && ring_chance(40)) begin
+      return written_row;
+    end
+    if (held_rows.size() != 0 && ring_chance(50)) begin
+      return held_rows[ring_range(0, held_rows.size() - 1)];
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (ring_chance(70)) begin
+        row = hot_row[ring_range(0, HOT_ROWS - 1)];
+      end else begin
+        row = recent[ring_range(0, RECENT_ROWS - 1)];
+      end
+      if (phase == 1 && ring_chance(90)) begin
+        row[0] = pressure_pair[0];
+      end
+      if (ring_known[row]) begin
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic drive_ring(input bit operate, input bit drain);
+    int  write_row;
+    int  read_row;
+    int  read_chance;
+    int  write_chance;
+    bit  reader;
+    bit  used [2];
+    int  kept [$];
+
+    // Phase of the mix
+    if (cycle % PHASE_CYCLES == 0) begin
+      phase         = ring_range(0, 2);
+      pressure_pair = ring_range(0, 1);
+    end
+    read_chance  = (phase == 0) ? 70 : (phase == 1) ? 95 : 35;
+    write_chance = (phase == 0) ? 60 : (phase == 1) ? 80 : 35;
+
+    // Write, on the flag copy of two cycles before
+    write_row = -1;
+    if (operate && ring_chance(write_chance)) begin
+      if (full_before || (wrote_last && wrote_before)) begin
+        flag_holds += full_before;
+      end else begin
+        write_row = pick_write_row();
+      end
+    end
+    full_before  = full_last;
+    full_last    = ret_wbuf_full;
+    wrote_before = wrote_last;
+    wrote_last   = write_row >= 0;
+
+    // Take, oldest beat of one reader
+    for (int r = 0; r < 2; r++) begin
+      if (ring_chance(3)) stalled[r] = !stalled[r];
+    end
+    taking = 1'b0;
+    reader = ring_range(0, 1);
+    if (waiting_beats(reader) == 0 || (stalled[reader] && !drain)) begin
+      reader = !reader;
+    end
+    if (waiting_beats(reader) != 0 && (drain || (!stalled[reader] && ring_chance(85)))) begin
+      taking        = 1'b1;
+      taking_reader = reader;
+      pop_beat(reader);
+    end
+    req_take = {taking && taking_reader, taking && !taking_reader};
+
+    // Write registered by the model before a read of the same edge
+    if (write_row >= 0) begin
+      ring_writes++;
+      req_wr_valid          = 1'b1;
+      req_wr_row            = 9'(write_row);
+      req_wr_data           = ring_line();
+      ring_model[write_row] = req_wr_data;
+      ring_known[write_row] = 1'b1;
+      recent[ring_range(0, RECENT_ROWS - 1)] = write_row;
+    end else begin
+      req_wr_valid = 1'b0;
+      req_wr_row   = 9'(ring_random());
+      req_wr_data  = ring_line();
+    end
+
+    // Read, with a credit for each read-return queue entry
+    read_row = -1;
+    reader   = ring_range(0, 1);
+    if (waiting_beats(reader) >= RRQ_DEPTH) begin
+      reader = !reader;
+    end
+    if (operate && waiting_beats(reader) < RRQ_DEPTH && ring_chance(read_chance)) begin
+      read_row = pick_read_row(write_row);
+    end
+    if (read_row >= 0) begin
+      ring_reads++;
+      same_edge  += read_row == write_row;
+      held_reads += read_row != write_row && is_held(read_row);
+      req_rd_valid  = 1'b1;
+      req_rd_reader = reader;
+      req_rd_row    = 9'(read_row);
+      push_beat(reader, read_row);
+    end else begin
+      req_rd_valid  = 1'b0;
+      req_rd_reader = 1'(ring_random());
+      req_rd_row    = ring_chance(30) ? req_wr_row : 9'(ring_random());
+    end
+
+    // Lines that cannot leave the buffer at the next edge
+    used[0] = (req_rd_valid && !req_rd_row[0]) || (req_wr_valid && !req_wr_row[0]);
+    used[1] = (req_rd_valid && req_rd_row[0]) || (req_wr_valid && req_wr_row[0]);
+    foreach (held_rows[i]) begin
+      if (used[held_rows[i] % 2]) kept.push_back(held_rows[i]);
+    end
+    held_rows = kept;
+    if (req_wr_valid && req_rd_valid && req_wr_row[0] == req_rd_row[0]) begin
+      held_rows.push_back(write_row);
+      ring_held[write_row] = 1'b1;
+    end
+    expect_full = held_rows.size() >= 2;
+
+    // Rows of a pair idle long enough are settled
+    for (int p = 0; p < 2; p++) begin
+      pair_idle[p] = used[p] ? 0 : pair_idle[p] + 1;
+      if (pair_idle[p] == SETTLE_IDLE) begin
+        for (int row = p; row < 512; row += 2) ring_held[row] = 1'b0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Reset and table clear
   // ==========================================================================
   // Every entry must read as not valid afterwards, so the model starts clear
@@ -281,8 +598,9 @@ module pcr_bank_tb;
       @(negedge clk);
       cycle++;
       waited++;
-      if (ret_tab_valid) begin
-        fail("ret_tab_valid during the table clear");
+      if (ret_tab_valid || ret_beat_valid || ret_wbuf_full) begin
+        fail($sformatf("ret_tab_valid %b ret_beat_valid %b ret_wbuf_full %b during the table clear", ret_tab_valid,
+                       ret_beat_valid, ret_wbuf_full));
       end
       if (waited > CLEAR_CYCLES + 4) begin
         fail($sformatf("ret_clear_done not set %0d cycles after reset", waited));
@@ -299,38 +617,66 @@ module pcr_bank_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int i = 0; i < HOT_INDICES; i++) hot[i] = $urandom_range(0, 511);
+    ring_state = 32'h9e37_79b9 ^ 32'(seed);
+    for (int i = 0; i < HOT_ROWS; i++) hot_row[i] = 2 * ring_range(0, 255) + i % 2;
+    phase         = 0;
+    pressure_pair = 0;
     latched = '0;
     showing = '0;
     written = '0;
 
     @(negedge clk);
+    clear_ring();
     reset_bank(8);
 
     for (int k = 0; k < CYCLES; k++) begin
       @(negedge clk);
       cycle++;
       check_result(latched);
-      if (!ret_clear_done || ret_beat_valid || ret_wbuf_full) begin
-        fail($sformatf("ret_clear_done %b ret_beat_valid %b ret_wbuf_full %b with the ring idle", ret_clear_done,
-                       ret_beat_valid, ret_wbuf_full));
+      check_ring();
+      if (!ret_clear_done) begin
+        fail("ret_clear_done fell after the table clear");
       end
       written = latched;
       latched = showing;
 
       // The mid-run reset comes with no operation in flight
       if (k == RESET_AT) begin
+        if (count[0] + count[1] != 0) begin
+          fail($sformatf("%0d beats not taken before the reset", count[0] + count[1]));
+        end
         req_tab_valid = 1'b0;
+        clear_ring();
         repeat (2) @(negedge clk);
         reset_bank(3);
         latched = '0;
       end
       drive_operation(k < CYCLES - 2);
+
+      // Ring traffic stops ahead of the reset and the end, and the queues drain
+      drive_ring(k < RESET_AT - RING_QUIET || (k >= RESET_AT && k < CYCLES - RING_QUIET),
+                 (k >= RESET_AT - RING_QUIET && k < RESET_AT) || k >= CYCLES - RING_QUIET);
+    end
+
+    @(negedge clk);
+    cycle++;
+    check_ring();
+    if (count[0] + count[1] != 0) begin
+      fail($sformatf("%0d beats not taken at the end", count[0] + count[1]));
     end
 
     $display("bank table: %0d creates, %0d fetches, %0d refused, %0d freed, %0d on the entry of the cycle before",
              creates, fetches, refused, freed, follow_on);
+    $display("bank ring: %0d writes, %0d reads, %0d beats checked", ring_writes, ring_reads, beats);
+    $display("bank ring: %0d reads of the row written at the same edge, %0d reads of a line held in the buffer",
+             same_edge, held_reads);
+    $display("bank ring: %0d writes held by the full flag, %0d full-flag checks", flag_holds, full_checks);
     if (creates < 1000 || fetches < 1000 || freed < 200 || follow_on < 200) begin
       fail("too few operations of some kind");
+    end
+    if (ring_writes < 1000 || beats < 1000 || same_edge < 200 || held_reads < 200 || flag_holds < 100 ||
+        full_checks < 100) begin
+      fail("too few ring operations of some kind");
     end
     if (errors == 0) begin
       $display("BENCH PASS");
