@@ -11,10 +11,11 @@ Python model of the specification holds the review's cases. A self-checking
 top-level testbench, written from the specification apart from the RTL, checks
 every response beat, every ``hull_free`` report, the AXI4 traffic, the AHB-Lite
 responses and the status counters, and the sign-off command runs it on the RTL,
-on mutants and for coverage. A testbench of the bank's table port checks the
-bank's own ports for the bank's draw. Two short checks of the project's own
-cover what the command does not measure: a four-state simulation of the
-control outputs after reset, and the fixed ring read latency of every bank.
+on mutants and for coverage. A testbench of the bank's table and ring ports
+checks the bank's own ports for the bank's draw. Two short checks of the
+project's own cover what the command does not measure: a four-state simulation
+of the control outputs after reset, and the fixed ring read latency of every
+bank.
 
 2 Testbench runs
 ================
@@ -100,8 +101,8 @@ runs as an extra bench for coverage and mutants (seeds 1 and 2). Sign-off does
 not count an extra bench at a release, so what it catches is listed apart in
 section 5.
 
-The testbench drives the table port of one ``pcr_bank`` with the ring ports
-idle. It keeps a model of the 512 entries and checks every result on
+The testbench drives the table port and the ring ports of one ``pcr_bank``.
+It keeps a model of the 512 table entries and checks every result on
 ``ret_tab_*`` at the edge after the table SRAM latches the operation, with
 ``ret_tab_valid`` at no other edge. Each result must echo the operation
 (``ret_tab_create``, ``ret_tab_tag``, ``ret_tab_index``) and give the error
@@ -114,9 +115,52 @@ of two cycles before. The payload is random while ``req_tab_valid`` is 0. The
 table clear is checked after the first reset and after a reset in mid-run,
 when every entry must read as not valid.
 
-The figures of one run are listed below. A run fails with fewer than 1,000
-creates or fetches, 200 frees or 200 operations on the entry of the cycle
-before.
+The ring ports follow the bank bus rules of the specification, as the
+crossbar and fetch scheduler drive them. A write is sent only while the
+bench's copy of ``ret_wbuf_full`` from two cycles before is clear, which is
+what the crossbar's registered copy gives, and never after writes in both of
+the two cycles before. A read is sent only with a credit, one for each of the
+``RRQ_DEPTH`` entries of its reader's read-return queue (6, from
+``PCR_RRQ_DEPTH``), and the credit comes back at the take. A take names one
+reader that has a beat in the bank, never both. The row and data of a write,
+and the reader and row of a read, are random while their valid bit is 0.
+
+The testbench also keeps a model of the bank's 512 ring lines, in which a
+write takes effect before a read of the same edge. Every beat on
+``ret_beat_*`` is checked in the cycle after its take, against the line as it
+stood at the edge of its read and in its reader's order, and
+``ret_beat_valid`` must be 0 in every other cycle. While two lines cannot have
+left the write buffer, because their pairs have been read or written in every
+cycle since they entered it, ``ret_wbuf_full`` must be 1.
+
+The ring traffic goes to eight hot rows, four in each SRAM pair, and to rows
+written recently. When a read comes with a write, it names the written row in
+40% of cycles, so the write enters the buffer at the edge at which the SRAM
+latches the read. The line is then held in the buffer when the read is
+served, and the beat must carry the new line. Half of the other
+reads name a line that cannot yet have left the buffer, where there is one.
+Phases of 64 cycles change the mix, and one kind reads mostly one pair, which
+fills the buffer and sets ``ret_wbuf_full``. A reader's takes stop now and
+then, so its read-return queue fills to its depth. Ring traffic stops 24
+cycles before the mid-run reset and before the end, and every beat must have
+been taken by then. The ring side draws from a generator of its own, so the
+table-port stream and its figures are those of the table-only testbench.
+
+The specification leaves three points open, and the testbench checks none of
+them. It gives no time by which a buffered line reaches its SRAM, and no
+outcome for a second write of a row while the first may still wait in the
+buffer. The testbench therefore sends no such write. It treats a row as
+possibly buffered from a write that met a read of its pair until that pair
+has been idle for four cycles in a row. That bound is the testbench's own
+(three lines at most, each free to drain in an idle cycle of its pair), and
+the reads after the next write of the row rely on it. The ring's contents
+after a reset are not specified either, so no line is read after a reset
+until it has been written again.
+
+The figures of one run are listed below, from commit ef0c440 built with
+Verilator. The sign-off command's runs of the extra bench at that commit
+print the same figures. A run fails with fewer than 1,000 creates or fetches,
+200 frees or 200 operations on the entry of the cycle before.
 
 ======  =======  =======  ========================  =====  =========================
 Seed    Creates  Fetches  Refused (error results)   Freed  On the entry just before
@@ -125,8 +169,33 @@ Seed    Creates  Fetches  Refused (error results)   Freed  On the entry just bef
 2       1,475    2,693    2,238                     499    802
 ======  =======  =======  ========================  =====  =========================
 
-With ``ret_tab_create`` stuck at 1 in a copy of the RTL, both runs fail on the
-echo of the first fetch.
+The ring figures of the same runs are listed below. A run also fails with
+fewer than 1,000 ring writes or beats, 200 reads of the row written at the
+same edge, 200 reads of a line held in the buffer, 100 writes held by the
+flag copy or 100 checks of ``ret_wbuf_full``.
+
+======  ======  =====  ========================  ====================  ===================  ===========
+Seed    Writes  Beats  Reads of the written row  Reads of a held line  Writes held by flag  Flag checks
+======  ======  =====  ========================  ====================  ===================  ===========
+1       2,431   3,246  586                       633                   498                  515
+2       2,393   3,128  545                       662                   561                  564
+======  ======  =====  ========================  ====================  ===================  ===========
+
+Both runs fail on each of the copies of the RTL listed below, and pass on the
+RTL itself. Each copy changes one RTL file by a sed script, the second by the
+script of the ``hit-bad`` target.
+
+===============================================  ======================================================  ==============
+Copy of the RTL                                  First failure                                           Errors, 1 / 2
+===============================================  ======================================================  ==============
+``ret_tab_create`` stuck at 1                    Echo of the first fetch                                 2,767 / 2,693
+Bad copy of the ``hit`` proof (section 5)        Data of a read of the row written at the same edge      586 / 545
+That change in slot 0's hit alone                Same                                                    418 / 376
+That change in slot 1's hit alone                Same                                                    139 / 134
+That change in slot 2's hit alone                Same                                                    29 / 35
+``ret_wbuf_full`` stuck at 0                     Flag clear with two lines held                          677 / 571
+``ret_wbuf_full`` stuck at 1                     Flag set during the table clear                         513 / 513
+===============================================  ======================================================  ==============
 
 2.4 Coverage
 ------------
@@ -275,11 +344,12 @@ on which the proof must fail and does:
   of the hits equals the compare of the registered valid bits, slot rows and
   read row that it replaced (``pcr_bank_ring``, the ring SRAMs returning any
   data). The bad copy's hit compare lacks the term of a slot that loads the
-  incoming write. The bench passed on that bad copy: no bench test reads a row
-  in the same cycle as a write of the same row enters a bank's buffer, so that
-  case stands on the proof alone. Both ``test=write_buffer`` runs still pass
-  on it, because their reads of buffered lines come after
-  the write has entered the buffer.
+  incoming write. The subsystem's testbench passes on that bad copy, because
+  none of its runs reads a row in the same cycle as a write of the same row
+  enters a bank's buffer. Its ``test=write_buffer`` runs read buffered lines
+  only after the write has entered the buffer. The bank testbench makes that
+  read in 586 and 545 cycles of its two runs, and both runs fail on the bad
+  copy at commit ef0c440 (section 2.3).
 * ``ask``: a reader queue picks between the busy answers for its candidate's
   patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
   equals the candidate's valid and pending bits, as
@@ -314,7 +384,20 @@ caught), before the bank testbench and the reads of buffered lines. In run
 slot-take mutant equivalent, as ``slot-take`` does. The control draw catches
 19 of 20 with the bank testbench and 18 of 20 by the subsystem's testbench
 alone, which is what counts at a release. The bank's draw runs in its full
-sign-off, not in CI. The four mutants are listed below.
+sign-off, not in CI.
+
+With the ring ports in the bank testbench, the sign-off command's bench,
+coverage and mutant checks were run at commit ef0c440 (``signoff run
+signoff/pcr_bank.toml --only bench,coverage,mutants -j 3``), and the
+mutant check once more on its own. In both runs the draw passes with the
+same three survivors, catching 28 of 30 and 19 of 20 (18 of 20 by the
+subsystem's testbench alone). The command did not finish its proof of
+the slot-take mutant in either run, so that mutant counts as a survivor and
+none is replaced. Lines and branches stay at 121 of 121 and 67 of 67. The
+bank testbench's own runs of that draw, repeated from the check's build for
+each mutant, fail on 47 of the 50 mutants, all but the three survivors
+(one of the 47 on seed 2 only). The bank testbench alone therefore catches
+as many as both testbenches together. The four mutants are listed below.
 
 ==================================================  ==========================================================
 Mutant                                              State
