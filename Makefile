@@ -29,10 +29,12 @@ model-faults:
 
 # Proofs of RTL properties by induction, each also failing on a bad copy of
 # its RTL: the bank's registered buffer hits (hit), a reader queue's ask
-# (ask), a hull port's input skid (skid) and the bank ring against a copy
-# with a wider slot take (slot-take)
+# (ask), a hull port's input skid (skid), the bank ring against a copy with a
+# wider slot take (slot-take) and the bank table against copies whose SRAMs
+# read in idle cycles (table-ce, table-select)
 formal-proofs:
-	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad slot-take slot-take-bad MODEL_BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad slot-take slot-take-bad \
+	  table-ce table-ce-bad table-select table-select-bad MODEL_BUILD=$(abspath $(BUILD))/model
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -142,41 +142,84 @@ $(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
   ready without the spare's term fails the proof))
 
 # ----------------------------------------------------------------------------
-# The bank ring against a changed copy of its RTL, both side by side with one
-# set of SRAM read data (ring_equivalence.sv). slot-take holds the copy whose
-# third write-buffer slot also takes the write inputs while slot 0 is free,
-# which must match the RTL. slot-take-bad marks that slot valid while slot 0
-# is free, which must fail.
+# A bank unit against a changed copy of its RTL, both side by side in a
+# harness (HARNESS.sv, run by HARNESS.sby). The copy's module name takes the
+# suffix _other, and the sed script must change exactly one line.
 # ----------------------------------------------------------------------------
 
-RING_OTHER := 's/^module pcr_bank_ring (/module pcr_bank_ring_other (/'
-
-# name, sed script of the change, sby result it must give, text of that result
-define ring_rules
+# name, RTL file, harness, other files, sed script of the change, grep pattern
+# of a line that the RTL holds and the copy must not, sby result it must give,
+# text of that result
+define copy_rules
 .PHONY: $(1)
 
 $(1):
 	mkdir -p $(PROOF_BUILD)/$(1)
-	sed -e $(RING_OTHER) -e $(2) $(RTL)/bank/pcr_bank_ring.v > $(PROOF_BUILD)/$(1)/pcr_bank_ring_other.v
-	test `diff $(RTL)/bank/pcr_bank_ring.v $(PROOF_BUILD)/$(1)/pcr_bank_ring_other.v | grep -c '^>'` -eq 2
-	cp $(FORMAL)ring_equivalence.sby $(FORMAL)ring_equivalence.sv $(FORMAL)fakeram_256x128_box.v \
-	   $(RTL)/bank/pcr_ring_sram.v $(RTL)/bank/pcr_bank_ring.v $(PROOF_BUILD)/$(1)/
-	cd $(PROOF_BUILD)/$(1) && timeout $(TIME_LIMIT) $(SBY) -f ring_equivalence.sby > $(1).log 2>&1; \
+	sed -e 's/^module $(basename $(notdir $(2))) (/module $(basename $(notdir $(2)))_other (/' -e $(5) \
+	    $(2) > $(PROOF_BUILD)/$(1)/$(basename $(notdir $(2)))_other.v
+	grep -q $(6) $(2)
+	! grep -q $(6) $(PROOF_BUILD)/$(1)/$(basename $(notdir $(2)))_other.v
+	test `diff $(2) $(PROOF_BUILD)/$(1)/$(basename $(notdir $(2)))_other.v | grep -c '^>'` -eq 2
+	cp $(FORMAL)$(3).sby $(FORMAL)$(3).sv $(4) $(2) $(PROOF_BUILD)/$(1)/
+	cd $(PROOF_BUILD)/$(1) && timeout $(TIME_LIMIT) $(SBY) -f $(3).sby > $(1).log 2>&1; \
 	rc=$$$$?; \
-	if grep -q 'DONE ($(strip $(3))' $(PROOF_BUILD)/$(1)/$(1).log; then \
-	  echo "$(if $(filter PASS,$(strip $(3))),PASS,CAUGHT) $(1): $(strip $(4))"; \
+	if grep -q 'DONE ($(strip $(7))' $(PROOF_BUILD)/$(1)/$(1).log; then \
+	  echo "$(if $(filter PASS,$(strip $(7))),PASS,CAUGHT) $(1): $(strip $(8))"; \
 	else \
-	  echo "$(if $(filter PASS,$(strip $(3))),FAIL,MISSED) $(1) (exit $$$$rc), see $(PROOF_BUILD)/$(1)/$(1).log"; exit 1; \
+	  echo "$(if $(filter PASS,$(strip $(7))),FAIL,MISSED) $(1) (exit $$$$rc), see $(PROOF_BUILD)/$(1)/$(1).log"; exit 1; \
 	fi
 endef
 
-$(eval $(call ring_rules,slot-take,\
+# ----------------------------------------------------------------------------
+# The bank ring with one set of SRAM read data for both copies
+# (ring_equivalence.sv). slot-take holds the copy whose third write-buffer
+# slot also takes the write inputs while slot 0 is free, which must match the
+# RTL. slot-take-bad marks that slot valid while slot 0 is free, which must
+# fail.
+# ----------------------------------------------------------------------------
+
+RING_FILES := $(FORMAL)fakeram_256x128_box.v $(RTL)/bank/pcr_ring_sram.v
+
+$(eval $(call copy_rules,slot-take,$(RTL)/bank/pcr_bank_ring.v,ring_equivalence,$(RING_FILES),\
   's/^\(  assign slot_take\[2\] = \)buffer_valid\[0\] & /\1/',\
+  'assign slot_take\[2\] = buffer_valid\[0\] & ',\
   PASS,the ring with slot 2 taking inputs while slot 0 is free equals the RTL))
 
-$(eval $(call ring_rules,slot-take-bad,\
+$(eval $(call copy_rules,slot-take-bad,$(RTL)/bank/pcr_bank_ring.v,ring_equivalence,$(RING_FILES),\
   's/^\(  assign slot_load\[2\] = buffer_load & \)buffer_valid\[0\] & /\1/',\
+  'assign slot_load\[2\] = buffer_load & buffer_valid\[0\] & ',\
   FAIL,slot 2 marked valid while slot 0 is free fails the proof))
+
+# ----------------------------------------------------------------------------
+# The bank table with one memory per table SRAM for both copies
+# (table_equivalence.sv). table-ce holds the copy whose SRAM 1 is enabled in
+# every cycle and table-select the copy that selects SRAM 0 by the index bit
+# alone. Both must match the RTL at the table's ports wherever ret_tab_valid
+# qualifies the result fields. The bad copies take the bypass without its
+# SRAM term and write back the entry before its update, and each must fail.
+# ----------------------------------------------------------------------------
+
+TABLE_FILES := $(FORMAL)fakeram7_256x34_box.v $(RTL)/bank/pcr_table_sram.v
+
+$(eval $(call copy_rules,table-ce,$(RTL)/bank/pcr_bank_table.v,table_equivalence,$(TABLE_FILES),\
+  "s/(write_enable\[1\] | select_1)/(1'b1)/",\
+  '(write_enable\[1\] | select_1)',\
+  PASS,the table with SRAM 1 enabled in every cycle equals the RTL while ret_tab_valid qualifies the fields))
+
+$(eval $(call copy_rules,table-ce-bad,$(RTL)/bank/pcr_bank_table.v,table_equivalence,$(TABLE_FILES),\
+  's/^\(  assign bypass = last_valid & \)(write_sram == op_index\[0\]) & /\1/',\
+  '(write_sram == op_index\[0\])',\
+  FAIL,the bypass without its SRAM term fails the proof))
+
+$(eval $(call copy_rules,table-select,$(RTL)/bank/pcr_bank_table.v,table_equivalence,$(TABLE_FILES),\
+  's/^\(  assign select_0 = \)req_tab_valid & /\1/',\
+  'assign select_0 = req_tab_valid & ',\
+  PASS,the table selecting SRAM 0 without req_tab_valid equals the RTL while ret_tab_valid qualifies the fields))
+
+$(eval $(call copy_rules,table-select-bad,$(RTL)/bank/pcr_bank_table.v,table_equivalence,$(TABLE_FILES),\
+  's/^\(      write_entry     <= \)next_entry;/\1entry;/',\
+  'write_entry     <= next_entry;',\
+  FAIL,the write-back of the entry before its update fails the proof))
 
 clean:
 	rm -rf $(MODEL_BUILD)
