@@ -266,7 +266,7 @@ IR drop shared between the levels               ``make check-ir``               
 Proofs of RTL properties                        ``make formal-proofs``                      In CI, proofs below
 ==============================================  ==========================================  ==========================
 
-``make formal-proofs`` runs four proofs with SymbiYosys, each by k-induction
+``make formal-proofs`` runs six proofs with SymbiYosys, each by k-induction
 with every input free unless stated, and each also on a bad copy of the RTL,
 on which the proof must fail and does:
 
@@ -305,6 +305,45 @@ on which the proof must fail and does:
   depth 6 in 38 s, and the eight targets of ``make formal-proofs`` take 52 s
   together at commit d398d3b. The bad copy marks slot 2 valid while slot 0 is free, and
   the base case fails at step 4, where the copies' valid bits part.
+* ``table-ce``: the bank table with the surviving mutant that enables table
+  SRAM 1 in every cycle equals the RTL at its ports wherever ``ret_tab_valid``
+  qualifies the result fields (``pcr_bank_table``). ``ret_tab_valid``,
+  ``ret_clear_done`` and the echoes of the operation, source and index are
+  equal in every cycle, and the other result fields whenever ``ret_tab_valid``
+  is 1. The table's outputs are bank ports and share no logic with the ring or
+  the read return, so the same holds at the bank's ports. The crossbar reads
+  the fields only while a bank's ``ret_tab_valid`` is 1. It gates a create
+  result with ``ret_tab_valid`` and selects a fetch result by the grant two
+  edges before, which is the table's fixed latency (specification, bank
+  request and return buses section). The two copies stand side by side in
+  ``formal/table_equivalence.sv`` with every input shared, ``rst_n`` included,
+  and no rule of the crossbar is assumed, so an operation can arrive during
+  the table clear or at an SRAM that is being written back. The copies start
+  from one free state, flops and SRAM contents alike. That covers the state
+  after reset and every later one, whereas a start in reset would keep a short
+  base case inside the 256-cycle clear. The script turns the SRAM wrappers into
+  ports. One memory per table SRAM stands for the macros of both copies and is
+  written from the first copy's pins. This is sound because the write enable,
+  address and data of the two copies are asserted equal, so the memory holds
+  what each copy's macro would hold. Each copy loads its own read register from
+  that memory on its own enable, and a read in the cycle of a write returns the
+  old word, as the SRAM model does. The operation and write-back registers are
+  held equal, as are the read register of the SRAM that a valid operation uses
+  and the write-back entry while it can be written or bypassed. These
+  assertions are inductive at depth 1. The script's depth is 2, so that a bad
+  copy's failure at step 1 falls in the base case. The proof takes under 1 s,
+  and the twelve targets of ``make formal-proofs`` take 62 s together at
+  commit ea246bc. The bad copy takes the bypass without its SRAM term, and the
+  base case fails at step 1, where the copies' ``ret_tab_segment`` part.
+* ``table-select``: the same holds for the surviving mutant that selects table
+  SRAM 0 by ``req_tab_index[0]`` alone, so that SRAM also reads in idle cycles,
+  with the same harness, depth and time. The bad copy writes back the entry as
+  read, before its update, and the base case fails at step 1, where the
+  copies' write data to SRAM 0 part.
+
+Both table proofs need the ``ret_tab_valid`` condition. With the result fields
+compared in every cycle, the base case of each fails at step 2 on the fields
+(a depth-4 run on a copy of the harness, outside ``make formal-proofs``).
 
 The mutant draws of both levels pass. The top's draw of run
 ``mouflon_pcr_route_eleventh`` catches 30 of 30 and 20 of 20. The bank's draw
@@ -326,19 +365,23 @@ Mutant                                              State
 ``buffer_valid[0]`` stuck at 1 in the third         Survives the draw, proved equivalent at the ring's ports
 write-buffer slot's take                            by ``slot-take``. Slot 2 then also takes the write inputs
                                                     while slot 0 is free, and a free slot is read nowhere.
-``u_table.u_table_1.ce`` stuck at 1                 Survives. It adds reads of table SRAM 1 in idle cycles,
-                                                    which change no result while ``ret_tab_valid`` is 1.
-``req_tab_valid`` stuck at 1 in ``select_0``        Survives. The same for table SRAM 0, which reads row 0 in
-                                                    idle cycles.
+``u_table.u_table_1.ce`` stuck at 1                 Survives the draw, proved unobservable at the bank's ports
+                                                    while ``ret_tab_valid`` qualifies the fields, by
+                                                    ``table-ce``. It adds reads of table SRAM 1 in idle cycles.
+``req_tab_valid`` stuck at 1 in ``select_0``        Survives the draw, proved unobservable at the bank's ports
+                                                    while ``ret_tab_valid`` qualifies the fields, by
+                                                    ``table-select``. Table SRAM 0 then reads in idle cycles
+                                                    too, row 0 while the crossbar grants nothing.
 ==================================================  ==========================================================
 
-The last two could be seen only as changes of ``ret_tab_*`` while
-``ret_tab_valid`` is 0. The unmutated RTL does not keep those outputs still
-while ``ret_tab_valid`` is 0, so no such check can be added and the
-specification states no such property. This was measured with a probe of the
-four banks' ports in a copy of the subsystem's testbench (a probe that
-sign-off would not accept in the testbench itself), over all twelve runs of
-the testbench of commit cffb4b8. The changes of ``ret_tab_*`` at edges where
+The last two can be seen only as changes of ``ret_tab_*`` while
+``ret_tab_valid`` is 0, as ``table-ce`` and ``table-select`` prove. The
+unmutated RTL does not keep those outputs still while ``ret_tab_valid`` is 0,
+so no testbench check can catch them, and the specification states no such
+property. Those changes were measured with a probe of the four banks' ports
+in a copy of the subsystem's testbench (a probe that sign-off would not
+accept in the testbench itself), over all twelve runs of the testbench of
+commit cffb4b8. The changes of ``ret_tab_*`` at edges where
 ``ret_tab_valid`` is 0, summed over the four banks, are listed below.
 
 =================================  ======  ===================  =============  ===========  ========

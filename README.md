@@ -26,9 +26,8 @@ partition `pcr_bank` is hardened once and placed four times.
 
 The sign-off command `signoff` is the project's sign-off; only its SIGNOFF PASS signs a level off. The flow
 uses Yosys (with read_slang), OpenROAD and OpenSTA, the testbench Verilator, the model checks rumur
-(`apt-get install rumur`), the proof of the bank's registered buffer hits SymbiYosys with Yices, the
-reference-model tests Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`.
+(`apt-get install rumur`), the RTL proofs SymbiYosys with Yices, the reference-model tests Python 3 with
+pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
 
@@ -38,7 +37,7 @@ It runs the steps of `make ci` one by one and ends with a line that counts them:
 tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the bank partition through
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
-checks that need no layout, the four RTL proofs (`make formal-proofs`) among them, each with its bad
+checks that need no layout, the six RTL proofs (`make formal-proofs`) among them, each with its bad
 input. It took 7.4 minutes on a clean clone of commit 4d6082b ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
@@ -73,7 +72,8 @@ clock pins.
 Close to their limits in these runs: flat setup against the external registers (+1.5 ps), flat shift
 hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk`
 (583.0 of 595 ps, at a bank SRAM). The bank's mutant draw leaves two survivors, reads of a table SRAM in
-idle cycles that no port of the subsystem sees (verification plan, section 5).
+idle cycles, which are proved unobservable at the bank's ports while `ret_tab_valid` qualifies the result
+fields (proofs `table-ce` and `table-select`, verification plan, section 5).
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
