@@ -233,7 +233,7 @@ front end must not reuse an ID before that report.
 Every port moves one beat a cycle when nothing contends.
 
 Each bank has one read-return queue for each reader, ``RRQ_DEPTH`` entries deep
-(a parameter of ``pcr_bank``, 4 to 6, default 5). The scheduler holds one credit
+(a parameter of ``pcr_bank``, 4 to 6, default 6). The scheduler holds one credit
 for each entry and issues a ring read only with a credit in hand, so a stalled
 reader never blocks the other reader. A credit comes back when the scheduler takes
 the beat from the bank.
@@ -458,9 +458,17 @@ Timing, counted in edges of ``clk``:
   table SRAM at ``E``. Its result is on ``ret_tab_*`` from edge ``E+1``. The entry
   is written back at ``E+2``. An operation arriving at ``E+1`` for the same SRAM
   and address sees the result of the one at ``E``.
+* The result fields are meaningful only while ``ret_tab_valid`` is 1. In other
+  cycles they follow the table SRAM output and can change.
 * A ring write registered by the top at edge ``T`` reaches its SRAM pair at
   ``T+1``, or the write buffer when a read uses that pair. A read of a line held
-  in the write buffer is served from the buffer.
+  in the write buffer is served from the buffer, and a read registered at the
+  same edge as the write of its row returns the new line.
+* A buffered line drains in a cycle in which its pair is neither read nor
+  written, so a write that reaches the pair goes ahead of older buffered lines.
+  A row must therefore not be written again while an earlier write of it can
+  still wait in the buffer. The ring writes a line again only after the line
+  has been freed and the ring has wrapped.
 * A ring read registered at edge ``T`` is latched by the SRAM at ``T+1``. Its data
   is in the return register at ``T+2`` if a take for its reader is registered at
   ``T+1`` and no older beat of that reader waits in the bank; otherwise it enters

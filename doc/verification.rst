@@ -146,16 +146,17 @@ cycles before the mid-run reset and before the end, and every beat must have
 been taken by then. The ring side draws from a generator of its own, so the
 table-port stream and its figures are those of the table-only testbench.
 
-The specification leaves three points open, and the testbench checks none of
-them. It gives no time by which a buffered line reaches its SRAM, and no
-outcome for a second write of a row while the first may still wait in the
-buffer. The testbench therefore sends no such write. It treats a row as
+The specification gives no time by which a buffered line reaches its SRAM,
+and it rules out a second write of a row while the first may still wait in the
+buffer (bank request and return buses section). The testbench therefore sends
+no such write, and whether the subsystem keeps that rule is not checked by any
+run or proof. It treats a row as
 possibly buffered from a write that met a read of its pair until that pair
 has been idle for four cycles in a row. That bound is the testbench's own
 (three lines at most, each free to drain in an idle cycle of its pair), and
 the reads after the next write of the row rely on it. The ring's contents
-after a reset are not specified either, so no line is read after a reset
-until it has been written again.
+after a reset are not specified, so no line is read after a reset until it
+has been written again.
 
 The figures of one run are listed below, from commit ef0c440 built with
 Verilator. The sign-off command's runs of the extra bench at that commit
