@@ -272,9 +272,7 @@ repair_timing -setup -setup_margin $setup_margin
 set hold_buffer_limit [expr {[info exists hold_buffer_percent] ? $hold_buffer_percent : 40}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 detailed_placement
-if {![info exists mirror_cells] || $mirror_cells} {
-  optimize_mirroring
-}
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -16,9 +16,7 @@ estimate_parasitics -placement
 # Setup repair on placed wires, then legalize the new cells
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-if {![info exists mirror_cells] || $mirror_cells} {
-  optimize_mirroring
-}
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

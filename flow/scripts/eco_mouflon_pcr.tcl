@@ -916,50 +916,10 @@ puts "eco_mouflon_pcr: $upsized_port_drivers port driver steps up"
 # and with them after the edits' nets had been routed by an end and a
 # restart of the incremental global route. The stage's setup repairs
 # (eco.tcl) run here with -skip_buffer_removal.
-#
-# Hold repair stopped with RSZ-3009 (insert_buffer failed, no loads) at the
-# inverter _73234_, whose only load is the bank pin u_bank_nw/req_wr_data[19],
-# in the build of commit eb28fec. Nets that load bank pins only are held
-# dont_touch while hold repair runs, so that it buffers such paths ahead of
-# their last driver. Hold repair in the earlier builds had put one buffer on
-# such a net in all.
-proc bank_only_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-    if {[$net isDoNotTouch]} continue
-    set loads 0
-    set bank_loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      incr loads
-      if {[[[$iterm getInst] getMaster] getName] eq "pcr_bank"} {
-        incr bank_loads
-      }
-    }
-    if {$loads > 0 && $loads == $bank_loads} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 rename repair_timing repair_timing_with_removal
 proc repair_timing {args} {
   if {"-setup" in $args && "-skip_buffer_removal" ni $args} {
     lappend args -skip_buffer_removal
   }
-  if {"-hold" ni $args} {
-    return [uplevel 1 [list repair_timing_with_removal {*}$args]]
-  }
-  set held [bank_only_nets]
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-  puts "eco_mouflon_pcr: [llength $held] nets into bank pins only held during hold repair"
-  set status [catch {uplevel 1 [list repair_timing_with_removal {*}$args]} result options]
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  return -options $options $result
+  uplevel 1 [list repair_timing_with_removal {*}$args]
 }

@@ -57,13 +57,6 @@ set place_density       0.60
 # and extracted (run mouflon_pcr_route_fourth).
 set setup_margin        15
 
-# No cell mirroring after legalization. The installed OpenROAD's
-# optimize_mirroring is not deterministic: in two builds of the same inputs
-# at eight threads it flipped three cells differently after the tree's
-# repair (run mouflon_pcr_route_eleventh). The bank's flow keeps it and
-# repeats exactly.
-set mirror_cells        0
-
 # Scan chains: clock port and scan_in bits
 set scan_chains         {clk {16 17 18} hclk {19}}
 set scan_band_um        5.4
