@@ -210,3 +210,24 @@ and 3.1 ps (shift) in run ``mouflon_pcr_route_tenth``, and in the release
 build 149 pin edges come up to 28.7 ps early, with hold met by 7.5 ps (func)
 and 2.3 ps (shift); the check reports the fast corner's budget margins but
 judges budgets at the slow corner only.
+
+Early edges that also hold at the fast corner were tried on the routed bank
+of run ``pcr_bank_route_tenth``, in a copy of the bank's constraints and
+sign-off configuration, with ``signoff run --only slack``. The earliest fast
+arrivals of the release build by group were 71.3 ps (``req_tab_*`` other than
+index and valid), 78.8 ps (index and valid), 44.3 ps (``req_wr_data*``),
+44.0 ps (``req_wr_row[8:1]``), 35.9 ps (the other ``req_wr_*``), 38.2 ps
+(``req_rd_*``), 60.3 ps (``req_take*``) and 153.2 ps (``rst_n``). The results
+are listed below.
+
+=======================================  =====================================================
+Early edges (table, write data, other)   Bank hold at the fast corner, func and shift
+=======================================  =====================================================
+100, 50, 50 ps (committed)               +13.7 ps
+60, 30, 30 ps                            -3.9 ps, 13 write-data endpoints at the ring SRAMs
+60, 40, 30 ps                            +4.5 ps
+=======================================  =====================================================
+
+The last set covers every fast arrival of that build, and the bank as built
+meets it. It is not in the committed constraints, because the bank's flow
+reads them, so that both levels would have to be built again.

@@ -426,6 +426,10 @@ slot-take mutant equivalent, as ``slot-take`` does. The control draw catches
 alone, which is what counts at a release. The bank's draw runs in its full
 sign-off, not in CI.
 
+In the bank's sign-off run of ``pcr_bank_route_tenth``, with the ring-port
+testbench, the draw catches 28 of 30 and 18 of 20 by the subsystem's
+testbench alone, with the same three survivors as in the runs below.
+
 With the ring ports in the bank testbench, the sign-off command's bench,
 coverage and mutant checks were run at commit ef0c440 (``signoff run
 signoff/pcr_bank.toml --only bench,coverage,mutants -j 3``), and the

@@ -94,6 +94,12 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_eleventh``       clock tree          5.7       0.0          4.5        n/a       n/a    n/a
 ``mouflon_pcr_route_eleventh``       global route        6.7       0.0          5.0        0         n/a    n/a
 ``mouflon_pcr_route_eleventh``       repair, rerouted    4.3       0.0          12.1       0         0      10,522
+``pcr_bank_route_tenth``             clock tree          14.1      0.0          12.3       n/a       n/a    n/a
+``pcr_bank_route_tenth``             global route        5.9       0.0          12.4       0         n/a    n/a
+``pcr_bank_route_tenth``             ECO, rerouted       14.3      0.0          13.7       0         0      3,048
+``mouflon_pcr_route_twelfth``        clock tree          6.4       0.0          5.7        n/a       n/a    n/a
+``mouflon_pcr_route_twelfth``        global route        14.9      0.0          16.3       0         n/a    n/a
+``mouflon_pcr_route_twelfth``        ECO, stopped        -50.1     -652.4       10.8       n/a       0      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -141,6 +147,15 @@ slightly. Its last row is sign-off's slack (its own record).
 ``pcr_bank_route_ninth`` is the release build from an empty build folder, with
 the flow inputs of commit 8915597. Every stage's report, netlist and view
 equals that of ``pcr_bank_route_eighth`` (its own record).
+``pcr_bank_route_tenth`` is the bank of a build from an empty build folder at
+commit eb28fec, equal to ``pcr_bank_route_ninth`` in every database and view,
+signed off with the ring-port testbench (its own record).
+``mouflon_pcr_route_twelfth`` is the top of that build, without cell
+mirroring: it repeated a second build exactly through global route, routed
+with no violation, and its ECO stage stopped in OpenROAD's hold repair
+(RSZ-3009). Its ECO row gives the stage's timing before repair, on the
+routed and extracted database. The flow change was taken back (its own
+record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,

@@ -44,36 +44,59 @@ input. It took 7.4 minutes on a clean clone of commit 4d6082b ("ci: 6 passed, 0 
 ## Status
 
 Both levels are signed off, and flat timing across them passes with the top's arrivals inside the bank's
-port budgets. The figures are from the release build of commit 8915597, the head of main's flow inputs,
-made by `make signoff` from an empty build folder: runs `pcr_bank_route_ninth` (bank) and
-`mouflon_pcr_route_eleventh` (top). The bank ends SIGNOFF PASS (26 checks; setup +14.3 ps, hold +13.7
-ps) and repeats the earlier build `pcr_bank_route_eighth` byte for byte. The top ends SIGNOFF PASS (29
-checks; setup +4.3 ps, hold +12.1 ps, clock-pin slew 56.4 ps at the typical corner against 60 ps, port-
-register skew 30.0 ps against 44.4 ps). It repeats the earlier build `mouflon_pcr_route_tenth` up to the
-clock tree; OpenROAD's mirroring optimization after the tree's repair flipped three cells otherwise, so
-its later stages differ slightly (run record, section 2). Flat timing (`make check-flat`, both levels'
-final netlists and parasitics) passes in both modes at both corners: setup +1.5 ps, against the front
-end's and tiler's registers at 595 ps, and hold +7.5 ps in func mode, hold +2.3 ps in shift mode at the
-fast corner, no cell pin over its slew limit, and no bank pin outside its budget at the slow corner
-(least margin 15.5 ps).
+port budgets at the slow corner. The layout figures are from the release build of the flow inputs of
+commit 8915597, made by `make signoff` from an empty build folder: runs `pcr_bank_route_ninth` (bank) and
+`mouflon_pcr_route_eleventh` (top). The committed flow is that of commit 8915597. The top ends SIGNOFF
+PASS (29 checks; setup +4.3 ps, hold +12.1 ps, clock-pin slew 56.4 ps at the typical corner against
+60 ps, port-register skew 30.0 ps against 44.4 ps). Flat timing (`make check-flat`, both levels' final
+netlists and parasitics) passes in both modes at both corners: setup +1.5 ps against the front end's and
+tiler's registers at 595 ps, hold +7.5 ps in func mode and +2.3 ps in shift mode at the fast corner, no
+cell pin over its slew limit, and no bank pin outside its budget at the slow corner (least margin
+15.5 ps).
+
+The bank was built once more from an empty build folder at commit eb28fec (run `pcr_bank_route_tenth`).
+It equals runs `pcr_bank_route_eighth` and `pcr_bank_route_ninth` in every database and view, and its
+sign-off with the testbenches of commit de8429e, whose bank testbench now drives the ring ports, ends
+SIGNOFF PASS (27 checks; setup +14.3 ps, hold +13.7 ps). The bank testbench fails on the bad copy of the
+buffer-hit proof, which the subsystem's testbench passes (verification plan, section 2.3).
 
 The bank's port budgets (budgets document, section 5) lie group by group between the latest arrival
 that flat timing found in run `mouflon_pcr_route_ninth` and the latest arrival that the bank met;
 `make check-flat` reads them from the bank's constraints and fails on an overrun at the slow corner.
-Their early edges come from slow-corner arrivals: at the fast corner the top's signals come up to
-28.7 ps before them at 149 pin edges, so the bank's own fast-corner hold check is kinder than its place
-in the top; flat timing meets hold there. The bank's Liberty views raise each input pin's setup and hold
-constraints by what the bank's derates take from that pin (`write_timing_model` leaves derates out;
-section 4 of the budgets document), and sign-off through them now reads the banks' inputs within 8.3 ps
-of flat timing (run record `mouflon_pcr_route_tenth`, section 4). The views' constraints are scalars
-at an ideal input slew, so the top's repair stage keeps 10 ps of extra setup uncertainty at the bank
-clock pins.
+The bank's Liberty views raise each input pin's setup and hold constraints by what the bank's derates
+take from that pin (`write_timing_model` leaves derates out; budgets document, section 4), and sign-off
+through them reads the banks' inputs within 8.3 ps of flat timing (run record `mouflon_pcr_route_tenth`,
+section 4). The views' constraints are scalars at an ideal input slew, so the top's repair stage keeps
+10 ps of extra setup uncertainty at the bank clock pins.
 
 Close to their limits in these runs: flat setup against the external registers (+1.5 ps), flat shift
 hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk`
-(583.0 of 595 ps, at a bank SRAM). The bank's mutant draw leaves two survivors, reads of a table SRAM in
-idle cycles, which are proved unobservable at the bank's ports while `ret_tab_valid` qualifies the result
-fields (proofs `table-ce` and `table-select`, verification plan, section 5).
+(583.0 of 595 ps, at a bank SRAM).
+
+### Open items
+
+* The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
+  20,000, and the top's 49,888 synthesized cells pass the size bar only against the locked figure (row
+  `size_against_requirements` in `signoff/pending`).
+* The bank's early port budgets come from slow-corner arrivals. At the fast corner the top's signals
+  reach 149 bank pin edges up to 28.7 ps before them (run `mouflon_pcr_route_eleventh`), so the bank's
+  own fast-corner hold check is kinder than its place in the top, where flat timing meets hold. With
+  early edges of 60 ps (table port), 40 ps (write data) and 30 ps (other inputs), which cover those
+  arrivals, the routed bank meets hold at the fast corner by 4.5 ps (budgets document, section 5).
+  Taking them into the constraints needs a rebuild of both levels (row `bank_early_budget_fast`).
+* The top is not repeatable byte for byte after the clock tree's repair, because OpenROAD's mirroring
+  optimization flips a few cells differently from build to build. Without it (run
+  `mouflon_pcr_route_twelfth`), two builds agreed through global route, but OpenROAD's hold repair in the
+  ECO stage then stopped with RSZ-3009 on the new layout, so the change was taken back.
+* The specification rules out a second write of a ring row while an earlier write of it can still wait
+  in the bank's write buffer, because a buffered line drains only in a cycle in which its pair is idle.
+  No run or proof shows that the top keeps this rule under every traffic pattern.
+* The bank's mutant draw leaves three survivors in run `pcr_bank_route_tenth`: the sign-off command did
+  not finish its proof of the slot-take mutant there (it did in run `pcr_bank_route_ninth`), and the two
+  table-SRAM mutants read a table SRAM in idle cycles. `make formal-proofs` proves the first equal to the
+  RTL at the ring's ports and the other two unobservable at the bank's ports while `ret_tab_valid`
+  qualifies the result fields (verification plan, section 5).
+* Every figure through an SRAM is an estimate, since the SRAM views are typical-only.
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
 failing figure: the pair select copied per quarter word (commit 4b90966, run `pcr_bank_route_first`), the
@@ -86,44 +109,45 @@ beat a cycle (merge 51795e0), clock-gate enables taken from flops in wide regist
 from detailed placement at commit e4fcc35). No RTL changed in the runs above. Proofs of the changed logic
 (`make formal-proofs`) and coverage run in CI. The run records in `runs/` give the details.
 
+The targets and their measured figures are listed below. The own checks (`make check-*`) ran in the
+own-checks step of the `make signoff` build of runs `pcr_bank_route_ninth` and
+`mouflon_pcr_route_eleventh`, on the outputs of those sign-off runs.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | bench `test=sustained` |
-| Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `make check-latency` |
-| Spill, one writer | 1 beat per cycle | 1.000 | bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_eleventh`, `pcr_bank_route_ninth` |
+| Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | `mouflon_pcr_route_eleventh`, bench `test=sustained` |
+| Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `mouflon_pcr_route_eleventh`, `make check-latency` |
+| Spill, one writer | 1 beat per cycle | 1.000 | `mouflon_pcr_route_eleventh`, bench `test=refill` |
+| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_eleventh`, `pcr_bank_route_tenth` |
 | Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_eleventh` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 29 of 30 and one proved equivalent, 18 of 20 by the subsystem's testbench (19 with the bank's own); survivors listed in the verification plan | `pcr_bank_route_ninth` |
-| Control outputs known after reset | all | 28 of 28, RTL and netlists | `make check-reset-x` |
-| Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `make check-scan` |
-| Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_ninth` |
-| Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_ninth` |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 by the subsystem's testbench; three survivors, each settled by `make formal-proofs` | `pcr_bank_route_tenth` |
+| Control outputs known after reset | all | 28 of 28, RTL and netlists | `mouflon_pcr_route_eleventh`, `make check-reset-x` |
+| Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `mouflon_pcr_route_eleventh`, `make check-scan` |
+| Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_tenth` |
+| Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_tenth` |
 | Top setup, SS | 0 ps | +4.3 ps | `mouflon_pcr_route_eleventh` |
 | Top hold, FF | 0 ps | +12.1 ps | `mouflon_pcr_route_eleventh` |
 | Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_eleventh` |
 | Top clock-pin slew, TT | 60 ps | 56.4 ps | `mouflon_pcr_route_eleventh` |
 | Top port skew, core clock | 44.4 ps | 30.0 ps (SS), 22.0 ps (TT), 19.0 ps (FF) | `mouflon_pcr_route_eleventh` |
-| Flat setup, func SS | 0 ps | +1.5 ps, against the front end's and tiler's registers | `make check-flat` |
-| Flat hold, func FF | 0 ps | +7.5 ps; +7.5 ps against those registers | `make check-flat` |
-| Flat setup and hold, shift | 0 ps | hold +8.4 ps (SS), +2.3 ps (FF) | `make check-flat` |
-| Bank port budgets, flat arrivals at SS | none overrun | least margin 15.5 ps late, 38.9 ps early | `make check-flat` |
-| Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | no pin over, SS and FF | `make check-flat` |
-| Insertion inside a bank | 350 ps | 322.4 ps (flat), 329.6 ps (bank alone) | `make check-clock` |
-| Insertion from the `clk` pin | 595 ps | 583.0 ps | `make check-clock` |
-| Skew across both levels | 100 ps | 65.7 ps | `make check-clock` |
-| Top against bank mean register arrival | balanced | +2.8 ps | `make check-clock` |
-| SLVT share | 25% | 0% (top 1,051 LVT cells of 72,928, bank RVT only) | `make check-cells` |
-| Utilization | 30 to 80% | top 42.1% outside macros; bank 59.3% | `make check-cells` |
-| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.73% VDD, 0.74% VSS; top 1.88%, 1.94%; both 2.61% VDD, 2.68% VSS | `make check-ir` |
-| Power, sign-off corner | none | bank 41.2 mW, top 198.2 mW with the four banks | both runs |
+| Flat setup, func SS | 0 ps | +1.5 ps, against the front end's and tiler's registers | `mouflon_pcr_route_eleventh`, `make check-flat` |
+| Flat hold, func FF | 0 ps | +7.5 ps; +7.5 ps against those registers | `mouflon_pcr_route_eleventh`, `make check-flat` |
+| Flat setup and hold, shift | 0 ps | hold +8.4 ps (SS), +2.3 ps (FF) | `mouflon_pcr_route_eleventh`, `make check-flat` |
+| Bank port budgets, flat arrivals at SS | none overrun | least margin 15.5 ps late, 38.9 ps early | `mouflon_pcr_route_eleventh`, `make check-flat` |
+| Flat slew, cell pins of both levels | Liberty limit (0.32 ns) | no pin over, SS and FF | `mouflon_pcr_route_eleventh`, `make check-flat` |
+| Insertion inside a bank | 350 ps | 322.4 ps (flat), 329.6 ps (bank alone) | `mouflon_pcr_route_eleventh`, `make check-clock` |
+| Insertion from the `clk` pin | 595 ps | 583.0 ps | `mouflon_pcr_route_eleventh`, `make check-clock` |
+| Skew across both levels | 100 ps | 65.7 ps | `mouflon_pcr_route_eleventh`, `make check-clock` |
+| Top against bank mean register arrival | balanced | +2.8 ps | `mouflon_pcr_route_eleventh`, `make check-clock` |
+| SLVT share | 25% | 0% (top 1,051 LVT cells of 72,928, bank RVT only) | `mouflon_pcr_route_eleventh`, `make check-cells` |
+| Utilization | 30 to 80% | top 42.1% outside macros; bank 59.3% | `mouflon_pcr_route_eleventh`, `make check-cells` |
+| Static IR drop | 1% bank, 2% top, 3% in all | bank 0.73% VDD, 0.74% VSS; top 1.88%, 1.94%; both 2.61% VDD, 2.68% VSS | `pcr_bank_route_ninth`, `mouflon_pcr_route_eleventh`, `make check-ir` |
+| Power, sign-off corner | none | bank 41.2 mW, top 198.2 mW with the four banks | `pcr_bank_route_tenth`, `mouflon_pcr_route_eleventh` |
 
-
-No figure in the table misses its limit. The own checks' figures are from the own-checks step of that `make signoff` run (scan,
-reset, latency, flat timing, clock, cells and IR drop), on the outputs of the sign-off runs of `mouflon_pcr_route_eleventh` and `pcr_bank_route_ninth`; every one passed. The sign-off
-command is the project's sign-off; where a target is open, its row in `signoff/pending` gives the figure
-and the run. A limit of the locked sign-off configuration misstates the requirements: its cell counts
-(34,000 top, 40,000 bank) are twice the requirements' estimates, and the row
-`size_against_requirements` says so.
+No figure in the table misses its limit, and every own check of that build passed. The sign-off command
+is the project's sign-off; where a target is open, its row in `signoff/pending` gives the figure and the
+run. A limit of the locked sign-off configuration misstates the requirements: its cell counts (34,000
+top, 40,000 bank) are twice the requirements' estimates, and the row `size_against_requirements` says so.
 
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
