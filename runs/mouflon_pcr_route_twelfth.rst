@@ -71,11 +71,10 @@ the flow's settings.
 4 Outcome
 =========
 
-Commit 2a8a985 takes both changes back, so the committed flow is again the
-one that built runs ``mouflon_pcr_route_tenth`` and
-``mouflon_pcr_route_eleventh``, and the mirroring optimization stays in the
-top's flow. The top is therefore still not repeatable byte for byte after the
-tree's repair. A mirror-free flow needs a way past the hold repair's stop, for
-example hold buffers placed by the flow itself at such bank pins ahead of the
-repair, which was not tried. No sign-off run or own check was made on this
-top.
+Commit 2a8a985 took both changes back, so that the committed flow is again
+the one that built runs ``mouflon_pcr_route_tenth`` and
+``mouflon_pcr_route_eleventh``. The ECO stage was then run on this run's
+routed database as a trial, with each bank pin below the hold margin, on a
+net that loads bank pins only, given a buffer of its own ahead of hold
+repair. Hold repair then finished, and that trial is run
+``mouflon_pcr_route_thirteenth`` (its own record).

@@ -100,6 +100,8 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_twelfth``        clock tree          6.4       0.0          5.7        n/a       n/a    n/a
 ``mouflon_pcr_route_twelfth``        global route        14.9      0.0          16.3       0         n/a    n/a
 ``mouflon_pcr_route_twelfth``        ECO, stopped        -50.1     -652.4       10.8       n/a       0      n/a
+``mouflon_pcr_route_thirteenth``     ECO, extracted      -50.1     -652.4       10.8       n/a       0      n/a
+``mouflon_pcr_route_thirteenth``     repair, rerouted    4.4       0.0          11.7       0         0      10,570
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -155,7 +157,12 @@ mirroring: it repeated a second build exactly through global route, routed
 with no violation, and its ECO stage stopped in OpenROAD's hold repair
 (RSZ-3009). Its ECO row gives the stage's timing before repair, on the
 routed and extracted database. The flow change was taken back (its own
-record).
+record). ``mouflon_pcr_route_thirteenth`` continues that build from its
+routed database, with bank pins below the hold margin buffered ahead of hold
+repair in a trial copy of the ECO script: SIGNOFF PASS, but flat timing
+misses setup by 10.3 ps against the tiler's registers, so the trial was not
+taken into the flow. Its ECO row gives the stage's timing before repair, its
+last row sign-off's slack (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,

@@ -38,9 +38,9 @@ tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the b
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, the six RTL proofs (`make formal-proofs`) among them, each with its bad
-input. It took 11.0 minutes on a clean clone of commit 21d499e ("ci: 6 passed, 0 failed"), beside an 8-thread
-layout run. Outside CI,
-`make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
+input. It took 11.0 minutes on a clean clone of commit 21d499e ("ci: 6 passed, 0 failed"), beside an
+8-thread layout run. Outside CI, `make model` runs the Murphi models and `make -f flow/Makefile
+mouflon_pcr-place` places the top.
 
 ## Status
 
@@ -88,7 +88,10 @@ hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the in
 * The top is not repeatable byte for byte after the clock tree's repair, because OpenROAD's mirroring
   optimization flips a few cells differently from build to build. Without it (run
   `mouflon_pcr_route_twelfth`), two builds agreed through global route, but OpenROAD's hold repair in the
-  ECO stage then stopped with RSZ-3009 on the new layout, so the change was taken back.
+  ECO stage then stopped with RSZ-3009 on the new layout. With the bank pins below the hold margin
+  buffered ahead of hold repair in a trial copy of the ECO script (run `mouflon_pcr_route_thirteenth`),
+  that top ends SIGNOFF PASS (setup +4.4 ps, hold +11.7 ps) but misses flat setup against the tiler's
+  registers by 10.3 ps at 12 endpoints, so the committed flow keeps the mirroring.
 * The specification rules out a second write of a ring row while an earlier write of it can still wait
   in the bank's write buffer, because a buffered line drains only in a cycle in which its pair is idle.
   No run or proof shows that the top keeps this rule under every traffic pattern.
