@@ -38,9 +38,8 @@ tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the b
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, the six RTL proofs (`make formal-proofs`) among them, each with its bad
-input. It took 11.0 minutes on a clean clone of commit 21d499e ("ci: 6 passed, 0 failed"), beside an
-8-thread layout run. Outside CI, `make model` runs the Murphi models and `make -f flow/Makefile
-mouflon_pcr-place` places the top.
+input. It took 7.9 minutes on a clean clone of commit ddc67bd ("ci: 6 passed, 0 failed"). Outside CI,
+`make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
 
