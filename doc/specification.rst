@@ -465,10 +465,12 @@ Timing, counted in edges of ``clk``:
   in the write buffer is served from the buffer, and a read registered at the
   same edge as the write of its row returns the new line.
 * A buffered line drains in a cycle in which its pair is neither read nor
-  written, so a write that reaches the pair goes ahead of older buffered lines.
-  A row must therefore not be written again while an earlier write of it can
-  still wait in the buffer. The ring writes a line again only after the line
-  has been freed and the ring has wrapped.
+  written. Each pair drains its lowest-numbered waiting slot, so a line can wait
+  for as long as its pair stays busy.
+* A ring write of a row drops any line of that row still waiting in the buffer,
+  whether the write goes to the pair or into the buffer itself. The pair
+  therefore ends up with the newest write of every row, and a row can be
+  written again at any time.
 * A ring read registered at edge ``T`` is latched by the SRAM at ``T+1``. Its data
   is in the return register at ``T+2`` if a take for its reader is registered at
   ``T+1`` and no older beat of that reader waits in the bank; otherwise it enters

@@ -91,8 +91,17 @@ module pcr_bank_ring (
   // in three edges to one bank, so at most two of the writes entering at
   // k+1, k+2 and k+3 add to that line, and three slots never overflow.
   wire [2:0] buffer_next;
+  wire [2:0] slot_superseded;
 
-  assign buffer_next = (buffer_valid & ~(slot_drain[2:0] | slot_drain[5:3])) | slot_load;
+  // A write of a row drops any line of that row still waiting, so the
+  // newest write is what the pair ends up with and a row can be written again
+  // at any time. A superseded slot never drains at that edge, because the
+  // write takes its pair.
+  assign slot_superseded[0] = req_wr_valid & (slot_row[8:0] == req_wr_row);
+  assign slot_superseded[1] = req_wr_valid & (slot_row[17:9] == req_wr_row);
+  assign slot_superseded[2] = req_wr_valid & (slot_row[26:18] == req_wr_row);
+
+  assign buffer_next = (buffer_valid & ~(slot_drain[2:0] | slot_drain[5:3]) & ~slot_superseded) | slot_load;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -265,11 +274,11 @@ module pcr_bank_ring (
   assign slot_drained = slot_drain[2:0] | slot_drain[5:3];
   assign write_matches = (req_wr_row == req_rd_row);
 
-  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & (slot_row[8:0] == req_rd_row)) |
+  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & ~slot_superseded[0] & (slot_row[8:0] == req_rd_row)) |
                        (slot_load[0] & write_matches);
-  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & (slot_row[17:9] == req_rd_row)) |
+  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & ~slot_superseded[1] & (slot_row[17:9] == req_rd_row)) |
                        (slot_load[1] & write_matches);
-  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & (slot_row[26:18] == req_rd_row)) |
+  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & ~slot_superseded[2] & (slot_row[26:18] == req_rd_row)) |
                        (slot_load[2] & write_matches);
 
   (* keep *) reg [15:0] hit_quarter;
