@@ -28,12 +28,13 @@ model-faults:
 	$(MAKE) -C formal model-faults
 
 # Proofs of RTL properties by induction, each also failing on a bad copy of
-# its RTL: the bank's registered buffer hits (hit), a reader queue's ask
-# (ask), a hull port's input skid (skid), the bank ring against a copy with a
-# wider slot take (slot-take) and the bank table against copies whose SRAMs
-# read in idle cycles (table-ce, table-select)
+# its RTL: the bank's registered buffer hits (hit), the newest write of a
+# ring row returned by every read of it (newest), a reader queue's ask (ask),
+# a hull port's input skid (skid), the bank ring against a copy with a wider
+# slot take (slot-take) and the bank table against copies whose SRAMs read in
+# idle cycles (table-ce, table-select)
 formal-proofs:
-	$(MAKE) -C formal hit hit-bad ask ask-bad skid skid-bad slot-take slot-take-bad \
+	$(MAKE) -C formal hit hit-bad newest newest-bad ask ask-bad skid skid-bad slot-take slot-take-bad \
 	  table-ce table-ce-bad table-select table-select-bad MODEL_BUILD=$(abspath $(BUILD))/model
 
 # ----------------------------------------------------------------------------

@@ -336,7 +336,7 @@ IR drop shared between the levels               ``make check-ir``               
 Proofs of RTL properties                        ``make formal-proofs``                      In CI, proofs below
 ==============================================  ==========================================  ==========================
 
-``make formal-proofs`` runs six proofs with SymbiYosys, each by k-induction
+``make formal-proofs`` runs seven proofs with SymbiYosys, each by k-induction
 with every input free unless stated, and each also on a bad copy of the RTL,
 on which the proof must fail and does:
 
@@ -351,6 +351,20 @@ on which the proof must fail and does:
   only after the write has entered the buffer. The bank testbench makes that
   read in 586 and 545 cycles of its two runs, and both runs fail on the bad
   copy at commit ef0c440 (section 2.3).
+* ``newest``: every read of a ring row returns the newest write of that row,
+  whatever waits in the write buffer and however long (``pcr_bank_ring``,
+  ``formal/ring_newest.sv``). One row is chosen freely and followed. The script
+  turns the SRAM wrappers into ports, and their read data is tied only to a
+  shadow of the followed row, written from the SRAM pins. The top's flow
+  control of ring writes is assumed as the specification states it (no write
+  while the registered ``ret_wbuf_full`` is set, no third write in three
+  edges), and ``rst_n`` is low only in the first cycle. The harness asserts
+  that at most one valid slot holds the row, that such a slot holds the newest
+  data, that the SRAM shadow holds it otherwise, and the occupancy bound that
+  keeps the three slots from overflowing. The proof closes at depth 6 in 13 s.
+  The bad copy keeps a buffered line valid after a newer write of its row,
+  which is the RTL of commit cefd911, and the base case fails at step 3. A
+  copy whose beats ignore the buffer hits fails at step 2 on the beat data.
 * ``ask``: a reader queue picks between the busy answers for its candidate's
   patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
   equals the candidate's valid and pending bits, as

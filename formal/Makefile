@@ -141,6 +141,15 @@ $(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
   the hull port's skid entries hold the head and spare data of the registers they replace,\
   ready without the spare's term fails the proof))
 
+# The bank ring against a shadow of one freely chosen row: the bad copy keeps
+# a buffered line valid after a newer write of its row.
+$(eval $(call proof_rules,newest,$(RTL)/bank/pcr_bank_ring.v,\
+  $(FORMAL)fakeram_256x128_box.v $(RTL)/bank/pcr_ring_sram.v $(FORMAL)ring_newest.sv,\
+  '/assign buffer_next = /s/ & ~slot_superseded//',\
+  'assign buffer_next = .*slot_superseded',\
+  a read of any row returns its newest write under the top's flow control,\
+  buffered lines kept after a newer write of their row fail the proof))
+
 # ----------------------------------------------------------------------------
 # A bank unit against a changed copy of its RTL, both side by side in a
 # harness (HARNESS.sv, run by HARNESS.sby). The copy's module name takes the

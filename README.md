@@ -37,7 +37,7 @@ It runs the steps of `make ci` one by one and ends with a line that counts them:
 tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the bank partition through
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
-checks that need no layout, the six RTL proofs (`make formal-proofs`) among them, each with its bad
+checks that need no layout, the seven RTL proofs (`make formal-proofs`) among them, each with its bad
 input. It took 7.9 minutes on a clean clone of commit ddc67bd ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
