@@ -16,8 +16,9 @@ module pcr_bank_tb;
   localparam int RECENT_ROWS  = 16;
   localparam int RRQ_DEPTH    = `PCR_RRQ_DEPTH;
   localparam int RING_QUIET   = 24;
-  localparam int SETTLE_IDLE  = 4;
   localparam int PHASE_CYCLES = 64;
+  localparam int REWRITE_MIN  = 100;
+  localparam int REWRITE_KIND = 30;
 
   // ==========================================================================
   // Clock and reset
@@ -120,7 +121,7 @@ module pcr_bank_tb;
   task automatic fail(input string text);
     errors++;
     if (errors <= 30) begin
-      $display("ERROR cycle %0d: %s", cycle, text);
+      $display("ERROR cycle %0d (%.1f ns): %s", cycle, $realtime, text);
     end
   endtask
 
@@ -317,10 +318,8 @@ module pcr_bank_tb;
 
   logic [255:0] ring_model [512];
   bit           ring_known [512];
-  bit           ring_held  [512];
   int           hot_row    [HOT_ROWS];
   int           recent     [RECENT_ROWS];
-  int           pair_idle  [2];
   int           held_rows  [$];
   beat_t        waiting    [2][8];
   int           first      [2];
@@ -346,18 +345,17 @@ module pcr_bank_tb;
   int flag_holds  = 0;
   int full_checks = 0;
 
+  int rewrites_direct   = 0;
+  int rewrites_buffered = 0;
+
   // The specification leaves the ring's contents after a reset open, so no
   // line is known then
   task automatic clear_ring();
-    for (int i = 0; i < 512; i++) begin
-      ring_known[i] = 1'b0;
-      ring_held[i]  = 1'b0;
-    end
+    for (int i = 0; i < 512; i++) ring_known[i] = 1'b0;
     for (int i = 0; i < RECENT_ROWS; i++) recent[i] = hot_row[i % HOT_ROWS];
     held_rows.delete();
     first         = '{0, 0};
     count         = '{0, 0};
-    pair_idle     = '{SETTLE_IDLE, SETTLE_IDLE};
     stalled       = '{1'b0, 1'b0};
     taking        = 1'b0;
     expect_full   = 1'b0;
@@ -426,27 +424,17 @@ module pcr_bank_tb;
   // own pair, so lines wait in the buffer. A read often names the row written
   // in the same cycle, or a row whose line cannot yet have left the buffer.
   // Phases change the mix, and a pressure phase reads mostly one pair, which
-  // fills the buffer and raises ret_wbuf_full.
-  //
-  // The outcome of a second write to a row whose first write may still wait
-  // in the buffer is not specified, so no such write is sent. A row counts as
-  // possibly held from the write that met a read of its pair until that pair
-  // has been idle (neither read nor written) for SETTLE_IDLE cycles in a row.
-  // The specification gives no drain time, so this bound is the bench's own:
-  // three lines at most, each free to drain in an idle cycle of its pair.
+  // fills the buffer and raises ret_wbuf_full. A row can be written again at
+  // any time, and a write often names a row whose line cannot yet have left
+  // the buffer.
   function automatic int pick_write_row();
-    int row;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      if (ring_chance(75)) begin
-        row = hot_row[ring_range(0, HOT_ROWS - 1)];
-      end else begin
-        row = ring_range(0, 511);
-      end
-      if (!ring_held[row]) begin
-        return row;
-      end
+    if (held_rows.size() != 0 && ring_chance(30)) begin
+      return held_rows[ring_range(0, held_rows.size() - 1)];
     end
-    return -1;
+    if (ring_chance(75)) begin
+      return hot_row[ring_range(0, HOT_ROWS - 1)];
+    end
+    return ring_range(0, 511);
   endfunction
 
   function automatic int pick_read_row(input int written_row);
@@ -473,38 +461,21 @@ module pcr_bank_tb;
     return -1;
   endfunction
 
-  task automatic drive_ring(input bit operate, input bit drain);
-    int  write_row;
-    int  read_row;
-    int  read_chance;
-    int  write_chance;
-    bit  reader;
-    bit  used [2];
-    int  kept [$];
+  // Write flow control, on the flag copy of two cycles before
+  function automatic bit write_blocked();
+    return full_before || (wrote_last && wrote_before);
+  endfunction
 
-    // Phase of the mix
-    if (cycle % PHASE_CYCLES == 0) begin
-      phase         = ring_range(0, 2);
-      pressure_pair = ring_range(0, 1);
-    end
-    read_chance  = (phase == 0) ? 70 : (phase == 1) ? 95 : 35;
-    write_chance = (phase == 0) ? 60 : (phase == 1) ? 80 : 35;
-
-    // Write, on the flag copy of two cycles before
-    write_row = -1;
-    if (operate && ring_chance(write_chance)) begin
-      if (full_before || (wrote_last && wrote_before)) begin
-        flag_holds += full_before;
-      end else begin
-        write_row = pick_write_row();
-      end
-    end
+  task automatic note_write(input bit wrote);
     full_before  = full_last;
     full_last    = ret_wbuf_full;
     wrote_before = wrote_last;
-    wrote_last   = write_row >= 0;
+    wrote_last   = wrote;
+  endtask
 
-    // Take, oldest beat of one reader
+  // Take, oldest beat of one reader
+  task automatic take_beat(input bit drain);
+    bit reader;
     for (int r = 0; r < 2; r++) begin
       if (ring_chance(3)) stalled[r] = !stalled[r];
     end
@@ -519,21 +490,90 @@ module pcr_bank_tb;
       pop_beat(reader);
     end
     req_take = {taking && taking_reader, taking && !taking_reader};
+  endtask
 
-    // Write registered by the model before a read of the same edge
-    if (write_row >= 0) begin
+  // Write registered by the model before a read of the same edge
+  task automatic send_write(input int row);
+    if (row >= 0) begin
       ring_writes++;
-      req_wr_valid          = 1'b1;
-      req_wr_row            = 9'(write_row);
-      req_wr_data           = ring_line();
-      ring_model[write_row] = req_wr_data;
-      ring_known[write_row] = 1'b1;
-      recent[ring_range(0, RECENT_ROWS - 1)] = write_row;
+      req_wr_valid    = 1'b1;
+      req_wr_row      = 9'(row);
+      req_wr_data     = ring_line();
+      ring_model[row] = req_wr_data;
+      ring_known[row] = 1'b1;
+      recent[ring_range(0, RECENT_ROWS - 1)] = row;
     end else begin
       req_wr_valid = 1'b0;
       req_wr_row   = 9'(ring_random());
       req_wr_data  = ring_line();
     end
+  endtask
+
+  task automatic send_read(input bit reader, input int row);
+    bit same;
+    if (row >= 0) begin
+      same = req_wr_valid && req_wr_row == 9'(row);
+      ring_reads++;
+      same_edge  += same;
+      held_reads += !same && is_held(row);
+      req_rd_valid  = 1'b1;
+      req_rd_reader = reader;
+      req_rd_row    = 9'(row);
+      push_beat(reader, row);
+    end else begin
+      req_rd_valid  = 1'b0;
+      req_rd_reader = 1'(ring_random());
+      req_rd_row    = ring_chance(30) ? req_wr_row : 9'(ring_random());
+    end
+  endtask
+
+  // Lines that cannot leave the buffer at the next edge
+  // A write drops the line that its row may have waiting, so that row leaves
+  // the list at the write, and only the write's own line can replace it.
+  task automatic track_buffer();
+    bit used [2];
+    int kept [$];
+    used[0] = (req_rd_valid && !req_rd_row[0]) || (req_wr_valid && !req_wr_row[0]);
+    used[1] = (req_rd_valid && req_rd_row[0]) || (req_wr_valid && req_wr_row[0]);
+    foreach (held_rows[i]) begin
+      if (used[held_rows[i] % 2] && !(req_wr_valid && req_wr_row == 9'(held_rows[i]))) begin
+        kept.push_back(held_rows[i]);
+      end
+    end
+    held_rows = kept;
+    if (req_wr_valid && req_rd_valid && req_wr_row[0] == req_rd_row[0]) begin
+      held_rows.push_back(int'(req_wr_row));
+    end
+    expect_full = held_rows.size() >= 2;
+  endtask
+
+  task automatic drive_ring(input bit operate, input bit drain);
+    int write_row;
+    int read_row;
+    int read_chance;
+    int write_chance;
+    bit reader;
+
+    // Phase of the mix
+    if (cycle % PHASE_CYCLES == 0) begin
+      phase         = ring_range(0, 2);
+      pressure_pair = ring_range(0, 1);
+    end
+    read_chance  = (phase == 0) ? 70 : (phase == 1) ? 95 : 35;
+    write_chance = (phase == 0) ? 60 : (phase == 1) ? 80 : 35;
+
+    // Write
+    write_row = -1;
+    if (operate && ring_chance(write_chance)) begin
+      if (write_blocked()) begin
+        flag_holds += full_before;
+      end else begin
+        write_row = pick_write_row();
+      end
+    end
+    note_write(write_row >= 0);
+    take_beat(drain);
+    send_write(write_row);
 
     // Read, with a credit for each read-return queue entry
     read_row = -1;
@@ -544,41 +584,101 @@ module pcr_bank_tb;
     if (operate && waiting_beats(reader) < RRQ_DEPTH && ring_chance(read_chance)) begin
       read_row = pick_read_row(write_row);
     end
-    if (read_row >= 0) begin
-      ring_reads++;
-      same_edge  += read_row == write_row;
-      held_reads += read_row != write_row && is_held(read_row);
-      req_rd_valid  = 1'b1;
-      req_rd_reader = reader;
-      req_rd_row    = 9'(read_row);
-      push_beat(reader, read_row);
-    end else begin
-      req_rd_valid  = 1'b0;
-      req_rd_reader = 1'(ring_random());
-      req_rd_row    = ring_chance(30) ? req_wr_row : 9'(ring_random());
-    end
+    send_read(reader, read_row);
+    track_buffer();
+  endtask
 
-    // Lines that cannot leave the buffer at the next edge
-    used[0] = (req_rd_valid && !req_rd_row[0]) || (req_wr_valid && !req_wr_row[0]);
-    used[1] = (req_rd_valid && req_rd_row[0]) || (req_wr_valid && req_wr_row[0]);
-    foreach (held_rows[i]) begin
-      if (used[held_rows[i] % 2]) kept.push_back(held_rows[i]);
-    end
-    held_rows = kept;
-    if (req_wr_valid && req_rd_valid && req_wr_row[0] == req_rd_row[0]) begin
-      held_rows.push_back(write_row);
-      ring_held[write_row] = 1'b1;
-    end
-    expect_full = held_rows.size() >= 2;
+  // ==========================================================================
+  // Rewrites of buffered rows
+  // ==========================================================================
+  // A round is a script of cycles on one pair, each a write symbol and a read
+  // symbol. R is the row under test, A and B fill the lower slots, X keeps
+  // the pair busy, Y is a row of the other pair and - is no request. Every
+  // round starts and ends with the buffer empty.
+  //   1: R waits in slot 1 behind A and is written straight to the pair
+  //   2: R waits in slot 1 and its new line enters slot 2
+  //   3: A drains, then the new line of R enters slot 0 below the old one
+  //   4: R waits in slot 2, A and B drain, then R is written straight
+  // A scripted write in cycle n needs fewer than two lines in the buffer
+  // after edge n-3, and fails the run otherwise.
+  localparam int ROUNDS = 4;
 
-    // Rows of a pair idle long enough are settled
+  string rewrite_script [ROUNDS] = '{
+    "AX -X RX -R RY -R -X -- -- -- -- -- -R -- --",
+    "AX -X RX -X RX -R -X -- -- -- -- -- -R -- --",
+    "AX -X RX -R -Y -X -X RX -R -X -- -- -- -- -- -R -- --",
+    "AX BX -X RX -R -Y -Y -X -X RY -R -X -- -- -- -- -- -R -- --"
+  };
+
+  function automatic int script_row(input byte symbol, input int rows [5]);
+    case (symbol)
+      "R":     return rows[0];
+      "A":     return rows[1];
+      "B":     return rows[2];
+      "X":     return rows[3];
+      "Y":     return rows[4];
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic ring_step(input int write_row, input int read_row);
+    @(negedge clk);
+    cycle++;
+    check_result('0);
+    check_ring();
+    if (write_row >= 0 && write_blocked()) begin
+      fail($sformatf("scripted write of row %0d against the flow rules", write_row));
+      write_row = -1;
+    end
+    note_write(write_row >= 0);
+    take_beat(1'b1);
+    send_write(write_row);
+    send_read(waiting_beats(1'b1) < waiting_beats(1'b0), read_row);
+    track_buffer();
+  endtask
+
+  task automatic rewrite_rounds();
+    int rows [2][5];
+    string script;
+
+    // Rows of each pair, first written straight to their pair
     for (int p = 0; p < 2; p++) begin
-      pair_idle[p] = used[p] ? 0 : pair_idle[p] + 1;
-      if (pair_idle[p] == SETTLE_IDLE) begin
-        for (int row = p; row < 512; row += 2) ring_held[row] = 1'b0;
+      rows[p] = '{hot_row[p], hot_row[p] ^ 2, hot_row[p] ^ 4, hot_row[p] ^ 6, hot_row[p] ^ 1};
+      for (int i = 0; i < 5; i++) begin
+        ring_step(rows[p][i], -1);
+        ring_step(-1, -1);
+      end
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < ROUNDS; r++) begin
+        script = rewrite_script[r];
+        for (int i = 0; i + 1 < script.len(); i += 3) begin
+          ring_step(script_row(script[i], rows[p]), script_row(script[i + 1], rows[p]));
+        end
       end
     end
   endtask
+
+  // ==========================================================================
+  // Rewrites seen in the ring
+  // ==========================================================================
+  // A write of a row while a valid slot holds that row, sampled before the edge
+  always @(posedge clk) begin
+    logic [8:0] row;
+    bit         waits;
+    row   = dut.u_ring.req_wr_row;
+    waits = (dut.u_ring.buffer_valid[0] && dut.u_ring.slot[0].row == row) ||
+            (dut.u_ring.buffer_valid[1] && dut.u_ring.slot[1].row == row) ||
+            (dut.u_ring.buffer_valid[2] && dut.u_ring.slot[2].row == row);
+    if (rst_n && dut.u_ring.req_wr_valid && waits) begin
+      if (dut.u_ring.req_rd_valid && dut.u_ring.req_rd_row[0] == row[0]) begin
+        rewrites_buffered++;
+      end else begin
+        rewrites_direct++;
+      end
+    end
+  end
 
   // ==========================================================================
   // Reset and table clear
@@ -628,6 +728,7 @@ module pcr_bank_tb;
     @(negedge clk);
     clear_ring();
     reset_bank(8);
+    rewrite_rounds();
 
     for (int k = 0; k < CYCLES; k++) begin
       @(negedge clk);
@@ -671,11 +772,14 @@ module pcr_bank_tb;
     $display("bank ring: %0d reads of the row written at the same edge, %0d reads of a line held in the buffer",
              same_edge, held_reads);
     $display("bank ring: %0d writes held by the full flag, %0d full-flag checks", flag_holds, full_checks);
+    $display("bank ring: %0d writes of a row with a line in the buffer, %0d straight to the pair, %0d into the buffer",
+             rewrites_direct + rewrites_buffered, rewrites_direct, rewrites_buffered);
     if (creates < 1000 || fetches < 1000 || freed < 200 || follow_on < 200) begin
       fail("too few operations of some kind");
     end
     if (ring_writes < 1000 || beats < 1000 || same_edge < 200 || held_reads < 200 || flag_holds < 100 ||
-        full_checks < 100) begin
+        full_checks < 100 || rewrites_direct + rewrites_buffered < REWRITE_MIN || rewrites_direct < REWRITE_KIND ||
+        rewrites_buffered < REWRITE_KIND) begin
       fail("too few ring operations of some kind");
     end
     if (errors == 0) begin
