@@ -596,8 +596,8 @@ module pcr_bank_tb;
   // the pair busy, Y is a row of the other pair and - is no request. Every
   // round starts and ends with the buffer empty.
   //   1: R waits in slot 1 behind A and is written straight to the pair
-  //   2: R waits in slot 1 and its new line enters slot 2
-  //   3: A drains, then the new line of R enters slot 0 below the old one
+  //   2: R waits in slot 1, and its new line enters slot 2 with a read of R
+  //   3: A drains, then the new line of R enters slot 0 with a read of R
   //   4: R waits in slot 2, A and B drain, then R is written straight
   // A scripted write in cycle n needs fewer than two lines in the buffer
   // after edge n-3, and fails the run otherwise.
@@ -605,8 +605,8 @@ module pcr_bank_tb;
 
   string rewrite_script [ROUNDS] = '{
     "AX -X RX -R RY -R -X -- -- -- -- -- -R -- --",
-    "AX -X RX -X RX -R -X -- -- -- -- -- -R -- --",
-    "AX -X RX -R -Y -X -X RX -R -X -- -- -- -- -- -R -- --",
+    "AX -X RX -X RR -R -X -- -- -- -- -- -R -- --",
+    "AX -X RX -R -Y -X -X RR -R -X -- -- -- -- -- -R -- --",
     "AX BX -X RX -R -Y -Y -X -X RY -R -X -- -- -- -- -- -R -- --"
   };
 
