@@ -126,42 +126,71 @@ reader that has a beat in the bank, never both. The row and data of a write,
 and the reader and row of a read, are random while their valid bit is 0.
 
 The testbench also keeps a model of the bank's 512 ring lines, in which a
-write takes effect before a read of the same edge. Every beat on
-``ret_beat_*`` is checked in the cycle after its take, against the line as it
-stood at the edge of its read and in its reader's order, and
-``ret_beat_valid`` must be 0 in every other cycle. While two lines cannot have
-left the write buffer, because their pairs have been read or written in every
-cycle since they entered it, ``ret_wbuf_full`` must be 1.
+write takes effect before a read of the same edge and every write of a row
+replaces its line, whenever it comes. Every beat on ``ret_beat_*`` is checked
+in the cycle after its take, against the line as it stood at the edge of its
+read and in its reader's order, and ``ret_beat_valid`` must be 0 in every
+other cycle. While two lines cannot have left the write buffer, because their
+pairs have been read or written in every cycle since they entered it and
+their rows have not been written again, ``ret_wbuf_full`` must be 1.
 
-The ring traffic goes to eight hot rows, four in each SRAM pair, and to rows
-written recently. When a read comes with a write, it names the written row in
-40% of cycles, so the write enters the buffer at the edge at which the SRAM
-latches the read. The line is then held in the buffer when the read is
-served, and the beat must carry the new line. Half of the other
-reads name a line that cannot yet have left the buffer, where there is one.
-Phases of 64 cycles change the mix, and one kind reads mostly one pair, which
-fills the buffer and sets ``ret_wbuf_full``. A reader's takes stop now and
-then, so its read-return queue fills to its depth. Ring traffic stops 24
-cycles before the mid-run reset and before the end, and every beat must have
-been taken by then. The ring side draws from a generator of its own, so the
-table-port stream and its figures are those of the table-only testbench.
+A ring write of a row drops any line of that row still waiting in the buffer
+(specification, bank request and return buses section), so a row can be
+written again at any time and the testbench sends such writes freely. The
+specification gives no time by which a buffered line reaches its SRAM, and the
+model needs none, because its line is always the newest write. The ring's
+contents after a reset are not specified, so no line is read after a reset
+until it has been written again.
 
-The specification gives no time by which a buffered line reaches its SRAM,
-and it rules out a second write of a row while the first may still wait in the
-buffer (bank request and return buses section). The testbench therefore sends
-no such write, and whether the subsystem keeps that rule is not checked by any
-run or proof. It treats a row as
-possibly buffered from a write that met a read of its pair until that pair
-has been idle for four cycles in a row. That bound is the testbench's own
-(three lines at most, each free to drain in an idle cycle of its pair), and
-the reads after the next write of the row rely on it. The ring's contents
-after a reset are not specified, so no line is read after a reset until it
-has been written again.
+After the first reset and ahead of the random traffic, four scripted rounds
+run on each SRAM pair while the table port is idle. In each round the row
+under test is written into the buffer with a read of its pair at the same
+edge, reads of another row of the pair keep its line waiting, and the row is
+written again. The pair is then idle for five cycles, so every line drains,
+and the row is read once more. Every round starts and ends with an empty
+buffer, and a scripted write that would break the flow rules above fails the
+run. The rounds are listed below.
 
-The figures of one run are listed below, from commit ef0c440 built with
-Verilator. The sign-off command's runs of the extra bench at that commit
-print the same figures. A run fails with fewer than 1,000 creates or fetches,
-200 frees or 200 operations on the entry of the cycle before.
+=====  ============================================  ==============================================  =====================================
+Round  Old line of the row                           Second write of the row                         Reads of the row
+=====  ============================================  ==============================================  =====================================
+1      Slot 1, behind a line of the pair in slot 0   Straight to the pair, with a read of the other  Old line waiting, one cycle after the
+                                                     pair                                            second write, after the drain
+2      Slot 1, behind a line of the pair in slot 0   Into slot 2                                     At the second write, one cycle after
+                                                                                                     it, after the drain
+3      Slot 1, once the line in slot 0 has drained   Into slot 0, below the old line                 Old line waiting, at the second write,
+                                                                                                     one cycle after it, after the drain
+4      Slot 2, behind two lines that then drain      Straight to the pair, with a read of the other  Old line waiting, one cycle after the
+                                                     pair                                            second write, after the drain
+=====  ============================================  ==============================================  =====================================
+
+The ring traffic that follows goes to eight hot rows, four in each SRAM pair,
+and to rows written recently. When a read comes with a write, it names the
+written row in 40% of cycles, so the write enters the buffer at the edge at
+which the SRAM latches the read. The line is then held in the buffer when the
+read is served, and the beat must carry the new line. Half of the other reads,
+and 30% of the writes, name a row whose line cannot yet have left the buffer,
+where there is one. Phases of 64 cycles change the mix, and one kind reads
+mostly one pair, which fills the buffer and sets ``ret_wbuf_full``. A reader's
+takes stop now and then, so its read-return queue fills to its depth. Ring
+traffic stops 24 cycles before the mid-run reset and before the end, and every
+beat must have been taken by then. The ring side draws from a generator of its
+own, so the table-port stream and its figures are those of the table-only
+testbench.
+
+The testbench counts the writes of a row made while a valid slot of the buffer
+holds that row. It reads ``buffer_valid``, the slot rows and the write request
+of ``pcr_bank_ring`` before the edge of each write, and splits the count into
+writes straight to the pair and writes into the buffer (with a read of the
+same pair). The scripted rounds give four of each kind.
+
+The figures of one run are listed below, from commit 1c97a20 built with
+Verilator 5.046 (``verilator --binary --timing`` of the bank's RTL files, the
+two SRAM models and the testbench, run with ``+seed=1`` and ``+seed=2``)
+against the RTL of commit b289957, whose ring drops superseded lines. The
+table figures equal those of commit ef0c440. A run fails with fewer than 1,000
+creates or fetches, 200 frees or 200 operations on the entry of the cycle
+before.
 
 ======  =======  =======  ========================  =====  =========================
 Seed    Creates  Fetches  Refused (error results)   Freed  On the entry just before
@@ -173,30 +202,47 @@ Seed    Creates  Fetches  Refused (error results)   Freed  On the entry just bef
 The ring figures of the same runs are listed below. A run also fails with
 fewer than 1,000 ring writes or beats, 200 reads of the row written at the
 same edge, 200 reads of a line held in the buffer, 100 writes held by the
-flag copy or 100 checks of ``ret_wbuf_full``.
+flag copy, 100 checks of ``ret_wbuf_full``, 100 writes of a row with a line in
+the buffer, or 30 such writes of either kind.
 
-======  ======  =====  ========================  ====================  ===================  ===========
-Seed    Writes  Beats  Reads of the written row  Reads of a held line  Writes held by flag  Flag checks
-======  ======  =====  ========================  ====================  ===================  ===========
-1       2,431   3,246  586                       633                   498                  515
-2       2,393   3,128  545                       662                   561                  564
-======  ======  =====  ========================  ====================  ===================  ===========
+======  ======  =====  ==============  ===========  =================  ===========  ======================
+Seed    Writes  Beats  Reads of the    Reads of a   Writes held by     Flag checks  Writes of a buffered
+                       written row     held line    flag                            row, straight / into
+                                                                                    the buffer
+======  ======  =====  ==============  ===========  =================  ===========  ======================
+1       2,419   3,049  583             578          409                427          222 (84 / 138)
+2       2,477   3,316  662             690          502                547          246 (74 / 172)
+======  ======  =====  ==============  ===========  =================  ===========  ======================
 
-Both runs fail on each of the copies of the RTL listed below, and pass on the
-RTL itself. Each copy changes one RTL file by a sed script, the second by the
-script of the ``hit-bad`` target.
+Both runs fail on each of the copies of the RTL listed below. The first is the
+RTL of commit cefd911, whose ring keeps a buffered line after a newer write of
+its row, so the old line is still returned by a read and later drains over the
+new one. Each of the others changes one RTL file of commit b289957 by a sed
+script, the fifth by the script of the ``hit-bad`` target.
 
 ===============================================  ======================================================  ==============
 Copy of the RTL                                  First failure                                           Errors, 1 / 2
 ===============================================  ======================================================  ==============
+Commit cefd911                                   Read of the row one cycle after its write straight to   390 / 422
+                                                 the pair, with the old line in slot 1 (round 1,
+                                                 260.2 ns)
+Superseded line kept in the buffer               Same                                                    291 / 308
+Superseded line kept in the hit compare          Read of the row at its second write, into slot 2        114 / 140
+                                                 (round 2, 272.6 ns)
 ``ret_tab_create`` stuck at 1                    Echo of the first fetch                                 2,767 / 2,693
-Bad copy of the ``hit`` proof (section 5)        Data of a read of the row written at the same edge      586 / 545
-That change in slot 0's hit alone                Same                                                    418 / 376
-That change in slot 1's hit alone                Same                                                    139 / 134
-That change in slot 2's hit alone                Same                                                    29 / 35
-``ret_wbuf_full`` stuck at 0                     Flag clear with two lines held                          677 / 571
-``ret_wbuf_full`` stuck at 1                     Flag set during the table clear                         513 / 513
+Bad copy of the ``hit`` proof (section 5)        Data of a read of the row written at the same edge      583 / 662
+That change in slot 0's hit alone                Same                                                    377 / 430
+That change in slot 1's hit alone                Same                                                    172 / 201
+That change in slot 2's hit alone                Same                                                    34 / 31
+``ret_wbuf_full`` stuck at 0                     Flag clear with two lines held                          533 / 758
+``ret_wbuf_full`` stuck at 1                     Flag set during the table clear                         548 / 548
 ===============================================  ======================================================  ==============
+
+In round 1 on commit cefd911 the beat of seed 1 carries ``0d589e195602756e``
+(bits 63 to 0) for row 112, the old line, where ``be5de5f90b10b054`` was
+written. The second and third copies remove the dropping of superseded slots
+from the next valid bits and from the hit compare of ``pcr_bank_ring``
+respectively.
 
 2.4 Coverage
 ------------
