@@ -321,6 +321,8 @@ module pcr_bank_tb;
   int           hot_row    [HOT_ROWS];
   int           recent     [RECENT_ROWS];
   int           held_rows  [$];
+  bit           slot_valid [3];
+  int           slot_row   [3];
   beat_t        waiting    [2][8];
   int           first      [2];
   int           count      [2];
@@ -354,6 +356,7 @@ module pcr_bank_tb;
     for (int i = 0; i < 512; i++) ring_known[i] = 1'b0;
     for (int i = 0; i < RECENT_ROWS; i++) recent[i] = hot_row[i % HOT_ROWS];
     held_rows.delete();
+    slot_valid    = '{1'b0, 1'b0, 1'b0};
     first         = '{0, 0};
     count         = '{0, 0};
     stalled       = '{1'b0, 1'b0};
@@ -547,6 +550,51 @@ module pcr_bank_tb;
     expect_full = held_rows.size() >= 2;
   endtask
 
+  // Write buffer as the specification gives it, for the rewrite count. At
+  // each edge a write drops the lines of its row, each idle pair drains its
+  // lowest-numbered line, and a write that meets a read of its pair takes the
+  // first slot that was free before the edge.
+  task automatic step_buffer();
+    bit used [2];
+    bit drained [2];
+    bit free [3];
+    int row;
+
+    row     = int'(req_wr_row);
+    used[0] = (req_rd_valid && !req_rd_row[0]) || (req_wr_valid && !req_wr_row[0]);
+    used[1] = (req_rd_valid && req_rd_row[0]) || (req_wr_valid && req_wr_row[0]);
+    if (req_wr_valid && (slot_valid[0] && slot_row[0] == row || slot_valid[1] && slot_row[1] == row ||
+                         slot_valid[2] && slot_row[2] == row)) begin
+      if (req_rd_valid && req_rd_row[0] == req_wr_row[0]) begin
+        rewrites_buffered++;
+      end else begin
+        rewrites_direct++;
+      end
+    end
+
+    drained = '{1'b0, 1'b0};
+    for (int i = 0; i < 3; i++) begin
+      free[i] = !slot_valid[i];
+      if (slot_valid[i] && !used[slot_row[i] % 2] && !drained[slot_row[i] % 2]) begin
+        drained[slot_row[i] % 2] = 1'b1;
+        slot_valid[i]            = 1'b0;
+      end
+      if (req_wr_valid && slot_row[i] == row) begin
+        slot_valid[i] = 1'b0;
+      end
+    end
+
+    if (req_wr_valid && req_rd_valid && req_wr_row[0] == req_rd_row[0]) begin
+      for (int i = 0; i < 3; i++) begin
+        if (free[i]) begin
+          slot_valid[i] = 1'b1;
+          slot_row[i]   = row;
+          break;
+        end
+      end
+    end
+  endtask
+
   task automatic drive_ring(input bit operate, input bit drain);
     int write_row;
     int read_row;
@@ -586,6 +634,7 @@ module pcr_bank_tb;
     end
     send_read(reader, read_row);
     track_buffer();
+    step_buffer();
   endtask
 
   // ==========================================================================
@@ -635,6 +684,7 @@ module pcr_bank_tb;
     send_write(write_row);
     send_read(waiting_beats(1'b1) < waiting_beats(1'b0), read_row);
     track_buffer();
+    step_buffer();
   endtask
 
   task automatic rewrite_rounds();
@@ -659,26 +709,6 @@ module pcr_bank_tb;
       end
     end
   endtask
-
-  // ==========================================================================
-  // Rewrites seen in the ring
-  // ==========================================================================
-  // A write of a row while a valid slot holds that row, sampled before the edge
-  always @(posedge clk) begin
-    logic [8:0] row;
-    bit         waits;
-    row   = dut.u_ring.req_wr_row;
-    waits = (dut.u_ring.buffer_valid[0] && dut.u_ring.slot[0].row == row) ||
-            (dut.u_ring.buffer_valid[1] && dut.u_ring.slot[1].row == row) ||
-            (dut.u_ring.buffer_valid[2] && dut.u_ring.slot[2].row == row);
-    if (rst_n && dut.u_ring.req_wr_valid && waits) begin
-      if (dut.u_ring.req_rd_valid && dut.u_ring.req_rd_row[0] == row[0]) begin
-        rewrites_buffered++;
-      end else begin
-        rewrites_direct++;
-      end
-    end
-  end
 
   // ==========================================================================
   // Reset and table clear
