@@ -563,6 +563,8 @@ module pcr_bank_tb;
     row     = int'(req_wr_row);
     used[0] = (req_rd_valid && !req_rd_row[0]) || (req_wr_valid && !req_wr_row[0]);
     used[1] = (req_rd_valid && req_rd_row[0]) || (req_wr_valid && req_wr_row[0]);
+
+    // Rewrite count
     if (req_wr_valid && (slot_valid[0] && slot_row[0] == row || slot_valid[1] && slot_row[1] == row ||
                          slot_valid[2] && slot_row[2] == row)) begin
       if (req_rd_valid && req_rd_row[0] == req_wr_row[0]) begin
@@ -572,6 +574,7 @@ module pcr_bank_tb;
       end
     end
 
+    // Drained and dropped lines
     drained = '{1'b0, 1'b0};
     for (int i = 0; i < 3; i++) begin
       free[i] = !slot_valid[i];
@@ -584,6 +587,7 @@ module pcr_bank_tb;
       end
     end
 
+    // Load
     if (req_wr_valid && req_rd_valid && req_wr_row[0] == req_rd_row[0]) begin
       for (int i = 0; i < 3; i++) begin
         if (free[i]) begin
