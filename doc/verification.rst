@@ -178,13 +178,20 @@ beat must have been taken by then. The ring side draws from a generator of its
 own, so the table-port stream and its figures are those of the table-only
 testbench.
 
-The testbench counts the writes of a row made while a valid slot of the buffer
-holds that row. It reads ``buffer_valid``, the slot rows and the write request
-of ``pcr_bank_ring`` before the edge of each write, and splits the count into
-writes straight to the pair and writes into the buffer (with a read of the
-same pair). The scripted rounds give four of each kind.
+The testbench counts the writes of a row made while a line of that row waits
+in the write buffer, split into writes straight to the pair and writes into
+the buffer (with a read of the same pair). The scripted rounds give four of
+each kind. The count comes from the testbench's own model of the buffer,
+because sign-off builds the bank flattened for its mutants and a reference
+into ``pcr_bank_ring`` does not build there. At each edge of the model a write
+drops the lines of its row, each idle pair drains its lowest-numbered line,
+and a write that meets a read of its pair takes the first slot that was free
+before the edge. On the RTL of commit b289957 a copy of the testbench that
+compared the model's slots with ``buffer_valid`` and the slot rows of
+``pcr_bank_ring`` found them equal in all 6,156 cycles of each run. That copy
+is not kept.
 
-The figures of one run are listed below, from commit 1c97a20 built with
+The figures of one run are listed below, from commit baf575f built with
 Verilator 5.046 (``verilator --binary --timing`` of the bank's RTL files, the
 two SRAM models and the testbench, run with ``+seed=1`` and ``+seed=2``)
 against the RTL of commit b289957, whose ring drops superseded lines. The
@@ -243,6 +250,18 @@ In round 1 on commit cefd911 the beat of seed 1 carries ``0d589e195602756e``
 written. The second and third copies remove the dropping of superseded slots
 from the next valid bits and from the hit compare of ``pcr_bank_ring``
 respectively.
+
+The sign-off command's bench and mutant checks were run with the testbench of
+commit de81f7f (``signoff run signoff/pcr_bank.toml --only bench,mutants -j
+3``). On the RTL of that commit the mutant check fails, because the bank
+testbench fails with no mutant on (390 errors on seed 1, as above). On a copy
+of the project with the RTL of commit b289957 both checks pass. Its draw
+catches 28 of 30 and 19 of 20, and 27 of 30 and 18 of 20 by the subsystem's
+testbench alone. Only the bank testbench catches ``req_wr_valid`` stuck at 0
+in the dropping of superseded slots, and ``ret_tab_create`` stuck at 1. The
+survivors are the chip enable of table SRAM 1 stuck at 1, ``buffer_valid[0]``
+stuck at 1 in the slot-take logic, and ``req_tab_valid`` stuck at 1 in the
+select of table SRAM 0. Coverage was not run with this testbench.
 
 2.4 Coverage
 ------------
