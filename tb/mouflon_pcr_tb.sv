@@ -1093,9 +1093,11 @@ module mouflon_pcr_tb;
                        int'(request.beats) + 1, rsp_last[r]));
       end
       if (!expect_error && !rsp_error[r] && rsp_data[r] != expected) begin
-        fail($sformatf("tile%0d patch %0d beat %0d: data mismatch, word0 %h word1 %h, expected %h %h (record %0d)",
+        fail($sformatf("tile%0d patch %0d beat %0d: data mismatch, word0 %h word1 %h, expected %h %h (record %0d%s)",
                        r, request.patch, beat, rsp_data[r][31:0], rsp_data[r][63:32], expected[31:0],
-                       expected[63:32], seq));
+                       expected[63:32], seq, seq_place[seq] == PLACE_RING ?
+                       $sformatf(", first line %0d in bank %0d row %0d", seq_line[seq], seq_line[seq] % 4, seq_line[seq] / 4) :
+                       ""));
       end
     end
 
@@ -2584,6 +2586,179 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Ring row written again while its older line waits in the write buffer
+  // ==========================================================================
+  // Hierarchical references into the ring write buffer of every bank
+  wire [2:0] rewrite_valid     [4];
+  wire [5:0] rewrite_drain     [4];
+  wire [8:0] rewrite_slot_row  [4][3];
+  wire       rewrite_write     [4];
+  wire [8:0] rewrite_write_row [4];
+
+  `define PCR_TB_RING_TAP(index, name) \
+    assign rewrite_valid[index]       = dut.name.u_ring.buffer_valid; \
+    assign rewrite_drain[index]       = dut.name.u_ring.slot_drain; \
+    assign rewrite_slot_row[index][0] = dut.name.u_ring.slot[0].row; \
+    assign rewrite_slot_row[index][1] = dut.name.u_ring.slot[1].row; \
+    assign rewrite_slot_row[index][2] = dut.name.u_ring.slot[2].row; \
+    assign rewrite_write[index]       = dut.name.u_ring.req_wr_valid; \
+    assign rewrite_write_row[index]   = dut.name.u_ring.req_wr_row;
+
+  `PCR_TB_RING_TAP(0, u_bank_nw)
+  `PCR_TB_RING_TAP(1, u_bank_ne)
+  `PCR_TB_RING_TAP(2, u_bank_sw)
+  `PCR_TB_RING_TAP(3, u_bank_se)
+
+  `undef PCR_TB_RING_TAP
+
+  // A ring write counts once when a valid slot of its bank holds its row and
+  // does not drain at that edge
+  int unsigned rewrite_events   = 0;
+  int unsigned rewrite_clock    = 0;
+  int unsigned rewrite_wait_max = 0;
+  int unsigned rewrite_loaded [4][3];
+
+  always @(posedge clk) begin
+    rewrite_clock++;
+    if (rst_n && !flush) begin
+      for (int b = 0; b < 4; b++) begin
+        int held;
+        held = -1;
+        for (int i = 0; i < 3; i++) begin
+          if (!rewrite_valid[b][i]) begin
+            rewrite_loaded[b][i] = rewrite_clock;
+          end else if (rewrite_clock - rewrite_loaded[b][i] > rewrite_wait_max) begin
+            rewrite_wait_max = rewrite_clock - rewrite_loaded[b][i];
+          end
+          if (held < 0 && rewrite_write[b] && rewrite_valid[b][i] && !rewrite_drain[b][i] &&
+              !rewrite_drain[b][i + 3] && rewrite_slot_row[b][i] == rewrite_write_row[b]) begin
+            held = i;
+          end
+        end
+        if (held >= 0) begin
+          rewrite_events++;
+          if (rewrite_events <= 10) begin
+            $display("NOTE cycle %0d: bank %0d row %0d written while slot %0d has held a line of that row for %0d cycles",
+                     cycle, b, rewrite_write_row[b], held, rewrite_clock - rewrite_loaded[b][held]);
+          end
+        end
+      end
+    end
+  end
+
+  // Writer 0 alone streams one-beat records into the 128-line ring, so the
+  // line of each record is known when it is queued. Every line of pair 0 in
+  // bank 0 (line 0 modulo 8) takes a hot record of REWRITE_HOT references.
+  // Tile1 reads the live hot records in turn. Tile0 reads every other record
+  // once, oldest first, and a hot record in about half its requests. Pair 0
+  // is then read in most cycles, so its writes wait in the buffer and drain
+  // one at a time from the lowest-numbered slot. The next pair-0 line written
+  // refills that slot, so a line in slot 1 can wait until the ring wraps and
+  // its row is written again. A stale line that drains after the newer write
+  // is caught by the data check of a later fetch.
+  localparam int REWRITE_CYCLES = 6000;
+  localparam int REWRITE_HOT    = 32;
+
+  int rewrite_turn [2];
+
+  // Hot records cycle through the four table banks and their two SRAMs
+  function automatic int rewrite_patch(input int residue);
+    foreach (pool[i]) begin
+      if (pstate[pool[i]] == PATCH_FREE && (residue < 0 || pool[i] % 8 == residue)) return pool[i];
+    end
+    return -1;
+  endfunction
+
+  // Next live hot record in reader r's turn that still has a fetch left
+  // after the one already claimed in this cycle
+  task automatic rewrite_pick(input int r, input int hot [$], input int claimed, output int patch);
+    int live;
+    patch = -1;
+    live  = 0;
+    foreach (hot[i]) begin
+      if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] > (hot[i] == claimed ? 1 : 0)) live++;
+    end
+    if (live == 0) return;
+    rewrite_turn[r] = (rewrite_turn[r] + 1) % live;
+    live = 0;
+    foreach (hot[i]) begin
+      if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] > (hot[i] == claimed ? 1 : 0)) begin
+        if (live == rewrite_turn[r]) patch = hot[i];
+        live++;
+      end
+    end
+  endtask
+
+  task automatic test_rewrite();
+    int hot [$];
+    int other [$];
+    int hot_written;
+    watchdog_limit = 40000;
+    start();
+    configure(1, 0, 32'h1357_0000, 8'h02);
+    track            = 1'b1;
+    rewrite_events   = 0;
+    rewrite_wait_max = 0;
+    rewrite_turn     = '{0, 1};
+    hot_written      = 0;
+
+    for (int k = 0; k < REWRITE_CYCLES; k++) begin
+      int claimed;
+      wait_cycles(1);
+
+      // next record of writer 0
+      if (wr_q[0].size() < 2 && am_used() + queued_lines + 1 <= am_lines) begin
+        int patch;
+        bit is_hot;
+        is_hot = (am_tail + queued_lines) % am_lines % 8 == 0;
+        patch  = rewrite_patch(is_hot ? hot_written % 8 : -1);
+        if (patch >= 0) begin
+          write_record(0, patch, 1, is_hot ? REWRITE_HOT : 1);
+          if (is_hot) begin
+            hot.push_back(patch);
+            hot_written++;
+          end else begin
+            other.push_back(patch);
+          end
+        end
+      end
+
+      // readers
+      foreach (hot[i]) begin
+        if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] == 0) begin
+          hot.delete(i);
+          break;
+        end
+      end
+      claimed = -1;
+      for (int r = 1; r >= 0; r--) begin
+        int patch;
+        if (req_q[r].size() >= 2) continue;
+        if (r == 0 && other.size() != 0 && pstate[other[0]] == PATCH_LIVE && $urandom_range(0, 1) == 0) begin
+          fetch(0, other.pop_front());
+          continue;
+        end
+        rewrite_pick(r, hot, claimed, patch);
+        if (patch >= 0) begin
+          fetch(r, patch);
+          claimed = patch;
+        end
+      end
+    end
+
+    drain();
+    gen_reads = 1'b0;
+    print_figure("rewrite_buffered_row_writes", real'(rewrite_events));
+    print_figure("rewrite_buffer_wait_max_cycles", real'(rewrite_wait_max));
+    if (rewrite_events == 0) begin
+      fail("no ring row was written while a buffer slot held an older line of that row");
+    end
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
   // Latency of every bank pair, and back-to-back fetches on one table SRAM
   // ==========================================================================
   task automatic test_latency();
@@ -3909,6 +4084,7 @@ module mouflon_pcr_tb;
       "pending":      test_pending();
       "refill":       test_refill();
       "write_buffer": test_bank0_buffer();
+      "rewrite":      test_rewrite();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
