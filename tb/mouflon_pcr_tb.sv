@@ -2588,64 +2588,6 @@ module mouflon_pcr_tb;
   // ==========================================================================
   // Ring row written again while its older line waits in the write buffer
   // ==========================================================================
-  // Hierarchical references into the ring write buffer of every bank
-  wire [2:0] rewrite_valid     [4];
-  wire [5:0] rewrite_drain     [4];
-  wire [8:0] rewrite_slot_row  [4][3];
-  wire       rewrite_write     [4];
-  wire [8:0] rewrite_write_row [4];
-
-  `define PCR_TB_RING_TAP(index, name) \
-    assign rewrite_valid[index]       = dut.name.u_ring.buffer_valid; \
-    assign rewrite_drain[index]       = dut.name.u_ring.slot_drain; \
-    assign rewrite_slot_row[index][0] = dut.name.u_ring.slot[0].row; \
-    assign rewrite_slot_row[index][1] = dut.name.u_ring.slot[1].row; \
-    assign rewrite_slot_row[index][2] = dut.name.u_ring.slot[2].row; \
-    assign rewrite_write[index]       = dut.name.u_ring.req_wr_valid; \
-    assign rewrite_write_row[index]   = dut.name.u_ring.req_wr_row;
-
-  `PCR_TB_RING_TAP(0, u_bank_nw)
-  `PCR_TB_RING_TAP(1, u_bank_ne)
-  `PCR_TB_RING_TAP(2, u_bank_sw)
-  `PCR_TB_RING_TAP(3, u_bank_se)
-
-  `undef PCR_TB_RING_TAP
-
-  // A ring write counts once when a valid slot of its bank holds its row and
-  // does not drain at that edge
-  int unsigned rewrite_events   = 0;
-  int unsigned rewrite_clock    = 0;
-  int unsigned rewrite_wait_max = 0;
-  int unsigned rewrite_loaded [4][3];
-
-  always @(posedge clk) begin
-    rewrite_clock++;
-    if (rst_n && !flush) begin
-      for (int b = 0; b < 4; b++) begin
-        int held;
-        held = -1;
-        for (int i = 0; i < 3; i++) begin
-          if (!rewrite_valid[b][i]) begin
-            rewrite_loaded[b][i] = rewrite_clock;
-          end else if (rewrite_clock - rewrite_loaded[b][i] > rewrite_wait_max) begin
-            rewrite_wait_max = rewrite_clock - rewrite_loaded[b][i];
-          end
-          if (held < 0 && rewrite_write[b] && rewrite_valid[b][i] && !rewrite_drain[b][i] &&
-              !rewrite_drain[b][i + 3] && rewrite_slot_row[b][i] == rewrite_write_row[b]) begin
-            held = i;
-          end
-        end
-        if (held >= 0) begin
-          rewrite_events++;
-          if (rewrite_events <= 10) begin
-            $display("NOTE cycle %0d: bank %0d row %0d written while slot %0d has held a line of that row for %0d cycles",
-                     cycle, b, rewrite_write_row[b], held, rewrite_clock - rewrite_loaded[b][held]);
-          end
-        end
-      end
-    end
-  end
-
   // Writer 0 alone streams one-beat records into the 128-line ring, so the
   // line of each record is known when it is queued. Every line of pair 0 in
   // bank 0 (line 0 modulo 8) takes a hot record of REWRITE_HOT references.
@@ -2656,8 +2598,16 @@ module mouflon_pcr_tb;
   // refills that slot, so a line in slot 1 can wait until the ring wraps and
   // its row is written again. A stale line that drains after the newer write
   // is caught by the data check of a later fetch.
-  localparam int REWRITE_CYCLES = 6000;
-  localparam int REWRITE_HOT    = 32;
+  //
+  // The buffer is not visible at the ports, so the run requires hull0 to wait
+  // in at least REWRITE_WAIT_FLOOR cycles of each stream instead. Records are
+  // queued only while the ring has room, so hull0 then waits mostly for the
+  // full buffer of bank 0, which stays full only while pair 0 is read nearly
+  // every cycle.
+  localparam int REWRITE_ROUNDS     = 4;
+  localparam int REWRITE_CYCLES     = 2500;
+  localparam int REWRITE_HOT        = 32;
+  localparam int REWRITE_WAIT_FLOOR = 500;
 
   int rewrite_turn [2];
 
@@ -2689,18 +2639,14 @@ module mouflon_pcr_tb;
     end
   endtask
 
-  task automatic test_rewrite();
+  // One stream from an empty ring at line base
+  task automatic rewrite_round(input int base, output int unsigned waits);
     int hot [$];
     int other [$];
     int hot_written;
-    watchdog_limit = 40000;
-    start();
-    configure(1, 0, 32'h1357_0000, 8'h02);
-    track            = 1'b1;
-    rewrite_events   = 0;
-    rewrite_wait_max = 0;
-    rewrite_turn     = '{0, 1};
-    hot_written      = 0;
+    configure(1, base, 32'h1357_0000, 8'h02);
+    hot_written = 0;
+    waits       = hull_waits[0];
 
     for (int k = 0; k < REWRITE_CYCLES; k++) begin
       int claimed;
@@ -2746,12 +2692,27 @@ module mouflon_pcr_tb;
       end
     end
 
+    waits = hull_waits[0] - waits;
     drain();
     gen_reads = 1'b0;
-    print_figure("rewrite_buffered_row_writes", real'(rewrite_events));
-    print_figure("rewrite_buffer_wait_max_cycles", real'(rewrite_wait_max));
-    if (rewrite_events == 0) begin
-      fail("no ring row was written while a buffer slot held an older line of that row");
+  endtask
+
+  task automatic test_rewrite();
+    int unsigned waits;
+    int unsigned least;
+    watchdog_limit = cycle + REWRITE_ROUNDS * (REWRITE_CYCLES + 3000);
+    if (!core_up) start();
+    track        = 1'b1;
+    rewrite_turn = '{0, 1};
+    least        = REWRITE_CYCLES;
+    for (int round = 0; round < REWRITE_ROUNDS; round++) begin
+      rewrite_round(128 * round, waits);
+      if (waits < least) least = waits;
+    end
+    print_figure("rewrite_hull0_wait_cycles_least", real'(least));
+    if (least < REWRITE_WAIT_FLOOR) begin
+      fail($sformatf("hull0 waited only %0d cycles for the write buffer in one stream, below %0d, so pair 0 of bank 0 was not read often enough",
+                     least, REWRITE_WAIT_FLOOR));
     end
     check_all_reported();
     check_counters();
@@ -4083,7 +4044,10 @@ module mouflon_pcr_tb;
       "stall":        test_stall();
       "pending":      test_pending();
       "refill":       test_refill();
-      "write_buffer": test_bank0_buffer();
+      "write_buffer": begin
+        test_bank0_buffer();
+        test_rewrite();
+      end
       "rewrite":      test_rewrite();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
