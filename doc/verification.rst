@@ -35,7 +35,7 @@ Run                                Content
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
 ``test=pending``                   Fetches of records in progress (R5), count-0 records (D3), live-ID headers, last-beat mismatches, invalid fetches, AXI4 errors, held write responses, report-queue bursts with ``hull_free_ready`` low, a held write response that keeps the ring from being empty after every counter reaches zero.
 ``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling.
-``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. In each pair, a line is read while its write waits in the buffer. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer.
+``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. In each pair, a line is read while its write waits in the buffer. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer. Then four streams write rows of pair 0 again while an older line of the row can still wait in the buffer (section 2.5).
 =================================  ==============================================================================
 
 The bench holds the twelve runs that sign-off allows, so new directed steps
@@ -149,8 +149,8 @@ table-port stream and its figures are those of the table-only testbench.
 The specification gives no time by which a buffered line reaches its SRAM,
 and it rules out a second write of a row while the first may still wait in the
 buffer (bank request and return buses section). The testbench therefore sends
-no such write, and whether the subsystem keeps that rule is not checked by any
-run or proof. It treats a row as
+no such write. The subsystem does not keep that rule (section 2.5). It treats
+a row as
 possibly buffered from a write that met a read of its pair until that pair
 has been idle for four cycles in a row. That bound is the testbench's own
 (three lines at most, each free to drain in an idle cycle of its pair), and
@@ -224,6 +224,64 @@ no run read a line while it waited in the buffer (run
 and ``pcr_bank_route_ninth`` the top's draw covers 1,262 of 1,262 lines and
 685 of 685 branches, and the bank's 121 of 121 lines and 67 of 67 branches,
 with the subsystem's testbench alone as with the bank testbench. No code is excluded.
+
+2.5 Rows written again while buffered
+-------------------------------------
+
+A ring row must not be written again while an earlier write of it can still
+wait in a bank's write buffer (specification, bank request and return buses
+section). The top relies on the ring wrapping first and holds no write back
+until the older line has drained. The run ``test=write_buffer`` therefore ends
+with four streams of 2,500 cycles, each from an empty 128-line ring
+(``SEG_SHIFT`` 1) at line bases 0, 128, 256 and 384. ``hull0`` alone writes
+one-beat records. Every line of pair 0 in bank 0 (line 0 modulo 8) takes a
+record of 32 references, which both readers fetch in turn, and ``tile0``
+fetches every other record once in between. Pair 0 is then read in most
+cycles. It drains one buffered line at a time from its lowest-numbered slot,
+and the next pair-0 write refills that slot, so a line in slot 1 can wait until
+the ring has wrapped and its row is written again. A line that drains after the
+newer write leaves the old data in the ring SRAM, and every beat is checked
+against its record as in the other runs.
+
+The buffer cannot be seen from the ports, so each stream must instead hold
+``hull0`` back in at least 500 cycles. A copy of the testbench with 16
+references per hot record holds it back in 127 to 151 cycles and fails that
+check. The streams also run alone as ``test=rewrite``, which is not one of the
+sign-off runs.
+
+The results on the RTL of commit cefd911 and of commit b289957, whose buffer
+drops a waiting line of a row that is written again, are listed below. They
+come from Verilator builds of the testbench of commit 76a851a, made as
+``make check-latency`` makes its build and run with ``+period_ns=0.8888``.
+The rewrites were counted by a build with the buffer monitor of commit 52d9a3a
+added back. The monitor counts ring writes of a row while a valid slot of the
+same bank holds that row and does not drain at that edge. Sign-off rejects it
+in the testbench because it reaches inside the design.
+
+==========================  =======  ========  ==============  ==========================================
+Run                         RTL      Rewrites  Least hull0     Result
+                                               wait (cycles)
+==========================  =======  ========  ==============  ==========================================
+``write_buffer``, seed 1    cefd911  2         707             Fails, 64 errors, patch 274, bank 0 row 4
+``write_buffer``, seed 3    cefd911  2         828             Fails, 64 errors, patch 1103, bank 0 row 46
+``rewrite``, seed 1         cefd911  4         Not printed     Stopped at 100 errors, patch 274, row 4
+``write_buffer``, seed 1    b289957  2         872             Passes
+``write_buffer``, seed 3    b289957  1         756             Passes
+``rewrite``, seed 1         b289957  4         910             Passes
+==========================  =======  ========  ==============  ==========================================
+
+On commit cefd911 the errors printed (the first 30 of each run) are all data
+mismatches of one hot record. In the ``test=write_buffer`` run with seed 1,
+bank 0 row 4 is written at cycle 17,927 while slot 1 has held the
+older line of the row for 427 cycles. The first beat read back, at cycle
+17,942, is the OR of the two buffered lines of the row, and the later beats
+carry the old line. Both ``test=write_buffer`` runs therefore fail on that RTL
+and stay in the testbench as a known miss. Over seeds 1 to 6 of both tests,
+every run on both RTLs counted at least one rewrite, and every run on commit
+cefd911 failed on a data mismatch. ``signoff run signoff/mouflon_pcr.toml
+--only design,bench`` at commit 76a851a passes its design check and fails its
+bench check on exactly the two ``test=write_buffer`` runs (14 of 16 items).
+With the RTL of commit b289957 in place of the RTL folder, both checks pass.
 
 3 Four-state reset check
 ========================
