@@ -1093,9 +1093,11 @@ module mouflon_pcr_tb;
                        int'(request.beats) + 1, rsp_last[r]));
       end
       if (!expect_error && !rsp_error[r] && rsp_data[r] != expected) begin
-        fail($sformatf("tile%0d patch %0d beat %0d: data mismatch, word0 %h word1 %h, expected %h %h (record %0d)",
+        fail($sformatf("tile%0d patch %0d beat %0d: data mismatch, word0 %h word1 %h, expected %h %h (record %0d%s)",
                        r, request.patch, beat, rsp_data[r][31:0], rsp_data[r][63:32], expected[31:0],
-                       expected[63:32], seq));
+                       expected[63:32], seq, seq_place[seq] == PLACE_RING ?
+                       $sformatf(", first line %0d in bank %0d row %0d", seq_line[seq], seq_line[seq] % 4, seq_line[seq] / 4) :
+                       ""));
       end
     end
 
@@ -2584,6 +2586,140 @@ module mouflon_pcr_tb;
   endtask
 
   // ==========================================================================
+  // Ring row written again while its older line waits in the write buffer
+  // ==========================================================================
+  // Writer 0 alone streams one-beat records into the 128-line ring, so the
+  // line of each record is known when it is queued. Every line of pair 0 in
+  // bank 0 (line 0 modulo 8) takes a hot record of REWRITE_HOT references.
+  // Tile1 reads the live hot records in turn. Tile0 reads every other record
+  // once, oldest first, and a hot record in about half its requests. Pair 0
+  // is then read in most cycles, so its writes wait in the buffer and drain
+  // one at a time from the lowest-numbered slot. The next pair-0 line written
+  // refills that slot, so a line in slot 1 can wait until the ring wraps and
+  // its row is written again. A stale line that drains after the newer write
+  // is caught by the data check of a later fetch.
+  //
+  // The buffer is not visible at the ports, so the run requires hull0 to wait
+  // in at least REWRITE_WAIT_FLOOR cycles of each stream instead. Records are
+  // queued only while the ring has room, so hull0 then waits mostly for the
+  // full buffer of bank 0, which stays full only while pair 0 is read nearly
+  // every cycle.
+  localparam int REWRITE_ROUNDS     = 4;
+  localparam int REWRITE_CYCLES     = 2500;
+  localparam int REWRITE_HOT        = 32;
+  localparam int REWRITE_WAIT_FLOOR = 500;
+
+  int rewrite_turn [2];
+
+  // Hot records cycle through the four table banks and their two SRAMs
+  function automatic int rewrite_patch(input int residue);
+    foreach (pool[i]) begin
+      if (pstate[pool[i]] == PATCH_FREE && (residue < 0 || pool[i] % 8 == residue)) return pool[i];
+    end
+    return -1;
+  endfunction
+
+  // Next live hot record in reader r's turn that still has a fetch left
+  // after the one already claimed in this cycle
+  task automatic rewrite_pick(input int r, input int hot [$], input int claimed, output int patch);
+    int live;
+    patch = -1;
+    live  = 0;
+    foreach (hot[i]) begin
+      if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] > (hot[i] == claimed ? 1 : 0)) live++;
+    end
+    if (live == 0) return;
+    rewrite_turn[r] = (rewrite_turn[r] + 1) % live;
+    live = 0;
+    foreach (hot[i]) begin
+      if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] > (hot[i] == claimed ? 1 : 0)) begin
+        if (live == rewrite_turn[r]) patch = hot[i];
+        live++;
+      end
+    end
+  endtask
+
+  // One stream from an empty ring at line base
+  task automatic rewrite_round(input int base, output int unsigned waits);
+    int hot [$];
+    int other [$];
+    int hot_written;
+    configure(1, base, 32'h1357_0000, 8'h02);
+    hot_written = 0;
+    waits       = hull_waits[0];
+
+    for (int k = 0; k < REWRITE_CYCLES; k++) begin
+      int claimed;
+      wait_cycles(1);
+
+      // next record of writer 0
+      if (wr_q[0].size() < 2 && am_used() + queued_lines + 1 <= am_lines) begin
+        int patch;
+        bit is_hot;
+        is_hot = (am_tail + queued_lines) % am_lines % 8 == 0;
+        patch  = rewrite_patch(is_hot ? hot_written % 8 : -1);
+        if (patch >= 0) begin
+          write_record(0, patch, 1, is_hot ? REWRITE_HOT : 1);
+          if (is_hot) begin
+            hot.push_back(patch);
+            hot_written++;
+          end else begin
+            other.push_back(patch);
+          end
+        end
+      end
+
+      // readers
+      foreach (hot[i]) begin
+        if (pstate[hot[i]] == PATCH_LIVE && budget[hot[i]] == 0) begin
+          hot.delete(i);
+          break;
+        end
+      end
+      claimed = -1;
+      for (int r = 1; r >= 0; r--) begin
+        int patch;
+        if (req_q[r].size() >= 2) continue;
+        if (r == 0 && other.size() != 0 && pstate[other[0]] == PATCH_LIVE && $urandom_range(0, 1) == 0) begin
+          fetch(0, other.pop_front());
+          continue;
+        end
+        rewrite_pick(r, hot, claimed, patch);
+        if (patch >= 0) begin
+          fetch(r, patch);
+          claimed = patch;
+        end
+      end
+    end
+
+    waits = hull_waits[0] - waits;
+    drain();
+    gen_reads = 1'b0;
+  endtask
+
+  task automatic test_rewrite();
+    int unsigned waits;
+    int unsigned least;
+    watchdog_limit = cycle + REWRITE_ROUNDS * (REWRITE_CYCLES + 3000);
+    if (!core_up) start();
+    track        = 1'b1;
+    rewrite_turn = '{0, 1};
+    least        = REWRITE_CYCLES;
+    for (int round = 0; round < REWRITE_ROUNDS; round++) begin
+      rewrite_round(128 * round, waits);
+      if (waits < least) least = waits;
+    end
+    print_figure("rewrite_hull0_wait_cycles_least", real'(least));
+    if (least < REWRITE_WAIT_FLOOR) begin
+      fail($sformatf("hull0 waited only %0d cycles for the write buffer in one stream, below %0d, so pair 0 of bank 0 was not read often enough",
+                     least, REWRITE_WAIT_FLOOR));
+    end
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
   // Latency of every bank pair, and back-to-back fetches on one table SRAM
   // ==========================================================================
   task automatic test_latency();
@@ -3908,7 +4044,11 @@ module mouflon_pcr_tb;
       "stall":        test_stall();
       "pending":      test_pending();
       "refill":       test_refill();
-      "write_buffer": test_bank0_buffer();
+      "write_buffer": begin
+        test_bank0_buffer();
+        test_rewrite();
+      end
+      "rewrite":      test_rewrite();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", cycle);
