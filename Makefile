@@ -92,6 +92,7 @@ signoff:
 
 # Own checks that need no layout, each with its bad input, and the proof
 .PHONY: ci-checks
-ci-checks: formal-proofs check-reset-x check-reset-x-bad check-latency check-latency-bad
+ci-checks: formal-proofs check-reset-x check-reset-x-bad check-latency check-latency-bad \
+           check-rewrite check-rewrite-bad
 
 ci: test-model bench ci-flow early-bank early-top ci-checks
