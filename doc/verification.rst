@@ -454,6 +454,7 @@ Gate-level simulation of both netlists          ``signoff run`` (gatesim)       
 Coverage of lines and branches                  ``signoff run`` (coverage)                  In CI, section 2.4
 Four-state simulation of control outputs        ``make check-reset-x``                      In CI, section 3.1
 Fixed ring read latency of every bank           ``make check-latency``                      In CI, 7 cycles
+Rewrite streams reach buffered rows             ``make check-rewrite``                      In CI, 4 rewrites
 Scan shift through every chain                  ``make check-scan``                         Section 6
 Flat timing, ports against 595 ps registers     ``make check-flat``                         Section 7
 Clock insertion and skew across both levels     ``make check-clock``                        Section 7
@@ -635,6 +636,47 @@ their idle values at the edge after the last result. The fields then follow
 the table SRAM output, which a write-back or the bypass of the last entry can
 change in idle cycles. During the table clear after ``rst_n`` in mid-traffic,
 the SRAM output steps through the old entries.
+
+``make check-rewrite`` shows that the ``test=rewrite`` streams of section 2.5
+reach the hazard they are written for. It builds the testbench with Verilator
+as ``make check-latency`` does, under the top ``pcr_rewrite_tb`` of
+``checks/rewrite/rewrite_monitor.sv``, which instantiates ``mouflon_pcr_tb``
+and one monitor per bank. The monitors stay outside the testbench files,
+because sign-off rejects a testbench that reaches inside the design. While the
+ring is out of reset, a monitor counts every ring write whose row is held by a
+valid slot of its bank's write buffer that does not drain at that edge, once
+per write. The run is ``+test=rewrite +seed=1`` with the first clock's period.
+``checks/rewrite/rewrite_check.py`` passes the log only when no error was
+printed, the run ended with ``BENCH PASS`` and the four banks count at least
+one such write together. ``make check-rewrite-bad`` runs the script on two logs
+under ``tests/cases/``, a passing ``test=random +seed=1`` run that counts none
+and the run on the RTL of commit cefd911, and passes only when each is rejected
+for its own reason.
+
+The results of ``make check-rewrite check-rewrite-bad THREADS=3`` at commit
+f20bc84 are listed below. The cefd911 row is the same command on a copy of the
+tree with that commit's ``pcr_bank_ring``.
+
+========  ========  ========================================  ===================================================
+RTL       Rewrites  Rows of bank 0 and hold before the write  Result
+========  ========  ========================================  ===================================================
+f20bc84   4         4, 36, 68, 106, held 405 to 461 cycles    PASS
+cefd911   4         4, 4, 38, 68, held 413 to 894 cycles      FAIL, ``BENCH FAIL 100 errors``, the first a data
+                                                              mismatch of patch 274 (bank 0 row 4) at cycle 1,459
+========  ========  ========================================  ===================================================
+
+Banks 1 to 3 count none, since the streams load only pair 0 of bank 0. On
+commit cefd911 row 4 is counted twice, because its stale line is not dropped
+and still waits when the row is written again 441 cycles later. The build takes
+52 s with three threads and the run 0.15 s. Both bad logs are rejected for
+their own reasons. The binary of that build, run on each of the twelve
+``design.json`` entries with the same period, counts 2 rewrites in
+``test=write_buffer +seed=1``, 1 in ``test=write_buffer +seed=3`` and none in
+the other ten, all of which pass. The count shows only that the hazard is
+reached. Whether the newest data is returned afterwards is left to the
+testbench's data checks and to the proof ``newest``. The check is not part of
+sign-off, and it depends on the names ``buffer_valid``, ``slot_drain`` and
+``slot[i].row`` inside ``pcr_bank_ring``, so a renamed signal fails its build.
 
 6 Scan shift simulation
 =======================
