@@ -270,15 +270,20 @@ module pcr_bank_ring (
   wire [2:0] slot_drained;
   wire [2:0] hit_next;
   wire       write_matches;
+  wire       write_replaces;
 
+  // A waiting line of the row being read is superseded exactly when a write
+  // of that row comes at the same edge, so the stay term is cut by the one
+  // read-against-write compare rather than by each slot's supersede compare.
   assign slot_drained = slot_drain[2:0] | slot_drain[5:3];
   assign write_matches = (req_wr_row == req_rd_row);
+  assign write_replaces = req_wr_valid & write_matches;
 
-  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & ~slot_superseded[0] & (slot_row[8:0] == req_rd_row)) |
+  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & ~write_replaces & (slot_row[8:0] == req_rd_row)) |
                        (slot_load[0] & write_matches);
-  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & ~slot_superseded[1] & (slot_row[17:9] == req_rd_row)) |
+  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & ~write_replaces & (slot_row[17:9] == req_rd_row)) |
                        (slot_load[1] & write_matches);
-  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & ~slot_superseded[2] & (slot_row[26:18] == req_rd_row)) |
+  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & ~write_replaces & (slot_row[26:18] == req_rd_row)) |
                        (slot_load[2] & write_matches);
 
   (* keep *) reg [15:0] hit_quarter;
