@@ -470,7 +470,8 @@ Timing, counted in edges of ``clk``:
 * A ring write of a row drops any line of that row still waiting in the buffer,
   whether the write goes to the pair or into the buffer itself. The pair
   therefore ends up with the newest write of every row, and a row can be
-  written again at any time.
+  written again at any time. The dropped line's slot is freed one edge after
+  the write, and ``ret_wbuf_full`` counts it until then.
 * A ring read registered at edge ``T`` is latched by the SRAM at ``T+1``. Its data
   is in the return register at ``T+2`` if a take for its reader is registered at
   ``T+1`` and no older beat of that reader waits in the bank; otherwise it enters

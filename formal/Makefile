@@ -145,8 +145,8 @@ $(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
 # a buffered line valid after a newer write of its row.
 $(eval $(call proof_rules,newest,$(RTL)/bank/pcr_bank_ring.v,\
   $(FORMAL)fakeram_256x128_box.v $(RTL)/bank/pcr_ring_sram.v $(FORMAL)ring_newest.sv,\
-  '/assign buffer_next = /s/ & ~slot_superseded//',\
-  'assign buffer_next = .*slot_superseded',\
+  '/assign buffer_next = /s/ & ~slot_stale//',\
+  'assign buffer_next = .*slot_stale',\
   a read of any row returns its newest write under the top's flow control,\
   buffered lines kept after a newer write of their row fail the proof))
 

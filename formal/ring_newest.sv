@@ -35,6 +35,7 @@ module ring_newest (
   wire [11:0]  drain_choose0;
   wire [11:0]  drain_choose1;
   wire [3:0]   read_select;
+  wire [2:0]   slot_stale;
 
   pcr_bank_ring dut (
     .clk                  (clk),
@@ -82,7 +83,8 @@ module ring_newest (
     .\slot[2].data        (slot_data[767:512]),
     .drain_choose0        (drain_choose0),
     .drain_choose1        (drain_choose1),
-    .read_select          (read_select)
+    .read_select          (read_select),
+    .slot_stale           (slot_stale)
   );
 
   reg started = 1'b0;
@@ -181,8 +183,9 @@ module ring_newest (
     end
   end
 
-  // Buffer invariants
-  wire [2:0] holds_row = buffer_valid & {slot_row[26:18] == row, slot_row[17:9] == row, slot_row[8:0] == row};
+  // Buffer invariants, over the slots that are valid and not stale
+  wire [2:0] live = buffer_valid & ~slot_stale;
+  wire [2:0] holds_row = live & {slot_row[26:18] == row, slot_row[17:9] == row, slot_row[8:0] == row};
   wire [1:0] held = buffer_valid[0] + buffer_valid[1] + buffer_valid[2];
   wire [2:0] waiting_0 = buffer_valid & ~{slot_row[18], slot_row[9], slot_row[0]};
   wire [2:0] waiting_1 = buffer_valid & {slot_row[18], slot_row[9], slot_row[0]};

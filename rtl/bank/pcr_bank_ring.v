@@ -89,19 +89,38 @@ module pcr_bank_ring (
   // k+2, on the flag that the top took at k+1 and the bank set at k, so at
   // most one line was held after edge k. The top also sends no third write
   // in three edges to one bank, so at most two of the writes entering at
-  // k+1, k+2 and k+3 add to that line, and three slots never overflow.
+  // k+1, k+2 and k+3 add to that line, and three slots never overflow. A
+  // superseded line is held one edge after the write that drops it, which is
+  // no longer than a line that the write would not have dropped.
   wire [2:0] buffer_next;
-  wire [2:0] slot_superseded;
+  wire [2:0] slot_stale;
 
-  // A write of a row drops any line of that row still waiting, so the
-  // newest write is what the pair ends up with and a row can be written again
-  // at any time. A superseded slot never drains at that edge, because the
-  // write takes its pair.
-  assign slot_superseded[0] = req_wr_valid & (slot_row[8:0] == req_wr_row);
-  assign slot_superseded[1] = req_wr_valid & (slot_row[17:9] == req_wr_row);
-  assign slot_superseded[2] = req_wr_valid & (slot_row[26:18] == req_wr_row);
+  // Superseded lines
+  // A write of a row drops any line of that row still waiting, so the pair
+  // ends up with the newest write and a row can be written again at any
+  // time. The compare uses the write as registered here, so no input reaches
+  // it. In the cycle after the write a superseded slot is stale: it neither
+  // drains nor hits, and it is freed at the next edge. A read at the write's
+  // own edge skips it by write_replaces, below.
+  reg       last_write;
+  reg [8:0] last_row;
+  reg [2:0] last_load;
 
-  assign buffer_next = (buffer_valid & ~(slot_drain[2:0] | slot_drain[5:3]) & ~slot_superseded) | slot_load;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_write <= 1'b0;
+    end else begin
+      last_write <= req_wr_valid;
+    end
+    last_row  <= req_wr_row;
+    last_load <= slot_load;
+  end
+
+  assign slot_stale[0] = last_write & ~last_load[0] & (slot_row[8:0] == last_row);
+  assign slot_stale[1] = last_write & ~last_load[1] & (slot_row[17:9] == last_row);
+  assign slot_stale[2] = last_write & ~last_load[2] & (slot_row[26:18] == last_row);
+
+  assign buffer_next = (buffer_valid & ~(slot_drain[2:0] | slot_drain[5:3]) & ~slot_stale) | slot_load;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +192,9 @@ module pcr_bank_ring (
       wire [255:0] drain_data;
 
       // Buffered line to drain, chosen at the edge before
-      assign drain = (|choose) & ~read_pair[p] & ~write_pair[p];
+      wire [2:0] ready = choose & ~slot_stale;
+
+      assign drain = (|ready) & ~read_pair[p] & ~write_pair[p];
       assign drain_row = ({8{choose[0]}} & slot_row[8:1]) | ({8{choose[1]}} & slot_row[17:10]) | ({8{choose[2]}} & slot_row[26:19]);
       for (q = 0; q < 4; q = q + 1) begin : g_drain
         wire [2:0] pick = choose_copy[3*q +: 3];
@@ -181,7 +202,7 @@ module pcr_bank_ring (
                                         ({64{pick[1]}} & slot_data[256 + 64*q +: 64]) |
                                         ({64{pick[2]}} & slot_data[512 + 64*q +: 64]);
       end
-      assign slot_drain[3*p +: 3] = choose & {3{drain}};
+      assign slot_drain[3*p +: 3] = ready & {3{drain}};
 
       // Port
       assign pair_enable[p] = read_pair[p] | write_pair[p] | drain;
@@ -262,28 +283,30 @@ module pcr_bank_ring (
   // A slot holds a hit after the edge if it stays valid with a matching row,
   // or if it loads the incoming write and that write's row matches (a slot
   // that loads was empty, and slot_load implies slot_take). Both compares run
-  // beside the write's valid, which only selects between them. hit_quarter
-  // therefore equals the compare of buffer_valid, slot_row and the read row
-  // at every edge: both are clear after reset, and both follow buffer_next
-  // and the rows. Each 64-bit quarter of the word has its own copy of the
+  // beside the write's valid, which only selects between them. A line that
+  // the write at that edge supersedes stays valid for a cycle but is stale
+  // then, and its stay term is cut. hit_quarter therefore equals the compare
+  // of the valid slots that are not stale, slot_row and the read row at
+  // every edge: both are clear after reset, and both follow buffer_next and
+  // the rows. Each 64-bit quarter of the word has its own copy of the
   // three hits and of their OR (keep stops synthesis from merging the copies).
   wire [2:0] slot_drained;
   wire [2:0] hit_next;
   wire       write_matches;
   wire       write_replaces;
 
-  // A waiting line of the row being read is superseded exactly when a write
-  // of that row comes at the same edge, so the stay term is cut by the one
-  // read-against-write compare rather than by each slot's supersede compare.
+  // A write of the row being read supersedes its waiting line at the same
+  // edge, so that line's stay term is cut by the one read-against-write
+  // compare.
   assign slot_drained = slot_drain[2:0] | slot_drain[5:3];
   assign write_matches = (req_wr_row == req_rd_row);
   assign write_replaces = req_wr_valid & write_matches;
 
-  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & ~write_replaces & (slot_row[8:0] == req_rd_row)) |
+  assign hit_next[0] = (buffer_valid[0] & ~slot_drained[0] & ~slot_stale[0] & ~write_replaces & (slot_row[8:0] == req_rd_row)) |
                        (slot_load[0] & write_matches);
-  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & ~write_replaces & (slot_row[17:9] == req_rd_row)) |
+  assign hit_next[1] = (buffer_valid[1] & ~slot_drained[1] & ~slot_stale[1] & ~write_replaces & (slot_row[17:9] == req_rd_row)) |
                        (slot_load[1] & write_matches);
-  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & ~write_replaces & (slot_row[26:18] == req_rd_row)) |
+  assign hit_next[2] = (buffer_valid[2] & ~slot_drained[2] & ~slot_stale[2] & ~write_replaces & (slot_row[26:18] == req_rd_row)) |
                        (slot_load[2] & write_matches);
 
   (* keep *) reg [15:0] hit_quarter;
@@ -309,7 +332,7 @@ module pcr_bank_ring (
     formal_read_row <= req_rd_row;
   end
 
-  assign formal_hit = buffer_valid & {slot_row[26:18] == formal_read_row,
+  assign formal_hit = buffer_valid & ~slot_stale & {slot_row[26:18] == formal_read_row,
                                       slot_row[17:9] == formal_read_row,
                                       slot_row[8:0] == formal_read_row};
 
