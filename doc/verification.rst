@@ -221,6 +221,12 @@ Seed    Writes  Beats  Reads of the    Reads of a   Writes held by     Flag chec
 2       2,477   3,316  662             690          502                547          246 (74 / 172)
 ======  ======  =====  ==============  ===========  =================  ===========  ======================
 
+The RTL of commit d2127cf finds a superseded line by comparing the slots with
+the write as registered in the bank, and frees its slot one edge after the
+write. With the testbench of commit a03bb71 both runs pass on it, with 2,441
+and 2,433 writes, 243 (94 / 149) and 211 (77 / 134) writes of a buffered row,
+and 684 and 440 writes held by the flag copy.
+
 Both runs fail on each of the copies of the RTL listed below. The first is the
 RTL of commit cefd911, whose ring keeps a buffered line after a newer write of
 its row, so the old line is still returned by a read and later drains over the
@@ -350,6 +356,9 @@ cefd911 failed on a data mismatch. ``signoff run signoff/mouflon_pcr.toml
 --only design,bench`` at commit 76a851a passes its design check and fails its
 bench check on exactly the two ``test=write_buffer`` runs (14 of 16 items).
 With the RTL of commit b289957 in place of the RTL folder, both checks pass.
+At commit d2127cf, whose buffer frees a superseded slot one edge after the
+write, ``signoff run signoff/mouflon_pcr.toml --only bench`` passes 16 of 16,
+and ``make check-rewrite`` (section 5) counts 4 rewrites and passes.
 
 3 Four-state reset check
 ========================
@@ -485,13 +494,15 @@ on which the proof must fail and does:
   shadow of the followed row, written from the SRAM pins. The top's flow
   control of ring writes is assumed as the specification states it (no write
   while the registered ``ret_wbuf_full`` is set, no third write in three
-  edges), and ``rst_n`` is low only in the first cycle. The harness asserts
-  that at most one valid slot holds the row, that such a slot holds the newest
-  data, that the SRAM shadow holds it otherwise, and the occupancy bound that
-  keeps the three slots from overflowing. The proof closes at depth 6 in 13 s.
-  The bad copy keeps a buffered line valid after a newer write of its row,
-  which is the RTL of commit cefd911, and the base case fails at step 3. A
-  copy whose beats ignore the buffer hits fails at step 2 on the beat data.
+  edges), and ``rst_n`` is low only in the first cycle. The harness asserts,
+  over the slots that are valid and not stale, that at most one holds the
+  row, that such a slot holds the newest data and that the SRAM shadow holds
+  it otherwise, and it asserts the occupancy bound that keeps the three slots
+  from overflowing. The proof closes at depth 6 in 13 s at commit d2127cf.
+  The bad copy keeps a superseded line valid, and the base case fails at
+  step 3. The RTL of commit cefd911, a copy whose stale slot may drain, a copy
+  whose same-edge write leaves the old line's hit, and a copy whose beats
+  ignore the buffer hits also fail it (runs outside ``make formal-proofs``).
 * ``ask``: a reader queue picks between the busy answers for its candidate's
   patch and its ask patch from flops only (``pcr_fetch_queue``). The pick
   equals the candidate's valid and pending bits, as
