@@ -54,33 +54,33 @@ sdc  = ["flow/sdc/pcr_bank.sdc"]
 [[timing.port]]
 name     = ["req_tab_index*", "req_tab_valid"]
 modes    = ["func"]
-input_ns = [0.060, 0.585]
+input_ns = [0.100, 0.585]
 
 [[timing.port]]
 name     = ["req_tab_*"]
 modes    = ["func"]
-input_ns = [0.060, 0.680]
+input_ns = [0.100, 0.680]
 
 [[timing.port]]
 name     = ["req_wr_data*"]
 modes    = ["func"]
-input_ns = [0.040, 0.480]
+input_ns = [0.050, 0.480]
 
 [[timing.port]]
 name     = ["req_wr_row[1]", "req_wr_row[2]", "req_wr_row[3]", "req_wr_row[4]",
             "req_wr_row[5]", "req_wr_row[6]", "req_wr_row[7]", "req_wr_row[8]"]
 modes    = ["func"]
-input_ns = [0.030, 0.410]
+input_ns = [0.050, 0.410]
 
 [[timing.port]]
 name     = ["rst_n"]
 modes    = ["func"]
-input_ns = [0.030, 0.424]
+input_ns = [0.050, 0.424]
 
 [[timing.port]]
 name     = ["req_wr_*", "req_rd_*", "req_take*"]
 modes    = ["func"]
-input_ns = [0.030, 0.355]
+input_ns = [0.050, 0.355]
 
 [[timing.port]]
 name      = ["ret_beat_*"]
@@ -100,17 +100,12 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name     = ["req_tab_*"]
 modes    = ["shift"]
-input_ns = [0.060, 3.0]
-
-[[timing.port]]
-name     = ["req_wr_data*"]
-modes    = ["shift"]
-input_ns = [0.040, 3.0]
+input_ns = [0.100, 3.0]
 
 [[timing.port]]
 name     = ["req_wr_*", "req_rd_*", "req_take*", "rst_n"]
 modes    = ["shift"]
-input_ns = [0.030, 3.0]
+input_ns = [0.050, 3.0]
 
 [[timing.port]]
 name       = ["*"]

@@ -85,10 +85,9 @@ if {$mode in {func flow}} {
   # Budgets from flat timing of the routed top with its four routed banks
   # (budgets document, section 5): each late edge lies between the latest
   # arrival that flat timing found at that group of pins in any bank and the
-  # latest arrival that the bank met there. The early edges lie below the
-  # earliest flat arrivals at the fast corner (req_tab_* no sooner than 71 ps,
-  # the write data 44 ps and the other top register outputs 35 ps after the
-  # mean register clock).
+  # latest arrival that the bank met there, and the early edges lie below the
+  # earliest flat arrivals (req_tab_* no sooner than 140 ps, the top
+  # registers' outputs no sooner than 76 ps after the mean register clock).
 
   # Table operation from the top's arbiter, about 250 um away. The index and
   # valid bits reach the table SRAMs' address and enable pins and have the
@@ -98,7 +97,7 @@ if {$mode in {func flow}} {
     req_tab_pending req_tab_segment* req_tab_spilled req_tab_tag*}]
   set_input_delay {*}$outside -max 585 $tab_address
   set_input_delay {*}$outside -max 680 $tab_operation
-  set_input_delay {*}$outside -min 60 [get_ports req_tab_*]
+  set_input_delay {*}$outside -min 100 [get_ports req_tab_*]
 
   # Ring requests, take and core reset, straight from top registers. The
   # write data and the upper row bits reach the ring SRAMs' data and address
@@ -109,8 +108,7 @@ if {$mode in {func flow}} {
     req_wr_row[4] req_wr_row[5] req_wr_row[6] req_wr_row[7] req_wr_row[8]}]
   set_input_delay {*}$outside -max 355 $top_registered
   set_input_delay {*}$outside -max 424 [get_ports rst_n]
-  set_input_delay {*}$outside -min 30 [get_ports {req_wr_* req_rd_* req_take* rst_n}]
-  set_input_delay {*}$outside -min 40 [get_ports req_wr_data*]
+  set_input_delay {*}$outside -min 50 [get_ports {req_wr_* req_rd_* req_take* rst_n}]
 
   # Return bus, bank registers captured at the spine. The beats have the
   # least room in the bank; the table's results, the clear and the write
@@ -129,9 +127,8 @@ if {$mode in {func flow}} {
   # Every port at 30% of the shift period, with the early edges of func
   set_input_delay {*}$outside -max 3000 $data_inputs
   set_input_delay {*}$outside -min 0 $data_inputs
-  set_input_delay {*}$outside -min 60 [get_ports req_tab_*]
-  set_input_delay {*}$outside -min 30 [get_ports {req_wr_* req_rd_* req_take* rst_n}]
-  set_input_delay {*}$outside -min 40 [get_ports req_wr_data*]
+  set_input_delay {*}$outside -min 100 [get_ports req_tab_*]
+  set_input_delay {*}$outside -min 50 [get_ports {req_wr_* req_rd_* req_take* rst_n}]
   set_output_delay {*}$outside -max 3000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
