@@ -229,5 +229,6 @@ Early edges (table, write data, other)   Bank hold at the fast corner, func and 
 =======================================  =====================================================
 
 The last set covers every fast arrival of that build, and the bank as built
-meets it. It is not in the committed constraints, because the bank's flow
-reads them, so that both levels would have to be built again.
+meets it. A bank built against it (run ``pcr_bank_route_eleventh``) took
+about 470 more hold buffers after the clock tree and missed setup by 7.5 ps at
+the ring SRAMs' address pins, so the constraints keep 100 and 50 ps.

@@ -102,6 +102,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_twelfth``        ECO, stopped        -50.1     -652.4       10.8       n/a       0      n/a
 ``mouflon_pcr_route_thirteenth``     ECO, extracted      -50.1     -652.4       10.8       n/a       0      n/a
 ``mouflon_pcr_route_thirteenth``     repair, rerouted    4.4       0.0          11.7       0         0      10,570
+``pcr_bank_route_eleventh``          clock tree          4.9       0.0          16.5       n/a       n/a    n/a
+``pcr_bank_route_eleventh``          global route        -11.7     -38.9        12.1       0         n/a    n/a
+``pcr_bank_route_eleventh``          ECO, rerouted       -7.5      -21.3        15.3       0         0      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -163,6 +166,10 @@ repair in a trial copy of the ECO script: SIGNOFF PASS, but flat timing
 misses setup by 10.3 ps against the tiler's registers, so the trial was not
 taken into the flow. Its ECO row gives the stage's timing before repair, its
 last row sign-off's slack (its own record).
+``pcr_bank_route_eleventh`` is the bank at commit d2127cf, whose write
+buffer drops a waiting line when its row is written again, built against
+early input budgets of 60, 40 and 30 ps. It misses setup by 7.5 ps at the
+ring SRAMs' address pins, and the budgets went back (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,

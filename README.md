@@ -37,8 +37,9 @@ It runs the steps of `make ci` one by one and ends with a line that counts them:
 tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the bank partition through
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
-checks that need no layout, the seven RTL proofs (`make formal-proofs`) among them, each with its bad
-input. It took 7.9 minutes on a clean clone of commit ddc67bd ("ci: 6 passed, 0 failed"). Outside CI,
+checks that need no layout, each with its bad input. Among them are the seven RTL proofs (`make
+formal-proofs`) and the check that the testbench's rewrite streams reach a ring row written again while
+its older line waits in a bank's write buffer (`make check-rewrite`). It took 7.9 minutes on a clean clone of commit ddc67bd ("ci: 6 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -91,9 +92,6 @@ hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the in
   buffered ahead of hold repair in a trial copy of the ECO script (run `mouflon_pcr_route_thirteenth`),
   that top ends SIGNOFF PASS (setup +4.4 ps, hold +11.7 ps) but misses flat setup against the tiler's
   registers by 10.3 ps at 12 endpoints, so the committed flow keeps the mirroring.
-* The specification rules out a second write of a ring row while an earlier write of it can still wait
-  in the bank's write buffer, because a buffered line drains only in a cycle in which its pair is idle.
-  No run or proof shows that the top keeps this rule under every traffic pattern.
 * The bank's mutant draw leaves three survivors in run `pcr_bank_route_tenth`: the sign-off command did
   not finish its proof of the slot-take mutant there (it did in run `pcr_bank_route_ninth`), and the two
   table-SRAM mutants read a table SRAM in idle cycles. `make formal-proofs` proves the first equal to the
@@ -108,8 +106,12 @@ registered at the crossbar (commit 15eaaff, run `mouflon_pcr_route_first`), the 
 registered (commits f53bee4 and 0b67b89, run `pcr_bank_route_third`), the spill engine that moves one
 beat a cycle (merge 51795e0), clock-gate enables taken from flops in wide registers of both levels
 (commits 65b0974, f1d59f1 and d5bcea6, from the paths of `pcr_bank_sram_late` and
-`mouflon_pcr_route_third`), and the busy query answered for two patches side by side (commit 9682a60,
-from detailed placement at commit e4fcc35). No RTL changed in the runs above. Proofs of the changed logic
+`mouflon_pcr_route_third`), the busy query answered for two patches side by side (commit 9682a60,
+from detailed placement at commit e4fcc35), and a bank's write buffer dropping a waiting line when its
+row is written again (commits b289957 and d2127cf). The last came from the subsystem testbench's
+`test=write_buffer` runs, which starve a line in the buffer until the ring has wrapped and its row is
+written again, and which failed with 64 data errors each on the earlier RTL (verification plan, section
+2.5). The proof `newest` now shows that every read of a ring row returns its newest write. No RTL changed in the runs above. Proofs of the changed logic
 (`make formal-proofs`) and coverage run in CI. The run records in `runs/` give the details.
 
 The targets and their measured figures are listed below. The own checks (`make check-*`) ran in the
