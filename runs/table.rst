@@ -105,6 +105,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_eleventh``          clock tree          4.9       0.0          16.5       n/a       n/a    n/a
 ``pcr_bank_route_eleventh``          global route        -11.7     -38.9        12.1       0         n/a    n/a
 ``pcr_bank_route_eleventh``          ECO, rerouted       -7.5      -21.3        15.3       0         0      n/a
+``pcr_bank_route_twelfth``           clock tree          4.9       0.0          13.0       n/a       n/a    n/a
+``pcr_bank_route_twelfth``           global route        4.2       0.0          9.8        0         n/a    n/a
+``pcr_bank_route_twelfth``           ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -170,6 +173,9 @@ last row sign-off's slack (its own record).
 buffer drops a waiting line when its row is written again, built against
 early input budgets of 60, 40 and 30 ps. It misses setup by 7.5 ps at the
 ring SRAMs' address pins, and the budgets went back (its own record).
+``pcr_bank_route_twelfth`` builds the same RTL with the budgets of 100 and
+50 ps. Hold buffers on the write data inputs, inserted after the ECO stage's
+setup repair, leave the ring SRAMs' data pins 14.8 ps short (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
