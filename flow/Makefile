@@ -93,7 +93,7 @@ pcr_bank_POST_MODE          = flow
 # Both levels go to GDS through a second repair on their routed databases,
 # which mends the slew, setup and hold misses that appear only with extracted
 # wires (the top's routed run mouflon_pcr_route_second missed hold by 4.4 ps).
-pcr_bank_FINAL_FROM         = 9_eco
+pcr_bank_FINAL_FROM         = 9_fix
 mouflon_pcr_FINAL_FROM      = 9_fix
 
 # Constraints of each level, which a make variable can point elsewhere
