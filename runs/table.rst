@@ -108,6 +108,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_twelfth``           clock tree          4.9       0.0          13.0       n/a       n/a    n/a
 ``pcr_bank_route_twelfth``           global route        4.2       0.0          9.8        0         n/a    n/a
 ``pcr_bank_route_twelfth``           ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
+``pcr_bank_route_thirteenth``        ECO, rerouted       -43.2     -410.0       15.0       0         0      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -176,6 +177,8 @@ ring SRAMs' address pins, and the budgets went back (its own record).
 ``pcr_bank_route_twelfth`` builds the same RTL with the budgets of 100 and
 50 ps. Hold buffers on the write data inputs, inserted after the ECO stage's
 setup repair, leave the ring SRAMs' data pins 14.8 ps short (its own record).
+``pcr_bank_route_thirteenth`` continues that build with a second setup
+repair after hold in the ECO stage, which made it worse (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
