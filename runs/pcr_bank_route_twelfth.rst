@@ -59,7 +59,10 @@ violation.
 Commit 1294fc0 gives the bank's ECO stage the top's second setup repair after
 hold, to 35 ps, keeping every hold buffer (``flow/scripts/eco_pcr_bank.tcl``).
 Run ``pcr_bank_route_thirteenth`` continues this build from its routed
-database with it.
+database with it and ends worse, at -43.2 ps. Commit 7324d53 takes that repair
+out again and adds the fix stage, which sizes cells on the ECO stage's
+extracted wires, and run ``pcr_bank_route_fourteenth`` continues this build
+with it.
 
 4 Not checked
 =============
