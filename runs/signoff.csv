@@ -22,19 +22,20 @@ mouflon_pcr,wire_length_um,784327
 pcr_bank,bench_cycles,13105
 pcr_bank,bench_refill_beats_per_cycle,0.998
 pcr_bank,bench_refill_r_beats_per_cycle,1
+pcr_bank,bench_rewrite_hull0_wait_cycles_least,872
 pcr_bank,bench_ring_read_latency_cycles,7
 pcr_bank,bench_ring_read_latency_spread_cycles,0
 pcr_bank,bench_spill_beats_per_cycle,1
 pcr_bank,bench_sustained_beats_per_cycle,3.655
-pcr_bank,cell_area_um2,3047.98
+pcr_bank,cell_area_um2,3098.7
 pcr_bank,core_area_um2,15882.9
 pcr_bank,die_area_um2,16436.9
 pcr_bank,excepted_endpoints,0
 pcr_bank,exceptions,2
-pcr_bank,hold_slack_ns,0.01368
+pcr_bank,hold_slack_ns,0.014403
 pcr_bank,period_ns,0.8888
-pcr_bank,power_mw,41.2043
-pcr_bank,setup_slack_ns,0.014274
-pcr_bank,synth_cells,11255
-pcr_bank,timed_endpoints,19636
-pcr_bank,wire_length_um,169010
+pcr_bank,power_mw,41.3075
+pcr_bank,setup_slack_ns,0.000667
+pcr_bank,synth_cells,11289
+pcr_bank,timed_endpoints,19662
+pcr_bank,wire_length_um,170608

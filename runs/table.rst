@@ -109,6 +109,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_twelfth``           global route        4.2       0.0          9.8        0         n/a    n/a
 ``pcr_bank_route_twelfth``           ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
 ``pcr_bank_route_thirteenth``        ECO, rerouted       -43.2     -410.0       15.0       0         0      n/a
+``pcr_bank_route_fourteenth``        fix, rerouted       1.3       0.0          15.1       0         0      3,099
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -179,6 +180,9 @@ ring SRAMs' address pins, and the budgets went back (its own record).
 setup repair, leave the ring SRAMs' data pins 14.8 ps short (its own record).
 ``pcr_bank_route_thirteenth`` continues that build with a second setup
 repair after hold in the ECO stage, which made it worse (its own record).
+``pcr_bank_route_fourteenth`` continues it with the fix stage, which sizes
+cells on the ECO stage's extracted wires and reroutes every signal net:
+SIGNOFF PASS with setup +0.7 ps and hold +14.4 ps (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
