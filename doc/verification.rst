@@ -582,6 +582,13 @@ In the bank's sign-off run of ``pcr_bank_route_tenth``, with the ring-port
 testbench, the draw catches 28 of 30 and 18 of 20 by the subsystem's
 testbench alone, with the same three survivors as in the runs below.
 
+With the dropping write buffer (RTL of commit d2127cf), the bank's sign-off run
+of ``pcr_bank_route_fourteenth`` catches 28 of 30 and 19 of 20 (27 and 18 by
+the subsystem's testbench alone), with the same three survivors, and the top's
+draw at commit 055cdef (``signoff run signoff/mouflon_pcr.toml --only
+lock,design,bench,mutants,coverage``) catches 30 of 30 and 20 of 20, with
+1,269 of 1,269 lines and 687 of 687 branches reached.
+
 With the ring ports in the bank testbench, the sign-off command's bench,
 coverage and mutant checks were run at commit ef0c440 (``signoff run
 signoff/pcr_bank.toml --only bench,coverage,mutants -j 3``), and the

@@ -44,16 +44,25 @@ its older line waits in a bank's write buffer (`make check-rewrite`). It took 7.
 
 ## Status
 
-Both levels are signed off, and flat timing across them passes with the top's arrivals inside the bank's
-port budgets at the slow corner. The layout figures are from the release build of the flow inputs of
-commit 8915597, made by `make signoff` from an empty build folder: runs `pcr_bank_route_ninth` (bank) and
-`mouflon_pcr_route_eleventh` (top). The committed flow is that of commit 8915597. The top ends SIGNOFF
-PASS (29 checks; setup +4.3 ps, hold +12.1 ps, clock-pin slew 56.4 ps at the typical corner against
-60 ps, port-register skew 30.0 ps against 44.4 ps). Flat timing (`make check-flat`, both levels' final
-netlists and parasitics) passes in both modes at both corners: setup +1.5 ps against the front end's and
-tiler's registers at 595 ps, hold +7.5 ps in func mode and +2.3 ps in shift mode at the fast corner, no
-cell pin over its slew limit, and no bank pin outside its budget at the slow corner (least margin
-15.5 ps).
+The bank partition is signed off with the current RTL, and the top's layout is one bank RTL change behind.
+Since commit d2127cf a bank's write buffer drops a waiting line when its row is written again (RTL changes
+below). The bank with that RTL ends SIGNOFF PASS in run `pcr_bank_route_fourteenth` (26 checks; setup
++0.7 ps, hold +14.4 ps, mutants 28 of 30 and 19 of 20), built at commit 5f5aad4, whose bank flow adds a
+fix stage after the ECO stage (runs `pcr_bank_route_eleventh` to `pcr_bank_route_fourteenth`). The top's
+function checks (testbench, coverage, mutants) pass on the current RTL: 16 of 16 testbench runs, 100%
+of lines and branches, 30 of 30 and 20 of 20 mutants (`signoff run --only lock,design,bench,mutants,coverage`
+at commit 055cdef, whose RTL is that of d2127cf), and again in CI.
+The top has not yet been laid out against that bank, so its layout figures below, its sign-off and flat
+timing are those of the release build of the flow inputs of commit 8915597, laid out against the earlier
+bank (row `top_against_new_bank` in `signoff/pending`).
+
+That release build was made by `make signoff` from an empty build folder: runs `pcr_bank_route_ninth`
+(bank) and `mouflon_pcr_route_eleventh` (top). The top ends SIGNOFF PASS (29 checks; setup +4.3 ps, hold
++12.1 ps, clock-pin slew 56.4 ps at the typical corner against 60 ps, port-register skew 30.0 ps against
+44.4 ps). Flat timing (`make check-flat`, both levels' final netlists and parasitics) passes in both modes
+at both corners: setup +1.5 ps against the front end's and tiler's registers at 595 ps, hold +7.5 ps in
+func mode and +2.3 ps in shift mode at the fast corner, no cell pin over its slew limit, and no bank pin
+outside its budget at the slow corner (least margin 15.5 ps).
 
 The bank was built once more from an empty build folder at commit eb28fec (run `pcr_bank_route_tenth`).
 It equals runs `pcr_bank_route_eighth` and `pcr_bank_route_ninth` in every database and view, and its
@@ -70,12 +79,15 @@ through them reads the banks' inputs within 8.3 ps of flat timing (run record `m
 section 4). The views' constraints are scalars at an ideal input slew, so the top's repair stage keeps
 10 ps of extra setup uncertainty at the bank clock pins.
 
-Close to their limits in these runs: flat setup against the external registers (+1.5 ps), flat shift
-hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk`
-(583.0 of 595 ps, at a bank SRAM).
+Close to their limits in these runs: the bank's setup in run `pcr_bank_route_fourteenth` (+0.7 ps), flat
+setup against the external registers (+1.5 ps), flat shift hold at the fast corner (+2.3 ps), the
+clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk` (583.0 of 595 ps, at a bank SRAM).
 
 ### Open items
 
+* The top is to be laid out again against the bank of run `pcr_bank_route_fourteenth`, then signed off,
+  with flat timing and the own checks of layout (row `top_against_new_bank`). A build of it was stopped
+  in detailed routing when this commit was made (its figures up to global route are in the run table).
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
   20,000, and the top's 49,888 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
@@ -84,7 +96,8 @@ hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the in
   own fast-corner hold check is kinder than its place in the top, where flat timing meets hold. With
   early edges of 60 ps (table port), 40 ps (write data) and 30 ps (other inputs), which cover those
   arrivals, the routed bank meets hold at the fast corner by 4.5 ps (budgets document, section 5).
-  Taking them into the constraints needs a rebuild of both levels (row `bank_early_budget_fast`).
+  A bank built against them (run `pcr_bank_route_eleventh`) missed setup by 7.5 ps at the ring SRAMs'
+  address pins, so the constraints keep 100 and 50 ps (row `bank_early_budget_fast`).
 * The top is not repeatable byte for byte after the clock tree's repair, because OpenROAD's mirroring
   optimization flips a few cells differently from build to build. Without it (run
   `mouflon_pcr_route_twelfth`), two builds agreed through global route, but OpenROAD's hold repair in the
@@ -92,11 +105,11 @@ hold at the fast corner (+2.3 ps), the clock-pin slew (56.4 of 60 ps) and the in
   buffered ahead of hold repair in a trial copy of the ECO script (run `mouflon_pcr_route_thirteenth`),
   that top ends SIGNOFF PASS (setup +4.4 ps, hold +11.7 ps) but misses flat setup against the tiler's
   registers by 10.3 ps at 12 endpoints, so the committed flow keeps the mirroring.
-* The bank's mutant draw leaves three survivors in run `pcr_bank_route_tenth`: the sign-off command did
-  not finish its proof of the slot-take mutant there (it did in run `pcr_bank_route_ninth`), and the two
-  table-SRAM mutants read a table SRAM in idle cycles. `make formal-proofs` proves the first equal to the
-  RTL at the ring's ports and the other two unobservable at the bank's ports while `ret_tab_valid`
-  qualifies the result fields (verification plan, section 5).
+* The bank's mutant draw leaves three survivors in run `pcr_bank_route_fourteenth`: the slot-take mutant,
+  which the sign-off command did not prove equivalent there, and the two table-SRAM mutants, which read a
+  table SRAM in idle cycles. `make formal-proofs` proves the first equal to the RTL at the ring's ports
+  and the other two unobservable at the bank's ports while `ret_tab_valid` qualifies the result fields
+  (verification plan, section 5).
 * Every figure through an SRAM is an estimate, since the SRAM views are typical-only.
 
 RTL freeze was declared at commit 9e13ee8. The RTL changes since, each with its reason from a report or a
@@ -111,25 +124,27 @@ from detailed placement at commit e4fcc35), and a bank's write buffer dropping a
 row is written again (commits b289957 and d2127cf). The last came from the subsystem testbench's
 `test=write_buffer` runs, which starve a line in the buffer until the ring has wrapped and its row is
 written again, and which failed with 64 data errors each on the earlier RTL (verification plan, section
-2.5). The proof `newest` now shows that every read of a ring row returns its newest write. No RTL changed in the runs above. Proofs of the changed logic
-(`make formal-proofs`) and coverage run in CI. The run records in `runs/` give the details.
+2.5). The proof `newest` now shows that every read of a ring row returns its newest write. The top
+runs named below predate that change. Proofs of the changed logic (`make formal-proofs`) and coverage
+run in CI. The run records in `runs/` give the details.
 
-The targets and their measured figures are listed below. The own checks (`make check-*`) ran in the
-own-checks step of the `make signoff` build of runs `pcr_bank_route_ninth` and
-`mouflon_pcr_route_eleventh`, on the outputs of those sign-off runs.
+The targets and their measured figures are listed below. Rows that name `mouflon_pcr_route_eleventh` or
+`pcr_bank_route_ninth` come from the release build with the earlier bank RTL. The own checks (`make
+check-*`) ran in the own-checks step of that `make signoff` build, on the outputs of its sign-off runs,
+and were not run on the bank of run `pcr_bank_route_fourteenth`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | `mouflon_pcr_route_eleventh`, bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `mouflon_pcr_route_eleventh`, `make check-latency` |
 | Spill, one writer | 1 beat per cycle | 1.000 | `mouflon_pcr_route_eleventh`, bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_eleventh`, `pcr_bank_route_tenth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_eleventh` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 by the subsystem's testbench; three survivors, each settled by `make formal-proofs` | `pcr_bank_route_tenth` |
+| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_eleventh`, `pcr_bank_route_fourteenth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20, on the earlier and on the current RTL | `mouflon_pcr_route_eleventh`; commit 055cdef |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (27 and 18 by the subsystem's testbench); three survivors, each settled by `make formal-proofs` | `pcr_bank_route_fourteenth` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `mouflon_pcr_route_eleventh`, `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,306 registers) | `mouflon_pcr_route_eleventh`, `make check-scan` |
-| Bank setup, SS | 0 ps | +14.3 ps | `pcr_bank_route_tenth` |
-| Bank hold, FF | 0 ps | +13.7 ps | `pcr_bank_route_tenth` |
+| Bank setup, SS | 0 ps | +0.7 ps | `pcr_bank_route_fourteenth` |
+| Bank hold, FF | 0 ps | +14.4 ps | `pcr_bank_route_fourteenth` |
 | Top setup, SS | 0 ps | +4.3 ps | `mouflon_pcr_route_eleventh` |
 | Top hold, FF | 0 ps | +12.1 ps | `mouflon_pcr_route_eleventh` |
 | Top slew, every corner | 0.32 ns | met | `mouflon_pcr_route_eleventh` |
@@ -147,7 +162,7 @@ own-checks step of the `make signoff` build of runs `pcr_bank_route_ninth` and
 | SLVT share | 25% | 0% (top 1,051 LVT cells of 72,928, bank RVT only) | `mouflon_pcr_route_eleventh`, `make check-cells` |
 | Utilization | 30 to 80% | top 42.1% outside macros; bank 59.3% | `mouflon_pcr_route_eleventh`, `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.73% VDD, 0.74% VSS; top 1.88%, 1.94%; both 2.61% VDD, 2.68% VSS | `pcr_bank_route_ninth`, `mouflon_pcr_route_eleventh`, `make check-ir` |
-| Power, sign-off corner | none | bank 41.2 mW, top 198.2 mW with the four banks | `pcr_bank_route_tenth`, `mouflon_pcr_route_eleventh` |
+| Power, sign-off corner | none | bank 41.3 mW, top 198.2 mW with the four earlier banks | `pcr_bank_route_fourteenth`, `mouflon_pcr_route_eleventh` |
 
 No figure in the table misses its limit, and every own check of that build passed. The sign-off command
 is the project's sign-off; where a target is open, its row in `signoff/pending` gives the figure and the
