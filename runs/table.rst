@@ -110,6 +110,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_twelfth``           ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
 ``pcr_bank_route_thirteenth``        ECO, rerouted       -43.2     -410.0       15.0       0         0      n/a
 ``pcr_bank_route_fourteenth``        fix, rerouted       1.3       0.0          15.1       0         0      3,099
+``mouflon_pcr_route_fourteenth``     clock tree          9.6       0.0          9.1        n/a       n/a    n/a
+``mouflon_pcr_route_fourteenth``     global route        0.3       0.0          2.4        0         n/a    n/a
+``mouflon_pcr_route_fourteenth``     ECO, extracted      -33.6     -225.9       5.2        n/a       0      n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -183,6 +186,9 @@ repair after hold in the ECO stage, which made it worse (its own record).
 ``pcr_bank_route_fourteenth`` continues it with the fix stage, which sizes
 cells on the ECO stage's extracted wires and reroutes every signal net:
 SIGNOFF PASS with setup +0.7 ps and hold +14.4 ps (its own record).
+``mouflon_pcr_route_fourteenth`` is the top of that build, laid out against
+that bank's views and stopped during its ECO stage. Its ECO row gives the
+stage's timing before repair (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,

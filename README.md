@@ -87,7 +87,8 @@ clock-pin slew (56.4 of 60 ps) and the insertion delay from `clk` (583.0 of 595 
 
 * The top is to be laid out again against the bank of run `pcr_bank_route_fourteenth`, then signed off,
   with flat timing and the own checks of layout (row `top_against_new_bank`). A build of it was stopped
-  in detailed routing when this commit was made (its figures up to global route are in the run table).
+  during its ECO stage when this commit was made (run `mouflon_pcr_route_fourteenth`: setup +0.3 ps and
+  hold +2.4 ps at global route, no overflow, detailed routing clean).
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
   20,000, and the top's 49,888 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
