@@ -276,11 +276,15 @@ $(BUILD)/$(1)/9_eco.inputs: $(wildcard $(FLOW_SCRIPTS)/eco_$(1).tcl)
 $(eval $(call post_stage,$(1),9_fix,9_eco.odb,fix.tcl))
 $(BUILD)/$(1)/9_fix.inputs: $(wildcard $(FLOW_SCRIPTS)/fix_$(1).tcl) $(BUILD)/$(1)/9_fix_input.spef
 
-# Its parasitics, extracted in a session of their own
+# Its parasitics, extracted in a session of their own. The SPEF header's
+# date is blanked, so that the fix stage's input stamp changes only when the
+# extracted wires do (a fresh checkout reruns the extraction by file dates).
 $(BUILD)/$(1)/9_fix_input.spef: $(BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/extract.tcl
 	env $$(call post_env,$(1)) EXTRACT_FROM=9_eco EXTRACT_SPEF=$$@ $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl \
 	  > $(BUILD)/$(1)/9_fix_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/9_fix_extract.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/9_fix_extract.log)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@
+	@grep -q '^\*DATE ""$$$$' $$@ || { echo "$$@: SPEF header date not found" ; exit 1 ; }
 
 # GDS: the routed DEF streamed with the cells' layouts, and the partition's at the top
 $(BUILD)/$(1)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(TECH_LEF) $$(call level_sc_lefs,$(1)) $$($(1)_MACRO_LEFS)
