@@ -113,6 +113,7 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_fourteenth``     clock tree          9.6       0.0          9.1        n/a       n/a    n/a
 ``mouflon_pcr_route_fourteenth``     global route        0.3       0.0          2.4        0         n/a    n/a
 ``mouflon_pcr_route_fourteenth``     ECO, extracted      -33.6     -225.9       5.2        n/a       0      n/a
+``pcr_bank_route_fifteenth``         fix, rerouted       6.1       0.0          15.3       0         0      3,103
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -189,6 +190,12 @@ SIGNOFF PASS with setup +0.7 ps and hold +14.4 ps (its own record).
 ``mouflon_pcr_route_fourteenth`` is the top of that build, laid out against
 that bank's views and stopped during its ECO stage. Its ECO row gives the
 stage's timing before repair (its own record).
+``pcr_bank_route_fifteenth`` is a trial build of the same bank with the
+fast-corner early budgets of ``pcr_bank_route_eleventh`` (60, 40 and 30 ps)
+and the fix stage: SIGNOFF PASS with setup +6.75 ps and hold +15.8 ps. The
+constraints of main keep 100 and 50 ps, the budgets of the bank of
+``pcr_bank_route_fourteenth``, against which the top is laid out (its own
+record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
