@@ -2,6 +2,7 @@ name,figure,value
 mouflon_pcr,bench_cycles,13105
 mouflon_pcr,bench_refill_beats_per_cycle,0.998
 mouflon_pcr,bench_refill_r_beats_per_cycle,1
+mouflon_pcr,bench_rewrite_hull0_wait_cycles_least,872
 mouflon_pcr,bench_ring_read_latency_cycles,7
 mouflon_pcr,bench_ring_read_latency_spread_cycles,0
 mouflon_pcr,bench_spill_beats_per_cycle,1
