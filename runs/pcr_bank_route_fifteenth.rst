@@ -86,10 +86,38 @@ the earlier ECO stage left, so the extra hold buffers no longer cost setup.
 Its fast-corner hold check now holds the bank's inputs to early edges below
 the top's earliest fast-corner arrivals (budgets document, section 5).
 
-4 Not checked
+4 The top against this bank
+===========================
+
+The top was built against this bank's views in the same trial folder by
+``make mouflon_pcr-handoff THREADS=8`` from 20:59, from its synthesis on.
+Figures at the slow corner from each stage's own report:
+
+========================  ===============================  ===============================
+Stage                     Top of main, WNS/TNS/hold        Top of this bank, WNS/TNS/hold
+========================  ===============================  ===============================
+Clock tree, repair        9.6 / 0.0 / 9.1                  6.6 / 0.0 / 6.7
+Global route, repair      0.3 / 0.0 / 2.4                  10.0 / 0.0 / 6.6
+ECO, extracted, before    -33.6 / -225.9 / 5.2             -58.5 / -248.5 / 5.5
+========================  ===============================  ===============================
+
+The top of main is that of run ``mouflon_pcr_route_fifteenth``, laid out
+against the bank of run ``pcr_bank_route_fourteenth``.
+
+Global route ended with no overflow and detailed routing with no violation.
+The ECO stage then stopped in OpenROAD's hold repair with RSZ-3009
+(``insert_buffer failed on drvr_pin '_73115_/Y'``, after RSZ-3015 "no loads
+specified"): ``_73115_`` is an inverter whose net ``req_wr_data[138]`` has
+the pin ``u_bank_nw/req_wr_data[138]`` as its only load. This is the failure
+that run ``mouflon_pcr_route_twelfth`` met without cell mirroring; run
+``mouflon_pcr_route_thirteenth`` avoided it by buffering the bank pins below
+the hold margin ahead of hold repair, in a trial copy of the ECO script.
+
+5 Not checked
 =============
 
-The top was not laid out against this bank, so neither the top's sign-off,
-flat timing nor the own checks of layout ran with it; adopting these budgets
-means building the top again. Every path through an SRAM is an estimate,
+The top against this bank did not get past its ECO stage, so neither its
+sign-off, flat timing nor the own checks of layout ran with it; adopting
+these budgets means building the top again and getting its ECO stage past
+RSZ-3009. Every path through an SRAM is an estimate,
 since the SRAM views are typical-only.

@@ -113,6 +113,8 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_fourteenth``     clock tree          9.6       0.0          9.1        n/a       n/a    n/a
 ``mouflon_pcr_route_fourteenth``     global route        0.3       0.0          2.4        0         n/a    n/a
 ``mouflon_pcr_route_fourteenth``     ECO, extracted      -33.6     -225.9       5.2        n/a       0      n/a
+``mouflon_pcr_route_fifteenth``      fix, extracted      -12.9     -19.5        1.9        n/a       0      n/a
+``mouflon_pcr_route_fifteenth``      fix, rerouted       7.5       0.0          12.3       0         0      10,578
 ``pcr_bank_route_fifteenth``         fix, rerouted       6.1       0.0          15.3       0         0      3,103
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
@@ -190,11 +192,18 @@ SIGNOFF PASS with setup +0.7 ps and hold +14.4 ps (its own record).
 ``mouflon_pcr_route_fourteenth`` is the top of that build, laid out against
 that bank's views and stopped during its ECO stage. Its ECO row gives the
 stage's timing before repair (its own record).
+``mouflon_pcr_route_fifteenth`` continues that build through the ECO, fix and
+final stages, sign-off and the own checks: SIGNOFF PASS for both levels
+(setup +7.5 ps, hold +12.5 ps at the top), but flat timing misses setup by
+24.0 ps against the front end's and tiler's registers and one bank budget by
+17.2 ps (its own record).
 ``pcr_bank_route_fifteenth`` is a trial build of the same bank with the
 fast-corner early budgets of ``pcr_bank_route_eleventh`` (60, 40 and 30 ps)
 and the fix stage: SIGNOFF PASS with setup +6.75 ps and hold +15.8 ps. The
 constraints of main keep 100 and 50 ps, the budgets of the bank of
-``pcr_bank_route_fourteenth``, against which the top is laid out (its own
+``pcr_bank_route_fourteenth``, against which the top is laid out. A top
+built against the trial bank reached global route with +10.0 ps and no
+overflow, and its ECO stage stopped with OpenROAD's RSZ-3009 (its own
 record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
