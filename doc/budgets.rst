@@ -197,6 +197,15 @@ corner. Its least late margin is 15.5 ps (``u_bank_sw/req_wr_data[39]``), its
 least early margin 38.9 ps (``u_bank_nw/req_wr_row[0]``), and its latest
 arrivals by group were 648.4 ps (``req_tab_*``), 464.5 ps (``req_wr_*``),
 309.4 ps (``req_rd_*``), 283.2 ps (``req_take*``) and 401.2 ps (``rst_n``).
+The build of runs ``pcr_bank_route_fourteenth`` and
+``mouflon_pcr_route_fifteenth``, with the bank's dropping write buffer,
+overruns one budget: ``u_bank_se/rst_n`` arrives at 441.2 ps, 17.2 ps after
+its late budget of 424 ps, through a slow reset buffer tree of the top that
+no stage repaired, since the bank's timing model gives that pin +30.6 ps of
+setup slack. Its other latest arrivals by group were 581.0 ps
+(``req_tab_*``), 434.3 ps (``req_wr_*``), 285.8 ps (``req_rd_*``) and
+268.0 ps (``req_take*``), and its least early margin 28.3 ps
+(``u_bank_nw/req_wr_data[117]``). The overrun is open.
 The bank's sign-off configuration states the same budgets as its
 constraints, so that the sign-off command holds the constraints to them.
 
@@ -231,4 +240,10 @@ Early edges (table, write data, other)   Bank hold at the fast corner, func and 
 The last set covers every fast arrival of that build, and the bank as built
 meets it. A bank built against it (run ``pcr_bank_route_eleventh``) took
 about 470 more hold buffers after the clock tree and missed setup by 7.5 ps at
-the ring SRAMs' address pins, so the constraints keep 100 and 50 ps.
+the ring SRAMs' address pins. With the fix stage that follows the ECO stage,
+the same budgets give a bank that ends SIGNOFF PASS with setup +6.75 ps and
+hold +15.8 ps (run ``pcr_bank_route_fifteenth``), but the top built against
+it stopped in its ECO stage with OpenROAD's RSZ-3009, so the constraints keep
+100 and 50 ps. In run ``mouflon_pcr_route_fifteenth`` 235 pin edges come up to
+30.9 ps before the early budgets at the fast corner, with flat hold met by
+9.6 ps (func) and 4.9 ps (shift).
