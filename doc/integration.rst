@@ -41,9 +41,12 @@ before ``rst_n`` is released, because the ring keeps no record of transactions
 opened before its reset. R beats or write responses of such transactions must
 never reach the subsystem after the release.
 
-After ``rst_n`` is released, the hull and tile ports hold ready low while the
-banks clear their patch tables (256 core cycles). AHB-Lite accesses in that
-time end with an ERROR response.
+No port accepts a transfer from the assertion of ``rst_n``. After the release
+the banks clear their patch tables in 256 core cycles. Because of the reset
+synchronizer and the port registers, the hull ports hold ready low at the first
+260 ``clk`` edges after the release and the tile ports at the first 261, and
+accept from the next edge. AHB-Lite accesses in that time end with an ERROR
+response.
 
 4 Patch IDs
 ===========
@@ -63,15 +66,17 @@ in functional mode. Shift runs at 100 MHz on both clocks. Every stage is an
 ASAP7 SDFH flop, which has only an inverted output, so a chain of odd length
 returns its pattern inverted.
 
-The chain lengths of the placed layouts are listed below.
+The chain lengths follow the layout. Those of the signed-off layout of run
+``mouflon_pcr_route_fifteenth`` are listed below. The run gives the top's
+chains only as a total and the longest. The length of every single chain is in
+the chain table that the scan check prints for a build.
 
-==============  ========  ==============  ==========
-Chains          Clock     Flops each      Where
-==============  ========  ==============  ==========
-0 to 15         ``clk``   1,072 or 1,073  Banks
-16 to 18        ``clk``   3,792 or 3,793  Top
-19              ``hclk``  75              Top
-==============  ========  ==============  ==========
+==============  ==================  ========================================
+Chains          Clock               Flops
+==============  ==================  ========================================
+0 to 15         ``clk``             1,076 or 1,077 each, 4,305 in each bank
+16 to 19        ``clk``, ``hclk``   13,138 in all, longest chain 4,355
+==============  ==================  ========================================
 
 The two reset synchronizers' flops have asynchronous set and reset pins and no
 scan twin, so they stay off the chains. ``rst_n`` and ``hresetn`` must be held

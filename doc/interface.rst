@@ -128,26 +128,27 @@ Port                   Dir  Bits   Meaning
 ===========
 
 The register map is listed below. Counters are 32 bits, wrap, are cleared by
-``rst_n`` and ignore writes.
+``rst_n`` and ignore writes. Bits outside the listed fields read as zero and
+ignore writes.
 
-=========  ==================  ====  =========  =================================================
-Address    Name                Type  Reset      Fields
-=========  ==================  ====  =========  =================================================
-0x000      ``CTRL``            RW    0x1        Bit 0 ``ENABLE``
-0x004      ``STATUS``          RO    0x0        Bits 11:0 used lines; bit 16 ring empty
-0x008      ``RING_BASE``       RW    0x0        Bits 10:0 first physical line
-0x00C      ``SEG_SHIFT``       RW    0x5        Bits 2:0, 1 to 5; 0 is written as 1, 6 and 7 as 5
-0x010      ``SPILL_BASE_LO``   RW    0x0        Bits 31:18 of the spill region address
-0x014      ``SPILL_BASE_HI``   RW    0x0        Bits 7:0, address bits 39:32
-0x020      ``RING_RECORDS``    RO    0x0        Records stored in the ring
-0x024      ``SPILL_RECORDS``   RO    0x0        Records spilled
-0x028      ``ZERO_DROPS``      RO    0x0        Records with a count of 0
-0x02C      ``WRITER_ERRORS``   RO    0x0        Live-ID headers and last-beat mismatches
-0x030      ``FETCHES``         RO    0x0        Fetch requests of both readers
-0x034      ``FETCH_ERRORS``    RO    0x0        Fetches of a patch that is not valid
-0x038      ``AXI_ERRORS``      RO    0x0        Write responses and read beats other than OKAY
-0x03C      ``FREES``           RO    0x0        Reports sent on ``hull_free``
-=========  ==================  ====  =========  =================================================
+=========  ==================  ====  ==========  =================================================
+Address    Name                Type  Reset       Fields
+=========  ==================  ====  ==========  =================================================
+0x000      ``CTRL``            RW    0x1         Bit 0 ``ENABLE``
+0x004      ``STATUS``          RO    0x00010000  Bits 11:0 used lines; bit 16 ring empty
+0x008      ``RING_BASE``       RW    0x0         Bits 10:0 first physical line
+0x00C      ``SEG_SHIFT``       RW    0x5         Bits 2:0, 1 to 5; 0 is written as 1, 6 and 7 as 5
+0x010      ``SPILL_BASE_LO``   RW    0x0         Bits 31:18 of the spill region address
+0x014      ``SPILL_BASE_HI``   RW    0x0         Bits 7:0, address bits 39:32
+0x020      ``RING_RECORDS``    RO    0x0         Records stored in the ring
+0x024      ``SPILL_RECORDS``   RO    0x0         Records spilled
+0x028      ``ZERO_DROPS``      RO    0x0         Records with a count of 0
+0x02C      ``WRITER_ERRORS``   RO    0x0         Live-ID headers and last-beat mismatches
+0x030      ``FETCHES``         RO    0x0         Fetch requests of both readers
+0x034      ``FETCH_ERRORS``    RO    0x0         Fetches of a patch that is not valid
+0x038      ``AXI_ERRORS``      RO    0x0         Write responses and R beats other than OKAY, R beats with a wrong ``RLAST`` and R beats with no open burst, once a beat
+0x03C      ``FREES``           RO    0x0         Reports sent on ``hull_free``
+=========  ==================  ====  ==========  =================================================
 
 3 Meeting requests
 ==================
@@ -157,8 +158,7 @@ The outcome wherever requests can meet on one address or resource is given below
 ==========================================  ==============================================================
 Case                                        Outcome
 ==========================================  ==============================================================
-Both readers fetch one patch                Each fetch decrements the count once, in table order. Each reader gets the full record. The fetch that reaches zero frees it, and the free waits until the other reader's fetch has finished.
-Both readers fetch one patch in one cycle   The order is free.
+Both readers fetch one patch                Each fetch decrements the count once. The order between the two readers is free, whatever the cycles of their requests. Each reader gets the full record. The fetch that reaches zero frees it, and the free waits until the other reader's fetch has finished. When the patch is fetched more often than its count, either reader's fetch can be the one that gets the error beat.
 Fetch against a create of the same patch    A fetch accepted after the cycle that accepted the header beat finds the record. One accepted in or before that cycle may find it or get an error beat.
 Fetch of a pending record                   The count is decremented at once. The beats are delivered after the record has been written or its write response has returned.
 Fetch of a freed or never-written patch     One beat with ``rsp_error`` and ``rsp_last``, data zero. Nothing changes. ``FETCH_ERRORS`` counts it.
@@ -170,6 +170,6 @@ Ring exactly full                           The tail equals the head with laps a
 Reorder buffer half full                    No further AXI4 read is issued for that reader until beats drain.
 Read-return queue full                      No ring read is issued to that bank for that reader until a beat is taken.
 Configuration write under traffic           ``ENABLE`` takes effect at once. Geometry and spill base take effect only while ``ENABLE`` is 0 and the ring is empty. A spilled patch that is live when ``SPILL_BASE`` changes is refilled from the new region.
-``rst_n`` alone                             Every core register and both table SRAMs of every bank are cleared. Hull and tile ports hold ready low for 256 cycles after the release, then accept in the first cycle that ready is 1. AHB-Lite accesses meanwhile end with ERROR.
-``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. ``ahb_hreadyout`` is low during the reset and for one ``hclk`` cycle after it, so the first AHB-Lite access after the release waits and is then served normally.
+``rst_n`` alone                             Every core register and both table SRAMs of every bank are cleared. No port accepts a transfer from the assertion of ``rst_n``, since every ready output falls to 0 with it. The hull ports hold ready low at the first 260 ``clk`` edges after the release and the tile ports at the first 261, and accept from the next edge. AHB-Lite accesses meanwhile end with ERROR.
+``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. ``ahb_hreadyout`` is high throughout the reset and in every cycle that is not a wait state of a transfer to this slave. An address phase in the first ``hclk`` cycle after the release is taken and served. Register accesses while the core is in reset or clearing its tables end with ERROR.
 ==========================================  ==============================================================

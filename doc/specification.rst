@@ -135,8 +135,10 @@ bank. The create finds one of three cases:
 Ring beats are written to banks ``L``, ``L+1`` and so on as they arrive. A spilled
 record's AXI4 burst starts only after its create has returned without error,
 because a burst to a live patch's slot would overwrite that patch's data. The
-spill engine buffers the record's beats meanwhile, so a writer of spilled records
-still moves one beat a cycle.
+spill engine buffers the record's beats meanwhile. A writer of spilled records
+moves one beat a cycle while each write response comes in the cycle after its
+burst's last ``W`` beat. At most four spilled records wait for their write
+response, so a slower response limits a writer to four records a round trip.
 
 A record is in progress from the cycle its header is decided until its last beat
 has been sent to its bank or, for a spilled record, until its write response has
@@ -187,12 +189,12 @@ be needed, so a backlog drains at one beat a cycle and the direct path then
 resumes.
 
 Each reader receives its records in its own request order, whatever the mix of
-on-chip, spilled and error responses. An R beat with ``RRESP`` other than OKAY is
-delivered with ``rsp_error`` set and counted. The burst is framed by the beat count
-of the table entry. A beat whose ``RLAST`` disagrees with that count is delivered
-with ``rsp_error`` set and counted, and an R beat whose ID has no open burst is
-dropped and counted. A spilled fetch has finished two edges after the handshake of
-its last R beat.
+on-chip, spilled and error responses. A burst is open from its ``AR`` handshake
+to its last beat, and it is framed by the beat count of the table entry. An R
+beat with ``RRESP`` other than OKAY, or whose ``RLAST`` disagrees with that count,
+is delivered with ``rsp_error`` set. An R beat whose ID has no open burst is
+dropped. Each of these beats is counted once in ``AXI_ERRORS``. A spilled fetch
+has finished two edges after the handshake of its last R beat.
 
 The reorder buffer may hold a read word on its output while it is not enabled.
 The design relies on the SRAM output keeping its value in cycles where the SRAM is
@@ -219,8 +221,9 @@ rule is enough only because each reader issues its ring reads and AXI4
 reads in its request order, and a bank returns table results in the order of its
 table operations, which the scheduler queues as they arrive.
 
-Once both conditions hold and ``hull_free_ready`` stays 1, the report appears
-on ``hull_free`` within 30 cycles.
+Once both conditions hold, the report appears on ``hull_free`` within 30
+cycles, not counting cycles in which ``hull_free_ready`` is 0 or ``hull_free``
+sends another report.
 
 A released free of an on-chip record decrements its segment counter. A spilled
 record's free touches no counter. Every released free is reported on
@@ -265,7 +268,7 @@ The write side settles the following points that the rules above leave open.
   oldest issues its ``AW`` once its result is clear, or is dropped once its
   result has an error, and its beats are then discarded from the buffer. ``W``
   beats leave in record order, and each burst's ``W`` starts after its ``AW``
-  handshake. At most four spilled records wait for their write response.
+  handshake.
 * The ``AW`` and ``W`` channels are each driven by an output register with one
   spare entry. A new address or beat is taken only while the spare is empty,
   and it goes to the output register when that register is free or is handing
@@ -297,6 +300,8 @@ The write side settles the following points that the rules above leave open.
   whose ``last`` is wrong counts once there. A counter shows its event about one
   cycle late, and ``AXI_ERRORS`` shows a write response with an error two
   cycles late, because the spill engine registers it beside the AXI4 pins.
+* After a write response other than OKAY, the record stays live and is
+  refilled from the spill region.
 * When both writers decide a header in the same cycle, ``hull1`` starts its
   record one cycle later.
 * Lines of a released free become free for allocation at least two cycles after
@@ -536,7 +541,8 @@ Signal                        Dir     Bits   Meaning
 ===============
 
 The registers are 32 bits wide on AHB-Lite with a 12-bit address. Every access is
-taken as a word access. Unmapped addresses read as zero and ignore writes.
+taken as a word access. Address bits 1:0 are ignored. Unmapped addresses read as
+zero and ignore writes.
 Register fields are listed in the interface description.
 
 A write is carried to the core by a request and acknowledge handshake and held
@@ -545,13 +551,16 @@ value, so a read after a reset of either domain alone shows what the core uses.
 While the core is in reset or clearing its tables, an access ends with an ERROR
 response and a write is discarded.
 
-The working ring geometry (``RING_BASE``, ``SEG_SHIFT``) and ``SPILL_BASE`` are
-loaded from the written values only while ``ENABLE`` is 0, every segment counter
-is zero and no record is in progress (the ring is empty).
-The ring is then set to empty at logical line 0. A write to them while ``ENABLE``
-is 1 is held and takes effect when those conditions are next met. ``ENABLE``
-itself takes effect at once. While it is 0 the hull and tile ports accept nothing,
-and work already accepted completes.
+The working ring geometry (``RING_BASE``, ``SEG_SHIFT``) and ``SPILL_BASE``
+change only while ``ENABLE`` is 0 and the ring is empty (every segment counter
+is zero and no record is in progress). Whenever ``ENABLE`` is 0 and the ring is
+empty, the written values are loaded and the ring restarts empty at logical
+line 0, whether or not a write was held. A write to them at another time is
+held and takes effect when those conditions are next met.
+
+``ENABLE`` itself takes effect at once. While it is 0 the hull ports take no new
+header and the tile ports no request. A record whose header was taken is
+accepted to its last beat, and work already accepted completes.
 
 9 Floorplan and clocking
 ========================
@@ -606,20 +615,20 @@ SLVT cells          25%                 RVT for flops and clock buffers, LVT and
 
 Each level has one tree for each clock port, built on the port's net only.
 Every clock gate of synthesis is cloned after placement, so that each copy
-(ICGx4) clocks at most 16 registers within 40 um (half perimeter) and drives
-them without a tree of its own. The tree builder balances the copies' clock pins against the
-free registers, so gated registers arrive one gate delay (about 50 ps at the
-slow corner) after free ones.
+(ICGx5 in the bank, ICGx4 at the top) clocks at most 16 registers within 40 um
+(half perimeter) and drives them without a tree of its own. The tree builder
+balances the copies' clock pins against the free registers, so gated registers
+arrive one gate delay (about 50 ps at the slow corner) after free ones. The
+top's ECO stage takes a copy or clock buffer one drive step up where a port
+register behind it comes late or a clock pin's slew is high.
 
 Each SRAM clock pin is driven by a buffer of its own beside the pin, or by its
 clock gate where the gate drives nothing else (the reorder buffer). That driver
 is tried on the eight tree buffers that promise the nearest arrival, and keeps
 the one that brings the pin nearest its target. The target is the mean
-register arrival, except for the bank's ring SRAMs, which are clocked 60 ps
-later. Their write data comes from the top's registers and the write buffer.
-With their clocks 40 ps late, their read data had about 170 ps to spare and
-their address and data inputs missed setup by 21.0 ps (run
-``pcr_bank_route_fourth``).
+register arrival, except for the bank's ring SRAMs, which are clocked 35 ps
+later. Their write data arrives late from the top's registers and the write
+buffer, while their read data has about 170 ps to spare.
 
 A gate copy's clock pin comes about one gate delay, plus the variation of the
 branches apart, before the registers that start its enable, and its setup is

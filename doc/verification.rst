@@ -744,8 +744,8 @@ Flat timing        ``check-flat``: both levels' final netlists and SPEF files in
                    to a bank's input cells (bad inputs: a bank pin held to 50 ps, and every
                    pin held to 60 ps of slew)
 Insertion, skew    ``check-clock``: arrival at every flop and SRAM clock pin of both levels from
-                   ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, skew at most
-                   100 ps
+                   ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, and skew
+                   over all of those pins at most 100 ps
 SLVT, utilization  ``check-cells``: SLVT cells at most 25% of each level and of the whole;
                    utilization against the bank's starting 53%
 IR drop            ``check-ir``: each level within its share (bank 1.0%, top 2.0%) and the sum per

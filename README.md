@@ -136,7 +136,7 @@ sign-off runs.
 |---|---|---|---|
 | Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | `mouflon_pcr_route_fifteenth`, bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `mouflon_pcr_route_fifteenth`, `make check-latency` |
-| Spill, one writer | 1 beat per cycle | 1.000 | `mouflon_pcr_route_fifteenth`, bench `test=refill` |
+| Spill, one writer, each write response in the cycle after its burst's last `W` beat | 1 beat per cycle | 1.000 | `mouflon_pcr_route_fifteenth`, bench `test=refill` |
 | Coverage, lines and branches | 90% | 100%, 100% (top, 1,269 lines, 687 branches); 100%, 100% (bank) | `mouflon_pcr_route_fifteenth`, `pcr_bank_route_fourteenth` |
 | Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_fifteenth` |
 | Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (27 and 18 by the subsystem's testbench); three survivors, each settled by `make formal-proofs` | `pcr_bank_route_fourteenth` |
