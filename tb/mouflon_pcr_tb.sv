@@ -289,6 +289,9 @@ module mouflon_pcr_tb;
   int          watch_cycles    = 30;
   bit          w_stream_check  = 1'b0;
   bit          first_log_on    = 1'b0;
+  int          header_pause [2] = '{0, 0};
+  int          pause_left [2]   = '{0, 0};
+  bit          closed_to_new   = 1'b0;
 
   // ==========================================================================
   // Scoreboard state
@@ -527,6 +530,8 @@ module mouflon_pcr_tb;
       rbeat_q[i].delete();
       wr_beat[i]   = 0;
       hold_left[i] = 0;
+      pause_left[i] = 0;
+      header_pause[i] = 0;
       rsp_beat[i]  = 0;
       ar_beat[i]   = 0;
     end
@@ -893,7 +898,12 @@ module mouflon_pcr_tb;
     record = wr_q[w][0];
     beat   = wr_beat[w];
     if (beat == 0) begin
+      if (closed_to_new) begin
+        fail($sformatf("hull%0d header of patch %0d accepted while ENABLE is 0", w, record.patch));
+      end
       on_header(w, record);
+      pause_left[w]   = header_pause[w];
+      header_pause[w] = 0;
     end
     if (beat + 1 == int'(record.beats)) begin
       hold_left[w] = int'(record.hold);
@@ -919,6 +929,9 @@ module mouflon_pcr_tb;
     end
     request = req_q[r].pop_front();
     request.accepted = cycle;
+    if (closed_to_new) begin
+      fail($sformatf("tile%0d request for patch %0d accepted while ENABLE is 0", r, request.patch));
+    end
     accepted_requests[r]++;
     patch = int'(request.patch);
     exp_fetches++;
@@ -1530,6 +1543,10 @@ module mouflon_pcr_tb;
       hold_left[w]--;
       return;
     end
+    if (beat == 1 && pause_left[w] > 0) begin
+      pause_left[w]--;
+      return;
+    end
     if (wr_idle_pct != 0 && $urandom_range(0, 99) < wr_idle_pct) begin
       return;
     end
@@ -1782,6 +1799,33 @@ module mouflon_pcr_tb;
     ahb_last_ready    = ahb_hreadyout;
     ahb_last_response = ahb_hresp;
     ahb_last_reset    = !hresetn;
+  end
+
+  // HREADYOUT may be low only in a wait state of a transfer to this slave.
+  // It is sampled at the rising edge, because a first access after a reset
+  // drives its address phase between a falling and a rising edge.
+  // A stretch of such cycles fails once, when it ends.
+  bit ahb_ready_check = 1'b0;
+  bit ahb_in_data     = 1'b0;
+  int ahb_low_reset   = 0;
+  int ahb_low_idle    = 0;
+
+  always @(posedge hclk) begin
+    if (ahb_ready_check && !ahb_hreadyout && !hresetn) begin
+      ahb_low_reset++;
+    end else if (ahb_ready_check && !ahb_hreadyout && !ahb_in_data) begin
+      ahb_low_idle++;
+    end else if (ahb_low_reset + ahb_low_idle != 0) begin
+      fail($sformatf("HREADYOUT low in %0d hclk cycles of hresetn and in %0d cycles after it with no transfer to the slave in its data phase",
+                     ahb_low_reset, ahb_low_idle));
+      ahb_low_reset = 0;
+      ahb_low_idle  = 0;
+    end
+    if (!hresetn) begin
+      ahb_in_data = 1'b0;
+    end else if (ahb_hreadyout) begin
+      ahb_in_data = ahb_hsel && ahb_htrans[1];
+    end
   end
 
   // ==========================================================================
@@ -2082,6 +2126,11 @@ module mouflon_pcr_tb;
   task automatic ahb_first_access(input logic [11:0] address, output logic [31:0] data, output bit error);
     step(STEP_ACCESS, 0, address, 0);
     data  = step_data;
+    error = step_error;
+  endtask
+
+  task automatic ahb_first_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    step(STEP_ACCESS, 1, address, data);
     error = step_error;
   endtask
 
@@ -2863,7 +2912,7 @@ module mouflon_pcr_tb;
     int old_live [$];
     logic [31:0] data;
     bit          error;
-    watchdog_limit = 20000;
+    watchdog_limit = 25000;
     start();
     configure(1, 100, 32'h00FC_0000, 8'h01);
     random_traffic_knobs();
@@ -2981,6 +3030,124 @@ module mouflon_pcr_tb;
     check_counters();
     check_status(-1);
     reset_sweep();
+    reset_in_traffic(0.0);
+    reset_in_traffic(0.3);
+  endtask
+
+  // ==========================================================================
+  // Core reset between clock edges, with every input port moving
+  // ==========================================================================
+  // Releases rst_n at a falling edge unless it is already high, and waits
+  // for the table clear
+  task automatic release_core();
+    for (int i = 0; i < 4; i++) first_ready[i] = 0;
+    flush = 1'b0;
+    if (!rst_n) begin
+      @(negedge clk);
+      release_cycle = cycle;
+      rst_n = 1'b1;
+    end
+    quiet_mode = 2;
+    while (quiet_mode != 0) begin
+      @(negedge clk);
+      if (cycle > release_cycle + 2000) begin
+        fail("ports never became ready after rst_n");
+        finish_run();
+      end
+    end
+  endtask
+
+  // rst_n falls 200 ps after an edge at which both writers and both readers
+  // moved, and is held for four cycles or released after low_ns. Every ready
+  // output must be 0 from the assertion, so no handshake completes at the next
+  // edge. Samples are taken right after the assertion and 50 ps before each
+  // edge while the synchronized reset must hold.
+  task automatic closed_sample(input string place, input int edge_number);
+    logic [5:0] ready;
+    logic [5:0] valid;
+    ready = {axi_rready, axi_bready, req_ready, hull_ready};
+    valid = {axi_rvalid, axi_bvalid, req_valid, hull_valid};
+    if (ready != 6'd0) begin
+      fail($sformatf("ready open %s edge %0d after rst_n was asserted between edges: hull %b tile %b bready %0d rready %0d%s",
+                     place, edge_number, hull_ready, req_ready, axi_bready, axi_rready,
+                     (ready & valid) != 6'd0 ? $sformatf(", handshake of valid %b at that edge", ready & valid) : ""));
+    end
+  endtask
+
+  task automatic reset_in_traffic(input real low_ns);
+    bit moving;
+    int held_edges;
+    wait_idle();
+    gen_beats_min   = 4;
+    gen_beats_max   = 4;
+    gen_count_min   = 2;
+    gen_count_max   = 2;
+    gen_assign      = ASSIGN_SPLIT;
+    count0_pct      = 0;
+    live_error_pct  = 0;
+    last_error_pct  = 0;
+    error_fetch_pct = 0;
+    wr_idle_pct     = 0;
+    req_idle_pct    = 0;
+    rsp_ready_pct   = '{100, 100};
+    free_ready_pct  = 100;
+    max_live        = 48;
+    gen_writes      = 1'b1;
+    gen_reads       = 1'b1;
+
+    // wait for an edge at which all four input ports move
+    moving = 1'b0;
+    for (int i = 0; i < 2000 && !moving; i++) begin
+      @(negedge clk);
+      moving = hull_valid == 2'b11 && hull_ready == 2'b11 && req_valid == 2'b11 && req_ready == 2'b11;
+    end
+    if (!moving) begin
+      fail("bench: both hull and both tile ports never moved in one cycle");
+    end
+    if (spill_bursts != 0) begin
+      fail("bench: a record spilled before the core reset in traffic");
+    end
+    @(posedge clk);
+    #0.2;
+    flush      = 1'b1;
+    gen_writes = 1'b0;
+    gen_reads  = 1'b0;
+    rst_n      = 1'b0;
+    core_up    = 1'b0;
+    held_edges = low_ns > 0.0 ? 2 : 4;
+    fork
+      if (low_ns > 0.0) begin
+        #(low_ns);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+      begin
+        #0.02;
+        closed_sample("right after the assertion, before", 1);
+        for (int k = 1; k <= held_edges; k++) begin
+          @(negedge clk);
+          #(period_ns / 2.0 - 0.05);
+          closed_sample(low_ns > 0.0 ? "after a short rst_n pulse, before" : "while rst_n is low, before", k);
+        end
+      end
+    join
+    @(negedge clk);
+    clear_scoreboard();
+    if (!rst_n) begin
+      quiet_mode = 1;
+      wait_cycles(2);
+    end
+    release_core();
+
+    // the ports work again
+    write_record(0, 5, 4, 1);
+    write_record(1, 6, 1, 2);
+    wait_idle();
+    fetch(0, 6);
+    fetch(1, 6);
+    fetch(1, 5);
+    wait_idle();
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -3051,6 +3218,7 @@ module mouflon_pcr_tb;
     bit          error;
     watchdog_limit = 20000;
     start();
+    ahb_ready_check = 1'b1;
     configure(1, 33, 32'h7654_0000, 8'h9E);
     random_traffic_knobs();
     gen_writes = 1'b1;
@@ -3076,11 +3244,74 @@ module mouflon_pcr_tb;
     ahb_expect(REG_RING_BASE, 32'd33);
     ahb_expect(REG_SPILL_BASE_HI, 32'h9E);
     ahb_expect(REG_CTRL, 32'h1);
-    wait_cycles(1500);
+
+    // six cycles with the master idle, then a read in the first cycle
+    wait_cycles(200);
+    fabric_pulse();
+    ahb_first_access(REG_RING_BASE, data, error);
+    if (error || data != 32'd33) begin
+      fail($sformatf("AHB read of RING_BASE in the first hclk cycle after a six-cycle hresetn: %s, %0d, expected OKAY, 33",
+                     error ? "ERROR" : "OKAY", data));
+    end
+    wait_cycles(1300);
     drain();
     check_all_reported();
     check_counters();
     check_status(-1);
+
+    // a write in the first cycle after hresetn, read back once it has loaded
+    ahb_write(REG_CTRL, 32'h0);
+    wait_cycles(8);
+    fabric_pulse();
+    ahb_first_write(REG_RING_BASE, 32'd77, error);
+    if (error) begin
+      fail("AHB write of RING_BASE in the first hclk cycle after a six-cycle hresetn ended with ERROR");
+    end
+    wait_cycles(8);
+    ahb_read(REG_RING_BASE, data);
+    if (data != 32'd77) begin
+      fail($sformatf("RING_BASE written in the first hclk cycle after a six-cycle hresetn reads %0d, expected 77", data));
+    end
+    ahb_write(REG_RING_BASE, 32'd33);
+    wait_cycles(8);
+    ahb_expect(REG_RING_BASE, 32'd33);
+    ahb_write(REG_CTRL, 32'h1);
+
+    // a read in the first cycle after hresetn while rst_n is asserted
+    flush = 1'b1;
+    @(negedge clk);
+    rst_n   = 1'b0;
+    core_up = 1'b0;
+    wait_cycles(2);
+    clear_scoreboard();
+    quiet_mode = 1;
+    wait_cycles(4);
+    fabric_pulse();
+    ahb_first_access(REG_CTRL, data, error);
+    if (!error) begin
+      fail($sformatf("AHB read of CTRL in the first hclk cycle after hresetn, with rst_n asserted, ended OKAY with %h, expected ERROR",
+                     data));
+    end
+    ahb_read(REG_RING_BASE, data, 1'b1);
+    release_core();
+    wait_cycles(8);
+    ahb_expect(REG_RING_BASE, 32'd0);
+    ahb_expect(REG_CTRL, 32'h1);
+  endtask
+
+  // hresetn for six hclk cycles with the master idle, asserted and released
+  // between edges
+  task automatic fabric_pulse();
+    @(negedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    #0.05;
+    if (!ahb_hreadyout) begin
+      fail("HREADYOUT low right after hresetn was asserted");
+    end
+    repeat (6) @(negedge hclk);
+    #0.3;
+    hresetn = 1'b1;
   endtask
 
   // ==========================================================================
@@ -3938,6 +4169,93 @@ module mouflon_pcr_tb;
     check_all_reported();
     check_counters();
     check_status(am_used());
+    disable_mid_record();
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // ENABLE written 0 inside a record whose header was taken
+  // ==========================================================================
+  // hull0 pauses 40 cycles after the header of a four-beat record, and
+  // ENABLE is written 0 in the pause, after tile0's fetch of the record was
+  // accepted. The record must be taken to its last beat, the fetch answered,
+  // the ring reported empty and a held SEG_SHIFT loaded, all with ENABLE at
+  // 0, while a new header on hull1 and a new request on tile1 wait.
+  localparam int DISABLE_WAIT = 400;
+
+  task automatic disable_mid_record();
+    logic [31:0] data;
+    int          waited;
+    bit          done;
+    wait_idle();
+    header_pause[0] = 40;
+    write_record(0, 100, 4, 1);
+    while (pstate[100] != PATCH_LIVE) wait_cycles(1);
+    fetch(0, 100);
+    wait_cycles(1);
+    wait_accepted(0);
+    ahb_write(REG_CTRL, 32'h0);
+    wait_cycles(4);
+    closed_to_new = 1'b1;
+    if (wr_beat[0] != 1 || hull_valid[0]) begin
+      fail("bench: ENABLE was written 0 after the pause of hull0 had ended");
+    end
+    ahb_write(REG_SEG_SHIFT, 32'd3);
+    write_record(1, 101, 2, 1);
+    fetch(1, 2000);
+
+    waited = 0;
+    done   = 1'b0;
+    while (!done && waited < DISABLE_WAIT) begin
+      wait_cycles(1);
+      waited++;
+      done = wr_q[0].size() == 0 && exp_q[0].size() == 0 && pstate[100] == PATCH_FREE;
+    end
+    if (!done) begin
+      fail($sformatf("ENABLE written 0 inside hull0's record of patch %0d, whose header was taken: after %0d cycles %0d of its 4 beats accepted, tile0's fetch %s, patch %s",
+                     100, DISABLE_WAIT, wr_q[0].size() == 0 ? 4 : wr_beat[0],
+                     exp_q[0].size() == 0 ? "answered" : "not answered",
+                     pstate[100] == PATCH_FREE ? "reported" : "not reported"));
+    end else begin
+      wait_cycles(8);
+      ahb_read(REG_STATUS, data);
+      if (!data[16]) begin
+        fail($sformatf("STATUS not empty (used %0d) with ENABLE 0 after the record cut by the disable completed",
+                       data[11:0]));
+      end
+      ahb_read(REG_SEG_SHIFT, data);
+      if (data != 32'd3) begin
+        fail($sformatf("SEG_SHIFT reads %0d with ENABLE 0 and the ring empty after the record cut by the disable, expected 3 loaded",
+                       data));
+      end
+    end
+    if (wr_q[1].size() == 0 || req_q[1].size() == 0) begin
+      fail("bench: hull1's header or tile1's request was taken while ENABLE was 0");
+    end
+
+    // reopen the ports, and load the geometry if it has not loaded yet
+    closed_to_new = 1'b0;
+    if (!done) begin
+      ahb_write(REG_CTRL, 32'h1);
+      wait_idle();
+      fetch(0, 101);
+      wait_idle(80);
+      ahb_write(REG_CTRL, 32'h0);
+      wait_cycles(8);
+      ahb_expect(REG_SEG_SHIFT, 32'd3);
+      cfg_seg_shift = 3;
+      am_reset(3);
+      ahb_write(REG_CTRL, 32'h1);
+    end else begin
+      cfg_seg_shift = 3;
+      am_reset(3);
+      ahb_write(REG_CTRL, 32'h1);
+      wait_idle();
+      fetch(0, 101);
+      wait_idle(80);
+    end
   endtask
 
   // ==========================================================================
@@ -3950,7 +4268,7 @@ module mouflon_pcr_tb;
     int unsigned share_before;
     int unsigned window_start;
     real         spill_rate;
-    watchdog_limit = 15000;
+    watchdog_limit = 25000;
     start();
     configure(1, 0, 32'hFFFC_0000, 8'hFF);
     track = 1'b1;
@@ -4022,6 +4340,165 @@ module mouflon_pcr_tb;
     check_all_reported();
     check_counters();
     check_status(am_used());
+
+    gen_reads = 1'b0;
+    stray_before_ar();
+    mixed_reader();
+    check_all_reported();
+    check_counters();
+    check_status(am_used());
+  endtask
+
+  // ==========================================================================
+  // R beats with no open burst while a fetch's AR waits
+  // ==========================================================================
+  // A burst is open from its AR handshake to its last beat. The memory holds
+  // ARREADY low while a fetch's AR is shown and sends one R beat of that ID,
+  // or of the other reader whose fetch is queued behind the AR. The beat must
+  // be dropped and counted, and each fetch answered from its own burst.
+  task automatic send_stray(input bit id, input bit last);
+    strays_due = 1;
+    u_memory.stray_id   = id;
+    u_memory.stray_last = last;
+    u_memory.stray_once = 1'b1;
+    for (int i = 0; i < 100 && strays_due != 0; i++) wait_cycles(1);
+    if (strays_due != 0) begin
+      fail($sformatf("stray R beat with RID %0d not taken within 100 cycles", id));
+      u_memory.stray_once = 1'b0;
+      strays_due = 0;
+    end
+    u_memory.stray_last = 1'b1;
+  endtask
+
+  task automatic wait_ar_shown();
+    for (int i = 0; i < 100 && !axi_arvalid; i++) wait_cycles(1);
+    if (!axi_arvalid) begin
+      fail("bench: no AR shown for the fetch of a spilled record");
+    end
+  endtask
+
+  task automatic stray_case(input string text, input int errors_before, input logic [31:0] axi_before);
+    logic [31:0] data;
+    int          left;
+    ahb_read(REG_AXI_ERRORS, data);
+    left = rbeat_q[0].size() + rbeat_q[1].size();
+    if (errors != errors_before || data != axi_before + 1 || left != 0) begin
+      fail($sformatf("R beat with no open burst, %s: %0d checks of the fetches failed, %0d R beats not delivered, AXI_ERRORS rose by %0d, expected the beat dropped and counted once",
+                     text, errors - errors_before, left, data - axi_before));
+    end
+
+    // beats left behind by a misframed response would shift every later check
+    rbeat_q[0].delete();
+    rbeat_q[1].delete();
+  endtask
+
+  task automatic stray_before_ar();
+    int          filled;
+    int          errors_before;
+    logic [31:0] axi_before;
+    configure(1, 0, 32'hFFFC_0000, 8'hFF);
+    track = 1'b1;
+    set_memory_delays(100, 0, 0, 100, 1'b0);
+    fill_ring(40, filled);
+    wait_idle(80);
+    write_record(0, 30, 2, 1);
+    write_record(1, 20, 2, 1);
+    write_record(0, 21, 2, 1);
+    wait_idle(80);
+    if (!seq_spilled[cur_seq[30]] || !seq_spilled[cur_seq[20]] || !seq_spilled[cur_seq[21]]) begin
+      fail("bench: patches 30, 20 and 21 did not spill into a full ring");
+    end
+
+    // RID 0 and RLAST 0 before the AR handshake of tile0's own fetch
+    ahb_read(REG_AXI_ERRORS, axi_before);
+    errors_before = errors;
+    u_memory.ar_ready_pct = 0;
+    fetch(0, 30);
+    wait_ar_shown();
+    wait_cycles(4);
+    send_stray(1'b0, 1'b0);
+    wait_cycles(10);
+    u_memory.ar_ready_pct = 100;
+    wait_idle();
+    stray_case("RID 0 before the AR handshake of tile0's fetch of patch 30", errors_before, axi_before);
+
+    // RID 1 while tile1's fetch waits behind tile0's AR
+    ahb_read(REG_AXI_ERRORS, axi_before);
+    errors_before = errors;
+    u_memory.ar_ready_pct = 0;
+    fetch(0, 20);
+    wait_ar_shown();
+    fetch(1, 21);
+    wait_cycles(1);
+    wait_accepted(1);
+    wait_cycles(8);
+    send_stray(1'b1, 1'b1);
+    wait_cycles(10);
+    u_memory.ar_ready_pct = 100;
+    wait_idle();
+    stray_case("RID 1 while tile1's fetch of patch 21 waited behind tile0's AR", errors_before, axi_before);
+
+    for (int i = 0; i < filled; i++) fetch(i % 2, 40 + i);
+    wait_idle(80);
+  endtask
+
+  // ==========================================================================
+  // One reader alternating on-chip and spilled records
+  // ==========================================================================
+  // 64 four-beat records fill the 256-line ring and 120 records of one to
+  // four beats spill. tile0 alone fetches 32 pairs of an on-chip record and a
+  // spilled one, 208 beats, with R beats from the cycle after each AR
+  // handshake. The span from the first beat to the last may reach 273
+  // cycles, which allows two lost cycles at each of the 32 switches from
+  // bank beats to spilled beats and one more.
+  localparam int MIXED_PAIRS      = 32;
+  localparam int MIXED_SPILLED    = 120;
+  localparam int MIXED_CYCLES_MAX = 273;
+
+  task automatic mixed_reader();
+    int          filled;
+    int          beats;
+    int unsigned span;
+    configure(2, 0, 32'hFFFC_0000, 8'hFF);
+    track = 1'b1;
+    set_memory_delays(100, 0, 0, 100, 1'b0);
+    fill_ring(1000, filled);
+    wait_idle(80);
+    for (int i = 0; i < MIXED_SPILLED; i++) write_record(i % 2, 1100 + i, i % 4 + 1, 1);
+    wait_idle(80);
+    if (filled != 64) begin
+      fail($sformatf("bench: %0d records filled the 256-line ring, expected 64", filled));
+    end
+    for (int i = 0; i < MIXED_SPILLED; i++) begin
+      if (!seq_spilled[cur_seq[1100 + i]]) begin
+        fail($sformatf("bench: patch %0d was not spilled into a full ring", 1100 + i));
+      end
+    end
+
+    first_log[0].delete();
+    first_log_on = 1'b1;
+    beats = 0;
+    for (int k = 0; k < MIXED_PAIRS; k++) begin
+      fetch(0, 1000 + k);
+      fetch(0, 1100 + k);
+      beats += 4 + k % 4 + 1;
+    end
+    wait_idle();
+    first_log_on = 1'b0;
+    if (first_log[0].size() != 2 * MIXED_PAIRS) begin
+      fail($sformatf("bench: %0d responses logged for %0d mixed fetches", first_log[0].size(), 2 * MIXED_PAIRS));
+    end else begin
+      span = first_log[0][2 * MIXED_PAIRS - 1].final_beat - first_log[0][0].first + 1;
+      print_figure("mixed_reader_cycles", real'(span));
+      if (span > MIXED_CYCLES_MAX) begin
+        fail($sformatf("tile0 alternating %0d on-chip and %0d spilled records moved %0d beats in %0d cycles, more than %0d",
+                       MIXED_PAIRS, MIXED_PAIRS, beats, span, MIXED_CYCLES_MAX));
+      end
+    end
+
+    for (int i = MIXED_PAIRS; i < filled; i++) fetch(i % 2, 1000 + i);
+    for (int i = MIXED_PAIRS; i < MIXED_SPILLED; i++) fetch(i % 2, 1100 + i);
+    wait_idle(80);
   endtask
 
   // ==========================================================================

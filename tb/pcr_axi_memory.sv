@@ -50,6 +50,7 @@ module pcr_axi_memory (
   bit rlast_flip_once = 1'b0;
   bit stray_once    = 1'b0;
   bit stray_id      = 1'b0;
+  bit stray_last    = 1'b1;
   bit [1:0] r_hold  = 2'b00;
   int r_pass [2]    = '{0, 0};
 
@@ -227,7 +228,7 @@ module pcr_axi_memory (
           rvalid <= 1'b1;
           rid    <= stray_id;
           rdata  <= {8{32'h5712_A7BE}};
-          rlast  <= 1'b1;
+          rlast  <= stray_last;
           rresp  <= 2'b00;
         end else if ((ready0 || ready1) && chance(r_beat_pct)) begin
           transfer = read_q[pick][0];
