@@ -136,8 +136,8 @@ $(eval $(call proof_rules,ask,$(RTL)/top/pcr_fetch_queue.v,,\
 # A hull port's input skid with its two entries: the bad copy takes the
 # spare's term out of ready while idle.
 $(eval $(call proof_rules,skid,$(RTL)/top/pcr_hull_port.v,,\
-  '/wire  *ready_idle *=/s/ & ~(spare_valid & ~pop)//',\
-  'ready_idle = accept_enable & ~.spare_valid & ~pop. &',\
+  '/wire  *ready_idle *=/s/~(spare_valid & ~pop) &//',\
+  'ready_idle = ~.spare_valid & ~pop. &',\
   the hull port's skid entries hold the head and spare data of the registers they replace,\
   ready without the spare's term fails the proof))
 

@@ -102,6 +102,23 @@ module mouflon_pcr (
     .rst_n_out (core_rst_n)
   );
 
+  // Every ready output falls with rst_n itself, and stays low until the
+  // synchronized reset has cleared the registers behind it, so no port takes
+  // a transfer after the assertion, even from a pulse shorter than a cycle.
+  // The path from rst_n is bounded in the constraints.
+  wire [1:0] hull_ready;
+  wire [1:0] req_ready;
+  wire       b_ready;
+  wire       r_ready;
+  wire       port_live = rst_n & core_rst_n;
+
+  assign hull0_ready     = hull_ready[0] & port_live;
+  assign hull1_ready     = hull_ready[1] & port_live;
+  assign tile0_req_ready = req_ready[0] & port_live;
+  assign tile1_req_ready = req_ready[1] & port_live;
+  assign axi_bready      = b_ready & port_live;
+  assign axi_rready      = r_ready & port_live;
+
   // ==========================================================================
   // Nets between the units
   // ==========================================================================
@@ -152,7 +169,6 @@ module mouflon_pcr (
   wire [7:0]    treq_bank;
   wire [1:0]    treq_grant;
   wire [1:0]    req_accept;
-  wire [1:0]    req_ready;
   wire [1:0]    slot_ok;
   wire [1:0]    rsp_room;
   wire [1:0]    took;
@@ -237,11 +253,11 @@ module mouflon_pcr (
     .hclk             (hclk),
     .hresetn          (hresetn),
     .hull0_valid      (hull0_valid),
-    .hull0_ready      (hull0_ready),
+    .hull0_ready      (hull_ready[0]),
     .hull0_data       (hull0_data),
     .hull0_last       (hull0_last),
     .hull1_valid      (hull1_valid),
-    .hull1_ready      (hull1_ready),
+    .hull1_ready      (hull_ready[1]),
     .hull1_data       (hull1_data),
     .hull1_last       (hull1_last),
     .hull_free_valid  (hull_free_valid),
@@ -260,7 +276,7 @@ module mouflon_pcr (
     .axi_wstrb        (axi_wstrb),
     .axi_wlast        (axi_wlast),
     .axi_bvalid       (axi_bvalid),
-    .axi_bready       (axi_bready),
+    .axi_bready       (b_ready),
     .axi_bid          (axi_bid),
     .axi_bresp        (axi_bresp),
     .ahb_hsel         (ahb_hsel),
@@ -327,7 +343,7 @@ module mouflon_pcr (
     .rst_n      (core_rst_n),
     .core_ready (core_ready),
     .req_valid  (tile0_req_valid),
-    .req_ready  (tile0_req_ready),
+    .req_ready  (req_ready[0]),
     .req_patch  (tile0_req_patch),
     .rsp_valid  (tile0_rsp_valid),
     .rsp_ready  (tile0_rsp_ready),
@@ -353,7 +369,7 @@ module mouflon_pcr (
     .rst_n      (core_rst_n),
     .core_ready (core_ready),
     .req_valid  (tile1_req_valid),
-    .req_ready  (tile1_req_ready),
+    .req_ready  (req_ready[1]),
     .req_patch  (tile1_req_patch),
     .rsp_valid  (tile1_rsp_valid),
     .rsp_ready  (tile1_rsp_ready),
@@ -374,7 +390,6 @@ module mouflon_pcr (
     .in_error   (land_error[1])
   );
 
-  assign req_ready = {tile1_req_ready, tile0_req_ready};
 
   // ==========================================================================
   // Crossbar
@@ -534,7 +549,7 @@ module mouflon_pcr (
     .axi_arsize     (axi_arsize),
     .axi_arburst    (axi_arburst),
     .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
+    .axi_rready     (r_ready),
     .axi_rid        (axi_rid),
     .axi_rdata      (axi_rdata),
     .axi_rresp      (axi_rresp),

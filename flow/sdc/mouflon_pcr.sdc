@@ -157,6 +157,16 @@ set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn]
 # An asynchronous assertion has no hold relation to hclk.
 set_false_path -hold -from [get_ports hresetn]
 
+# No port takes a transfer from the assertion of rst_n: each ready output
+# falls through a gate from rst_n itself, held to the core period less the
+# port's output budget.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] \
+  -to [get_ports {hull0_ready hull1_ready tile0_req_ready tile1_req_ready axi_bready axi_rready}]
+# HREADYOUT rises and HRESP falls through a gate from the assertion of
+# hresetn, held to the fabric period less the port's output budget.
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] \
+  -to [get_ports {ahb_hreadyout ahb_hresp}]
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------

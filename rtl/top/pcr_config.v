@@ -37,6 +37,7 @@ module pcr_config (
   // Working configuration
   output        core_ready,
   output        core_ready_next,
+  output        core_live_next,
   output [10:0] ring_base,
   output [10:0] ring_end,
   output [21:0] spill_base,
@@ -99,6 +100,7 @@ module pcr_config (
 
   pcr_config_ahb u_ahb (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .hrst_n        (hrst_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -148,6 +150,7 @@ module pcr_config (
     .free_event          (free_event),
     .core_ready          (core_ready),
     .core_ready_next     (core_ready_next),
+    .core_live_next      (core_live_next),
     .ring_base           (ring_base),
     .ring_end            (ring_end),
     .spill_base          (spill_base),

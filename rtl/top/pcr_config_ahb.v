@@ -4,6 +4,7 @@
 
 module pcr_config_ahb (
   input         hclk,
+  input         hresetn,
   input         hrst_n,
 
   // AHB-Lite
@@ -50,22 +51,36 @@ module pcr_config_ahb (
   wire        start = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   // A new address phase is sampled in the last cycle of every transfer,
-  // including the second cycle of an ERROR response.
-  wire        accept_address = ((state == STATE_IDLE) | (state == STATE_ERROR2)) & start;
+  // including the second cycle of an ERROR response, and while the
+  // synchronized reset is still low after the release of hresetn.
+  wire        accept_address = ((state == STATE_IDLE) | (state == STATE_ERROR2) | ~hrst_n) & start;
 
   // ==========================================================================
   // Transfer state
   // ==========================================================================
 
-  // HREADYOUT is low in reset and rises one cycle after it. The synchronized
-  // reset is released two edges after hresetn, so an address phase driven
-  // right after the release is held by the bus instead of being lost.
+  // The synchronized reset stays low for two edges after hresetn is
+  // released. An address phase sampled at either edge is taken, and the
+  // transfer waits with an OKAY wait state until the reset has gone. Masters
+  // drive IDLE in reset, so a true reset never holds a state.
+  reg         early_take;
+
+  always @(posedge hclk) begin
+    early_take <= ~hrst_n & start;
+  end
+
   always @(posedge hclk) begin
     if (!hrst_n) begin
-      state     <= STATE_IDLE;
-      ready_out <= 1'b0;
-      response  <= 1'b0;
-      request   <= 1'b0;
+      request <= 1'b0;
+      if (start) begin
+        ready_out <= 1'b0;
+        response  <= 1'b0;
+        state     <= STATE_DATA;
+      end else if (!early_take) begin
+        ready_out <= 1'b1;
+        response  <= 1'b0;
+        state     <= STATE_IDLE;
+      end
     end else begin
       case (state)
         STATE_IDLE, STATE_ERROR2: begin
@@ -128,9 +143,12 @@ module pcr_config_ahb (
     end
   end
 
-  assign ahb_hreadyout = ready_out;
+  // HREADYOUT is high and the response OKAY from the assertion of hresetn,
+  // before the synchronized reset has acted on the registers. The path from
+  // hresetn is bounded in the constraints.
+  assign ahb_hreadyout = ready_out | ~hresetn;
   assign ahb_hrdata    = read_data;
-  assign ahb_hresp     = response;
+  assign ahb_hresp     = response & hresetn;
   assign req           = request;
   assign req_write     = write;
   assign req_mapped    = mapped;

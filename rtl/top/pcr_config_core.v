@@ -35,6 +35,7 @@ module pcr_config_core (
   // Working configuration
   output        core_ready,
   output        core_ready_next,
+  output        core_live_next,
   output [10:0] ring_base,
   output [10:0] ring_end,
   output [21:0] spill_base,
@@ -99,7 +100,8 @@ module pcr_config_core (
   wire        enable_next = (write & (req_index == 4'd0)) ? req_wdata[0] : enable;
   wire [10:0] written_lines = 11'd64 << shift_written;
 
-  assign core_ready_next = rst_n & banks_clear_done & enable_next;
+  assign core_live_next  = rst_n & banks_clear_done;
+  assign core_ready_next = core_live_next & enable_next;
   assign load            = ~enable & ring_empty;
 
   always @(posedge clk) begin

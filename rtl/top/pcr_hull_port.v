@@ -6,6 +6,7 @@ module pcr_hull_port (
   input          clk,
   input          rst_n,
   input          accept_enable,
+  input          beat_enable,
   input  [10:0]  ring_base,
   input  [10:0]  ring_end,
 
@@ -184,8 +185,12 @@ module pcr_hull_port (
   // Ready is worked out for both outcomes of the late push and picked last.
   wire         room_push;
   wire         room_idle;
-  wire         ready_push = accept_enable & ~(spare_valid ? ~pop : head_valid & ~pop) & ((in_index_step != 2'd0) | room_push);
-  wire         ready_idle = accept_enable & ~(spare_valid & ~pop) & ((in_index != 2'd0) | room_idle);
+  // Beats after a taken header wait for neither ENABLE nor room, so a
+  // record whose header was taken always completes.
+  wire         ready_push = ~(spare_valid ? ~pop : head_valid & ~pop) &
+                            ((in_index_step != 2'd0) ? beat_enable : accept_enable & room_push);
+  wire         ready_idle = ~(spare_valid & ~pop) &
+                            ((in_index != 2'd0) ? beat_enable : accept_enable & room_idle);
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -53,6 +53,7 @@ module pcr_refill (
   wire [1:0]  frame_last;
   wire [1:0]  frame;
   wire [1:0]  deliver = sp_valid & sp_ready;
+  wire [1:0]  ar_done;
 
   pcr_refill_fetch u_fetch0 (
     .clk        (clk),
@@ -65,6 +66,7 @@ module pcr_refill (
     .pend_patch (pend_patch0),
     .pend_beats (pend_beats0),
     .pend_take  (pend_take[0]),
+    .ar_done    (ar_done[0]),
     .burst_open (burst_open[0]),
     .frame_last (frame_last[0]),
     .frame      (frame[0]),
@@ -82,6 +84,7 @@ module pcr_refill (
     .pend_patch (pend_patch1),
     .pend_beats (pend_beats1),
     .pend_take  (pend_take[1]),
+    .ar_done    (ar_done[1]),
     .burst_open (burst_open[1]),
     .frame_last (frame_last[1]),
     .frame      (frame[1]),
@@ -124,6 +127,7 @@ module pcr_refill (
     end
   end
 
+  assign ar_done     = {2{ar_valid & axi_arready}} & {ar_id, ~ar_id};
   assign axi_arvalid = ar_valid;
   assign axi_arid    = ar_id;
   assign axi_araddr  = {ar_line, 7'd0};

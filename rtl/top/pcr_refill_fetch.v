@@ -16,6 +16,7 @@ module pcr_refill_fetch (
   output [1:0]  pend_beats,
   input         pend_take,
 
+  input         ar_done,
   output        burst_open,
   output        frame_last,
   input         frame,
@@ -89,6 +90,9 @@ module pcr_refill_fetch (
   // Burst framing by expected beat count
   // ==========================================================================
 
+  // A burst is open from its AR handshake to its last beat, so an R beat
+  // that comes ahead of the handshake finds none and is dropped.
+
   reg  [1:0]  burst_beats [0:31];
   reg  [4:0]  burst_write;
   reg  [4:0]  burst_read;
@@ -128,7 +132,7 @@ module pcr_refill_fetch (
     else begin
       burst_write <= burst_write + {4'd0, accept};
       burst_read  <= burst_read + {4'd0, burst_end};
-      burst_count <= burst_count + {5'd0, accept} - {5'd0, burst_end};
+      burst_count <= burst_count + {5'd0, ar_done} - {5'd0, burst_end};
       beat        <= burst_end ? 2'd0 : beat + {1'b0, frame};
       last_flag   <= frame ? (last_flag ? last_after : last_step) : last_hold;
     end

@@ -121,6 +121,7 @@ module pcr_write_path (
   // ==========================================================================
 
   wire           core_ready_next;
+  wire           core_live_next;
   wire           load;
   wire [2:0]     load_seg_shift;
   wire [10:0]    load_ring_base;
@@ -187,6 +188,7 @@ module pcr_write_path (
     .clk              (clk),
     .rst_n            (rst_n),
     .accept_enable    (core_ready_next),
+    .beat_enable      (core_live_next),
     .ring_base        (cfg_ring_base),
     .ring_end         (cfg_ring_end),
     .hull_valid       (hull0_valid),
@@ -251,6 +253,7 @@ module pcr_write_path (
     .clk              (clk),
     .rst_n            (rst_n),
     .accept_enable    (core_ready_next),
+    .beat_enable      (core_live_next),
     .ring_base        (cfg_ring_base),
     .ring_end         (cfg_ring_end),
     .hull_valid       (hull1_valid),
@@ -451,6 +454,7 @@ module pcr_write_path (
     .free_event          (hull_free_valid & hull_free_ready),
     .core_ready          (core_ready),
     .core_ready_next     (core_ready_next),
+    .core_live_next      (core_live_next),
     .ring_base           (cfg_ring_base),
     .ring_end            (cfg_ring_end),
     .spill_base          (cfg_spill_base),
