@@ -40,7 +40,8 @@ check-clock:
 	exit $$status
 
 # One clock gate in u_bank_se slowed to 1 ns must give the latest register
-# and break the insertion and skew limits.
+# and break the insertion and skew limits, and the reorder-buffer SRAM's
+# clock pin made 150 ps late must end the skew and break it.
 check-clock-bad:
 	@mkdir -p $(CLOCK_OUT)
 	@if $(call clock_session,flat,SS,bad,tests/cases/clock_bad_late_gate.tcl) ; then \
@@ -51,4 +52,10 @@ check-clock-bad:
 	@grep -qE '^clock flat SS: skew .*: FAIL' $(CLOCK_OUT)/bad.log || \
 	  { echo "check-clock-bad: skew passed" ; exit 1 ; }
 	@grep -E '^clock flat SS: (insertion|skew)' $(CLOCK_OUT)/bad.log
+	@if $(call clock_session,flat,SS,bad_sram,tests/cases/clock_bad_late_sram.tcl) ; then \
+	  echo "check-clock-bad: the check passed a late SRAM clock pin" ; exit 1 ; \
+	fi
+	@grep -qE '^clock flat SS: skew .* to [0-9.]+ ps at [^ ]*u_rob[^ ]*/clk: FAIL' $(CLOCK_OUT)/bad_sram.log || \
+	  { echo "check-clock-bad: skew did not end at the late SRAM clock pin" ; grep '^clock ' $(CLOCK_OUT)/bad_sram.log ; exit 1 ; }
+	@grep -E '^clock flat SS: (skew|registers)' $(CLOCK_OUT)/bad_sram.log
 	@echo "check-clock-bad: rejected as expected"

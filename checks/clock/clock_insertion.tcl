@@ -165,14 +165,20 @@ if {$level eq "flat"} {
 }
 
 # ----------------------------------------------------------------------------
-# Skew over flops, and the mean of each level
+# Skew over flop and SRAM clock pins, and the mean of each level
 # ----------------------------------------------------------------------------
 
-lassign [spread $registers] latest earliest mean count
+lassign [spread $all] latest earliest
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 result [expr {$skew <= $skew_limit}] \
-  [format "skew %.1f ps (limit %.0f) over %d registers, %.1f to %.1f ps" $skew $skew_limit $count \
-    [lindex $earliest 1] [lindex $latest 1]]
+  [format "skew %.1f ps (limit %.0f) over %d registers and %d SRAM clock pins, %.1f ps at %s to %.1f ps at %s" \
+    $skew $skew_limit [dict size $registers] [dict size $srams] [lindex $earliest 1] [lindex $earliest 0] \
+    [lindex $latest 1] [lindex $latest 0]]
+lassign [spread $registers] register_latest register_earliest
+set line [format "clock %s %s: registers alone %.1f to %.1f ps, spread %.1f ps" $level $corner \
+  [lindex $register_earliest 1] [lindex $register_latest 1] [expr {[lindex $register_latest 1] - [lindex $register_earliest 1]}]]
+lappend lines $line
+puts $line
 
 set channel [open $report w]
 puts $channel "Clock clk arrivals, $level, corner $corner, in ps from the clk port, midway between early and late"
