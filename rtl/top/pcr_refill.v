@@ -309,14 +309,16 @@ module pcr_refill (
   // ==========================================================================
 
   // The port is scheduled from registers alone, so that sp_ready stays off
-  // the SRAM pins. A read waits on the SRAM output until its stream register
-  // is free. A reader that was not stalled at the last edge is assumed to
-  // move on, so its next entry is read ahead and dropped if it did not.
+  // the SRAM pins. A read waits on the SRAM output until its stream is free.
+  // A reader that was not stalled at the last edge is assumed to move on, so
+  // its next entry is read ahead and dropped if it did not. A stalled reader
+  // has its next entry read only while no word waits on the SRAM output, so
+  // that word is on hand when it moves on and no landed word is overwritten.
   wire [1:0]   stream_free;
   wire [1:0]   stream_stalled;
   reg          read_last;
 
-  wire [1:0]   read_want = half_unread & ~stream_stalled;
+  wire [1:0]   read_want = half_unread & ~(stream_stalled & {2{land_valid}});
   wire         read_go   = read_want[0] | read_want[1];
   wire         read_pick = read_want[1] & (!read_want[0] | !read_last);
 
