@@ -428,18 +428,18 @@ module pcr_fetch_queue (
   // ==========================================================================
 
   // One entry per bank beat or error beat, one per spilled burst. Entry 0 is
-  // the head. Bits: last, error, spill, bank one-hot. A quiet reader writes
-  // the arriving result's entry past the last one in any case, and counts it
-  // a cycle later if its read went, so the late result never reaches the
-  // fill level or the shift.
-  reg  [55:0]  order_flat;
+  // the head. Bits: beat count minus one, last, error, spill, bank one-hot.
+  // A quiet reader writes the arriving result's entry past the last one in
+  // any case, and counts it a cycle later if its read went, so the late
+  // result never reaches the fill level or the shift.
+  reg  [71:0]  order_flat;
   reg  [8:0]   order_fill;
 
   wire         order_push  = cand_go | error_go | spill_go;
   wire         push_other  = error_go | spill_go;
-  wire [6:0]   push_entry  = {push_other | cand_last, error_go, spill_go, {4{~push_other}} & cand_bank};
+  wire [8:0]   push_entry  = {cand_left, push_other | cand_last, error_go, spill_go, {4{~push_other}} & cand_bank};
   wire         fast_write  = quiet & res_valid;
-  wire [6:0]   fast_entry  = {res_beats == 2'd0, 2'b00, res_bank};
+  wire [8:0]   fast_entry  = {res_beats, res_beats == 2'd0, 2'b00, res_bank};
 
   reg          land1_valid;
   reg          land1_error;
@@ -448,35 +448,81 @@ module pcr_fetch_queue (
   reg          land2_error;
   reg          land2_last;
 
-  wire [6:0]   order_head  = order_flat[6:0];
-  wire         take_open   = (order_valid | arr_went) & rsp_room;
+  // Spilled burst at the head
+  reg  [1:0]   spill_taken;
+  reg          owed;
+  reg          credit;
+
+  wire [8:0]   order_head  = order_flat[8:0];
+  wire         head_spill  = order_valid & order_head[4];
+  wire         spill_one   = spill_taken == order_head[8:7];
+  wire         spill_two   = spill_taken + 2'd1 == order_head[8:7];
+  wire         room_open   = (order_valid | arr_went) & rsp_room;
+
+  // A spilled burst leaves the head once at most its last beat is still to
+  // be taken. That beat is owed, and the bank or error beats behind it are
+  // taken only while it waits in the stream register and its count is held
+  // (credit), so it lands first: in that cycle, or a cycle later behind a
+  // bank beat taken before the burst.
+  wire         take_open   = room_open & (~owed | (sp_valid & credit));
   wire         error_take  = take_open & order_head[5];
 
   assign take_want = {4{take_open}} & order_head[3:0];
 
   // A spilled beat lands at its own edge, two edges ahead of a bank beat
-  // taken in the same cycle, so it waits until no bank beat is on its way.
-  assign sp_take = take_open & order_head[4] & sp_valid & ~land1_valid & ~land2_valid;
-  assign took    = take_grant | error_take | sp_take;
+  // taken in the same cycle, so a burst at the head waits until no bank beat
+  // is on its way. The owed beat waits only for a bank beat landing now.
+  // Both terms are formed from registers ahead of room_open, the latest
+  // input, which then passes a single gate.
+  wire         head_ready  = sp_valid & ~land2_valid & ~owed & order_head[4] & ~land1_valid;
+  wire         owed_ready  = sp_valid & ~land2_valid & owed & (credit | rsp_room);
 
-  wire         order_pop   = take_grant | error_take | (sp_take & sp_last);
+  assign sp_take = (room_open & head_ready) | owed_ready;
+
+  wire         sp_head     = sp_take & ~owed;
+  wire         sp_owed     = sp_take & owed;
+  wire         spill_pop   = head_spill & ~owed & (spill_one | (spill_two & sp_head));
+
+  // The tile port counts one take a cycle. A cycle in which a spilled burst
+  // at the head waits for bank beats on their way counts one ahead (credit),
+  // and the owed beat or the burst's last beat then lands without a count, so
+  // the owed beat and the first bank beat behind it can go in one cycle.
+  wire         credit_get  = room_open & order_head[4] & ~owed & ~credit & (land1_valid | land2_valid);
+  wire         paid        = credit & (owed | spill_one);
+  wire         sp_paid     = sp_take & paid;
+
+  assign took = take_grant | error_take | credit_get | (room_open & head_ready & ~paid) | (owed_ready & ~paid);
+
+  wire         order_pop   = take_grant | error_take | spill_pop;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      spill_taken <= 2'd0;
+      owed        <= 1'b0;
+      credit      <= 1'b0;
+    end else begin
+      spill_taken <= spill_pop ? 2'd0 : spill_taken + {1'b0, sp_head};
+      owed        <= (spill_pop & ~(spill_one & sp_head)) | (owed & ~sp_owed);
+      credit      <= credit ? ~sp_paid : credit_get;
+    end
+  end
 
   // Fill level one-hot, so the write position needs no adder
   wire [8:0]   order_held  = arr_went ? {order_fill[7:0], 1'b0} : order_fill;
   wire [8:0]   order_kept  = order_pop ? {1'b0, order_held[8:1]} : order_held;
   wire [8:0]   order_next  = order_push ? {order_kept[7:0], 1'b0} : order_kept;
 
-  wire [55:0]  order_moved = order_pop ? {7'd0, order_flat[55:7]} : order_flat;
+  wire [71:0]  order_moved = order_pop ? {9'd0, order_flat[71:9]} : order_flat;
 
   generate
     for (j = 0; j < 8; j = j + 1) begin : g_order
       always @(posedge clk) begin
         if (order_push && order_kept[j]) begin
-          order_flat[j*7 +: 7] <= push_entry;
+          order_flat[j*9 +: 9] <= push_entry;
         end else if (fast_write && order_kept[j]) begin
-          order_flat[j*7 +: 7] <= fast_entry;
+          order_flat[j*9 +: 9] <= fast_entry;
         end else begin
-          order_flat[j*7 +: 7] <= order_moved[j*7 +: 7];
+          order_flat[j*9 +: 9] <= order_moved[j*9 +: 9];
         end
       end
     end
