@@ -643,8 +643,8 @@ in two entries written at each push (formal proof ``skid``).
 
 The bank's buffer hits are registered from the next slot rows, valid bits and
 read row, so its 256-bit hit multiplexer starts from flops. No register is
-clocked ahead of the mean: with the hit registers 50 ps early, their inputs
-missed by 42 ps at the clock tree while their own paths had 84 ps to spare.
+clocked ahead of the mean, because the inputs of registers moved earlier lose
+what their own paths gain.
 
 At the top, the banks' clock pins are left out of the tree. Each bank gets a
 trunk of its own from the clock port, along the spine and then across to its

@@ -78,6 +78,11 @@ BANK_VIEWS        ?= $(BUILD)/pcr_bank/views
 mouflon_pcr_RTL             = $(TOP_RTL)
 mouflon_pcr_MACROS          = fakeram7_64x256
 mouflon_pcr_SYNTH_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_PLACED_VIEWS)/pcr_bank.lib
+# The top maps without ABC's fanout buffers, which global placement's
+# repair_design puts back where slew and fanout need them. With them, 3,788
+# of the top's 52,422 synthesized cells were BUFx2, over 1.5 times the
+# planned 34,000 cells.
+mouflon_pcr_SYNTH_ENV       = SYNTH_FANOUT_BUFFERS=0
 mouflon_pcr_MACRO_LEFS      = $(LEF_DIR)/fakeram7_64x256.lef $(BANK_VIEWS)/pcr_bank.lef
 mouflon_pcr_MACRO_LIBS      = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_SS.lib
 mouflon_pcr_FAST_MACRO_LIBS = $(LIB_DIR)/fakeram7_64x256.lib $(BANK_VIEWS)/pcr_bank_FF.lib
@@ -155,10 +160,10 @@ endef
 
 define level_rules
 $(BUILD)/$(1)/synth.inputs: $$($(1)_RTL) $$(wildcard rtl/*.vh) $(FLOW_SCRIPTS)/synth.tcl $$($(1)_SYNTH_LIBS) flow-force
-	$$(call stamp,,$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)")
+	$$(call stamp,,$$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)" $$($(1)_SYNTH_ENV))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.inputs
-	@echo "synth $(1)" ; env $$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)" yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	@echo "synth $(1)" ; env $$(call level_env,$(1)) MACRO_LIBS="$$($(1)_SYNTH_LIBS)" $$($(1)_SYNTH_ENV) yosys -c $(FLOW_SCRIPTS)/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log ; exit 1 ; }
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/floorplan_$(1).tcl \

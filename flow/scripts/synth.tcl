@@ -55,7 +55,9 @@ foreach lib $::env(STD_LIBS) {
 # period, which is the period less clock to output, setup and uncertainty
 # (about 150 ps), over the 5% derate.
 set logic_delay [expr {round(($period - 150) / 1.05)}]
-set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&if,-g;&st;&dch,-f;&nf,{D};&put;buffer,-p;upsize,{D};dnsize,{D};stime,-p"
+set fanout_buffers [expr {[info exists ::env(SYNTH_FANOUT_BUFFERS)] ? $::env(SYNTH_FANOUT_BUFFERS) : 1}]
+set buffering [expr {$fanout_buffers ? "buffer,-p;" : ""}]
+set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&if,-g;&st;&dch,-f;&nf,{D};&put;${buffering}upsize,{D};dnsize,{D};stime,-p"
 abc -D $logic_delay -script $abc_script -constr $constr {*}$liberty_args {*}$dont_use
 
 # Netlist clean-up
