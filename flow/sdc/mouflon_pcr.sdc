@@ -144,8 +144,11 @@ if {$timing_mode eq "func"} {
 # Resets
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$fabric_clock 0 [get_ports hresetn]
+# The resets are asynchronous, so their delays count from the clock ports
+# rather than from the mean register arrival, which the bounds below would
+# otherwise add to every path from a reset to an output.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # Both resets assert asynchronously into their synchronizers, and the release
 # is retimed in its own domain, so only the assertion path is bounded.
