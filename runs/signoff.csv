@@ -1,5 +1,6 @@
 name,figure,value
 mouflon_pcr,bench_cycles,13105
+mouflon_pcr,bench_mixed_reader_cycles,235
 mouflon_pcr,bench_refill_beats_per_cycle,0.998
 mouflon_pcr,bench_refill_r_beats_per_cycle,1
 mouflon_pcr,bench_rewrite_hull0_wait_cycles_least,872
@@ -21,6 +22,7 @@ mouflon_pcr,synth_cells,49888
 mouflon_pcr,timed_endpoints,59216
 mouflon_pcr,wire_length_um,784327
 pcr_bank,bench_cycles,13105
+pcr_bank,bench_mixed_reader_cycles,235
 pcr_bank,bench_refill_beats_per_cycle,0.998
 pcr_bank,bench_refill_r_beats_per_cycle,1
 pcr_bank,bench_rewrite_hull0_wait_cycles_least,872
