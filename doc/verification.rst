@@ -745,7 +745,9 @@ Flat timing        ``check-flat``: both levels' final netlists and SPEF files in
                    pin held to 60 ps of slew)
 Insertion, skew    ``check-clock``: arrival at every flop and SRAM clock pin of both levels from
                    ``clk``, at most 595 ps, 350 ps inside a bank from its clock pin, and skew
-                   over all of those pins at most 100 ps
+                   over all of those pins at most 100 ps (bad inputs: a bank clock gate slowed
+                   to 1 ns, and the reorder-buffer SRAM's clock pin made 150 ps late, which
+                   must end the skew)
 SLVT, utilization  ``check-cells``: SLVT cells at most 25% of each level and of the whole;
                    utilization against the bank's starting 53%
 IR drop            ``check-ir``: each level within its share (bank 1.0%, top 2.0%) and the sum per
