@@ -205,7 +205,15 @@ no stage repaired, since the bank's timing model gives that pin +30.6 ps of
 setup slack. Its other latest arrivals by group were 581.0 ps
 (``req_tab_*``), 434.3 ps (``req_wr_*``), 285.8 ps (``req_rd_*``) and
 268.0 ps (``req_take*``), and its least early margin 28.3 ps
-(``u_bank_nw/req_wr_data[117]``). The overrun is open.
+(``u_bank_nw/req_wr_data[117]``). The build of run
+``mouflon_pcr_route_sixteenth``, whose top carries the port repairs and the
+refill changes, overruns seven budgets: the ``ret_*`` outputs by up to
+56.6 ps (``u_bank_nw/ret_beat_data[87]``), where flat setup is met by
+12.9 ps, and ``u_bank_nw/rst_n`` by 10.2 ps. Its latest arrivals by group
+were 564.7 ps (``req_tab_*``), 436.8 ps (``req_wr_*``), 227.4 ps
+(``req_rd_*``), 293.3 ps (``req_take*``) and 434.2 ps (``rst_n``), and its
+least early margin 37.0 ps (``u_bank_se/req_rd_row[0]``). These overruns are
+open.
 The bank's sign-off configuration states the same budgets as its
 constraints, so that the sign-off command holds the constraints to them.
 
@@ -244,6 +252,6 @@ the ring SRAMs' address pins. With the fix stage that follows the ECO stage,
 the same budgets give a bank that ends SIGNOFF PASS with setup +6.75 ps and
 hold +15.8 ps (run ``pcr_bank_route_fifteenth``), but the top built against
 it stopped in its ECO stage with OpenROAD's RSZ-3009, so the constraints keep
-100 and 50 ps. In run ``mouflon_pcr_route_fifteenth`` 235 pin edges come up to
-30.9 ps before the early budgets at the fast corner, with flat hold met by
-9.6 ps (func) and 4.9 ps (shift).
+100 and 50 ps. In run ``mouflon_pcr_route_sixteenth`` 129 pin edges come up to
+22.6 ps before the early budgets at the fast corner, with flat hold met by
+13.1 ps (func) and 6.3 ps (shift).

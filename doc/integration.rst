@@ -66,17 +66,18 @@ in functional mode. Shift runs at 100 MHz on both clocks. Every stage is an
 ASAP7 SDFH flop, which has only an inverted output, so a chain of odd length
 returns its pattern inverted.
 
-The chain lengths follow the layout. Those of the signed-off layout of run
-``mouflon_pcr_route_fifteenth`` are listed below. The run gives the top's
-chains only as a total and the longest. The length of every single chain is in
-the chain table that the scan check prints for a build.
+The chain lengths follow the layout. Those of the layout of run
+``mouflon_pcr_route_sixteenth`` are listed below. Chains 3, 7, 11 and 15, each
+bank's fourth, and chain 18 have odd lengths.
 
-==============  ==================  ========================================
-Chains          Clock               Flops
-==============  ==================  ========================================
-0 to 15         ``clk``             1,076 or 1,077 each, 4,305 in each bank
-16 to 19        ``clk``, ``hclk``   13,138 in all, longest chain 4,355
-==============  ==================  ========================================
+==============  ========  =========================================
+Chains          Clock     Flops
+==============  ========  =========================================
+0 to 15         ``clk``   1,076 each, 1,077 in each bank's fourth
+16 and 17       ``clk``   4,540 each
+18              ``clk``   4,541
+19              ``hclk``  76
+==============  ========  =========================================
 
 The two reset synchronizers' flops have asynchronous set and reset pins and no
 scan twin, so they stay off the chains. ``rst_n`` and ``hresetn`` must be held

@@ -8,19 +8,19 @@ mouflon_pcr,bench_ring_read_latency_cycles,7
 mouflon_pcr,bench_ring_read_latency_spread_cycles,0
 mouflon_pcr,bench_spill_beats_per_cycle,1
 mouflon_pcr,bench_sustained_beats_per_cycle,3.655
-mouflon_pcr,cell_area_um2,10527.2
+mouflon_pcr,cell_area_um2,11046.6
 mouflon_pcr,core_area_um2,92296.1
 mouflon_pcr,die_area_um2,93613.2
-mouflon_pcr,excepted_endpoints,460
-mouflon_pcr,exceptions,10
-mouflon_pcr,hold_slack_ns,0.012404
+mouflon_pcr,excepted_endpoints,508
+mouflon_pcr,exceptions,12
+mouflon_pcr,hold_slack_ns,0.013089
 mouflon_pcr,max_delays_ns,12.7648
 mouflon_pcr,period_ns,0.8888
-mouflon_pcr,power_mw,198.184
-mouflon_pcr,setup_slack_ns,0.005263
-mouflon_pcr,synth_cells,49888
-mouflon_pcr,timed_endpoints,59216
-mouflon_pcr,wire_length_um,784327
+mouflon_pcr,power_mw,199.138
+mouflon_pcr,setup_slack_ns,0.006974
+mouflon_pcr,synth_cells,48678
+mouflon_pcr,timed_endpoints,61554
+mouflon_pcr,wire_length_um,797453
 pcr_bank,bench_cycles,13105
 pcr_bank,bench_mixed_reader_cycles,235
 pcr_bank,bench_refill_beats_per_cycle,0.998

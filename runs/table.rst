@@ -116,6 +116,12 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_fifteenth``      fix, extracted      -12.9     -19.5        1.9        n/a       0      n/a
 ``mouflon_pcr_route_fifteenth``      fix, rerouted       7.5       0.0          12.3       0         0      10,578
 ``pcr_bank_route_fifteenth``         fix, rerouted       6.1       0.0          15.3       0         0      3,103
+``mouflon_pcr_route_sixteenth``      detailed placement  -17.9     -33.0        21.7       n/a       n/a    n/a
+``mouflon_pcr_route_sixteenth``      clock tree          -0.6      -0.6         -19.8      n/a       n/a    n/a
+``mouflon_pcr_route_sixteenth``      global route        11.7      0.0          5.2        0         n/a    n/a
+``mouflon_pcr_route_sixteenth``      ECO, extracted      -30.2     -297.6       -2.0       n/a       0      n/a
+``mouflon_pcr_route_sixteenth``      fix, extracted      -6.3      -6.3         1.8        n/a       0      n/a
+``mouflon_pcr_route_sixteenth``      fix, rerouted       7.0       0.0          13.1       0         0      11,047
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -205,6 +211,13 @@ constraints of main keep 100 and 50 ps, the budgets of the bank of
 built against the trial bank reached global route with +10.0 ps and no
 overflow, and its ECO stage stopped with OpenROAD's RSZ-3009 (its own
 record).
+``mouflon_pcr_route_sixteenth`` is the top with the port repairs and the
+refill and fetch-queue changes, mapped without ABC's fanout buffers and laid
+out from an empty build folder against the bank rebuilt from the inputs of
+``pcr_bank_route_fourteenth`` (which it repeats figure for figure, SIGNOFF
+PASS). The top's sign-off fails its electrical check on 8 scan-enable buffer
+inputs (0.3455 ns against 0.32 ns), and flat timing misses setup by 5.9 ps,
+7 bank budgets and the skew over all clock sinks by 3.2 ps (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
