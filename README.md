@@ -39,8 +39,8 @@ detailed placement with its floorplan and scan check and the flow's own checks o
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, each with its bad input. Among them are the seven RTL proofs (`make
 formal-proofs`) and the check that the testbench's rewrite streams reach a ring row written again while
-its older line waits in a bank's write buffer (`make check-rewrite`). It took 12.4 minutes on a clean clone of commit df49529 with an empty home folder, beside a layout run
-of the top ("ci: 6 passed, 0 failed"). Outside CI,
+its older line waits in a bank's write buffer (`make check-rewrite`). It took 12.0 minutes on a clean clone of commit 0821eed with an empty home folder ("ci: 6 passed, 0
+failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
