@@ -30,11 +30,11 @@ Run                                Content
 ``test=latency``                   One uncontended fetch from each reader for every pair of line bank and table bank. Prints one ``LATENCY`` line per bank and ``ring_read_latency_cycles`` with the spread. Read-port clashes of queued and arriving reads with the turn, table-port order, third write-buffer line.
 ``test=random +seed=1``, ``=2``    Random traffic with reader back-pressure, small ring, spills, refills, AXI4 delays and errors, protocol errors.
 ``test=core_reset``                ``rst_n`` alone in mid-traffic, ports held during the table clear, access in the first ready cycle, AHB ERROR meanwhile. Back-to-back AHB-Lite transfers. ``rst_n`` asserted at 16 points across an AHB-Lite read. ``rst_n`` asserted 200 ps after an edge at which both writers and both readers moved, held for four cycles and as a 300 ps pulse, with all six ready outputs 0 from the assertion.
-``test=fabric_reset``              ``hresetn`` alone during spill and refill traffic, AHB access in the first cycle after release. ``ahb_hreadyout`` high in every ``hclk`` cycle of ``hresetn`` and in every cycle that is not a wait state. Six-cycle ``hresetn`` with the master idle, followed in the first cycle by a read of ``RING_BASE``, and with ``ENABLE`` at 0 by a write that is read back. A read in the first cycle after ``hresetn`` while ``rst_n`` is asserted ends with ERROR.
+``test=fabric_reset``              ``hresetn`` alone during spill and refill traffic, AHB access in the first cycle after release. ``ahb_hreadyout`` high in every ``hclk`` cycle of ``hresetn`` and in every cycle that is not a wait state. Six-cycle ``hresetn`` with the master idle, followed in the first cycle by a read of ``RING_BASE``, and with ``ENABLE`` at 0 by a write that is read back. A read in the first cycle after ``hresetn`` while ``rst_n`` is asserted ends with ERROR. A 75 ps ``hresetn`` pulse that falls 280 ps after an ``hclk`` edge, in the data phase of a read waiting for the core and in the first cycle of an ERROR response, with the master IDLE from the assertion: ``ahb_hreadyout`` must stay 1 and ``ahb_hresp`` 0 at every change and every rising edge until the next address phase is taken. After the same pulse in a read, a read in the first cycle after the release is taken and served.
 ``test=full_ring``                 Exactly full ring (R3), spilled frees and segment counters (R7), frees in segments 32 to 63, waiting frees of spilled records, 16 frees waiting on a paced reader.
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
 ``test=pending``                   Fetches of records in progress (R5), count-0 records (D3), live-ID headers, last-beat mismatches, invalid fetches, AXI4 errors, held write responses, report-queue bursts with ``hull_free_ready`` low, a held write response that keeps the ring from being empty after every counter reaches zero. ``ENABLE`` written 0 inside a record whose header was taken: the record completes, its fetch is answered, the ring becomes empty and a held ``SEG_SHIFT`` loads, while a new header and a new request wait.
-``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling. R beats with no open burst while an AR waits for ``ARREADY``, of the waiting reader and of the other reader queued behind it, must be dropped and counted. One reader alternates 32 on-chip and 32 spilled records (208 beats, R beats from the cycle after each AR handshake), prints ``mixed_reader_cycles`` and fails above 273 cycles.
+``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling. R beats with no open burst while an AR waits for ``ARREADY``, of the waiting reader and of the other reader queued behind it, must be dropped and counted. One reader alternates 32 on-chip and 32 spilled records (208 beats, R beats from the cycle after each AR handshake), prints ``mixed_reader_cycles`` and fails above 272 cycles (208 beats and two lost cycles at each of the 32 switches to spilled beats), or when a switch from bank beats to spilled beats loses more than two cycles or a switch back loses any. Eight short streams of one reader with ``SEG_SHIFT`` 2, requests one a cycle, are judged by the same two limits: on-chip 4 then spilled 1, on-chip 1 then spilled 1, on-chip 4 alternating with spilled 2, a running stream with spilled 1 and 2 in a row before on-chip 3, and on ``tile1`` streams that start with spilled 3 and 1, or with one spilled record of 1, 2 or 3 beats, before on-chip 4.
 ``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. In each pair, a line is read while its write waits in the buffer. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer. Then four streams write rows of pair 0 again while an older line of the row can still wait in the buffer (section 2.5).
 =================================  ==============================================================================
 

@@ -3277,6 +3277,14 @@ module mouflon_pcr_tb;
     ahb_expect(REG_RING_BASE, 32'd33);
     ahb_write(REG_CTRL, 32'h1);
 
+    // 75 ps hresetn pulses inside a read that waits for the core. The read
+    // of SEG_SHIFT leaves other data on HRDATA than the read after the pulse.
+    short_pulse("a read waiting for the core, then IDLE", 1'b0, 1'b0, 32'd33);
+    ahb_expect(REG_SEG_SHIFT, 32'd1);
+    short_pulse("a read waiting for the core, then a read in the first cycle", 1'b0, 1'b1, 32'd33);
+    ahb_expect(REG_RING_BASE, 32'd33);
+    ahb_expect(REG_CTRL, 32'h1);
+
     // a read in the first cycle after hresetn while rst_n is asserted
     flush = 1'b1;
     @(negedge clk);
@@ -3293,6 +3301,7 @@ module mouflon_pcr_tb;
                      data));
     end
     ahb_read(REG_RING_BASE, data, 1'b1);
+    short_pulse("the first cycle of an ERROR response, then IDLE", 1'b1, 1'b0, 32'd0);
     release_core();
     wait_cycles(8);
     ahb_expect(REG_RING_BASE, 32'd0);
@@ -3312,6 +3321,117 @@ module mouflon_pcr_tb;
     repeat (6) @(negedge hclk);
     #0.3;
     hresetn = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // hresetn pulse with no hclk edge inside
+  // ==========================================================================
+  // From the assertion until the slave takes the next address phase,
+  // HREADYOUT must be 1 and HRESP 0. Every change of either output and every
+  // rising edge is sampled, so a value that returns between the release and
+  // the next edge is seen.
+  bit          pulse_watch     = 1'b0;
+  real         pulse_low_from  = -1.0;
+  real         pulse_low_ns    = 0.0;
+  int          pulse_low_edges = 0;
+  real         pulse_err_from  = -1.0;
+  real         pulse_err_ns    = 0.0;
+  int          pulse_err_edges = 0;
+
+  task automatic pulse_sample();
+    if (!ahb_hreadyout && pulse_low_from < 0.0) begin
+      pulse_low_from = $realtime;
+    end else if (ahb_hreadyout && pulse_low_from >= 0.0) begin
+      pulse_low_ns  += $realtime - pulse_low_from;
+      pulse_low_from = -1.0;
+    end
+    if (ahb_hresp && pulse_err_from < 0.0) begin
+      pulse_err_from = $realtime;
+    end else if (!ahb_hresp && pulse_err_from >= 0.0) begin
+      pulse_err_ns  += $realtime - pulse_err_from;
+      pulse_err_from = -1.0;
+    end
+  endtask
+
+  task automatic pulse_watch_stop();
+    if (!pulse_watch) return;
+    if (pulse_low_from >= 0.0) pulse_low_ns += $realtime - pulse_low_from;
+    if (pulse_err_from >= 0.0) pulse_err_ns += $realtime - pulse_err_from;
+    pulse_low_from = -1.0;
+    pulse_err_from = -1.0;
+    pulse_watch    = 1'b0;
+  endtask
+
+  always @(ahb_hreadyout or ahb_hresp) begin
+    if (pulse_watch) pulse_sample();
+  end
+
+  // The edge that takes an address phase still counts, and ends the watch
+  always @(posedge hclk) begin
+    if (pulse_watch) begin
+      pulse_sample();
+      if (!ahb_hreadyout) pulse_low_edges++;
+      if (ahb_hresp) pulse_err_edges++;
+      if (hresetn && ahb_hsel && ahb_htrans[1] && ahb_hreadyout) pulse_watch_stop();
+    end
+  end
+
+  // A read of SPILL_BASE_HI is cut by hresetn, which falls 280 ps after the
+  // rising edge that starts the first cycle of an ERROR response, or after
+  // the first wait-state edge of the read's data phase, and rises 75 ps
+  // later. The master drives IDLE from the assertion and, with follow set, a
+  // read of RING_BASE right after the release, which must then be served.
+  task automatic short_pulse(input string place, input bit in_error, input bit follow, input logic [31:0] expected);
+    logic [31:0] data;
+    bit          error;
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = REG_SPILL_BASE_HI;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'b010;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    if (!in_error) begin
+      @(negedge hclk);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      @(posedge hclk);
+    end
+    #0.28;
+    if (ahb_hreadyout || ahb_hresp != in_error) begin
+      fail($sformatf("bench: before the short hresetn pulse in %s, HREADYOUT %0d HRESP %0d", place, ahb_hreadyout,
+                     ahb_hresp));
+    end
+
+    // assertion, release 75 ps later
+    hresetn    = 1'b0;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    pulse_low_ns    = 0.0;
+    pulse_low_edges = 0;
+    pulse_err_ns    = 0.0;
+    pulse_err_edges = 0;
+    #0.005;
+    pulse_watch = 1'b1;
+    pulse_sample();
+    #0.07;
+    hresetn = 1'b1;
+
+    if (follow) begin
+      ahb_first_access(REG_RING_BASE, data, error);
+      if (error || data != expected) begin
+        fail($sformatf("AHB read of RING_BASE in the first hclk cycle after a 75 ps hresetn pulse in %s: %s, %0d, expected OKAY, %0d",
+                       place, error ? "ERROR" : "OKAY", data, expected));
+      end
+    end else begin
+      repeat (3) @(posedge hclk);
+      #0.1;
+    end
+    if (pulse_watch) pulse_watch_stop();
+    if (pulse_low_ns > 0.0 || pulse_low_edges != 0 || pulse_err_ns > 0.0 || pulse_err_edges != 0) begin
+      fail($sformatf("75 ps hresetn pulse with no hclk edge, in %s: HREADYOUT 0 for %0.3f ns and at %0d rising edges, HRESP 1 for %0.3f ns and at %0d rising edges before the next address phase, where HREADYOUT 1 and HRESP 0 are expected throughout",
+                     place, pulse_low_ns, pulse_low_edges, pulse_err_ns, pulse_err_edges));
+    end
   endtask
 
   // ==========================================================================
@@ -4344,6 +4464,7 @@ module mouflon_pcr_tb;
     gen_reads = 1'b0;
     stray_before_ar();
     mixed_reader();
+    switch_cases();
     check_all_reported();
     check_counters();
     check_status(am_used());
@@ -4448,12 +4569,15 @@ module mouflon_pcr_tb;
   // 64 four-beat records fill the 256-line ring and 120 records of one to
   // four beats spill. tile0 alone fetches 32 pairs of an on-chip record and a
   // spilled one, 208 beats, with R beats from the cycle after each AR
-  // handshake. The span from the first beat to the last may reach 273
-  // cycles, which allows two lost cycles at each of the 32 switches from
-  // bank beats to spilled beats and one more.
-  localparam int MIXED_PAIRS      = 32;
-  localparam int MIXED_SPILLED    = 120;
-  localparam int MIXED_CYCLES_MAX = 273;
+  // handshake. A switch from bank beats to spilled beats may lose two cycles
+  // and a switch back none, so the span from the first beat to the last may
+  // reach 208 + 32 x 2 = 272 cycles. The start latency lies ahead of the
+  // first beat and is not part of the span.
+  localparam int MIXED_PAIRS       = 32;
+  localparam int MIXED_SPILLED     = 120;
+  localparam int MIXED_CYCLES_MAX  = 272;
+  localparam int SWITCH_TO_SPILLED = 2;
+  localparam int SWITCH_TO_BANK    = 0;
 
   task automatic mixed_reader();
     int          filled;
@@ -4494,10 +4618,190 @@ module mouflon_pcr_tb;
         fail($sformatf("tile0 alternating %0d on-chip and %0d spilled records moved %0d beats in %0d cycles, more than %0d",
                        MIXED_PAIRS, MIXED_PAIRS, beats, span, MIXED_CYCLES_MAX));
       end
+      mixed_switches();
     end
 
     for (int i = MIXED_PAIRS; i < filled; i++) fetch(i % 2, 1000 + i);
     for (int i = MIXED_PAIRS; i < MIXED_SPILLED; i++) fetch(i % 2, 1100 + i);
+    wait_idle(80);
+  endtask
+
+  // Lost cycles at each switch of the 32 pairs, which hold spilled records
+  // of one to four beats. Record k of the log is on-chip for even k.
+  task automatic mixed_switches();
+    int to_spilled_over;
+    int to_spilled_most;
+    int to_bank_over;
+    int to_bank_lost;
+    int to_bank_most;
+    to_spilled_over = 0;
+    to_spilled_most = 0;
+    to_bank_over    = 0;
+    to_bank_lost    = 0;
+    to_bank_most    = 0;
+    for (int k = 1; k < 2 * MIXED_PAIRS; k++) begin
+      int lost;
+      lost = int'(first_log[0][k].first) - int'(first_log[0][k - 1].final_beat) - 1;
+      if (k % 2 == 1) begin
+        if (lost > SWITCH_TO_SPILLED) to_spilled_over++;
+        if (lost > to_spilled_most) to_spilled_most = lost;
+      end else begin
+        if (lost > SWITCH_TO_BANK) to_bank_over++;
+        if (lost > 0) to_bank_lost += lost;
+        if (lost > to_bank_most) to_bank_most = lost;
+      end
+    end
+    if (to_spilled_over != 0) begin
+      fail($sformatf("tile0 alternating %0d on-chip and %0d spilled records: %0d of %0d switches from bank beats to spilled beats lost more than %0d cycles, %0d at most",
+                     MIXED_PAIRS, MIXED_PAIRS, to_spilled_over, MIXED_PAIRS, SWITCH_TO_SPILLED, to_spilled_most));
+    end
+    if (to_bank_over != 0) begin
+      fail($sformatf("tile0 alternating %0d on-chip and %0d spilled records: %0d of %0d switches from spilled beats back to bank beats lost %s (%0d at most at one), %0d allowed",
+                     MIXED_PAIRS, MIXED_PAIRS, to_bank_over, MIXED_PAIRS - 1, cycles_text(to_bank_lost), to_bank_most,
+                     SWITCH_TO_BANK));
+    end
+  endtask
+
+  // ==========================================================================
+  // Lost cycles of a lone reader at its switches
+  // ==========================================================================
+  // Each case is one stream of a reader that starts idle, with requests one a
+  // cycle and the other reader idle. A shape lists the stream's records in
+  // order, on-chip ones by their beats and spilled ones by their beats
+  // negated. Record k of a case is patch first + k, so no table SRAM sees two
+  // fetches two cycles apart. Only switches between bank beats and spilled
+  // beats are judged.
+  localparam int SWITCH_CASES = 8;
+  localparam int SWITCH_FIRST = 1300;
+  localparam int SWITCH_FILL  = 1500;
+
+  function automatic int switch_reader(input int index);
+    return index < 4 ? 0 : 1;
+  endfunction
+
+  function automatic string switch_name(input int index);
+    case (index)
+      0:       return "a, first switch of a stream";
+      1:       return "a', first switch behind a one-beat on-chip record";
+      2:       return "b, on-chip and spilled records alternating";
+      3:       return "c, spilled records in a row in a running stream";
+      4:       return "c, start of a stream with two spilled records";
+      5:       return "c, start of a stream with one spilled record of 1 beat";
+      6:       return "c, start of a stream with one spilled record of 2 beats";
+      default: return "c, start of a stream with one spilled record of 3 beats";
+    endcase
+  endfunction
+
+  task automatic switch_shape(input int index, output int shape [$]);
+    case (index)
+      0:       shape = '{4, -1};
+      1:       shape = '{1, -1};
+      2:       shape = '{4, -2, 4, -2, 4, -2, 4, -2, 4};
+      3:       shape = '{4, -2, 4, -1, -2, 3};
+      4:       shape = '{-3, -1, 4};
+      5:       shape = '{-1, 4};
+      6:       shape = '{-2, 4};
+      default: shape = '{-3, 4};
+    endcase
+  endtask
+
+  function automatic string cycles_text(input int count);
+    return $sformatf("%0d %s", count, count == 1 ? "cycle" : "cycles");
+  endfunction
+
+  function automatic string shape_text(input int shape [$]);
+    string text;
+    text = "";
+    foreach (shape[k]) begin
+      text = {text, k == 0 ? "" : ", ", shape[k] > 0 ? "on-chip " : "spilled ",
+              $sformatf("%0d", shape[k] > 0 ? shape[k] : -shape[k])};
+    end
+    return text;
+  endfunction
+
+  task automatic switch_case(input int index);
+    int     shape [$];
+    int     r;
+    int     first;
+    first_t entry [$];
+    r     = switch_reader(index);
+    first = SWITCH_FIRST + 16 * index;
+    switch_shape(index, shape);
+    first_log[r].delete();
+    first_log_on = 1'b1;
+    foreach (shape[k]) fetch(r, first + k);
+    wait_idle();
+    first_log_on = 1'b0;
+    entry = first_log[r];
+    if (entry.size() != shape.size()) begin
+      fail($sformatf("bench: case %s logged %0d responses for %0d fetches", switch_name(index), entry.size(),
+                     shape.size()));
+      return;
+    end
+    foreach (entry[k]) begin
+      if (entry[k].accepted != entry[0].accepted + k) begin
+        fail($sformatf("bench: case %s, request %0d accepted %0d cycles after the first", switch_name(index), k,
+                       entry[k].accepted - entry[0].accepted));
+        return;
+      end
+    end
+
+    $display("NOTE switch case %s: tile%0d %s, first beat %0d cycles after the first request", switch_name(index), r,
+             shape_text(shape), entry[0].first - entry[0].accepted);
+    for (int k = 1; k < shape.size(); k++) begin
+      int lost;
+      lost = int'(entry[k].first) - int'(entry[k - 1].final_beat) - 1;
+      $display("NOTE   record %0d (%s %0d) to record %0d (%s %0d): %s lost", k - 1,
+               shape[k - 1] > 0 ? "on-chip" : "spilled", shape[k - 1] > 0 ? shape[k - 1] : -shape[k - 1], k,
+               shape[k] > 0 ? "on-chip" : "spilled", shape[k] > 0 ? shape[k] : -shape[k], cycles_text(lost));
+      if (shape[k - 1] > 0 && shape[k] < 0 && lost > SWITCH_TO_SPILLED) begin
+        fail($sformatf("mixed reader case %s (tile%0d: %s): %s lost at the switch from bank beats of record %0d to spilled beats of record %0d, at most %0d allowed",
+                       switch_name(index), r, shape_text(shape), cycles_text(lost), k - 1, k, SWITCH_TO_SPILLED));
+      end
+      if (shape[k - 1] < 0 && shape[k] > 0 && lost > SWITCH_TO_BANK) begin
+        fail($sformatf("mixed reader case %s (tile%0d: %s): %s lost at the switch from spilled beats of record %0d back to bank beats of record %0d, %0d allowed",
+                       switch_name(index), r, shape_text(shape), cycles_text(lost), k - 1, k, SWITCH_TO_BANK));
+      end
+    end
+  endtask
+
+  // On-chip records of every case go in first and fillers take the rest of
+  // the 256-line ring, so every spilled record of a case spills. The write
+  // responses have all returned before the first fetch.
+  task automatic switch_cases();
+    int filled;
+    int shape [$];
+    configure(2, 0, 32'hFFFC_0000, 8'hFF);
+    track = 1'b1;
+    set_memory_delays(100, 0, 0, 100, 1'b0);
+    for (int index = 0; index < SWITCH_CASES; index++) begin
+      switch_shape(index, shape);
+      foreach (shape[k]) begin
+        if (shape[k] > 0) write_record(k % 2, SWITCH_FIRST + 16 * index + k, shape[k], 1);
+      end
+    end
+    wait_idle(80);
+    fill_ring(SWITCH_FILL, filled);
+    wait_idle(80);
+    for (int index = 0; index < SWITCH_CASES; index++) begin
+      switch_shape(index, shape);
+      foreach (shape[k]) begin
+        if (shape[k] < 0) write_record(k % 2, SWITCH_FIRST + 16 * index + k, -shape[k], 1);
+      end
+    end
+    wait_idle(80);
+    for (int index = 0; index < SWITCH_CASES; index++) begin
+      switch_shape(index, shape);
+      foreach (shape[k]) begin
+        if (seq_spilled[cur_seq[SWITCH_FIRST + 16 * index + k]] != (shape[k] < 0)) begin
+          fail($sformatf("bench: patch %0d of case %s is %s", SWITCH_FIRST + 16 * index + k, switch_name(index),
+                         shape[k] < 0 ? "on-chip, not spilled" : "spilled, not on-chip"));
+        end
+      end
+    end
+
+    for (int index = 0; index < SWITCH_CASES; index++) switch_case(index);
+    for (int i = 0; i < filled; i++) fetch(i % 2, SWITCH_FILL + i);
     wait_idle(80);
   endtask
 
