@@ -143,12 +143,14 @@ module pcr_config_ahb (
     end
   end
 
-  // HREADYOUT is high and the response OKAY from the assertion of hresetn,
-  // before the synchronized reset has acted on the registers. The path from
-  // hresetn is bounded in the constraints.
-  assign ahb_hreadyout = ready_out | ~hresetn;
+  // HREADYOUT is high and the response OKAY from the assertion of hresetn
+  // until an address phase is taken. The registers change only at the next
+  // hclk edge, and a pulse can end before it, so while the synchronized
+  // reset is low HREADYOUT shows only whether an address phase was taken in
+  // reset. The path from hresetn is bounded in the constraints.
+  assign ahb_hreadyout = ready_out | ~hresetn | (~hrst_n & ~early_take);
   assign ahb_hrdata    = read_data;
-  assign ahb_hresp     = response & hresetn;
+  assign ahb_hresp     = response & hresetn & hrst_n;
   assign req           = request;
   assign req_write     = write;
   assign req_mapped    = mapped;
