@@ -223,6 +223,74 @@ dict for {name why} $skipped {
 }
 puts "fix: $inserted buffers inserted, [dict size $skipped] endpoints below the target not mended"
 
+# ----------------------------------------------------------------------------
+# Slew on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The ECO stage repairs slew on estimated wires, and the router can lay a
+# net on the resistive lower layers: on the top of run
+# mouflon_pcr_route_sixteenth a BUFx24 drove a 60 um scan-enable net whose
+# far loads read 318 to 342 ps on the extracted wires (limit 320 ps). Where
+# the level sets fix_slew_target_ps, the standard-cell inputs of a net that
+# exceed it at either corner get one buffer of their own, halfway between
+# the driver and their centre, which halves the wire's resistance and load
+# ahead of each.
+if {[info exists fix_slew_target_ps]} {
+  set slow_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    foreach iterm $loads {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $fix_slew_target_ps} continue
+      if {[[$iterm getInst] isDoNotTouch]} {
+        puts $report [format "slew: %s %.1f ps, a fixed cell: not mended" $name $slew]
+        continue
+      }
+      dict lappend slow_pins [$net getName] [list $name $slew]
+    }
+  }
+  set added 0
+  dict for {net_name entries} $slow_pins {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set pins [lmap entry $entries {get_pins [lindex $entry 0]}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [pin_centre $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [pin_centre [get_pins $driver]] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    set buffer_name slewfix_$added
+    insert_buffer -buffer_cell $fix_slew_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts $report [format "slew: net %s from %s, %d inputs up to %.1f ps: buffer at (%.1f, %.1f)" $net_name $driver \
+      [llength $pins] [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]] $x $y]
+    incr added
+  }
+  puts "fix: $added slew buffers inserted"
+}
+
 # Endpoints after, on estimated wires of the new nets (none: the timer gives
 # them no wire until they are routed)
 foreach corner {slow fast} {

@@ -29,3 +29,8 @@ set hold_fix_setup_guard_ps  60
 # to 10 ps by sizing first.
 set fix_route_all        1
 set fix_setup_margin_ps  10
+
+# Standard-cell inputs above 300 ps of slew on the ECO stage's extracted
+# wires get a buffer of their own (limit 320 ps)
+set fix_slew_target_ps  300
+set fix_slew_buffer     BUFx6f_ASAP7_75t_R
