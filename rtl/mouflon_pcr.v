@@ -203,6 +203,7 @@ module mouflon_pcr (
   wire [1:0]    sp_error;
   wire [1:0]    sp_last;
   wire [1:0]    sp_ready;
+  wire [1:0]    sp_next;
   wire [1:0]    rdone;
 
   // Bank buses, bank b in slice b
@@ -523,6 +524,7 @@ module mouflon_pcr (
     .sp_data         (sp_data),
     .sp_error        (sp_error),
     .sp_last         (sp_last),
+    .sp_next         (sp_next),
     .sp_ready        (sp_ready),
     .rdone           (rdone)
   );
@@ -559,6 +561,7 @@ module mouflon_pcr (
     .sp_data1       (sp_data[511:256]),
     .sp_error       (sp_error),
     .sp_last        (sp_last),
+    .sp_next        (sp_next),
     .sp_ready       (sp_ready),
     .rdone          (rdone),
     .ev_read_error  (ev_read_error)

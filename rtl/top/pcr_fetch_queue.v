@@ -52,6 +52,7 @@ module pcr_fetch_queue (
   input               take_grant,
   input               sp_valid,
   input               sp_last,
+  input               sp_next,
   output              sp_take,
   output              took,
   output              land_valid,
@@ -450,60 +451,74 @@ module pcr_fetch_queue (
 
   // Spilled burst at the head
   reg  [1:0]   spill_taken;
-  reg          owed;
-  reg          credit;
+  reg  [1:0]   owed;
+  reg  [1:0]   credit;
 
   wire [8:0]   order_head  = order_flat[8:0];
   wire         head_spill  = order_valid & order_head[4];
-  wire         spill_one   = spill_taken == order_head[8:7];
-  wire         spill_two   = spill_taken + 2'd1 == order_head[8:7];
+  wire [2:0]   spill_left  = {1'b0, order_head[8:7]} + 3'd1 - {1'b0, spill_taken};
+  wire [2:0]   spill_ahead = {1'b0, owed} + ({3{head_spill}} & spill_left);
   wire         room_open   = (order_valid | arr_went) & rsp_room;
 
-  // A spilled burst leaves the head once at most its last beat is still to
-  // be taken. That beat is owed, and the bank or error beats behind it are
-  // taken only while it waits in the stream register and its count is held
-  // (credit), so it lands first: in that cycle, or a cycle later behind a
-  // bank beat taken before the burst.
-  wire         take_open   = room_open & (~owed | (sp_valid & credit));
+  // A spilled burst leaves the head once at most two of its beats and the
+  // beats owed ahead of them are still to be taken. Those beats are owed,
+  // and a bank or error beat behind them, which lands two edges after its
+  // take, is taken only when they will land by then: one owed beat in the
+  // stream register, or due there next cycle (sp_next), and two owed beats
+  // taken in this cycle and the next. Each such take also needs one credit
+  // for each owed beat, since an owed beat then lands in a cycle that counts
+  // a take.
+  wire         owed_one    = (~land2_valid & sp_valid) | (~land1_valid & (sp_valid | sp_next));
+  wire         owed_two    = ~land2_valid & ~land1_valid & sp_valid & sp_next;
+  wire         owed_fit    = (owed == 2'd0) | ((owed == 2'd1) & owed_one) | ((owed == 2'd2) & owed_two);
+  wire         take_open   = room_open & (owed == credit) & owed_fit;
   wire         error_take  = take_open & order_head[5];
 
   assign take_want = {4{take_open}} & order_head[3:0];
 
   // A spilled beat lands at its own edge, two edges ahead of a bank beat
-  // taken in the same cycle, so a burst at the head waits until no bank beat
-  // is on its way. The owed beat waits only for a bank beat landing now.
-  // Both terms are formed from registers ahead of room_open, the latest
+  // taken in the same cycle, so the burst at the head starts only when no
+  // bank beat is on its way. A bank beat ahead of owed beats is at most one
+  // edge from landing, so an owed beat waits only for a bank beat landing
+  // now. Both terms are formed from registers ahead of room_open, the latest
   // input, which then passes a single gate.
-  wire         head_ready  = sp_valid & ~land2_valid & ~owed & order_head[4] & ~land1_valid;
-  wire         owed_ready  = sp_valid & ~land2_valid & owed & (credit | rsp_room);
+  wire         owed_any    = owed != 2'd0;
+  wire         head_ready  = sp_valid & ~land2_valid & ~owed_any & order_head[4] & ~land1_valid;
+  wire         owed_ready  = sp_valid & ~land2_valid & owed_any & ((credit != 2'd0) | rsp_room);
 
   assign sp_take = (room_open & head_ready) | owed_ready;
 
-  wire         sp_head     = sp_take & ~owed;
-  wire         sp_owed     = sp_take & owed;
-  wire         spill_pop   = head_spill & ~owed & (spill_one | (spill_two & sp_head));
+  wire         sp_head     = sp_take & ~owed_any;
+  wire         sp_owed     = sp_take & owed_any;
+  wire [1:0]   owed_kept   = owed - {1'b0, sp_owed};
+  wire [2:0]   head_kept   = spill_left - {2'b00, sp_head};
+  wire [2:0]   owed_sum    = {1'b0, owed_kept} + head_kept;
+  wire         spill_pop   = head_spill & (owed_sum <= 3'd2);
 
-  // The tile port counts one take a cycle. A cycle in which a spilled burst
-  // at the head waits for bank beats on their way counts one ahead (credit),
-  // and the owed beat or the burst's last beat then lands without a count, so
-  // the owed beat and the first bank beat behind it can go in one cycle.
-  wire         credit_get  = room_open & order_head[4] & ~owed & ~credit & (land1_valid | land2_valid);
-  wire         paid        = credit & (owed | spill_one);
-  wire         sp_paid     = sp_take & paid;
+  // The tile port counts one take a cycle. A cycle with no beat counts one
+  // ahead (credit) while spilled beats are owed or at the head, up to two
+  // and never beyond those beats, so a later cycle can take a bank beat and
+  // land an owed beat with a single count. A lone spilled beat spends a
+  // credit when every beat left is already counted, or when the port shows
+  // no room.
+  wire         bank_event  = take_grant | error_take;
+  wire         credit_get  = room_open & ~sp_take & (credit != 2'd2) & ({1'b0, credit} < spill_ahead);
+  wire         credit_pair = bank_event & sp_take;
+  wire         credit_lone = ~bank_event & sp_take & (credit != 2'd0) & (({1'b0, credit} == spill_ahead) | ~rsp_room);
 
-  assign took = take_grant | error_take | credit_get | (room_open & head_ready & ~paid) | (owed_ready & ~paid);
+  assign took = ((bank_event | sp_take) & ~credit_lone) | credit_get;
 
   wire         order_pop   = take_grant | error_take | spill_pop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       spill_taken <= 2'd0;
-      owed        <= 1'b0;
-      credit      <= 1'b0;
+      owed        <= 2'd0;
+      credit      <= 2'd0;
     end else begin
       spill_taken <= spill_pop ? 2'd0 : spill_taken + {1'b0, sp_head};
-      owed        <= (spill_pop & ~(spill_one & sp_head)) | (owed & ~sp_owed);
-      credit      <= credit ? ~sp_paid : credit_get;
+      owed        <= spill_pop ? owed_sum[1:0] : owed_kept;
+      credit      <= credit + {1'b0, credit_get} - {1'b0, credit_pair | credit_lone};
     end
   end
 

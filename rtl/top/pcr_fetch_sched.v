@@ -61,6 +61,7 @@ module pcr_fetch_sched (
   input       [511:0] sp_data,
   input       [1:0]   sp_error,
   input       [1:0]   sp_last,
+  input       [1:0]   sp_next,
   output      [1:0]   sp_ready,
   input       [1:0]   rdone
 );
@@ -142,6 +143,7 @@ module pcr_fetch_sched (
         .take_grant        (take_grant[r]),
         .sp_valid          (sp_valid[r]),
         .sp_last           (sp_last[r]),
+        .sp_next           (sp_next[r]),
         .sp_take           (sp_take[r]),
         .took              (took[r]),
         .land_valid        (queue_land[r]),

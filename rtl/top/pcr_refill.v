@@ -33,6 +33,7 @@ module pcr_refill (
   output [255:0] sp_data1,
   output [1:0]   sp_error,
   output [1:0]   sp_last,
+  output [1:0]   sp_next,
   input  [1:0]   sp_ready,
 
   output [1:0]   rdone,
@@ -395,6 +396,7 @@ module pcr_refill (
   // ==========================================================================
 
   wire [1:0]   stream_in;
+  wire [1:0]   stream_spare;
 
   assign stream_in[0] = half_move[0] | (direct & !head_id);
   assign stream_in[1] = half_move[1] | (direct & head_id);
@@ -408,6 +410,7 @@ module pcr_refill (
     .in_last   (half_move[0] ? half_last[0] : head_last),
     .free      (stream_free[0]),
     .stalled   (stream_stalled[0]),
+    .spare     (stream_spare[0]),
     .out_valid (sp_valid[0]),
     .out_data  (sp_data0),
     .out_error (sp_error[0]),
@@ -424,11 +427,21 @@ module pcr_refill (
     .in_last   (half_move[1] ? half_last[1] : head_last),
     .free      (stream_free[1]),
     .stalled   (stream_stalled[1]),
+    .spare     (stream_spare[1]),
     .out_valid (sp_valid[1]),
     .out_data  (sp_data1),
     .out_error (sp_error[1]),
     .out_last  (sp_last[1]),
     .out_ready (sp_ready[1])
   );
+
+  // The beat behind the output beat is on hand when it waits in the spare,
+  // on the buffer's output or in the skid head for the direct path, because
+  // each of these enters the stream at the edge that takes the output beat.
+  wire [1:0]   direct_ready;
+
+  assign direct_ready[0] = head_valid & !head_drop & half_empty[0] & !head_id;
+  assign direct_ready[1] = head_valid & !head_drop & half_empty[1] & head_id;
+  assign sp_next         = stream_spare | landed | direct_ready;
 
 endmodule

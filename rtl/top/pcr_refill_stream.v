@@ -12,6 +12,7 @@ module pcr_refill_stream (
   input          in_last,
   output         free,
   output         stalled,
+  output         spare,
 
   output         out_valid,
   output [255:0] out_data,
@@ -37,6 +38,7 @@ module pcr_refill_stream (
 
   assign free      = !spare_valid | out_ready;
   assign stalled   = spare_valid & !was_free;
+  assign spare     = spare_valid;
   assign out_valid = beat_valid;
   assign out_data  = beat_data;
   assign out_error = beat_error;
