@@ -130,6 +130,7 @@ module pcr_fetch_queue (
   reg          arr_freed;
   reg          arr_spilled;
   reg          arr_wait;
+  reg          arr_sent;
   reg          arr_onchip;
   reg          arr_single;
   reg  [1:0]   arr_beats;
@@ -144,6 +145,7 @@ module pcr_fetch_queue (
   reg          head_error;
   reg          head_spilled;
   reg          head_pending;
+  reg          head_sent;
   reg  [1:0]   head_left;
   reg  [10:0]  head_line;
   reg  [3:0]   head_bank;
@@ -167,8 +169,9 @@ module pcr_fetch_queue (
   wire         arr_first    = ~head_valid & arr_valid;
   wire         quiet        = ~head_valid & ~arr_live & order_room;
 
-  // Fast issue
+  // Fast issue, and a fast pass of a spilled fetch to the refill
   wire         res_go       = quiet & res_valid & ~res_error & ~res_spilled & ~res_wait;
+  wire         res_send     = quiet & res_valid & ~res_error & res_spilled & ~res_wait & ~fq_valid;
   wire [3:0]   res_bank     = 4'b0001 << res_line[1:0];
   wire [3:0]   base_bank    = 4'b0001 << cfg_ring_base[1:0];
   wire         res_at_end   = res_line == ring_last;
@@ -187,6 +190,7 @@ module pcr_fetch_queue (
     arr_freed     <= res_freed;
     arr_spilled   <= res_spilled;
     arr_wait      <= res_wait;
+    arr_sent      <= res_send;
     arr_onchip    <= ~res_error & ~res_spilled & ~res_wait;
     arr_single    <= res_beats == 2'd0;
     arr_beats     <= res_beats;
@@ -211,6 +215,7 @@ module pcr_fetch_queue (
   wire         cand_error   = head_valid ? head_error : arr_error;
   wire         cand_spilled = head_valid ? head_spilled : arr_spilled;
   wire         cand_pending = head_valid ? head_pending : arr_wait;
+  wire         cand_sent    = head_valid ? head_sent : arr_sent;
   wire [1:0]   cand_left    = head_valid ? head_left : arr_cand_left;
   wire [10:0]  cand_line    = head_valid ? head_line : arr_cand_line;
   wire [3:0]   arr_cand_bank = arr_went ? arr_step_bank : arr_bank;
@@ -269,7 +274,9 @@ module pcr_fetch_queue (
   wire [3:0]   head_want    = {4{~head_error & ~head_spilled & ~head_pending}} & head_bank;
   wire [3:0]   arr_want     = {4{arr_valid & arr_onchip}} & (arr_went ? {4{~arr_single}} & arr_step_bank : arr_bank);
   wire         error_go     = cand_valid & cand_error & order_room;
-  wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (~fq_valid | fq_ready);
+  wire         fq_free      = ~fq_valid | fq_ready;
+  wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (cand_sent | fq_free);
+  wire         spill_send   = spill_go & ~cand_sent;
   wire         cand_done    = error_go | (cand_go & cand_last);
   wire         cand_leave   = cand_done | spill_go;
   wire         issue_step   = cand_leave | (arr_first & arr_finished);
@@ -306,7 +313,8 @@ module pcr_fetch_queue (
   // Head update
   // Each field is formed for both outcomes of the bank grant, which comes
   // last. The head loads the next slot, or the arrival, when its fetch leaves
-  // and always while it is empty.
+  // and always while it is empty. A fetch passed to the refill on arrival
+  // reaches the head only from the arrival, since nothing is ahead of it.
   wire         load_slot    = head_valid & follow_stored;
   wire         load_early   = ~head_valid | error_go | spill_go;
   wire         load_on_go   = head_valid & cand_last;
@@ -319,6 +327,7 @@ module pcr_fetch_queue (
   wire         load_spilled = load_slot ? slot_spilled[follow_slot] : arr_spilled;
   wire         load_pending = load_slot ? slot_pending[follow_slot] : arr_wait & (busy | head_valid);
   wire [10:0]  load_patch   = load_slot ? slot_patch[follow_slot] : arr_patch;
+  wire         load_sent    = ~load_slot & arr_sent;
 
   wire [10:0]  line_go      = load_on_go ? load_line : line_next;
   wire [1:0]   left_go      = load_on_go ? load_left : cand_left - 2'd1;
@@ -336,6 +345,7 @@ module pcr_fetch_queue (
       head_error   <= load_error;
       head_spilled <= load_spilled;
       head_patch   <= load_patch;
+      head_sent    <= load_sent;
     end
   end
 
@@ -413,14 +423,17 @@ module pcr_fetch_queue (
     if (!rst_n) begin
       fq_valid <= 1'b0;
     end else begin
-      fq_valid <= spill_go | (fq_valid & ~fq_ready);
+      fq_valid <= spill_send | res_send | (fq_valid & ~fq_ready);
     end
   end
 
+  // A quiet reader has no candidate, so the register takes the arriving
+  // result's fields. The late result then reaches only data inputs, and the
+  // load enable comes from the register's own state.
   always @(posedge clk) begin
-    if (spill_go) begin
-      fq_patch <= cand_patch;
-      fq_beats <= cand_left;
+    if (fq_free) begin
+      fq_patch <= quiet ? res_patch : cand_patch;
+      fq_beats <= quiet ? res_beats : cand_left;
     end
   end
 
@@ -501,12 +514,14 @@ module pcr_fetch_queue (
   // land an owed beat with a single count. A lone spilled beat spends a
   // credit when every beat left is already counted, or when the port shows
   // no room.
+  // The bank grant comes last and enters the count through one gate.
   wire         bank_event  = take_grant | error_take;
   wire         credit_get  = room_open & ~sp_take & (credit != 2'd2) & ({1'b0, credit} < spill_ahead);
+  wire         credit_due  = (credit != 2'd0) & (({1'b0, credit} == spill_ahead) | ~rsp_room);
   wire         credit_pair = bank_event & sp_take;
-  wire         credit_lone = ~bank_event & sp_take & (credit != 2'd0) & (({1'b0, credit} == spill_ahead) | ~rsp_room);
+  wire         credit_lone = ~bank_event & sp_take & credit_due;
 
-  assign took = ((bank_event | sp_take) & ~credit_lone) | credit_get;
+  assign took = bank_event | (sp_take & ~credit_due) | credit_get;
 
   wire         order_pop   = take_grant | error_take | spill_pop;
 

@@ -62,11 +62,14 @@ module pcr_refill_fetch (
   reg  [1:0]  pend_beats_slot [0:1];
   reg         pend_head;
 
-  wire        pend_tail = pend_head ^ (pend_count == 2'd1);
+  wire        pend_tail  = pend_head ^ (pend_count == 2'd1);
+  wire        pend_empty = pend_count == 2'd0;
 
-  assign pend_valid = pend_count != 2'd0;
-  assign pend_patch = pend_patch_slot[pend_head];
-  assign pend_beats = pend_beats_slot[pend_head];
+  // An empty queue offers the fetch it accepts, so the address can load in
+  // the same cycle. A fetch taken so leaves the count at zero.
+  assign pend_valid = ~pend_empty | accept;
+  assign pend_patch = pend_empty ? fq_patch : pend_patch_slot[pend_head];
+  assign pend_beats = pend_empty ? fq_beats : pend_beats_slot[pend_head];
 
   always @(posedge clk) begin
     if (accept) begin
