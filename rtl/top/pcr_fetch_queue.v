@@ -52,6 +52,7 @@ module pcr_fetch_queue (
   input               take_grant,
   input               sp_valid,
   input               sp_last,
+  input               sp_next,
   output              sp_take,
   output              took,
   output              land_valid,
@@ -129,6 +130,7 @@ module pcr_fetch_queue (
   reg          arr_freed;
   reg          arr_spilled;
   reg          arr_wait;
+  reg          arr_sent;
   reg          arr_onchip;
   reg          arr_single;
   reg  [1:0]   arr_beats;
@@ -143,6 +145,7 @@ module pcr_fetch_queue (
   reg          head_error;
   reg          head_spilled;
   reg          head_pending;
+  reg          head_sent;
   reg  [1:0]   head_left;
   reg  [10:0]  head_line;
   reg  [3:0]   head_bank;
@@ -166,8 +169,9 @@ module pcr_fetch_queue (
   wire         arr_first    = ~head_valid & arr_valid;
   wire         quiet        = ~head_valid & ~arr_live & order_room;
 
-  // Fast issue
+  // Fast issue, and a fast pass of a spilled fetch to the refill
   wire         res_go       = quiet & res_valid & ~res_error & ~res_spilled & ~res_wait;
+  wire         res_send     = quiet & res_valid & ~res_error & res_spilled & ~res_wait & ~fq_valid;
   wire [3:0]   res_bank     = 4'b0001 << res_line[1:0];
   wire [3:0]   base_bank    = 4'b0001 << cfg_ring_base[1:0];
   wire         res_at_end   = res_line == ring_last;
@@ -186,6 +190,7 @@ module pcr_fetch_queue (
     arr_freed     <= res_freed;
     arr_spilled   <= res_spilled;
     arr_wait      <= res_wait;
+    arr_sent      <= res_send;
     arr_onchip    <= ~res_error & ~res_spilled & ~res_wait;
     arr_single    <= res_beats == 2'd0;
     arr_beats     <= res_beats;
@@ -210,6 +215,7 @@ module pcr_fetch_queue (
   wire         cand_error   = head_valid ? head_error : arr_error;
   wire         cand_spilled = head_valid ? head_spilled : arr_spilled;
   wire         cand_pending = head_valid ? head_pending : arr_wait;
+  wire         cand_sent    = head_valid ? head_sent : arr_sent;
   wire [1:0]   cand_left    = head_valid ? head_left : arr_cand_left;
   wire [10:0]  cand_line    = head_valid ? head_line : arr_cand_line;
   wire [3:0]   arr_cand_bank = arr_went ? arr_step_bank : arr_bank;
@@ -268,7 +274,9 @@ module pcr_fetch_queue (
   wire [3:0]   head_want    = {4{~head_error & ~head_spilled & ~head_pending}} & head_bank;
   wire [3:0]   arr_want     = {4{arr_valid & arr_onchip}} & (arr_went ? {4{~arr_single}} & arr_step_bank : arr_bank);
   wire         error_go     = cand_valid & cand_error & order_room;
-  wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (~fq_valid | fq_ready);
+  wire         fq_free      = ~fq_valid | fq_ready;
+  wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (cand_sent | fq_free);
+  wire         spill_send   = spill_go & ~cand_sent;
   wire         cand_done    = error_go | (cand_go & cand_last);
   wire         cand_leave   = cand_done | spill_go;
   wire         issue_step   = cand_leave | (arr_first & arr_finished);
@@ -305,7 +313,8 @@ module pcr_fetch_queue (
   // Head update
   // Each field is formed for both outcomes of the bank grant, which comes
   // last. The head loads the next slot, or the arrival, when its fetch leaves
-  // and always while it is empty.
+  // and always while it is empty. A fetch passed to the refill on arrival
+  // reaches the head only from the arrival, since nothing is ahead of it.
   wire         load_slot    = head_valid & follow_stored;
   wire         load_early   = ~head_valid | error_go | spill_go;
   wire         load_on_go   = head_valid & cand_last;
@@ -318,6 +327,7 @@ module pcr_fetch_queue (
   wire         load_spilled = load_slot ? slot_spilled[follow_slot] : arr_spilled;
   wire         load_pending = load_slot ? slot_pending[follow_slot] : arr_wait & (busy | head_valid);
   wire [10:0]  load_patch   = load_slot ? slot_patch[follow_slot] : arr_patch;
+  wire         load_sent    = ~load_slot & arr_sent;
 
   wire [10:0]  line_go      = load_on_go ? load_line : line_next;
   wire [1:0]   left_go      = load_on_go ? load_left : cand_left - 2'd1;
@@ -335,6 +345,7 @@ module pcr_fetch_queue (
       head_error   <= load_error;
       head_spilled <= load_spilled;
       head_patch   <= load_patch;
+      head_sent    <= load_sent;
     end
   end
 
@@ -412,14 +423,17 @@ module pcr_fetch_queue (
     if (!rst_n) begin
       fq_valid <= 1'b0;
     end else begin
-      fq_valid <= spill_go | (fq_valid & ~fq_ready);
+      fq_valid <= spill_send | res_send | (fq_valid & ~fq_ready);
     end
   end
 
+  // A quiet reader has no candidate, so the register takes the arriving
+  // result's fields. The late result then reaches only data inputs, and the
+  // load enable comes from the register's own state.
   always @(posedge clk) begin
-    if (spill_go) begin
-      fq_patch <= cand_patch;
-      fq_beats <= cand_left;
+    if (fq_free) begin
+      fq_patch <= quiet ? res_patch : cand_patch;
+      fq_beats <= quiet ? res_beats : cand_left;
     end
   end
 
@@ -450,60 +464,76 @@ module pcr_fetch_queue (
 
   // Spilled burst at the head
   reg  [1:0]   spill_taken;
-  reg          owed;
-  reg          credit;
+  reg  [1:0]   owed;
+  reg  [1:0]   credit;
 
   wire [8:0]   order_head  = order_flat[8:0];
   wire         head_spill  = order_valid & order_head[4];
-  wire         spill_one   = spill_taken == order_head[8:7];
-  wire         spill_two   = spill_taken + 2'd1 == order_head[8:7];
+  wire [2:0]   spill_left  = {1'b0, order_head[8:7]} + 3'd1 - {1'b0, spill_taken};
+  wire [2:0]   spill_ahead = {1'b0, owed} + ({3{head_spill}} & spill_left);
   wire         room_open   = (order_valid | arr_went) & rsp_room;
 
-  // A spilled burst leaves the head once at most its last beat is still to
-  // be taken. That beat is owed, and the bank or error beats behind it are
-  // taken only while it waits in the stream register and its count is held
-  // (credit), so it lands first: in that cycle, or a cycle later behind a
-  // bank beat taken before the burst.
-  wire         take_open   = room_open & (~owed | (sp_valid & credit));
+  // A spilled burst leaves the head once at most two of its beats and the
+  // beats owed ahead of them are still to be taken. Those beats are owed,
+  // and a bank or error beat behind them, which lands two edges after its
+  // take, is taken only when they will land by then: one owed beat in the
+  // stream register, or due there next cycle (sp_next), and two owed beats
+  // taken in this cycle and the next. Each such take also needs one credit
+  // for each owed beat, since an owed beat then lands in a cycle that counts
+  // a take.
+  wire         owed_one    = (~land2_valid & sp_valid) | (~land1_valid & (sp_valid | sp_next));
+  wire         owed_two    = ~land2_valid & ~land1_valid & sp_valid & sp_next;
+  wire         owed_fit    = (owed == 2'd0) | ((owed == 2'd1) & owed_one) | ((owed == 2'd2) & owed_two);
+  wire         take_open   = room_open & (owed == credit) & owed_fit;
   wire         error_take  = take_open & order_head[5];
 
   assign take_want = {4{take_open}} & order_head[3:0];
 
   // A spilled beat lands at its own edge, two edges ahead of a bank beat
-  // taken in the same cycle, so a burst at the head waits until no bank beat
-  // is on its way. The owed beat waits only for a bank beat landing now.
-  // Both terms are formed from registers ahead of room_open, the latest
+  // taken in the same cycle, so the burst at the head starts only when no
+  // bank beat is on its way. A bank beat ahead of owed beats is at most one
+  // edge from landing, so an owed beat waits only for a bank beat landing
+  // now. Both terms are formed from registers ahead of room_open, the latest
   // input, which then passes a single gate.
-  wire         head_ready  = sp_valid & ~land2_valid & ~owed & order_head[4] & ~land1_valid;
-  wire         owed_ready  = sp_valid & ~land2_valid & owed & (credit | rsp_room);
+  wire         owed_any    = owed != 2'd0;
+  wire         head_ready  = sp_valid & ~land2_valid & ~owed_any & order_head[4] & ~land1_valid;
+  wire         owed_ready  = sp_valid & ~land2_valid & owed_any & ((credit != 2'd0) | rsp_room);
 
   assign sp_take = (room_open & head_ready) | owed_ready;
 
-  wire         sp_head     = sp_take & ~owed;
-  wire         sp_owed     = sp_take & owed;
-  wire         spill_pop   = head_spill & ~owed & (spill_one | (spill_two & sp_head));
+  wire         sp_head     = sp_take & ~owed_any;
+  wire         sp_owed     = sp_take & owed_any;
+  wire [1:0]   owed_kept   = owed - {1'b0, sp_owed};
+  wire [2:0]   head_kept   = spill_left - {2'b00, sp_head};
+  wire [2:0]   owed_sum    = {1'b0, owed_kept} + head_kept;
+  wire         spill_pop   = head_spill & (owed_sum <= 3'd2);
 
-  // The tile port counts one take a cycle. A cycle in which a spilled burst
-  // at the head waits for bank beats on their way counts one ahead (credit),
-  // and the owed beat or the burst's last beat then lands without a count, so
-  // the owed beat and the first bank beat behind it can go in one cycle.
-  wire         credit_get  = room_open & order_head[4] & ~owed & ~credit & (land1_valid | land2_valid);
-  wire         paid        = credit & (owed | spill_one);
-  wire         sp_paid     = sp_take & paid;
+  // The tile port counts one take a cycle. A cycle with no beat counts one
+  // ahead (credit) while spilled beats are owed or at the head, up to two
+  // and never beyond those beats, so a later cycle can take a bank beat and
+  // land an owed beat with a single count. A lone spilled beat spends a
+  // credit when every beat left is already counted, or when the port shows
+  // no room.
+  // The bank grant comes last and enters the count through one gate.
+  wire         bank_event  = take_grant | error_take;
+  wire         credit_get  = room_open & ~sp_take & (credit != 2'd2) & ({1'b0, credit} < spill_ahead);
+  wire         credit_due  = (credit != 2'd0) & (({1'b0, credit} == spill_ahead) | ~rsp_room);
+  wire         credit_pair = bank_event & sp_take;
+  wire         credit_lone = ~bank_event & sp_take & credit_due;
 
-  assign took = take_grant | error_take | credit_get | (room_open & head_ready & ~paid) | (owed_ready & ~paid);
+  assign took = bank_event | (sp_take & ~credit_due) | credit_get;
 
   wire         order_pop   = take_grant | error_take | spill_pop;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       spill_taken <= 2'd0;
-      owed        <= 1'b0;
-      credit      <= 1'b0;
+      owed        <= 2'd0;
+      credit      <= 2'd0;
     end else begin
       spill_taken <= spill_pop ? 2'd0 : spill_taken + {1'b0, sp_head};
-      owed        <= (spill_pop & ~(spill_one & sp_head)) | (owed & ~sp_owed);
-      credit      <= credit ? ~sp_paid : credit_get;
+      owed        <= spill_pop ? owed_sum[1:0] : owed_kept;
+      credit      <= credit + {1'b0, credit_get} - {1'b0, credit_pair | credit_lone};
     end
   end
 
