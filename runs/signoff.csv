@@ -22,7 +22,7 @@ mouflon_pcr,synth_cells,48678
 mouflon_pcr,timed_endpoints,61554
 mouflon_pcr,wire_length_um,797453
 pcr_bank,bench_cycles,13105
-pcr_bank,bench_mixed_reader_cycles,235
+pcr_bank,bench_mixed_reader_cycles,210
 pcr_bank,bench_refill_beats_per_cycle,0.998
 pcr_bank,bench_refill_r_beats_per_cycle,1
 pcr_bank,bench_rewrite_hull0_wait_cycles_least,872
