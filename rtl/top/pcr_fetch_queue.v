@@ -469,9 +469,20 @@ module pcr_fetch_queue (
 
   wire [8:0]   order_head  = order_flat[8:0];
   wire         head_spill  = order_valid & order_head[4];
-  wire [2:0]   spill_left  = {1'b0, order_head[8:7]} + 3'd1 - {1'b0, spill_taken};
-  wire [2:0]   spill_ahead = {1'b0, owed} + ({3{head_spill}} & spill_left);
   wire         room_open   = (order_valid | arr_went) & rsp_room;
+
+  wire         owed_any    = owed != 2'd0;
+  wire         owed_one    = owed == 2'd1;
+  wire         owed_two    = owed == 2'd2;
+  wire         credit_any  = credit != 2'd0;
+  wire         credit_one  = credit == 2'd1;
+  wire         credit_two  = credit == 2'd2;
+
+  // Beats of the burst at the head after the next one (0 to 3)
+  wire [1:0]   spill_more  = order_head[8:7] - spill_taken;
+  wire         more_none   = spill_more == 2'd0;
+  wire         more_one    = spill_more == 2'd1;
+  wire [2:0]   spill_ahead = {1'b0, owed} + ({3{head_spill}} & ({1'b0, spill_more} + 3'd1));
 
   // A spilled burst leaves the head once at most two of its beats and the
   // beats owed ahead of them are still to be taken. Those beats are owed,
@@ -480,12 +491,15 @@ module pcr_fetch_queue (
   // stream register, or due there next cycle (sp_next), and two owed beats
   // taken in this cycle and the next. Each such take also needs one credit
   // for each owed beat, since an owed beat then lands in a cycle that counts
-  // a take.
-  wire         owed_one    = (~land2_valid & sp_valid) | (~land1_valid & (sp_valid | sp_next));
-  wire         owed_two    = ~land2_valid & ~land1_valid & sp_valid & sp_next;
-  wire         owed_fit    = (owed == 2'd0) | ((owed == 2'd1) & owed_one) | ((owed == 2'd2) & owed_two);
-  wire         take_open   = room_open & (owed == credit) & owed_fit;
-  wire         error_take  = take_open & order_head[5];
+  // a take. Behind owed beats the credits never exceed them, so the credit
+  // test is a single bit. sp_next comes from the refill's skid and framing,
+  // so it enters the bank take through two gates and stays off the error
+  // take, which the tile port counts directly.
+  wire         fit_now     = ~owed_any | (owed_one & credit_any & sp_valid & (~land2_valid | ~land1_valid));
+  wire         fit_next    = ~land1_valid & ((owed_one & credit_any) |
+                                           (owed_two & credit_two & ~land2_valid & sp_valid));
+  wire         take_open   = room_open & (fit_now | (fit_next & sp_next));
+  wire         error_take  = room_open & fit_now & order_head[5];
 
   assign take_want = {4{take_open}} & order_head[3:0];
 
@@ -495,33 +509,46 @@ module pcr_fetch_queue (
   // edge from landing, so an owed beat waits only for a bank beat landing
   // now. Both terms are formed from registers ahead of room_open, the latest
   // input, which then passes a single gate.
-  wire         owed_any    = owed != 2'd0;
   wire         head_ready  = sp_valid & ~land2_valid & ~owed_any & order_head[4] & ~land1_valid;
-  wire         owed_ready  = sp_valid & ~land2_valid & owed_any & ((credit != 2'd0) | rsp_room);
+  wire         owed_ready  = sp_valid & ~land2_valid & owed_any & (credit_any | rsp_room);
 
   assign sp_take = (room_open & head_ready) | owed_ready;
 
-  wire         sp_head     = sp_take & ~owed_any;
-  wire         sp_owed     = sp_take & owed_any;
-  wire [1:0]   owed_kept   = owed - {1'b0, sp_owed};
-  wire [2:0]   head_kept   = spill_left - {2'b00, sp_head};
-  wire [2:0]   owed_sum    = {1'b0, owed_kept} + head_kept;
-  wire         spill_pop   = head_spill & (owed_sum <= 3'd2);
+  // Pop and owed count for both outcomes of the spilled take. A take lowers
+  // the owed and head beats together by one, whichever it serves.
+  wire         pop_stay    = head_spill & ((~owed_any & ~spill_more[1]) | (owed_one & more_none));
+  wire         pop_take    = head_spill & ((~owed_any & (spill_more != 2'd3)) | (owed_one & ~spill_more[1]) |
+                                           (owed_two & more_none));
+  wire         spill_pop   = sp_take ? pop_take : pop_stay;
+
+  wire [2:0]   ahead_less  = spill_ahead - 3'd1;
+  wire [1:0]   owed_stay   = pop_stay ? spill_ahead[1:0] : owed;
+  wire [1:0]   owed_take   = pop_take ? ahead_less[1:0] : owed - {1'b0, owed_any};
+  wire [1:0]   taken_stay  = pop_stay ? 2'd0 : spill_taken;
+  wire [1:0]   taken_take  = pop_take ? 2'd0 : spill_taken + {1'b0, ~owed_any};
 
   // The tile port counts one take a cycle. A cycle with no beat counts one
   // ahead (credit) while spilled beats are owed or at the head, up to two
   // and never beyond those beats, so a later cycle can take a bank beat and
   // land an owed beat with a single count. A lone spilled beat spends a
   // credit when every beat left is already counted, or when the port shows
-  // no room.
-  // The bank grant comes last and enters the count through one gate.
+  // no room. With no room nothing is counted, so rsp_room and the bank grant
+  // each enter the count through one gate.
+  wire         ahead_one   = (owed_one & ~head_spill) | (~owed_any & head_spill & more_none);
+  wire         ahead_two   = (owed_two & ~head_spill) | (owed_one & head_spill & more_none) |
+                             (~owed_any & head_spill & more_one);
+  wire         ahead_many  = owed_two | (owed_one & head_spill) | (head_spill & ~more_none);
+  wire         credit_can  = (~credit_any & (owed_any | head_spill)) | (credit_one & ahead_many);
+  wire         credit_full = (credit_one & ahead_one) | (credit_two & ahead_two);
+  wire         order_any   = order_valid | arr_went;
+  wire         room_spill  = (order_any & head_ready) | (sp_valid & ~land2_valid & owed_any);
+  wire         room_error  = order_any & fit_now & order_head[5];
+  wire         room_count  = room_error | (room_spill & ~credit_full) | (order_any & ~room_spill & credit_can);
   wire         bank_event  = take_grant | error_take;
-  wire         credit_get  = room_open & ~sp_take & (credit != 2'd2) & ({1'b0, credit} < spill_ahead);
-  wire         credit_due  = (credit != 2'd0) & (({1'b0, credit} == spill_ahead) | ~rsp_room);
-  wire         credit_pair = bank_event & sp_take;
-  wire         credit_lone = ~bank_event & sp_take & credit_due;
+  wire         credit_get  = room_open & ~sp_take & credit_can;
+  wire         credit_lone = ~bank_event & sp_take & (credit_full | (credit_any & ~rsp_room));
 
-  assign took = bank_event | (sp_take & ~credit_due) | credit_get;
+  assign took = take_grant | (rsp_room & room_count);
 
   wire         order_pop   = take_grant | error_take | spill_pop;
 
@@ -531,9 +558,9 @@ module pcr_fetch_queue (
       owed        <= 2'd0;
       credit      <= 2'd0;
     end else begin
-      spill_taken <= spill_pop ? 2'd0 : spill_taken + {1'b0, sp_head};
-      owed        <= spill_pop ? owed_sum[1:0] : owed_kept;
-      credit      <= credit + {1'b0, credit_get} - {1'b0, credit_pair | credit_lone};
+      spill_taken <= sp_take ? taken_take : taken_stay;
+      owed        <= sp_take ? owed_take : owed_stay;
+      credit      <= credit + {1'b0, credit_get} - {1'b0, (bank_event & sp_take) | credit_lone};
     end
   end
 

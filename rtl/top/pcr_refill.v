@@ -363,7 +363,12 @@ module pcr_refill (
   // A direct beat may still go when a write was scheduled for it, because
   // the entry written stays free.
   wire         land_move    = land_valid & stream_free[land_reader];
-  wire         direct       = head_valid & !head_drop & half_empty[head_id] & stream_free[head_id];
+  wire [1:0]   direct_ready;
+
+  assign direct_ready[0] = head_valid & !head_drop & half_empty[0] & !head_id;
+  assign direct_ready[1] = head_valid & !head_drop & half_empty[1] & head_id;
+
+  wire         direct       = |(direct_ready & stream_free);
   wire         write_commit = write_go & !direct;
   wire         read_ahead   = landed[read_pick];
 
@@ -438,10 +443,8 @@ module pcr_refill (
   // The beat behind the output beat is on hand when it waits in the spare,
   // on the buffer's output or in the skid head for the direct path, because
   // each of these enters the stream at the edge that takes the output beat.
-  wire [1:0]   direct_ready;
-
-  assign direct_ready[0] = head_valid & !head_drop & half_empty[0] & !head_id;
-  assign direct_ready[1] = head_valid & !head_drop & half_empty[1] & head_id;
-  assign sp_next         = stream_spare | landed | direct_ready;
+  // None of the terms depends on sp_ready, so the fetch queue's take does
+  // not wait on its own spilled take.
+  assign sp_next = stream_spare | landed | direct_ready;
 
 endmodule

@@ -65,9 +65,12 @@ module pcr_refill_fetch (
   wire        pend_tail  = pend_head ^ (pend_count == 2'd1);
   wire        pend_empty = pend_count == 2'd0;
 
-  // An empty queue offers the fetch it accepts, so the address can load in
-  // the same cycle. A fetch taken so leaves the count at zero.
-  assign pend_valid = ~pend_empty | accept;
+  // An empty queue offers the waiting fetch while there is room for four
+  // beats, so the address can load in the cycle it is accepted. The offer
+  // then needs no beat count, and a fetch taken so leaves the count at zero.
+  wire        pend_offer = pend_empty & fq_valid & room[3];
+
+  assign pend_valid = ~pend_empty | pend_offer;
   assign pend_patch = pend_empty ? fq_patch : pend_patch_slot[pend_head];
   assign pend_beats = pend_empty ? fq_beats : pend_beats_slot[pend_head];
 
