@@ -335,9 +335,13 @@ queued reads, between two reads that both issue straight from arriving results,
 and at a bank's return port, the reader that lost there last time goes first. A
 clash of a queued read with an arriving one leaves that turn unchanged. At the table port, creates go before fetches, the
 older of two requests of one kind goes first, and requests of one cycle go in
-port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader that switches from bank beats to spilled beats loses no
-cycle. One that switches from a spilled record of two to four beats back to bank
-beats loses one cycle, and none after a spilled record of one beat.
+port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader that switches from spilled beats back to bank
+beats loses no cycle. One that switches from bank beats to spilled beats loses at
+most two cycles, which happens where the spilled record's AXI4 read is issued only
+behind the bank beats, as at the first switch of a stream. Up to two spilled beats
+are owed when the bank beat behind them is taken, and the refill reports for each
+reader whether the next spilled beat enters its stream at the edge that takes the
+current one.
 
 5 Read pipeline
 ===============
