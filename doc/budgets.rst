@@ -212,7 +212,13 @@ refill changes, overruns seven budgets: the ``ret_*`` outputs by up to
 12.9 ps, and ``u_bank_nw/rst_n`` by 10.2 ps. Its latest arrivals by group
 were 564.7 ps (``req_tab_*``), 436.8 ps (``req_wr_*``), 227.4 ps
 (``req_rd_*``), 293.3 ps (``req_take*``) and 434.2 ps (``rst_n``), and its
-least early margin 37.0 ps (``u_bank_se/req_rd_row[0]``). These overruns are
+least early margin 37.0 ps (``u_bank_se/req_rd_row[0]``). The build of run
+``mouflon_pcr_route_seventeenth``, whose top carries the AHB-Lite and reader
+repairs, overruns two budgets, ``rst_n`` of banks se and nw by 22.7 and
+13.9 ps, where flat setup is met by 22.2 and 25.4 ps. Its latest arrivals by
+group were 645.6 ps (``req_tab_*``), 442.8 ps (``req_wr_*``), 259.4 ps
+(``req_rd_*``), 272.1 ps (``req_take*``) and 446.7 ps (``rst_n``), and its
+least early margin 31.9 ps (``u_bank_nw/req_wr_data[117]``). These overruns are
 open.
 The bank's sign-off configuration states the same budgets as its
 constraints, so that the sign-off command holds the constraints to them.
@@ -252,6 +258,6 @@ the ring SRAMs' address pins. With the fix stage that follows the ECO stage,
 the same budgets give a bank that ends SIGNOFF PASS with setup +6.75 ps and
 hold +15.8 ps (run ``pcr_bank_route_fifteenth``), but the top built against
 it stopped in its ECO stage with OpenROAD's RSZ-3009, so the constraints keep
-100 and 50 ps. In run ``mouflon_pcr_route_sixteenth`` 129 pin edges come up to
-22.6 ps before the early budgets at the fast corner, with flat hold met by
-13.1 ps (func) and 6.3 ps (shift).
+100 and 50 ps. In run ``mouflon_pcr_route_seventeenth`` 186 pin edges come up
+to 21.8 ps before the early budgets at the fast corner, with flat hold met by
+10.8 ps (func) and 5.9 ps (shift).

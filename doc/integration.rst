@@ -67,15 +67,14 @@ ASAP7 SDFH flop, which has only an inverted output, so a chain of odd length
 returns its pattern inverted.
 
 The chain lengths follow the layout. Those of the layout of run
-``mouflon_pcr_route_sixteenth`` are listed below. Chains 3, 7, 11 and 15, each
-bank's fourth, and chain 18 have odd lengths.
+``mouflon_pcr_route_seventeenth`` are listed below. Chains 3, 7, 11 and 15,
+each bank's fourth, and chains 16 to 18 have odd lengths.
 
 ==============  ========  =========================================
 Chains          Clock     Flops
 ==============  ========  =========================================
 0 to 15         ``clk``   1,076 each, 1,077 in each bank's fourth
-16 and 17       ``clk``   4,540 each
-18              ``clk``   4,541
+16 to 18        ``clk``   4,543 each
 19              ``hclk``  76
 ==============  ========  =========================================
 

@@ -54,8 +54,9 @@ return multiplexer (``tests/cases/ring_hit_data.patch``), both
 
 The testbench also passes on the netlists. The gate-level checks of the
 bank's run ``pcr_bank_route_ninth`` and the top's runs
-``mouflon_pcr_route_eleventh``, ``mouflon_pcr_route_fifteenth`` and
-``mouflon_pcr_route_sixteenth`` (the last on the current RTL) each pass all
+``mouflon_pcr_route_eleventh``, ``mouflon_pcr_route_fifteenth``,
+``mouflon_pcr_route_sixteenth`` and ``mouflon_pcr_route_seventeenth`` (the
+last on the current RTL) each pass all
 24 items, which are the twelve
 runs on the synthesized and on the final netlist, each from three random
 starts and from all ones.
@@ -297,8 +298,8 @@ no run read a line while it waited in the buffer (run
 and ``pcr_bank_route_ninth`` the top's draw covers 1,262 of 1,262 lines and
 685 of 685 branches, and the bank's 121 of 121 lines and 67 of 67 branches,
 with the subsystem's testbench alone as with the bank testbench. On the
-current RTL, run ``mouflon_pcr_route_sixteenth`` covers 1,297 of 1,297 lines
-and 702 of 702 branches of the top, and the bank's sign-off run of the same
+current RTL, run ``mouflon_pcr_route_seventeenth`` covers 1,307 of 1,307 lines
+and 722 of 722 branches of the top, and the bank's sign-off run of the same
 build 128 of 128 lines and 69 of 69 branches of the bank. No code is
 excluded.
 
@@ -575,8 +576,9 @@ compared in every cycle, the base case of each fails at step 2 on the fields
 (a depth-4 run on a copy of the harness, outside ``make formal-proofs``).
 
 The mutant draws of both levels pass. The top's draws of runs
-``mouflon_pcr_route_eleventh``, ``mouflon_pcr_route_fifteenth`` and, on the
-current RTL, ``mouflon_pcr_route_sixteenth`` catch 30 of 30 and 20 of 20. The bank's draw
+``mouflon_pcr_route_eleventh``, ``mouflon_pcr_route_fifteenth``,
+``mouflon_pcr_route_sixteenth`` and, on the current RTL,
+``mouflon_pcr_route_seventeenth`` catch 30 of 30 and 20 of 20. The bank's draw
 left four survivors in run ``pcr_bank_route_eighth`` (28 of 30 and 18 of 20
 caught), before the bank testbench and the reads of buffered lines. In run
 ``pcr_bank_route_ninth`` it catches 29 of 30, and the command proved the

@@ -1,6 +1,6 @@
 name,figure,value
 mouflon_pcr,bench_cycles,13105
-mouflon_pcr,bench_mixed_reader_cycles,235
+mouflon_pcr,bench_mixed_reader_cycles,210
 mouflon_pcr,bench_refill_beats_per_cycle,0.998
 mouflon_pcr,bench_refill_r_beats_per_cycle,1
 mouflon_pcr,bench_rewrite_hull0_wait_cycles_least,872
@@ -8,19 +8,19 @@ mouflon_pcr,bench_ring_read_latency_cycles,7
 mouflon_pcr,bench_ring_read_latency_spread_cycles,0
 mouflon_pcr,bench_spill_beats_per_cycle,1
 mouflon_pcr,bench_sustained_beats_per_cycle,3.655
-mouflon_pcr,cell_area_um2,11046.6
+mouflon_pcr,cell_area_um2,11039.3
 mouflon_pcr,core_area_um2,92296.1
 mouflon_pcr,die_area_um2,93613.2
 mouflon_pcr,excepted_endpoints,508
 mouflon_pcr,exceptions,12
-mouflon_pcr,hold_slack_ns,0.013089
+mouflon_pcr,hold_slack_ns,0.012635
 mouflon_pcr,max_delays_ns,12.7648
 mouflon_pcr,period_ns,0.8888
-mouflon_pcr,power_mw,199.138
-mouflon_pcr,setup_slack_ns,0.006974
-mouflon_pcr,synth_cells,48678
-mouflon_pcr,timed_endpoints,61554
-mouflon_pcr,wire_length_um,797453
+mouflon_pcr,power_mw,199.195
+mouflon_pcr,setup_slack_ns,0.011318
+mouflon_pcr,synth_cells,48464
+mouflon_pcr,timed_endpoints,61590
+mouflon_pcr,wire_length_um,801336
 pcr_bank,bench_cycles,13105
 pcr_bank,bench_mixed_reader_cycles,210
 pcr_bank,bench_refill_beats_per_cycle,0.998

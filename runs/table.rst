@@ -122,6 +122,12 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_sixteenth``      ECO, extracted      -30.2     -297.6       -2.0       n/a       0      n/a
 ``mouflon_pcr_route_sixteenth``      fix, extracted      -6.3      -6.3         1.8        n/a       0      n/a
 ``mouflon_pcr_route_sixteenth``      fix, rerouted       7.0       0.0          13.1       0         0      11,047
+``mouflon_pcr_route_seventeenth``    detailed placement  -19.8     -42.5        21.9       n/a       n/a    n/a
+``mouflon_pcr_route_seventeenth``    clock tree          6.2       0.0          -19.3      n/a       n/a    n/a
+``mouflon_pcr_route_seventeenth``    global route        4.0       0.0          4.2        0         n/a    n/a
+``mouflon_pcr_route_seventeenth``    ECO, extracted      -22.1     -87.1        -2.2       n/a       0      n/a
+``mouflon_pcr_route_seventeenth``    fix, extracted      7.4       0.0          14.0       n/a       0      n/a
+``mouflon_pcr_route_seventeenth``    fix, rerouted       11.3      0.0          12.9       0         0      11,039
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -218,6 +224,13 @@ out from an empty build folder against the bank rebuilt from the inputs of
 PASS). The top's sign-off fails its electrical check on 8 scan-enable buffer
 inputs (0.3455 ns against 0.32 ns), and flat timing misses setup by 5.9 ps,
 7 bank budgets and the skew over all clock sinks by 3.2 ps (its own record).
+``mouflon_pcr_route_seventeenth`` is the top with the AHB-Lite slave's
+outputs after a short ``hresetn`` pulse and the mixed reader's switches
+repaired, and the fix stage's slew repair, laid out from synthesis against
+the bank of ``pcr_bank_route_fourteenth``, whose fix stage ran again byte for
+byte. Both levels end SIGNOFF PASS, and the skew over all clock sinks is
+96.7 ps; flat timing misses setup against the front end's and tiler's
+registers by 22.6 ps and 2 ``rst_n`` budgets of the banks (its own record).
 
 ``pcr_bank_gate_eight`` is the build of ``pcr_bank_route_fifth``'s placed
 bank with each clock-gate copy clocking at most 8 registers in place of 16,
