@@ -81,8 +81,17 @@ The top's first sign-off (``signoff run signoff/mouflon_pcr.toml -j 12
 --record``, from 16:58) passed every check but ``levels``, which read the
 bank's report in ``build/signoff/pcr_bank`` from an earlier bank sign-off:
 the bank's sign-off above had been written to a folder of its own. The bank
-was signed off again into its own folder, and the top's sign-off is run
-again. The first run's items:
+was signed off again into its own folder (SIGNOFF PASS, the same figures),
+and the top once more (``signoff run signoff/mouflon_pcr.toml -j 14``, from
+17:50), which compared its figures with those that the first run recorded:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mouflon_pcr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Items of the first run, which the second repeats:
 
 .. code-block:: text
 

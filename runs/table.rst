@@ -228,7 +228,8 @@ inputs (0.3455 ns against 0.32 ns), and flat timing misses setup by 5.9 ps,
 outputs after a short ``hresetn`` pulse and the mixed reader's switches
 repaired, and the fix stage's slew repair, laid out from synthesis against
 the bank of ``pcr_bank_route_fourteenth``, whose fix stage ran again byte for
-byte. Both levels end SIGNOFF PASS, and the skew over all clock sinks is
+byte. Both levels end SIGNOFF PASS (the top at its second sign-off run, whose
+``levels`` check found the bank's report of this build), and the skew over all clock sinks is
 96.7 ps; flat timing misses setup against the front end's and tiler's
 registers by 22.6 ps and 2 ``rst_n`` budgets of the banks (its own record).
 
