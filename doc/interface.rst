@@ -171,5 +171,5 @@ Reorder buffer half full                    No further AXI4 read is issued for t
 Read-return queue full                      No ring read is issued to that bank for that reader until a beat is taken.
 Configuration write under traffic           ``ENABLE`` takes effect at once. Geometry and spill base take effect only while ``ENABLE`` is 0 and the ring is empty. A spilled patch that is live when ``SPILL_BASE`` changes is refilled from the new region.
 ``rst_n`` alone                             Every core register and both table SRAMs of every bank are cleared. No port accepts a transfer from the assertion of ``rst_n``, since every ready output falls to 0 with it. The hull ports hold ready low at the first 260 ``clk`` edges after the release and the tile ports at the first 261, and accept from the next edge. AHB-Lite accesses meanwhile end with ERROR.
-``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. From the assertion of ``hresetn``, for a pulse of any length, ``ahb_hreadyout`` is high and ``ahb_hresp`` low until the slave takes an address phase. ``ahb_hreadyout`` is high in every cycle that is not a wait state of a transfer to this slave. An address phase in the first ``hclk`` cycle after the release is taken and served. Register accesses while the core is in reset or clearing its tables end with ERROR.
+``hresetn`` alone                           Only the AHB-Lite slave and its side of the crossings reset. Traffic continues with the working configuration unchanged. From the assertion of ``hresetn``, for a pulse of any length, ``ahb_hreadyout`` is high and ``ahb_hresp`` low until the slave takes an address phase. A pulse with no ``hclk`` edge in it must not begin before the third ``hclk`` edge after the release of the previous one. ``ahb_hreadyout`` is high in every cycle that is not a wait state of a transfer to this slave. An address phase in the first ``hclk`` cycle after the release is taken and served. Register accesses while the core is in reset or clearing its tables end with ERROR.
 ==========================================  ==============================================================

@@ -167,4 +167,6 @@ and ``bank_early_budget_fast`` hold these open.
 The testbench does not run a second ``hresetn`` pulse that ends between the
 first two ``hclk`` edges after a release at whose first edge an address
 phase was taken; by reasoning, ``ahb_hreadyout`` is then low from the
-second release to the next edge (README, open items).
+second release to the next edge. The interface description's ``hresetn``
+row excludes that input: such a pulse must not begin before the third
+``hclk`` edge after the previous release.

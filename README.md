@@ -100,10 +100,6 @@ fast corner (+10.8 ps in func mode, +5.9 ps in shift mode).
 * A reader loses up to two cycles at a switch from bank beats to spilled beats (specification, section
   4.8), where the spilled record's AXI4 read is issued only behind the bank beats, as at the first switch
   of a stream. The requirements' one beat a cycle is not met at that switch.
-* A second `hresetn` pulse that ends between the first two `hclk` edges after an earlier release, when
-  an address phase was taken at the first of them, shows `ahb_hreadyout` low from its release to the
-  next edge: the registers keep the taken phase, and only the synchronizer's first stage, which must
-  feed nothing but the second, sees the second pulse. Found by reasoning, not run in the testbench.
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
   20,000, and the top's 48,464 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
