@@ -126,9 +126,19 @@ level_env = DESIGN=$(1) \
   RTL_INCLUDE=rtl \
   SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
   CLOCK_GATE_MIN_FLOPS=$(CLOCK_GATE_MIN_FLOPS) \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)"$(call repair_env,$(1))
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"$(call repair_env,$(1)) \
+  LAYOUT_THREADS=$($(1)_THREADS)
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Each level's layout stages run at a thread count of their own, whatever
+# THREADS says: placement, repair and routing give another layout at another
+# count, so a build repeats a run record only at the count that made it. The
+# count is in every stage's input stamp, so a stage made at another count is
+# made again.
+pcr_bank_THREADS    = 4
+mouflon_pcr_THREADS = 12
+level_openroad = openroad -no_init -no_splash -threads $($(1)_THREADS) -exit
 
 # A stage reruns only when the checksum of its inputs changes: the .inputs
 # stamp is rewritten, and its date moved, only when its content differs.
@@ -172,7 +182,7 @@ $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/1_synth.v $(FLOW_SCRIPTS)/floorpla
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.inputs
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/floorplan_$(1).tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/floorplan_$(1).tcl > $(BUILD)/$(1)/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/floorplan.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/floorplan.log)
 
@@ -181,14 +191,14 @@ $(BUILD)/$(1)/pdn.inputs: $(BUILD)/$(1)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn_$(1)
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.inputs
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/pdn_$(1).tcl > $(BUILD)/$(1)/pdn.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/pdn_$(1).tcl > $(BUILD)/$(1)/pdn.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/pdn.log ; exit 1 ; }
 
 $(BUILD)/$(1)/scan.inputs: $(BUILD)/$(1)/3_pdn.odb $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/load.tcl flow-force
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/4_scan.odb: $(BUILD)/$(1)/scan.inputs
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/scan_swap.tcl > $(BUILD)/$(1)/scan.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/scan_swap.tcl > $(BUILD)/$(1)/scan.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/scan.log ; exit 1 ; }
 
 $(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl \
@@ -196,7 +206,7 @@ $(BUILD)/$(1)/gpl.inputs: $(BUILD)/$(1)/4_scan.odb $(FLOW_SCRIPTS)/global_place.
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/5_gpl.odb: $(BUILD)/$(1)/gpl.inputs
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl > $(BUILD)/$(1)/gpl.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/global_place.tcl > $(BUILD)/$(1)/gpl.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/gpl.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/gpl.log)
 
@@ -205,12 +215,12 @@ $(BUILD)/$(1)/dpl.inputs: $(BUILD)/$(1)/5_gpl.odb $(FLOW_SCRIPTS)/detail_place.t
 	$$(call stamp,,$$(call level_env,$(1)))
 
 $(BUILD)/$(1)/6_dpl.odb: $(BUILD)/$(1)/dpl.inputs
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl > $(BUILD)/$(1)/dpl.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/detail_place.tcl > $(BUILD)/$(1)/dpl.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/dpl.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/dpl.log)
 
 $(BUILD)/$(1)/$(1).lib: $(BUILD)/$(1)/6_dpl.odb $(FLOW_SCRIPTS)/views.tcl $$($(1)_SDC)
-	@echo "$$@" ; env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
+	@echo "$$@" ; env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/views.tcl > $(BUILD)/$(1)/views.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/views.log ; exit 1 ; }
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1).lib
@@ -258,7 +268,7 @@ $(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3) $(FLOW_SCRIPTS)/$(4) $(POST_COMMON
 	$$(call stamp,,$$(call post_env,$(1))$$(call stage_mode,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
-	@echo "$$@" ; env $$(call post_env,$(1))$$(call stage_mode,$(1),$(2)) $(OPENROAD) $(FLOW_SCRIPTS)/$(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	@echo "$$@" ; env $$(call post_env,$(1))$$(call stage_mode,$(1),$(2)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/$(4) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/$(2).log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/$(2).log)
 endef
@@ -285,7 +295,7 @@ $(BUILD)/$(1)/9_fix.inputs: $(wildcard $(FLOW_SCRIPTS)/fix_$(1).tcl) $(BUILD)/$(
 # date is blanked, so that the fix stage's input stamp changes only when the
 # extracted wires do (a fresh checkout reruns the extraction by file dates).
 $(BUILD)/$(1)/9_fix_input.spef: $(BUILD)/$(1)/9_eco.odb $(FLOW_SCRIPTS)/extract.tcl
-	env $$(call post_env,$(1)) EXTRACT_FROM=9_eco EXTRACT_SPEF=$$@ $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl \
+	env $$(call post_env,$(1)) EXTRACT_FROM=9_eco EXTRACT_SPEF=$$@ $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/extract.tcl \
 	  > $(BUILD)/$(1)/9_fix_extract.log 2>&1 || { tail -20 $(BUILD)/$(1)/9_fix_extract.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/9_fix_extract.log)
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@
@@ -307,24 +317,24 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/klayout.l
 # Timing models, one corner a session, and the abstract
 $(BUILD)/$(1)/views/$(1)_SS.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
 	env $$(call level_env,$(1)) VIEW_CORNER=SS VIEW_LIBS="$(STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),SS) $$($(1)_MACRO_LIBS)" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_SS.log ; exit 1 ; }
+	  $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_SS.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_SS.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_SS.log)
 
 $(BUILD)/$(1)/views/$(1)_TT.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
 	env $$(call level_env,$(1)) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),TT) $$($(1)_TT_MACRO_LIBS)" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_TT.log ; exit 1 ; }
+	  $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_TT.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_TT.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_TT.log)
 
 $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_corner.tcl $$($(1)_SDC)
 	env $$(call level_env,$(1)) VIEW_CORNER=FF VIEW_LIBS="$(FAST_STD_LIBS) $(call repair_libs,$($(1)_REPAIR_VT),FF) $$($(1)_FAST_MACRO_LIBS)" \
-	  $(OPENROAD) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_FF.log ; exit 1 ; }
+	  $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/views_corner.tcl > $(BUILD)/$(1)/views_FF.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_FF.log ; exit 1 ; }
 	$$(call check_log,$(BUILD)/$(1)/views_FF.log)
 
 $(BUILD)/$(1)/views/$(1)_SS.latency: $(BUILD)/$(1)/views/$(1)_SS.lib
 	@test -s $$@ || { echo "$$@ is missing" ; exit 1 ; }
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/10_final.odb $(FLOW_SCRIPTS)/views_abstract.tcl
-	env $$(call level_env,$(1)) $(OPENROAD) $(FLOW_SCRIPTS)/views_abstract.tcl > $(BUILD)/$(1)/views_abstract.log 2>&1 \
+	env $$(call level_env,$(1)) $(call level_openroad,$(1)) $(FLOW_SCRIPTS)/views_abstract.tcl > $(BUILD)/$(1)/views_abstract.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/views_abstract.log ; exit 1 ; }
 
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).lef
