@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff/bench
 
 test-model:
 	$(PYTHON) -m pytest -q tests

@@ -29,7 +29,7 @@ Run                                Content
 ``test=sustained``                 Both writers always valid with records of 1 to 4 beats, every count 1, both readers trailing, default ring. Prints ``sustained_beats_per_cycle``.
 ``test=latency``                   One uncontended fetch from each reader for every pair of line bank and table bank. Prints one ``LATENCY`` line per bank and ``ring_read_latency_cycles`` with the spread. Read-port clashes of queued and arriving reads with the turn, table-port order, third write-buffer line.
 ``test=random +seed=1``, ``=2``    Random traffic with reader back-pressure, small ring, spills, refills, AXI4 delays and errors, protocol errors.
-``test=core_reset``                ``rst_n`` alone in mid-traffic, ports held during the table clear, access in the first ready cycle, AHB ERROR meanwhile. Back-to-back AHB-Lite transfers. ``rst_n`` asserted at 16 points across an AHB-Lite read. ``rst_n`` asserted 200 ps after an edge at which both writers and both readers moved, held for four cycles and as a 300 ps pulse, with all six ready outputs 0 from the assertion.
+``test=core_reset``                ``rst_n`` alone in mid-traffic, ports held during the table clear, access in the first ready cycle, AHB ERROR meanwhile. Back-to-back AHB-Lite transfers. ``rst_n`` asserted at 16 points across an AHB-Lite read. ``rst_n`` asserted 200 ps after an edge at which both writers and both readers moved, held for four cycles and as a 300 ps pulse, with all six ready outputs 0 from the assertion. Eight rounds of traffic that is half count-0 records, with every live-ID record of count 0, so that create results of both outcomes wait in the hull ports for their records, each cut by ``rst_n`` at a point that moves from round to round and followed by the same traffic: each count-0 record of a free ID must be reported on ``hull_free`` once, no other, and the counters must agree.
 ``test=fabric_reset``              ``hresetn`` alone during spill and refill traffic, AHB access in the first cycle after release. ``ahb_hreadyout`` high in every ``hclk`` cycle of ``hresetn`` and in every cycle that is not a wait state. Six-cycle ``hresetn`` with the master idle, followed in the first cycle by a read of ``RING_BASE``, and with ``ENABLE`` at 0 by a write that is read back. A read in the first cycle after ``hresetn`` while ``rst_n`` is asserted ends with ERROR. A 75 ps ``hresetn`` pulse that falls 280 ps after an ``hclk`` edge, in the data phase of a read waiting for the core and in the first cycle of an ERROR response, with the master IDLE from the assertion: ``ahb_hreadyout`` must stay 1 and ``ahb_hresp`` 0 at every change and every rising edge until the next address phase is taken. After the same pulse in a read, a read in the first cycle after the release is taken and served.
 ``test=full_ring``                 Exactly full ring (R3), spilled frees and segment counters (R7), frees in segments 32 to 63, waiting frees of spilled records, 16 frees waiting on a paced reader.
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
@@ -471,6 +471,7 @@ Coverage of lines and branches                  ``signoff run`` (coverage)      
 Four-state simulation of control outputs        ``make check-reset-x``                      In CI, section 3.1
 Fixed ring read latency of every bank           ``make check-latency``                      In CI, 7 cycles
 Rewrite streams reach buffered rows             ``make check-rewrite``                      In CI, 4 rewrites
+Planted faults caught by the testbench          ``make bench`` (``faults``)                 In CI, below
 Scan shift through every chain                  ``make check-scan``                         Section 6
 Flat timing, ports against 595 ps registers     ``make check-flat``                         Section 7
 Clock insertion and skew across both levels     ``make check-clock``                        Section 7
@@ -704,6 +705,25 @@ reached. Whether the newest data is returned afterwards is left to the
 testbench's data checks and to the proof ``newest``. The check is not part of
 sign-off, and it depends on the names ``buffer_valid``, ``slot_drain`` and
 ``slot[i].row`` inside ``pcr_bank_ring``, so a renamed signal fails its build.
+
+Each ``[[fault]]`` of ``signoff/mouflon_pcr.toml`` is a patch under
+``tests/faults/`` that the sign-off command's ``faults`` check plants in a copy
+of the project, where the named bench run must go from pass to fail. ``make
+bench`` runs that check, so it is in CI. The one fault there,
+``hull_held_read_reset.patch``, takes the reset of ``held_read`` out of
+``pcr_hull_port``: the read pointer of a hull port's queue of create results
+then keeps its value through ``rst_n`` while the write pointer and the count
+are cleared, and after the release each queued result is read from an entry
+that an earlier result wrote. Only a core reset at which the
+pointer stands away from 0, followed by queued results whose outcomes differ
+from those entries, shows it at the ports, as a count-0 record reported on
+``hull_free`` after a live-ID header or a free count-0 record that is never
+reported. The count-0 rounds at the end of ``test=core_reset`` make both. On
+the patched copy that run fails with ``BENCH FAIL 10 errors in core_reset``,
+the first ``hull_free reports patch 1511 after 0 of its 1 fetches`` at cycle
+11,194, and on the unpatched copy it passes (``signoff run
+signoff/mouflon_pcr.toml --only faults``, sign-off 1.6d, on the RTL of commit
+52fa849 and the testbench of the commit that adds the fault).
 
 6 Scan shift simulation
 =======================

@@ -138,3 +138,14 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.stage0_reg", "u_reset_sync.stage1_reg"]
 reason = "asserted asynchronously, released through the core reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Faults that the testbench must catch
+# ----------------------------------------------------------------------------
+
+# A hull port's queue of create results loses the reset of its read pointer,
+# so after rst_n each queued result is read from an earlier record's entry;
+# the core-reset rounds with queued count-0 results fail on it.
+[[fault]]
+patch = "tests/faults/hull_held_read_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"

@@ -269,6 +269,7 @@ module mouflon_pcr_tb;
   int          gen_assign      = ASSIGN_SHARED;
   int          count0_pct      = 0;
   int          live_error_pct  = 0;
+  int          live_zero_pct   = 0;
   int          last_error_pct  = 0;
   int          error_fetch_pct = 0;
   int          wr_idle_pct     = 0;
@@ -1471,7 +1472,8 @@ module mouflon_pcr_tb;
       if (live_error_pct != 0 && $urandom_range(0, 99) < live_error_pct && fl_shared.size() != 0) begin
         patch = fl_shared[$urandom_range(0, fl_shared.size() - 1)];
         if (pstate[patch] == PATCH_LIVE && budget[patch] > 0 && lock_count[patch] == 0) begin
-          record = make_record(patch, beats, $urandom_range(1, 3));
+          record = make_record(patch, beats,
+                               (live_zero_pct != 0 && $urandom_range(0, 99) < live_zero_pct) ? 0 : $urandom_range(1, 3));
           record.live_error = 1'b1;
           do_queue_record(w, record);
           continue;
@@ -3032,6 +3034,7 @@ module mouflon_pcr_tb;
     reset_sweep();
     reset_in_traffic(0.0);
     reset_in_traffic(0.3);
+    reset_held_results();
   endtask
 
   // ==========================================================================
@@ -3148,6 +3151,69 @@ module mouflon_pcr_tb;
     fetch(1, 5);
     wait_idle();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Core reset with create results queued in the hull ports
+  // ==========================================================================
+  // A count-0 record's create result can return before the record reaches the
+  // head of its hull port, and waits there for it. The traffic here is half
+  // count-0 records, and a live-ID record (a writer error, dropped without a
+  // report) is one of count 0 too, so both outcomes queue. rst_n falls at a
+  // point that moves from round to round, and after its release the same
+  // traffic runs again: every record must get its own create's outcome,
+  // which the bench sees as a hull_free report of each count-0 record of a
+  // free ID and of no other, and as the ZERO_DROPS and writer error counts.
+  localparam int HELD_ROUNDS = 8;
+
+  task automatic held_results_traffic();
+    random_traffic_knobs();
+    gen_beats_min  = 1;
+    gen_beats_max  = 4;
+    gen_count_min  = 1;
+    gen_count_max  = 2;
+    count0_pct     = 50;
+    live_error_pct = 40;
+    live_zero_pct  = 100;
+    max_live       = 48;
+    gen_writes     = 1'b1;
+    gen_reads      = 1'b1;
+  endtask
+
+  task automatic reset_held_results();
+    watchdog_limit = cycle + HELD_ROUNDS * 3000 + 2000;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      wait_idle();
+      held_results_traffic();
+      wait_cycles(150 + 41 * round);
+      if (spill_bursts != 0) begin
+        fail("bench: a record spilled before the core reset with queued create results");
+      end
+      @(posedge clk);
+      #0.2;
+      flush      = 1'b1;
+      gen_writes = 1'b0;
+      gen_reads  = 1'b0;
+      rst_n      = 1'b0;
+      core_up    = 1'b0;
+      wait_cycles(4);
+      @(negedge clk);
+      clear_scoreboard();
+      quiet_mode = 1;
+      wait_cycles(2);
+      release_core();
+
+      held_results_traffic();
+      wait_cycles(600);
+      gen_writes     = 1'b0;
+      gen_reads      = 1'b0;
+      drain();
+      check_all_reported();
+      check_counters();
+    end
+    count0_pct     = 0;
+    live_error_pct = 0;
+    live_zero_pct  = 0;
   endtask
 
   // ==========================================================================

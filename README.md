@@ -34,7 +34,9 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms
     bash .ci/run
 
 It runs the steps of `make ci` one by one and ends with a line that counts them: the reference-model
-tests, `signoff run --only lock,design,bench,mutants,coverage` on the top, the bank partition through
+tests, `signoff run --only lock,design,bench,mutants,coverage,faults` on the top (`faults` plants each
+patch of `tests/faults` in a copy of the project, and the bench run it names must fail there), the bank
+partition through
 detailed placement with its floorplan and scan check and the flow's own checks on bad inputs, `signoff
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, each with its bad input. Among them are the seven RTL proofs (`make
@@ -180,4 +182,7 @@ requirements: its cell counts (34,000 top, 40,000 bank) are twice the requiremen
 
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
-runs the sign-off command at each and then the own checks.
+runs the sign-off command at each and then the own checks. The layout stages of each level run at a
+thread count of their own, 4 for the bank and 12 for the top (`flow/Makefile`), whatever `THREADS`
+says, since placement, repair and routing give another layout at another count; `THREADS` sets only
+the jobs of the sign-off command and the checks. Each stage's input stamp holds its level's count.
