@@ -128,6 +128,10 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_seventeenth``    ECO, extracted      -22.1     -87.1        -2.2       n/a       0      n/a
 ``mouflon_pcr_route_seventeenth``    fix, extracted      7.4       0.0          14.0       n/a       0      n/a
 ``mouflon_pcr_route_seventeenth``    fix, rerouted       11.3      0.0          12.9       0         0      11,039
+``pcr_bank_route_sixteenth``         clock tree          4.9       0.0          13.0       n/a       n/a    n/a
+``pcr_bank_route_sixteenth``         global route        4.2       0.0          9.8        0         n/a    n/a
+``pcr_bank_route_sixteenth``         ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
+``pcr_bank_route_sixteenth``         fix, rerouted       1.3       0.0          15.1       0         0      3,099
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -255,3 +259,7 @@ run ``mouflon_pcr_route_fourth`` was laid out against ``pcr_bank_route_sixth``.
 Commit 25e75af takes the setting into the committed flow, and
 ``pcr_bank_route_seventh`` is its release build, with the same final netlist
 (SIGNOFF PASS, its own record).
+``pcr_bank_route_sixteenth`` is the bank rebuilt from an empty build folder
+at the thread count that the flow now pins for it (4, as in
+``pcr_bank_route_fourteenth``); its stage reports and sign-off figures equal
+those of that run, SIGNOFF PASS (its own record).

@@ -41,8 +41,9 @@ detailed placement with its floorplan and scan check and the flow's own checks o
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, each with its bad input. Among them are the seven RTL proofs (`make
 formal-proofs`) and the check that the testbench's rewrite streams reach a ring row written again while
-its older line waits in a bank's write buffer (`make check-rewrite`). It took 14.3 minutes on a clean clone of commit 0eabf38 with an empty home folder, beside a layout run
-on the same machine ("ci: 6 passed, 0 failed"). Outside CI,
+its older line waits in a bank's write buffer (`make check-rewrite`). It took 17.9 minutes on a clean
+clone of commit 25c65f8 with an empty home folder, beside a layout run on the same machine ("ci: 6
+passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
 ## Status
@@ -50,8 +51,13 @@ on the same machine ("ci: 6 passed, 0 failed"). Outside CI,
 Both levels are laid out with the current RTL, and both end SIGNOFF PASS with the sign-off command. Of
 the own checks, flat timing against the front end's and tiler's registers and two bank pin budgets are
 open. The figures below come from run `mouflon_pcr_route_seventeenth`, built in a clone of commit
-fee5cf9, whose RTL, flow and constraints are those of the head of main. The commits since change the
-documents, the run records, `signoff/pending` and `runs/signoff.csv`.
+fee5cf9 at 4 threads for the bank and 12 for the top. Its RTL, flow scripts and constraints are those of
+the head of main. The commits since pin those thread counts in `flow/Makefile` (commit 0d5cf4b), add the
+count-0 reset rounds to `test=core_reset` and a planted fault to the top's sign-off configuration
+(commit 25c65f8), and change the documents, the run records, `signoff/pending` and `runs/signoff.csv`.
+Run `pcr_bank_route_sixteenth` rebuilt the bank from an empty build folder at commit 0d5cf4b: its stage
+reports and sign-off figures equal those of run `pcr_bank_route_fourteenth`, SIGNOFF PASS at commit
+25c65f8.
 
 * The bank ends SIGNOFF PASS (27 checks; setup +0.7 ps, hold +14.4 ps, mutants 28 of 30 and 19 of 20).
   Its fix stage was run again with the slew repair of commit 467eaa9, which the bank does not use, and
@@ -81,9 +87,10 @@ written in a session of its own corner, from constraints without port drivers. T
 are scalars at an ideal input slew, so the top's repair stage keeps 10 ps of extra setup uncertainty at
 the bank clock pins.
 
-Close to their limits in this run: the bank's setup (+0.7 ps), the top's insertion delay from `clk`
-(573.2 of 595 ps, at a bank SRAM), the skew over all clock sinks (96.7 of 100 ps) and flat hold at the
-fast corner (+10.8 ps in func mode, +5.9 ps in shift mode).
+Close to their limits in this run: the bank's setup (+0.7 ps), the top's port skew (41.1 of 44.4 ps
+at the slow corner), the top's insertion delay from `clk` (573.2 of 595 ps, at a bank SRAM), the skew
+over all clock sinks (96.7 of 100 ps) and flat hold at the fast corner (+10.8 ps in func mode, +5.9 ps
+in shift mode).
 
 ### Open items
 
@@ -105,6 +112,11 @@ fast corner (+10.8 ps in func mode, +5.9 ps in shift mode).
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
   20,000, and the top's 48,464 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
+* The top's port skew is met by 3.3 ps, and no stage after the ECO stage holds it: the ECO stage
+  delays or speeds up the port registers more than 25 ps from their mean on its own wires, and the
+  later repairs and routes move them further unmeasured. Only the pinned thread count keeps a rebuild
+  at the layout of run `mouflon_pcr_route_seventeenth`; a layout made at another count, or by another
+  tool version, can end over the 44.4 ps limit.
 * The top is not repeatable byte for byte after the clock tree's repair, because OpenROAD's mirroring
   optimization flips a few cells differently from build to build (run `mouflon_pcr_route_twelfth`).
 * The bank's mutant draw leaves three survivors: the slot-take mutant, which the sign-off command did
