@@ -133,7 +133,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Each level's layout stages run at a thread count of their own, whatever
 # THREADS says: placement, repair and routing give another layout at another
-# count, so a build repeats a run record only at the count that made it. The
+# count, so a build can repeat a run record only at the count that made it. The
 # count is in every stage's input stamp, so a stage made at another count is
 # made again.
 pcr_bank_THREADS    = 4

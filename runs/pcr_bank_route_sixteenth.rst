@@ -10,7 +10,7 @@ Commit 0d5cf4b pins each level's layout stages to a thread count of its own,
 bank was built from an empty build folder, in a clone of that commit, by
 ``make -f flow/Makefile -j2 mouflon_pcr-handoff`` (which builds the bank
 first) and ``make -f flow/Makefile pcr_bank-handoff`` for its remaining
-views, from 17:46 to 20:56, with the top's synthesis beside it. The bank's
+views, from 17:47 to 20:56, with the top's synthesis beside it. The bank's
 RTL, flow scripts and constraints are those of run
 ``pcr_bank_route_fourteenth``, which was also built at 4 threads. The clone
 was then brought to commit 25c65f8, which changes the testbench and the

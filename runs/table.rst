@@ -132,6 +132,9 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``pcr_bank_route_sixteenth``         global route        4.2       0.0          9.8        0         n/a    n/a
 ``pcr_bank_route_sixteenth``         ECO, rerouted       -14.8     -25.7        15.3       0         0      n/a
 ``pcr_bank_route_sixteenth``         fix, rerouted       1.3       0.0          15.1       0         0      3,099
+``mouflon_pcr_route_eighteenth``     detailed placement  -19.8     -42.5        21.9       n/a       n/a    n/a
+``mouflon_pcr_route_eighteenth``     clock tree          6.2       0.0          -19.3      n/a       n/a    n/a
+``mouflon_pcr_route_eighteenth``     global route        5.5       0.0          5.3        0         n/a    n/a
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -263,3 +266,7 @@ Commit 25e75af takes the setting into the committed flow, and
 at the thread count that the flow now pins for it (4, as in
 ``pcr_bank_route_fourteenth``); its stage reports and sign-off figures equal
 those of that run, SIGNOFF PASS (its own record).
+``mouflon_pcr_route_eighteenth`` is the top rebuilt from an empty build
+folder at its pinned 12 threads against that bank. It repeats the reports of
+``mouflon_pcr_route_seventeenth`` through the clock tree stage, differs from
+global route on, and did not reach sign-off (its own record).

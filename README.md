@@ -57,7 +57,11 @@ count-0 reset rounds to `test=core_reset` and a planted fault to the top's sign-
 (commit 25c65f8), and change the documents, the run records, `signoff/pending` and `runs/signoff.csv`.
 Run `pcr_bank_route_sixteenth` rebuilt the bank from an empty build folder at commit 0d5cf4b: its stage
 reports and sign-off figures equal those of run `pcr_bank_route_fourteenth`, SIGNOFF PASS at commit
-25c65f8.
+25c65f8. Run `mouflon_pcr_route_eighteenth` rebuilt the top there against that bank: its reports equal
+those of run `mouflon_pcr_route_seventeenth` through the clock tree stage and differ from global route
+on, and it ended in detailed routing with the session, before sign-off.
+The top's full sign-off has not been run with the planted fault of commit 25c65f8; `make bench` runs
+its `faults` check, which the fault passes (caught by `test=core_reset`).
 
 * The bank ends SIGNOFF PASS (27 checks; setup +0.7 ps, hold +14.4 ps, mutants 28 of 30 and 19 of 20).
   Its fix stage was run again with the slew repair of commit 467eaa9, which the bank does not use, and
@@ -112,13 +116,23 @@ in shift mode).
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
   20,000, and the top's 48,464 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
-* The top's port skew is met by 3.3 ps, and no stage after the ECO stage holds it: the ECO stage
-  delays or speeds up the port registers more than 25 ps from their mean on its own wires, and the
-  later repairs and routes move them further unmeasured. Only the pinned thread count keeps a rebuild
-  at the layout of run `mouflon_pcr_route_seventeenth`; a layout made at another count, or by another
-  tool version, can end over the 44.4 ps limit.
-* The top is not repeatable byte for byte after the clock tree's repair, because OpenROAD's mirroring
-  optimization flips a few cells differently from build to build (run `mouflon_pcr_route_twelfth`).
+* `make signoff` from a clean checkout is not shown to meet the top's port skew limit (44.4 ps at the
+  slow corner). Run `mouflon_pcr_route_seventeenth` meets it by 3.3 ps (41.1 ps). A clean-checkout
+  `make signoff` of commit 52fa849, which laid the top out at the then default of 4 threads, missed it
+  by 0.2 ps (44.6 ps at `u_write_path.u_hull0.entry1[119]_reg`, 1 of 2,602 port registers over). No
+  stage after the ECO stage holds the port registers: the ECO stage moves those more than 25 ps from
+  their mean on its own wires, and the later repairs and routes move them further unmeasured. The
+  rebuild at the pinned 12 threads (run `mouflon_pcr_route_eighteenth`) did not reach sign-off, so the
+  port skew of the top that `make signoff` now builds is not known. No row of `signoff/pending` covers
+  it, because the layout that the figures come from meets it, and the sign-off command rejects a row
+  under which nothing fails.
+* The top's layout does not repeat from build to build. Two builds on one machine agreed through
+  global route in their reports, netlists and routing guides but not byte for byte in their databases
+  (run `mouflon_pcr_route_twelfth`). The rebuild from an empty build folder at the pinned thread count
+  (run `mouflon_pcr_route_eighteenth`) repeats the stage reports of run `mouflon_pcr_route_seventeenth`
+  through the clock tree stage and differs from global route on (repair +5.5 ps setup and +5.3 ps hold,
+  against +4.0 and +4.2 ps); the first difference was not found. The bank repeats at its pinned count
+  (run `pcr_bank_route_sixteenth`).
 * The bank's mutant draw leaves three survivors: the slot-take mutant, which the sign-off command did
   not prove equivalent in this build, and the two table-SRAM mutants, which read a table SRAM in idle
   cycles. `make formal-proofs` proves the first equal to the RTL at the ring's ports and the other two
