@@ -13,8 +13,10 @@ folder, in a clone of commit 0d5cf4b, by ``make -f flow/Makefile -j2
 mouflon_pcr-handoff``, from 17:47, against the bank of run
 ``pcr_bank_route_sixteenth`` built in the same folder. Its synthesis ran
 beside the bank's stages, and its floorplan was written at 20:47, once the bank's
-views were written. The run was still in detailed routing when the session
-ended, so it has no final database, sign-off run or picture.
+views were written. Detailed routing started at 21:54; at 23:07 it was in
+its third optimization iteration, with 1,363 violations left by the second
+and 984 at 30% of the third, when the build was stopped with the session. The
+run has no routed or final database, sign-off run or picture.
 
 2 Stages
 ========

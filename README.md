@@ -59,7 +59,7 @@ Run `pcr_bank_route_sixteenth` rebuilt the bank from an empty build folder at co
 reports and sign-off figures equal those of run `pcr_bank_route_fourteenth`, SIGNOFF PASS at commit
 25c65f8. Run `mouflon_pcr_route_eighteenth` rebuilt the top there against that bank: its reports equal
 those of run `mouflon_pcr_route_seventeenth` through the clock tree stage and differ from global route
-on, and it ended in detailed routing with the session, before sign-off.
+on, and it was stopped in detailed routing, before sign-off.
 The top's full sign-off has not been run with the planted fault of commit 25c65f8; `make bench` runs
 its `faults` check, which the fault passes (caught by `test=core_reset`).
 
