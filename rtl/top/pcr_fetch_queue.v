@@ -169,9 +169,16 @@ module pcr_fetch_queue (
   wire         arr_first    = ~head_valid & arr_valid;
   wire         quiet        = ~head_valid & ~arr_live & order_room;
 
+  // A filed arrival that was passed to the refill on arrival leaves in this
+  // cycle, so the arriving result is next in line behind it. Its order entry
+  // is pushed now, and the arriving result's entry goes one place further.
+  wire         arr_leaving  = ~head_valid & arr_valid & arr_sent & order_room_two;
+  wire         path_clear   = quiet | arr_leaving;
+
   // Fast issue, and a fast pass of a spilled fetch to the refill
-  wire         res_go       = quiet & res_valid & ~res_error & ~res_spilled & ~res_wait;
-  wire         res_send     = quiet & res_valid & ~res_error & res_spilled & ~res_wait & ~fq_valid;
+  wire         fq_free      = ~fq_valid | fq_ready;
+  wire         res_go       = path_clear & res_valid & ~res_error & ~res_spilled & ~res_wait;
+  wire         res_send     = path_clear & res_valid & ~res_error & res_spilled & ~res_wait & fq_free;
   wire [3:0]   res_bank     = 4'b0001 << res_line[1:0];
   wire [3:0]   base_bank    = 4'b0001 << cfg_ring_base[1:0];
   wire         res_at_end   = res_line == ring_last;
@@ -274,7 +281,6 @@ module pcr_fetch_queue (
   wire [3:0]   head_want    = {4{~head_error & ~head_spilled & ~head_pending}} & head_bank;
   wire [3:0]   arr_want     = {4{arr_valid & arr_onchip}} & (arr_went ? {4{~arr_single}} & arr_step_bank : arr_bank);
   wire         error_go     = cand_valid & cand_error & order_room;
-  wire         fq_free      = ~fq_valid | fq_ready;
   wire         spill_go     = cand_valid & ~cand_error & cand_spilled & ~cand_pending & order_room & (cand_sent | fq_free);
   wire         spill_send   = spill_go & ~cand_sent;
   wire         cand_done    = error_go | (cand_go & cand_last);
@@ -283,7 +289,7 @@ module pcr_fetch_queue (
 
   assign rd_want   = {4{order_room}} & credit_ok & (head_valid ? head_want : arr_want);
   assign fast_want = {4{res_go}} & res_bank & credit_ok;
-  assign rd_row  = quiet ? res_line[10:2] : cand_line[10:2];
+  assign rd_row  = path_clear ? res_line[10:2] : cand_line[10:2];
 
   // Pointers
   wire [3:0]   write_slot  = write_ptr[3:0];
@@ -427,13 +433,14 @@ module pcr_fetch_queue (
     end
   end
 
-  // A quiet reader has no candidate, so the register takes the arriving
-  // result's fields. The late result then reaches only data inputs, and the
-  // load enable comes from the register's own state.
+  // A quiet reader has no candidate, and a leaving arrival is already in the
+  // register, so the register takes the arriving result's fields. The late
+  // result then reaches only data inputs, and the load enable comes from the
+  // register's own state.
   always @(posedge clk) begin
     if (fq_free) begin
-      fq_patch <= quiet ? res_patch : cand_patch;
-      fq_beats <= quiet ? res_beats : cand_left;
+      fq_patch <= path_clear ? res_patch : cand_patch;
+      fq_beats <= path_clear ? res_beats : cand_left;
     end
   end
 
@@ -445,14 +452,15 @@ module pcr_fetch_queue (
   // the head. Bits: beat count minus one, last, error, spill, bank one-hot.
   // A quiet reader writes the arriving result's entry past the last one in
   // any case, and counts it a cycle later if its read went, so the late
-  // result never reaches the fill level or the shift.
+  // result never reaches the fill level or the shift. Behind a leaving
+  // arrival it goes past that arrival's entry.
   reg  [71:0]  order_flat;
   reg  [8:0]   order_fill;
 
   wire         order_push  = cand_go | error_go | spill_go;
   wire         push_other  = error_go | spill_go;
   wire [8:0]   push_entry  = {cand_left, push_other | cand_last, error_go, spill_go, {4{~push_other}} & cand_bank};
-  wire         fast_write  = quiet & res_valid;
+  wire         fast_write  = path_clear & res_valid;
   wire [8:0]   fast_entry  = {res_beats, res_beats == 2'd0, 2'b00, res_bank};
 
   reg          land1_valid;
@@ -570,13 +578,14 @@ module pcr_fetch_queue (
   wire [8:0]   order_next  = order_push ? {order_kept[7:0], 1'b0} : order_kept;
 
   wire [71:0]  order_moved = order_pop ? {9'd0, order_flat[71:9]} : order_flat;
+  wire [8:0]   fast_place  = arr_leaving ? {order_kept[7:0], 1'b0} : order_kept;
 
   generate
     for (j = 0; j < 8; j = j + 1) begin : g_order
       always @(posedge clk) begin
         if (order_push && order_kept[j]) begin
           order_flat[j*9 +: 9] <= push_entry;
-        end else if (fast_write && order_kept[j]) begin
+        end else if (fast_write && fast_place[j]) begin
           order_flat[j*9 +: 9] <= fast_entry;
         end else begin
           order_flat[j*9 +: 9] <= order_moved[j*9 +: 9];
