@@ -335,8 +335,8 @@ queued reads, between two reads that both issue straight from arriving results,
 and at a bank's return port, the reader that lost there last time goes first. A
 clash of a queued read with an arriving one leaves that turn unchanged. At the table port, creates go before fetches, the
 older of two requests of one kind goes first, and requests of one cycle go in
-port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader that switches from spilled beats back to bank
-beats loses no cycle. One that switches from bank beats to spilled beats loses at
+port order (``hull0`` before ``hull1``, ``tile0`` before ``tile1``). A reader loses no cycle between two spilled records,
+and none when it switches from spilled beats back to bank beats. One that switches from bank beats to spilled beats loses at
 most two cycles, which happens where the spilled record's AXI4 read is issued only
 behind the bank beats, as at the first switch of a stream. Up to two spilled beats
 are owed when the bank beat behind them is taken, and the refill reports for each

@@ -34,7 +34,7 @@ Run                                Content
 ``test=full_ring``                 Exactly full ring (R3), spilled frees and segment counters (R7), frees in segments 32 to 63, waiting frees of spilled records, 16 frees waiting on a paced reader.
 ``test=stall``                     A reader stalled for 2,000 cycles with frees waiting (R1), frees that must not wait (D2), ID reuse after the report (R6), order with a stalled reader (D4), both readers out of credits in every bank.
 ``test=pending``                   Fetches of records in progress (R5), count-0 records (D3), live-ID headers, last-beat mismatches, invalid fetches, AXI4 errors, held write responses, report-queue bursts with ``hull_free_ready`` low, a held write response that keeps the ring from being empty after every counter reaches zero. ``ENABLE`` written 0 inside a record whose header was taken: the record completes, its fetch is answered, the ring becomes empty and a held ``SEG_SHIFT`` loads, while a new header and a new request wait.
-``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling. R beats with no open burst while an AR waits for ``ARREADY``, of the waiting reader and of the other reader queued behind it, must be dropped and counted. One reader alternates 32 on-chip and 32 spilled records (208 beats, R beats from the cycle after each AR handshake), prints ``mixed_reader_cycles`` and fails above 272 cycles (208 beats and two lost cycles at each of the 32 switches to spilled beats), or when a switch from bank beats to spilled beats loses more than two cycles or a switch back loses any. Eight short streams of one reader with ``SEG_SHIFT`` 2, requests one a cycle, are judged by the same two limits: on-chip 4 then spilled 1, on-chip 1 then spilled 1, on-chip 4 alternating with spilled 2, a running stream with spilled 1 and 2 in a row before on-chip 3, and on ``tile1`` streams that start with spilled 3 and 1, or with one spilled record of 1, 2 or 3 beats, before on-chip 4.
+``test=refill``                    One reader of spilled records with a one-cycle stall (R8, D5). Prints ``refill_beats_per_cycle`` and ``spill_beats_per_cycle``, and fails when a lone writer of spilled records moves less than 0.99 beat a cycle over 600 cycles, or when either writer moves less than 0.4 beat a cycle over 1,400 cycles with both spilling. R beats with no open burst while an AR waits for ``ARREADY``, of the waiting reader and of the other reader queued behind it, must be dropped and counted. One reader alternates 32 on-chip and 32 spilled records (208 beats, R beats from the cycle after each AR handshake), prints ``mixed_reader_cycles`` and fails above 272 cycles (208 beats and two lost cycles at each of the 32 switches to spilled beats), or when a switch from bank beats to spilled beats loses more than two cycles or a switch back loses any. Twelve short streams of one reader with ``SEG_SHIFT`` 2, requests one a cycle, are judged by the same two limits, and fail where a switch from one spilled record to the next loses any cycle: on-chip 4 then spilled 1, on-chip 1 then spilled 1, on-chip 4 alternating with spilled 2, a running stream with spilled 1 and 2 in a row before on-chip 3, on ``tile1`` streams that start with spilled 3 and 1, or with one spilled record of 1, 2 or 3 beats, before on-chip 4, and streams that start with spilled records of one beat: spilled 1, 2, 3, 4, 1 and 2, on-chip 1 then spilled 1 and 2, four spilled records of 1 beat, and on ``tile1`` spilled 1, 2 and 1, on-chip 1, spilled 1 and 2.
 ``test=write_buffer``, seeds 1, 3  Write buffer of bank 0. A line waits only for a read of its own pair, so no writer may wait while a reader holds a fetch of a record in progress, or while reads of one pair meet writes to both pairs. In each pair, a line is read while its write waits in the buffer. Both writers then stream against reads of mostly one pair, which fills the third line and drains single lines from a full buffer. Then four streams write rows of pair 0 again while an older line of the row can still wait in the buffer (section 2.5).
 =================================  ==============================================================================
 

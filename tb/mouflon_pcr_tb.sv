@@ -4735,14 +4735,18 @@ module mouflon_pcr_tb;
   // cycle and the other reader idle. A shape lists the stream's records in
   // order, on-chip ones by their beats and spilled ones by their beats
   // negated. Record k of a case is patch first + k, so no table SRAM sees two
-  // fetches two cycles apart. Only switches between bank beats and spilled
-  // beats are judged.
-  localparam int SWITCH_CASES = 8;
-  localparam int SWITCH_FIRST = 1300;
-  localparam int SWITCH_FILL  = 1500;
+  // fetches two cycles apart. Switches between bank beats and spilled beats
+  // are judged, and so are switches from one spilled record to the next.
+  localparam int SWITCH_CASES       = 12;
+  localparam int SWITCH_FIRST       = 1300;
+  localparam int SWITCH_FILL        = 1500;
+  localparam int SPILLED_TO_SPILLED = 0;
 
   function automatic int switch_reader(input int index);
-    return index < 4 ? 0 : 1;
+    case (index)
+      4, 5, 6, 7, 11: return 1;
+      default:        return 0;
+    endcase
   endfunction
 
   function automatic string switch_name(input int index);
@@ -4754,7 +4758,11 @@ module mouflon_pcr_tb;
       4:       return "c, start of a stream with two spilled records";
       5:       return "c, start of a stream with one spilled record of 1 beat";
       6:       return "c, start of a stream with one spilled record of 2 beats";
-      default: return "c, start of a stream with one spilled record of 3 beats";
+      7:       return "c, start of a stream with one spilled record of 3 beats";
+      8:       return "d, start of a stream of spilled records, the first of 1 beat";
+      9:       return "d', two spilled records behind a one-beat on-chip record";
+      10:      return "d, start of a stream of one-beat spilled records";
+      default: return "d, spilled records of 1 and 2 beats around a one-beat on-chip record";
     endcase
   endfunction
 
@@ -4767,12 +4775,19 @@ module mouflon_pcr_tb;
       4:       shape = '{-3, -1, 4};
       5:       shape = '{-1, 4};
       6:       shape = '{-2, 4};
-      default: shape = '{-3, 4};
+      7:       shape = '{-3, 4};
+      8:       shape = '{-1, -2, -3, -4, -1, -2};
+      9:       shape = '{1, -1, -2};
+      10:      shape = '{-1, -1, -1, -1};
+      default: shape = '{-1, -2, -1, 1, -1, -2};
     endcase
   endtask
 
+  // In Verilator a ?: between two string literals pads the shorter one with
+  // spaces, so the unit is picked with an if.
   function automatic string cycles_text(input int count);
-    return $sformatf("%0d %s", count, count == 1 ? "cycle" : "cycles");
+    if (count == 1) return "1 cycle";
+    return $sformatf("%0d cycles", count);
   endfunction
 
   function automatic string shape_text(input int shape [$]);
@@ -4827,6 +4842,10 @@ module mouflon_pcr_tb;
       if (shape[k - 1] < 0 && shape[k] > 0 && lost > SWITCH_TO_BANK) begin
         fail($sformatf("mixed reader case %s (tile%0d: %s): %s lost at the switch from spilled beats of record %0d back to bank beats of record %0d, %0d allowed",
                        switch_name(index), r, shape_text(shape), cycles_text(lost), k - 1, k, SWITCH_TO_BANK));
+      end
+      if (shape[k - 1] < 0 && shape[k] < 0 && lost > SPILLED_TO_SPILLED) begin
+        fail($sformatf("mixed reader case %s (tile%0d: %s): %s lost between spilled record %0d and spilled record %0d, %0d allowed",
+                       switch_name(index), r, shape_text(shape), cycles_text(lost), k - 1, k, SPILLED_TO_SPILLED));
       end
     end
   endtask
