@@ -78,12 +78,24 @@ signoff-top: mouflon_pcr-handoff
 
 own-checks: check-scan check-reset-x check-latency check-flat check-clock check-cells check-ir
 
-# The own checks read the sign-off runs' outputs, so they follow them even
-# under make -j, and run whatever the sign-off verdicts are.
+# A full sign-off run keeps no netlist, database or parasitics once it ends,
+# so the own checks read those of a parasitics run of each level, and the
+# IR figures from the full runs' reports.
+CHECK_VIEWS ?= $(BUILD)/signoff_views
+
+.PHONY: check-views
+check-views:
+	signoff run signoff/pcr_bank.toml -j $(THREADS) --only parasitics --out $(CHECK_VIEWS)/pcr_bank
+	signoff run signoff/mouflon_pcr.toml -j $(THREADS) --only parasitics --out $(CHECK_VIEWS)/mouflon_pcr
+
+# The own checks follow the sign-off runs even under make -j, and run
+# whatever the sign-off verdicts are.
 signoff:
 	@status=0 ; \
 	$(MAKE) -k signoff-bank signoff-top || status=1 ; \
-	$(MAKE) -k own-checks || status=1 ; \
+	$(MAKE) check-views || status=1 ; \
+	$(MAKE) -k own-checks SIGNOFF_OUT=$(CHECK_VIEWS) IR_BANK_REPORT=$(BUILD)/signoff/pcr_bank/report.json \
+	  IR_TOP_REPORT=$(BUILD)/signoff/mouflon_pcr/report.json || status=1 ; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
