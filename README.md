@@ -41,8 +41,8 @@ detailed placement with its floorplan and scan check and the flow's own checks o
 run --early` on both levels (the bank's placed database, the top's synthesized netlist), and the own
 checks that need no layout, each with its bad input. Among them are the seven RTL proofs (`make
 formal-proofs`) and the check that the testbench's rewrite streams reach a ring row written again while
-its older line waits in a bank's write buffer (`make check-rewrite`). It took 17.9 minutes on a clean
-clone of commit 25c65f8 with an empty home folder, beside a layout run on the same machine ("ci: 6
+its older line waits in a bank's write buffer (`make check-rewrite`). It took 21.2 minutes on a clean
+clone of commit 0569e46 with an empty home folder, beside a layout run on the same machine ("ci: 6
 passed, 0 failed"). Outside CI,
 `make model` runs the Murphi models and `make -f flow/Makefile mouflon_pcr-place` places the top.
 
