@@ -55,8 +55,8 @@ return multiplexer (``tests/cases/ring_hit_data.patch``), both
 The testbench also passes on the netlists. The gate-level checks of the
 bank's run ``pcr_bank_route_ninth`` and the top's runs
 ``mouflon_pcr_route_eleventh``, ``mouflon_pcr_route_fifteenth``,
-``mouflon_pcr_route_sixteenth`` and ``mouflon_pcr_route_seventeenth`` (the
-last on the current RTL) each pass all
+``mouflon_pcr_route_sixteenth``, ``mouflon_pcr_route_seventeenth`` and
+``mouflon_pcr_route_nineteenth`` (the last on the current RTL) each pass all
 24 items, which are the twelve
 runs on the synthesized and on the final netlist, each from three random
 starts and from all ones.

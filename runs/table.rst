@@ -135,6 +135,12 @@ Run                                  Stage               WNS (ps)  TNS (ps)     
 ``mouflon_pcr_route_eighteenth``     detailed placement  -19.8     -42.5        21.9       n/a       n/a    n/a
 ``mouflon_pcr_route_eighteenth``     clock tree          6.2       0.0          -19.3      n/a       n/a    n/a
 ``mouflon_pcr_route_eighteenth``     global route        5.5       0.0          5.3        0         n/a    n/a
+``mouflon_pcr_route_nineteenth``     detailed placement  -17.4     -37.3        21.9       n/a       n/a    n/a
+``mouflon_pcr_route_nineteenth``     clock tree          -12.1     -70.4        -26.6      n/a       n/a    n/a
+``mouflon_pcr_route_nineteenth``     global route        -5.3      -6.2         4.6        0         n/a    n/a
+``mouflon_pcr_route_nineteenth``     ECO, extracted      -38.9     -119.6       3.7        n/a       0      n/a
+``mouflon_pcr_route_nineteenth``     fix, extracted      -24.2     -24.2        8.9        n/a       0      n/a
+``mouflon_pcr_route_nineteenth``     fix, rerouted       6.9       0.0          15.5       0         0      11,032
 ===================================  ==================  ========  ===========  =========  ========  =====  ==========
 
 ``pcr_bank_sram_late`` is the build of ``pcr_bank_route_fourth`` with the ring
@@ -270,3 +276,8 @@ those of that run, SIGNOFF PASS (its own record).
 folder at its pinned 12 threads against that bank. It repeats the reports of
 ``mouflon_pcr_route_seventeenth`` through the clock tree stage, differs from
 global route on, and did not reach sign-off (its own record).
+``mouflon_pcr_route_nineteenth`` is the top with the fetch queue's repair of
+a spilled fetch that arrives behind one passed straight to the refill, laid
+out from synthesis in a clean clone against the bank of
+``pcr_bank_route_sixteenth`` and signed off there by ``make signoff``
+(SIGNOFF PASS at both levels, port skew 41.0 ps; its own record).

@@ -7,7 +7,7 @@ frees it and reports the ID back to the front end. Records that find the ring fu
 refilled through a reorder buffer. The top level `mouflon_pcr` holds the spine logic and one SRAM; the bank
 partition `pcr_bank` is hardened once and placed four times.
 
-![Routed top with its four bank instances](runs/mouflon_pcr_route_seventeenth.png)
+![Routed top with its four bank instances](runs/mouflon_pcr_route_nineteenth.png)
 
 ## Documents
 
@@ -48,39 +48,32 @@ passed, 0 failed"). Outside CI,
 
 ## Status
 
-Both levels are laid out with the current RTL, and both end SIGNOFF PASS with the sign-off command. Of
-the own checks, flat timing against the front end's and tiler's registers and two bank pin budgets are
-open. The figures below come from run `mouflon_pcr_route_seventeenth`, built in a clone of commit
-fee5cf9 at 4 threads for the bank and 12 for the top. Its RTL, flow scripts and constraints are those of
-the head of main. The commits since pin those thread counts in `flow/Makefile` (commit 0d5cf4b), add the
-count-0 reset rounds to `test=core_reset` and a planted fault to the top's sign-off configuration
-(commit 25c65f8), and change the documents, the run records, `signoff/pending` and `runs/signoff.csv`.
-Run `pcr_bank_route_sixteenth` rebuilt the bank from an empty build folder at commit 0d5cf4b: its stage
-reports and sign-off figures equal those of run `pcr_bank_route_fourteenth`, SIGNOFF PASS at commit
-25c65f8. Run `mouflon_pcr_route_eighteenth` rebuilt the top there against that bank: its reports equal
-those of run `mouflon_pcr_route_seventeenth` through the clock tree stage and differ from global route
-on, and it was stopped in detailed routing, before sign-off.
-The top's full sign-off has not been run with the planted fault of commit 25c65f8; `make bench` runs
-its `faults` check, which the fault passes (caught by `test=core_reset`).
+Both levels are laid out with the current RTL. The figures below come from run
+`mouflon_pcr_route_nineteenth`. Its top was built from synthesis at its pinned 12 threads by make in a
+clean clone of commit f1fd2ea, against the bank of run `pcr_bank_route_sixteenth`, whose stage stamps
+matched. `make signoff THREADS=15` then ran in that clone at commit 4a4e0f4, whose RTL, flow scripts
+and constraints equal those of commit f1fd2ea; it found both layouts up to date, signed off both levels
+and ran the own checks. The commits since change the documents, the run records, `signoff/pending` and
+`runs/signoff.csv`.
 
-* The bank ends SIGNOFF PASS (27 checks; setup +0.7 ps, hold +14.4 ps, mutants 28 of 30 and 19 of 20).
-  Its fix stage was run again with the slew repair of commit 467eaa9, which the bank does not use, and
-  its database, netlist and views came out byte for byte as in run `pcr_bank_route_fourteenth`.
-* The top ends SIGNOFF PASS (29 checks; setup +11.3 ps, hold +12.6 ps, worst slew 0.3038 ns against
-  0.32 ns, size 48,464 synthesized cells against 51,000, 30 of 30 and 20 of 20 mutants, 100% coverage;
-  run record `mouflon_pcr_route_seventeenth`, section 3).
-* Of the own checks, scan, reset, latency, cells, IR drop, the insertion delays and the skew over every
-  flop and SRAM clock pin (96.7 ps against 100 ps) pass. Flat timing at the slow corner misses setup by
-  22.6 ps at 19 endpoints against the front end's and tiler's registers and overruns 2 bank pin budgets
-  (`rst_n` of banks se and nw, by 22.7 and 13.9 ps), rows `flat_external_registers` and
-  `flat_bank_budgets`.
+* The bank ends SIGNOFF PASS (27 checks; setup +0.7 ps, hold +14.4 ps, mutants 28 of 30 and 19 of 20),
+  with the same figures as in run `pcr_bank_route_sixteenth`.
+* The top ends SIGNOFF PASS (30 checks; setup +6.9 ps, hold +15.4 ps, port skew 41.0 ps against 44.4 ps
+  at the slow corner, worst slew 0.2956 ns against 0.32 ns, size 49,045 synthesized cells against
+  51,000, 30 of 30 and 20 of 20 mutants, 100% coverage, the planted fault caught; run record
+  `mouflon_pcr_route_nineteenth`, section 3).
+* The own checks of that `make signoff` had not finished when this commit was written. The own-check
+  figures below (latency, reset, scan, flat timing, clocks, cells, IR) are those of run
+  `mouflon_pcr_route_seventeenth`, another layout of the previous RTL, and are not figures of this top.
 
 The top's RTL carries the repairs of `ahb_hreadyout` and `ahb_hresp` after an `hresetn` pulse with no
-`hclk` edge in it (commit 84158b8) and of the mixed reader's switches (commits 9cb4746, a9efb37 and
-1fc6c1c), each with the testbench case that failed before it (verification plan, section 2). The fix
-stage gives standard-cell inputs above 300 ps of slew on the ECO stage's extracted wires a buffer of
-their own (commit 467eaa9); in this run none was needed, and the one input above it, a fixed bank pin
-buffer at 309.8 ps, ended at 303.8 ps. The top is mapped without ABC's fanout buffers (commit 11f9b11).
+`hclk` edge in it (commit 84158b8), of the mixed reader's switches (commits 9cb4746, a9efb37 and
+1fc6c1c) and of a spilled fetch that arrives in the cycle after one passed straight to the refill unit
+(commit f1fd2ea), each with the testbench case that failed before it (verification plan, section 2).
+The fix stage gives standard-cell inputs above 300 ps of slew on the ECO stage's extracted wires a
+buffer of their own (commit 467eaa9); in this run no input was above it. The top is mapped without
+ABC's fanout buffers (commit 11f9b11). The layout is built by the flow's stages alone, its ECO and fix
+stages included; no ECO script or metal patch outside the flow exists.
 
 The bank's port budgets (budgets document, section 5) lie group by group between the latest arrival
 that flat timing found in run `mouflon_pcr_route_ninth` and the latest arrival that the bank met;
@@ -91,10 +84,9 @@ written in a session of its own corner, from constraints without port drivers. T
 are scalars at an ideal input slew, so the top's repair stage keeps 10 ps of extra setup uncertainty at
 the bank clock pins.
 
-Close to their limits in this run: the bank's setup (+0.7 ps), the top's port skew (41.1 of 44.4 ps
-at the slow corner), the top's insertion delay from `clk` (573.2 of 595 ps, at a bank SRAM), the skew
-over all clock sinks (96.7 of 100 ps) and flat hold at the fast corner (+10.8 ps in func mode, +5.9 ps
-in shift mode).
+Close to their limits in this run: the bank's setup (+0.7 ps) and the top's port skew (41.0 of 44.4 ps
+at the slow corner, at `u_write_path.u_hull0.entry0[203]_reg`). The own checks' margins of this layout
+are not known.
 
 ### Open items
 
@@ -114,18 +106,8 @@ in shift mode).
   4.8), where the spilled record's AXI4 read is issued only behind the bank beats, as at the first switch
   of a stream. The requirements' one beat a cycle is not met at that switch.
 * The locked cell counts (34,000 top, 40,000 bank) are twice the requirements' estimates of 17,000 and
-  20,000, and the top's 48,464 synthesized cells pass the size bar only against the locked figure (row
+  20,000, and the top's 49,045 synthesized cells pass the size bar only against the locked figure (row
   `size_against_requirements` in `signoff/pending`).
-* `make signoff` from a clean checkout is not shown to meet the top's port skew limit (44.4 ps at the
-  slow corner). Run `mouflon_pcr_route_seventeenth` meets it by 3.3 ps (41.1 ps). A clean-checkout
-  `make signoff` of commit 52fa849, which laid the top out at the then default of 4 threads, missed it
-  by 0.2 ps (44.6 ps at `u_write_path.u_hull0.entry1[119]_reg`, 1 of 2,602 port registers over). No
-  stage after the ECO stage holds the port registers: the ECO stage moves those more than 25 ps from
-  their mean on its own wires, and the later repairs and routes move them further unmeasured. The
-  rebuild at the pinned 12 threads (run `mouflon_pcr_route_eighteenth`) did not reach sign-off, so the
-  port skew of the top that `make signoff` now builds is not known. No row of `signoff/pending` covers
-  it, because the layout that the figures come from meets it, and the sign-off command rejects a row
-  under which nothing fails.
 * The top's layout does not repeat from build to build. Two builds on one machine agreed through
   global route in their reports, netlists and routing guides but not byte for byte in their databases
   (run `mouflon_pcr_route_twelfth`). The rebuild from an empty build folder at the pinned thread count
@@ -133,6 +115,15 @@ in shift mode).
   through the clock tree stage and differs from global route on (repair +5.5 ps setup and +5.3 ps hold,
   against +4.0 and +4.2 ps); the first difference was not found. The bank repeats at its pinned count
   (run `pcr_bank_route_sixteenth`).
+* The port-register skew is met by this layout (41.0 of 44.4 ps), not by the flow in general: the top
+  of commit 52fa849, laid out at 4 threads, missed it with 44.6 ps at
+  `u_write_path.u_hull0.entry1[119]_reg`. The ECO stage moves port registers more than 25 ps from their
+  mean on its own estimated wires, and no later stage measures them, so a rebuild that lands elsewhere
+  can miss again.
+* A fetch queue's fast issue of an on-chip result behind an arrival that is passed to the refill in that
+  cycle has no check of its own. The switch cases that run a spilled record followed by an on-chip one
+  pass with no lost cycle, but the bank beat waits behind the spilled beats either way, and whether the
+  bench reaches that case was not measured.
 * The bank's mutant draw leaves three survivors: the slot-take mutant, which the sign-off command did
   not prove equivalent in this build, and the two table-SRAM mutants, which read a table SRAM in idle
   cycles. `make formal-proofs` proves the first equal to the RTL at the ring's ports and the other two
@@ -163,30 +154,32 @@ written again, and which failed with 64 data errors each on the earlier RTL (ver
 2.5). The proof `newest` shows that every read of a ring row returns its newest write. Proofs of the
 changed logic (`make formal-proofs`) and coverage run in CI. The run records in `runs/` give the details.
 
-The targets and their measured figures are listed below. The own checks (`make check-*`) ran on the
-outputs of the sign-off command for run `mouflon_pcr_route_seventeenth`: the flat timing and clock checks
-on the netlists and parasitics of `signoff run --only parasitics` of each level, the others on those of
-the full sign-off runs.
+The targets and their measured figures are listed below. Rows that name run
+`mouflon_pcr_route_nineteenth` come from its sign-off runs; rows of own checks still name run
+`mouflon_pcr_route_seventeenth`, on whose sign-off outputs they ran (flat timing and clock checks on the
+netlists and parasitics of `signoff run --only parasitics` of each level), and have not been repeated on
+this layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | `mouflon_pcr_route_seventeenth`, bench `test=sustained` |
+| Sustained throughput, four ports | at least 3.0 beats per cycle | 3.655 | `mouflon_pcr_route_nineteenth`, bench `test=sustained` |
 | Ring read latency, every bank | at most 8 cycles, spread 0 | 7 in every bank, both readers | `mouflon_pcr_route_seventeenth`, `make check-latency` |
-| Spill, one writer, each write response in the cycle after its burst's last `W` beat | 1 beat per cycle | 1.000 | `mouflon_pcr_route_seventeenth`, bench `test=refill` |
-| One reader alternating on-chip and spilled records, 208 beats | at most 2 lost cycles at each switch to spilled beats, none back (272 cycles) | 210 cycles; 0 lost back to bank beats, at most 2 at a switch to spilled beats | `mouflon_pcr_route_seventeenth`, bench `test=refill` |
-| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_seventeenth` |
-| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_seventeenth` |
-| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; three survivors, each settled by `make formal-proofs` | `mouflon_pcr_route_seventeenth` |
-| Synthesized cells, top | 1.5 times 34,000 (locked) | 48,464 | `mouflon_pcr_route_seventeenth` |
+| Spill, one writer, each write response in the cycle after its burst's last `W` beat | 1 beat per cycle | 1.000 | `mouflon_pcr_route_nineteenth`, bench `test=refill` |
+| One reader alternating on-chip and spilled records, 208 beats | at most 2 lost cycles at each switch to spilled beats, none back (272 cycles) | 210 cycles; 0 lost back to bank beats, at most 2 at a switch to spilled beats | `mouflon_pcr_route_nineteenth`, bench `test=refill` |
+| One reader, streams of spilled records, R beats from the cycle after each AR | no lost cycle between two spilled records | 0 in each of the 12 switch cases | `mouflon_pcr_route_nineteenth`, bench `test=refill` |
+| Coverage, lines and branches | 90% | 100%, 100% (top); 100%, 100% (bank) | `mouflon_pcr_route_nineteenth` |
+| Mutants, top draw | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `mouflon_pcr_route_nineteenth` |
+| Mutants, bank draw | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; three survivors, each settled by `make formal-proofs` | `mouflon_pcr_route_nineteenth` |
+| Synthesized cells, top | 1.5 times 34,000 (locked) | 49,045 | `mouflon_pcr_route_nineteenth` |
 | Control outputs known after reset | all | 28 of 28, RTL and netlists | `mouflon_pcr_route_seventeenth`, `make check-reset-x` |
 | Scan shift through every chain | all chains | bank 4 of 4, top 20 of 20 (30,925 registers) | `mouflon_pcr_route_seventeenth`, `make check-scan` |
-| Bank setup, SS | 0 ps | +0.7 ps | `mouflon_pcr_route_seventeenth` |
-| Bank hold, FF | 0 ps | +14.4 ps | `mouflon_pcr_route_seventeenth` |
-| Top setup, SS | 0 ps | +11.3 ps | `mouflon_pcr_route_seventeenth` |
-| Top hold, FF | 0 ps | +12.6 ps | `mouflon_pcr_route_seventeenth` |
-| Top clock-pin slew, TT | 60 ps | 54.8 ps | `mouflon_pcr_route_seventeenth` |
-| Top port skew, core clock | 44.4 ps | 41.1 ps (SS), 28.3 ps (TT), 23.8 ps (FF) | `mouflon_pcr_route_seventeenth` |
-| Top slew, every corner | 0.32 ns | 0.3038 ns (SS, a bank pin buffer) | `mouflon_pcr_route_seventeenth` |
+| Bank setup, SS | 0 ps | +0.7 ps | `mouflon_pcr_route_nineteenth` |
+| Bank hold, FF | 0 ps | +14.4 ps | `mouflon_pcr_route_nineteenth` |
+| Top setup, SS | 0 ps | +6.9 ps | `mouflon_pcr_route_nineteenth` |
+| Top hold, FF | 0 ps | +15.4 ps | `mouflon_pcr_route_nineteenth` |
+| Top clock-pin slew, TT | 60 ps | 55.1 ps | `mouflon_pcr_route_nineteenth` |
+| Top port skew, core clock | 44.4 ps | 41.0 ps (SS), 27.0 ps (TT), 19.0 ps (FF) | `mouflon_pcr_route_nineteenth` |
+| Top slew, every corner | 0.32 ns | 0.2956 ns (SS, a bank pin buffer) | `mouflon_pcr_route_nineteenth` |
 | Flat setup, func SS | 0 ps | **-22.6 ps**, 19 endpoints, against the front end's and tiler's registers (open) | `mouflon_pcr_route_seventeenth`, `make check-flat` |
 | Flat hold, func FF | 0 ps | +10.8 ps, also against those registers | `mouflon_pcr_route_seventeenth`, `make check-flat` |
 | Flat hold, shift | 0 ps | +11.2 ps (SS), +5.9 ps (FF) | `mouflon_pcr_route_seventeenth`, `make check-flat` |
@@ -198,7 +191,7 @@ the full sign-off runs.
 | SLVT share | 25% | 0% (top 1,180 LVT cells of 76,680, bank RVT only) | `mouflon_pcr_route_seventeenth`, `make check-cells` |
 | Utilization | 30 to 80% | top 44.2% outside macros; bank 59.6% | `mouflon_pcr_route_seventeenth`, `make check-cells` |
 | Static IR drop | 1% bank, 2% top, 3% in all | bank 0.56% VDD, 0.57% VSS; top 1.88%, 1.94%; both 2.45% VDD, 2.52% VSS | `mouflon_pcr_route_seventeenth`, `make check-ir` |
-| Power, sign-off corner | none | bank 41.3 mW, top 199.2 mW with its four banks | `mouflon_pcr_route_seventeenth` |
+| Power, sign-off corner | none | bank 41.3 mW, top 199.1 mW with its four banks | `mouflon_pcr_route_nineteenth` |
 
 The figures in bold miss their limits and are open in `signoff/pending`; every other figure meets its
 limit. The sign-off command is the project's sign-off; where a target is open, its row in
@@ -208,7 +201,9 @@ requirements: its cell counts (34,000 top, 40,000 bank) are twice the requiremen
 
 `make handoff` builds GDS, LEF, Liberty per corner (each in a session of one corner), netlist, SPEF and
 SDC of both levels into `build/*/views`, and `make signoff` rebuilds both levels from a clean checkout,
-runs the sign-off command at each and then the own checks. The layout stages of each level run at a
+runs the sign-off command at each and then the own checks, which read the netlists, databases and
+parasitics of a parasitics run of each level (`make check-views`, since a full sign-off run keeps none of
+them) and the IR figures of the full runs. The layout stages of each level run at a
 thread count of their own, 4 for the bank and 12 for the top (`flow/Makefile`), whatever `THREADS`
 says, since placement, repair and routing give another layout at another count; `THREADS` sets only
 the jobs of the sign-off command and the checks. Each stage's input stamp holds its level's count.
