@@ -108,11 +108,22 @@ this layout, not a bound for another build.
 ============
 
 ``make signoff`` went on with the parasitics runs of both levels
-(``make check-views``) and the own checks. They were still running when
-this record was written (the scan check was simulating its chains at
-07:23), so no own-check figure of this layout is given here. The figures of
-the own checks in the README and in ``signoff/pending`` are those of run
-``mouflon_pcr_route_seventeenth``.
+(``make check-views``) and the own checks. By 07:43 these had ended:
+
+.. code-block:: text
+
+   SCAN PASS (4 chains, 4305 registers, longest 1077)
+   SCAN PASS (20 chains, 30925 registers, longest 4543)
+   RESET-X PASS rtl and netlist: 28 control outputs known in every sample for 400 core cycles after reset
+   LATENCY-CHECK PASS: every bank gives 7 cycles for both readers, limit 8
+   flat func SS: setup WNS -18.6 ps, TNS -240.3 ps, 22 failing; hold WNS 22.0 ps; external registers
+        at 595.0 ps: setup -18.6 ps; bank budgets: 0 pin edges overrun, late margin 13.5 ps
+   flat func FF: hold WNS 10.0 ps; external registers at 340.3 ps: hold 10.0 ps;
+        206 pin edges before the early budgets
+
+Flat timing in shift mode and the clock, cell and IR checks had not ended,
+and the record was committed before they did. The rows of
+``signoff/pending`` keep the figures of run ``mouflon_pcr_route_seventeenth``.
 
 5 Not checked
 =============

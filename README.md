@@ -62,9 +62,13 @@ and ran the own checks. The commits since change the documents, the run records,
   at the slow corner, worst slew 0.2956 ns against 0.32 ns, size 49,045 synthesized cells against
   51,000, 30 of 30 and 20 of 20 mutants, 100% coverage, the planted fault caught; run record
   `mouflon_pcr_route_nineteenth`, section 3).
-* The own checks of that `make signoff` had not finished when this commit was written. The own-check
-  figures below (latency, reset, scan, flat timing, clocks, cells, IR) are those of run
-  `mouflon_pcr_route_seventeenth`, another layout of the previous RTL, and are not figures of this top.
+* Of the own checks of that `make signoff`, these had ended when this commit was written: scan (bank 4
+  and top 20 chains), reset (RTL and netlist) and latency (7 cycles in every bank) pass; flat timing in
+  func mode misses setup at the slow corner by 18.6 ps at 22 endpoints against the front end's and
+  tiler's registers, with no bank budget overrun at the slow corner, and meets hold at the fast corner by
+  10.0 ps. Flat timing in shift mode and the clock, cell and IR checks had not ended. The own-check
+  figures in the table and in `signoff/pending` are those of run `mouflon_pcr_route_seventeenth`,
+  another layout of the previous RTL.
 
 The top's RTL carries the repairs of `ahb_hreadyout` and `ahb_hresp` after an `hresetn` pulse with no
 `hclk` edge in it (commit 84158b8), of the mixed reader's switches (commits 9cb4746, a9efb37 and
